@@ -1,0 +1,396 @@
+Coronado-LRA specification
+==========================
+
+Coronado-LRA adapts the lane rate of four optical fibers without losing or
+reordering a flit. Each fiber carries eight wavelengths (lanes), and each lane
+carries 32-bit PHY words at lane_clk in each direction. A 512-bit flit is cut
+into eight 64-bit words and striped over the lanes that are up, one word per
+lane per core_clk cycle. When a lane is taken out for a retune, or brought
+back, both ends of the link switch their lane masks on a marker word, so the
+flit stream continues in order. The chiplet carries two of these blocks, eight
+fibers in all.
+
+The block is built as one channel partition, ``lra_channel``, hardened once
+and placed four times (``u_channel0`` to ``u_channel3``, west to east), under
+the top ``coronado_lra``. Ports and registers are defined in the interface
+description (``doc/interface.rst``); this document gives the function, the
+clocking, the floorplan and the budgets.
+
+Sizes
+-----
+
+=====================  =====  ============================================
+Parameter              Value  Note
+=====================  =====  ============================================
+``LAMBDAS``            8      lanes per fiber
+``CHANNELS``           4      fibers per block
+``PHY_WIDTH``          32     bits per lane per lane_clk cycle
+``WORD_WIDTH``         64     bits per lane per core_clk cycle
+``FLIT_WIDTH``         512    bits per flit, eight lane words
+``DESKEW_DEPTH``       4      entries per lane
+``TX_FIFO_DEPTH``      8      flits per channel, from the TX credit loop
+``RX_BUFFER_DEPTH``    256    flits per channel in four 256x128 SRAMs
+``D2D_RX_CREDITS``     8      RX credits the block holds when ready rises
+``TRAIN_INTERVAL``     16     core cycles between training markers
+``TRAIN_CONFIRM``      4      confirmed training markers before data
+=====================  =====  ============================================
+
+The requirements accept 6 to 8 lanes, but one flit per core cycle needs
+eight 64-bit words per cycle, and 6 or 7 lanes carry only 0.75 or 0.875 of a
+flit. ``LAMBDAS`` is therefore 8. All sizes are in ``lra_pkg``.
+
+Word ``w`` of a flit is ``flit[64*w+63 : 64*w]``. Word 0 is sent first.
+
+Lane words
+----------
+
+Every 64-bit lane word in a core cycle is a data word, an idle word, a skip
+word or a marker word. A lane word travels as two PHY words, the low half
+(bits 31:0) first and the high half second.
+
+============  =====================================================================
+Kind          Value
+============  =====================================================================
+idle          ``64'h9C3B_5A17_E2D4_680F``
+skip          ``64'h5E81_C6A3_0B7F_D249``
+marker        ``{24'hB47D2E, flags[7:0], sequence[7:0], mask[7:0], check[15:0]}``
+data          anything else, after scrambling
+============  =====================================================================
+
+The marker's check field is a CRC-16 over bits 63:16, polynomial 0x1021,
+preset 0xFFFF, most significant bit first, with no final inversion. A word
+is a marker only if both the code and the check match. Flag bit 0
+(``aligned``) is meaningful in training markers only. The other flag bits are
+sent as zero and ignored. Sequence 0 is reserved for training markers, and
+lane-set changes are numbered 1 to 255, wrapping from 255 to 1.
+
+Scrambling
+~~~~~~~~~~
+
+Eight lanes of 64 bits carry exactly 512 bits, so no bit is left over to tell
+data from the codes above. Data words are therefore scrambled, and any
+scrambled word that would read as a code is moved.
+
+Each lane has a 64-bit key at each end. A data word is sent as
+``data ^ key``, and the key then advances by one xorshift step
+(``k ^= k << 13; k ^= k >> 7; k ^= k << 17``). Every lane's key is set to its
+seed, ``64'h243F_6A88_85A3_08D3 ^ (lane + 1)``, in every marker cycle, at both
+ends. Keys do not advance on idle or marker words.
+
+If a scrambled data word would classify as idle, skip or marker on its lane,
+the transmitter sends the skip word there instead, advances that lane's key,
+sends idle on every higher lane of that cycle, and sends the data word in the
+next cycle. The receiver drops skip words and advances that lane's key. So
+every payload passes unchanged, including one that contains the codes. The
+chance that a given scrambled word is moved is about 2^-62 per word
+(three codes and a 2^-40 chance per word for the marker pattern). A word is
+stalled for good only if it collides on every lane's key in turn, which is
+far below any error rate of the link.
+
+Striping
+--------
+
+In each core cycle the transmitter puts the next data words of the stream on
+the active lanes in order from the lowest lane. If it has fewer data words
+than active lanes (the TX FIFO ran empty), the remaining lanes carry idle. The
+next cycle starts again at the lowest active lane. A flit may therefore
+straddle two cycles, for example with seven lanes. The receiver drops idle
+and skip words and takes data words in the same cycle-then-lane order, so
+flits are rebuilt whatever the lane count and however the traffic pauses.
+
+Example with lanes 0 to 6 up (mask ``8'h7F``) and two flits A and B queued:
+cycle 1 carries A0 to A6 on lanes 0 to 6, cycle 2 carries A7 on lane 0 and B0
+to B5 on lanes 1 to 6, cycle 3 carries B6 and B7 on lanes 0 and 1 and idle on
+lanes 2 to 6 if the FIFO is then empty.
+
+Lane-set changes
+----------------
+
+A change carries its sequence number and the new mask. In one core cycle the
+transmitter sends the marker word on every lane of the old set and on every
+lane that joins. From the next cycle it stripes over the new set, so a new
+mask takes effect within one core cycle. After a change that only removes
+lanes (a drain) it sends three idle cycles on the new set before the next
+data, which the receiver uses to re-base its deskew. A change never leaves
+the mask empty.
+
+The receiver is armed with the expected sequence number. It takes a change
+when a majority of its current set (more than half of the lanes in its mask)
+show a marker with that number and the same mask in the same deskewed cycle.
+It then drops the whole marker cycle on every lane, sets its mask, reseeds
+every lane key and advances the expected number. A marker on fewer than a
+majority of lanes, a change to an empty mask, a marker with another sequence
+number, or a joining lane whose marker is not found within its window sets
+the sticky receive error, and the receiver returns to searching (see link
+training).
+
+Both directions of a wavelength are cut by a retune, so a change always
+involves both ends. Each end keeps a target mask ``tx_target`` for its own
+transmitter, and sends a change whenever its transmit mask differs from the
+target and no change is in its idle tail. The target is updated on events:
+
+=======================================================  ==================================
+Event                                                    Update
+=======================================================  ==================================
+local ``lane_request[l]`` falls (local drain)            ``tx_target[l] = 0``
+local ``lane_request[l]`` rises (local readmit)          ``tx_target[l] = 1``
+receiver takes a change that removes lane l              ``tx_target[l] = 0``
+receiver takes a change that adds lane l                 ``tx_target[l] = lane_request[l]``
+receiver takes a training marker (link-up)               ``tx_target = lane_request``
+=======================================================  ==================================
+
+A retune of lane 3 started at end A then runs as follows. A drops lane 3 from
+its request, and its transmitter sends a drain marker. B's receiver takes it,
+so B's target loses lane 3 and B's transmitter sends its own drain marker. A's
+receiver takes that. Only when lane 3 is out of both A's transmit mask and
+A's receive mask does A's sequencer raise ``pctl_req``, so no word in either
+direction is on the lane during the retune. When the photonics controller
+acknowledges, A requests lane 3 again and sends a join marker. B's receiver
+aligns lane 3, B's target gains lane 3 (B's own request allows it) and B sends
+a join marker. The retune ends when lane 3 is in both of A's masks. A change
+taken at the end that started it changes nothing further, so the exchange
+stops after one marker each way. The same rule serves a loopback, where an
+end's own marker switches its receiver.
+
+Link training
+-------------
+
+After reset, and whenever the receiver loses alignment, the transmitter is in
+training. It sends a training marker (sequence 0, its target mask, flag
+``aligned`` equal to its receiver's state) on every lane of the target, then
+``TRAIN_INTERVAL - 1`` idle cycles, and repeats. Every training marker seeds
+the lane keys at both ends.
+
+The receiver searches every lane in both 32-bit word alignments. When it
+finds a training marker on some lane, it waits three more cycles; if by then
+every lane of the marker's mask has shown the marker, it sets each lane's
+gearbox slip and deskew offset so that the markers line up, with the latest
+lane at offset zero, takes the marker's mask as its receive mask, expects
+sequence 1 next and is aligned. Otherwise it waits for the next marker.
+
+A receiver that is aligned records the ``aligned`` flag of every training
+marker it takes (``far_aligned``). A transmitter leaves training after it has
+sent ``TRAIN_CONFIRM`` training markers in a row with its own receiver aligned
+and ``far_aligned`` set, and then starts data with sequence 1 as its next
+change number. Because the far receiver was aligned while those markers were
+sent, it sees at least one of them, learns that this end is aligned, and
+finishes its own training. A transmitter returns to training when its
+receiver loses alignment, when the receiver takes a training marker whose
+``aligned`` flag is clear (the far end lost alignment or was reset), or on
+``retrain``. The link then comes up whatever the order in which the two ends
+leave reset, and recovers after an error, with no flit lost except those in
+flight across the failed link.
+
+A training marker taken by an aligned receiver drops any partial flit
+(counted as dropped words) and restarts the flit at word 0, because the far
+transmitter sends no data while it trains. If the marker's lanes or offsets
+differ from the current alignment, the receiver searches again.
+
+Receive path
+------------
+
+Each lane's 32-bit words are registered at the PHY pins and paired into a
+64-bit word by the RX gearbox. Without slip the pair is the two words of the
+current core cycle; with slip it is the second word of the previous core
+cycle and the first of this one. The marker detector classifies each word as
+it is written into the lane's four-entry deskew ring. While a lane searches,
+it classifies both pairings and, where the other pairing holds a marker,
+writes that marker and sets the slip.
+
+All lanes write their rings in every core cycle. Each lane has its own read
+pointer, and the lanes of the mask are read together. After a drain, the
+receiver advances the read pointers of the remaining lanes during the three
+idle cycles so that the latest remaining lane again reads at offset zero,
+which keeps the latency from creeping up over repeated changes. When lanes
+join, the receiver stops reading until every joining lane's marker has been
+written (at most three cycles), and a joining marker found more than three
+entries back, or not found three cycles after the old lanes' marker, is an
+error. A change therefore costs at most four idle core cycles.
+
+The collection crossbar takes the data words of the active lanes in order,
+descrambles them and fills the flit from word 0 to word 7, with the word count
+held from cycle to cycle. A full flit leaves the partition in its output
+register.
+
+Transmit path
+-------------
+
+A flit from the die side enters the top's D2D input register, a pipeline
+register near its partition, and the partition's TX FIFO. The compaction
+crossbar takes words from the FIFO head, scrambles them and places them on the
+active lanes. The TX gearbox sends the low half of the lane word in the first
+lane cycle of the core cycle and the high half in the second, from the
+lane-domain phase flag of the partition's divider.
+
+Receive buffer
+--------------
+
+Each channel's RX flits enter a 256-flit buffer of four ``fakeram_256x128``
+SRAMs at the top (one 512-bit flit per address). The SRAMs run on lane_clk and
+make two accesses per core cycle. The read is on the lane edge in the middle
+of the core cycle, and the D2D output register (core_clk) captures its data at
+the end of that cycle. A flit presented to the buffer in a core cycle is
+written on the lane edge that ends that cycle, after that cycle's read. A
+slot read in a cycle can therefore be refilled at its end, and the occupancy
+that decides a drop is counted after the read. If the buffer is full after
+the read and a flit arrives, the flit is dropped and counted, because the far
+end has no back-pressure path through this block. A flit is read when the
+buffer holds one at the start of the cycle and the block holds an RX credit.
+
+The kit's simulation model of the SRAM ORs each write into the old word, so
+the project uses its own model with a plain write (``tb/fakeram_256x128.v``)
+in every simulation. It presents the old word on the output at every enabled
+access and X when ``ce_in`` is low.
+
+Credits and ready
+-----------------
+
+Each channel has a ready output, ``d2d_ready``. It is low while ``rst_n`` is
+asserted and until the core domain has left reset, and rises together with
+the first credit state. While ready is low the D2D adapter sends nothing,
+ignores ``d2d_tx_credit`` and clears its own credit state. When ready rises,
+the adapter holds ``TX_FIFO_DEPTH`` (8) TX credits and the block holds
+``D2D_RX_CREDITS`` (8) RX credits. A TX credit is returned, as a one-cycle
+pulse on ``d2d_tx_credit``, for each flit that leaves the TX FIFO. The adapter
+returns an RX credit as a one-cycle pulse on ``d2d_rx_credit`` for each flit it
+has taken. A credit returned in the cycle in which a flit is sent counts in
+the same cycle, so the count neither under- nor overflows.
+
+The TX credit loop is five core cycles: the credit output register, the
+adapter's turnaround, the D2D input register, the pipeline register at the
+partition and the FIFO write. Eight entries cover it with three to spare, so
+full rate is kept.
+
+Sequencer
+---------
+
+The sequencer retunes one wavelength at a time. Software writes a channel and
+a set of lanes to the command register; the sequencer takes the lanes in
+ascending order. For each lane it drains (clears the lane from the channel's
+``lane_request``), waits until the lane is out of both the transmit and the
+receive mask, raises ``pctl_req``, waits for ``pctl_ack``, lowers
+``pctl_req``, waits for ``pctl_ack`` to fall, readmits the lane and waits
+until it is back in both masks. It refuses a drain that would leave either
+mask empty, and it only starts while the channel's link is up. Each wait has
+a time-out (``SEQ_TIMEOUT`` cfg_clk cycles). On a time-out or a refusal the
+sequencer sets its error bit, lowers ``pctl_req``, restores the lane's
+request and stops.
+
+Clocks
+------
+
+=============  ================  ===========  ===========================================
+Clock          Source            Period (ns)  Where
+=============  ================  ===========  ===========================================
+``lane_clk``   port, mid west    0.888889     everywhere, through the scan mux at the root
+``core_clk``   lane_clk / 2      1.777778     one divider at the top, one per partition
+``cfg_clk``    lane_clk / 4      3.555556     top only: AXI, registers, sequencer
+``scan_clk``   port, west        10.0         shift mode only
+=============  ================  ===========  ===========================================
+
+A divider is a toggle register on lane_clk that enables an integrated clock
+gate, so core_clk and cfg_clk edges come from lane_clk edges through one gate
+cell. The generated clocks are defined on the gate outputs
+(``-edges {1 2 5}`` for core_clk, ``{1 2 9}`` for cfg_clk). Crossings among the
+three functional clocks are timed as synchronous paths. The top muxes
+scan_clk into the lane_clk root when ``scan_en`` is high, and the gates' test
+enable is ``scan_en``, so in shift mode every register runs on scan_clk.
+
+All dividers are held by ``div_hold``. The top makes it from the synchronized
+reset, the synchronized ``scan_en`` and the chiplet's phase reference
+``phase_ref``, and sends it through the same number of registers to every
+divider. ``phase_ref`` is high in one lane cycle out of four, the one that ends
+on the chiplet's cfg_clk rising edge. ``div_hold`` is released only in the
+lane cycle that the registered ``phase_ref`` marks, so after every reset and
+every return from shift both blocks on the chiplet, and the outside dividers
+that follow the same reference, have their core and cfg edges on the same
+lane edge. ``core_phase`` and ``cfg_phase`` are registered lane_clk outputs that
+are high in the lane cycle before each core or cfg rising edge. A
+``phase_ref`` pulse seen in any other lane cycle while the dividers run sets
+the sticky ``phase_error`` bit.
+
+Resets
+------
+
+==============  ===================================  ==========================================
+Reset           Scope                                Minimum length
+==============  ===================================  ==========================================
+``rst_n``       whole block                          64 lane_clk cycles with lane_clk running
+``cfg_rst_n``   AXI, registers, sequencer            16 cfg_clk cycles (64 lane_clk cycles)
+==============  ===================================  ==========================================
+
+``rst_n`` is asserted asynchronously and released through a synchronizer on
+lane_clk. While it is synchronized low, ``div_hold`` stays high after the
+core and cfg domains have seen two clock edges in reset; the dividers restart
+at the next ``phase_ref`` mark after release, and the core and cfg domains
+leave reset four core cycles later. The minimum length covers the
+synchronizer (3 cycles), two cfg edges while the dividers still run (8 lane
+cycles), the pipelines to the partitions and the longest handshake
+(an AXI transfer, 4 cfg cycles), with margin.
+
+``cfg_rst_n`` resets the AXI slave, the register file and the sequencer alone.
+The datapath keeps running with its current lane masks. A retune in progress
+is abandoned: ``pctl_req`` falls at once, every lane request returns to the
+value of the lane-enable register after reset (all lanes), so a drained lane
+is readmitted, and the sequencer is idle when the reset ends. The photonics
+controller sees ``pctl_req`` fall before ``pctl_ack`` and must end its retune.
+
+Outputs that grant a transfer (``d2d_tx_credit``, ``d2d_rx_valid``,
+``d2d_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+``axi_rvalid`` and ``pctl_req``) are gated after their output register by
+their domain's asynchronously asserted reset, so they are low from the first
+moment of reset even while a divided clock is stopped. No port accepts a
+transfer while the logic behind it is in reset.
+
+Latency
+-------
+
+Latency is counted from the first PHY word of a flit at the pins to the flit
+at the die-side pins, with the buffer empty, a credit held and no retune in
+progress.
+
+==========================================  ======  ========================================  ======
+RX stage                                    Cycles  TX stage                                  Cycles
+==========================================  ======  ========================================  ======
+PHY register and gearbox                    1.5     D2D input register (top)                  1
+Marker detect and deskew write              1       pipeline register at the partition        1
+Deskew wait for lane spread                 0 to 3  TX FIFO                                   1
+Descramble, collect, output register        1       compaction crossbar register              1
+SRAM write (end of cycle)                   1       TX gearbox and PHY register               1
+SRAM read into the D2D output register      1
+Total (limit 10)                            5.5-8.5 Total (limit 8)                           5
+==========================================  ======  ========================================  ======
+
+Floorplan
+---------
+
+A partition of about 25,000 cells is about 4,500 um2 of cells, so at 52%
+utilization it is about 120 x 73 um. Its PHY pins lie on the south edge in
+lane order, lane 0 at the west, with each lane's gearbox, marker detector and
+deskew in a column above its pins. The crossbars fill the north half, and the
+flit, control and clock pins are on the north edge.
+
+The top holds about 60,700 um2 of partitions, SRAMs and its own cells, so at
+54% its core is about 112,000 um2, about 520 x 216 um at 2.4:1. The
+partitions sit in a row flush with the south edge with channels of 12 um or
+less. Above each partition stand its four SRAMs as two mirrored pairs whose
+pin edges face a channel holding the buffer logic. The D2D registers lie in
+the north band under their channel's pins, and the AXI, sequencer and reset
+logic at the west end of the SRAM band. These outlines are first estimates;
+the first synthesis sets them, and they are fixed at RTL freeze.
+
+Partitions route on M1 to M6 and the top on M1 to M7, with power on M8 and M9.
+The 3% static IR-drop budget is shared as 1% in a partition and 2% at the top,
+counting each SRAM at 4 mW.
+
+Clock trees
+-----------
+
+The trees are capped at 590 ps insertion for lane_clk and 700 ps for core_clk
+and cfg_clk from the block pin. The top trunk runs from the mid-west pin along
+the band between partitions and SRAMs and branches to the four partition
+clock pins, the SRAMs and the top's registers. A partition's own tree is built
+to about 200 ps. The SRAM clock pins are about 30 ps (fast corner) ahead of
+the partition registers that write them, and the top registers that send TX
+flits into a partition are at least 30 ps later than the partition's core
+registers, both inside the 100 ps crossing-skew limit.
