@@ -1,0 +1,15 @@
+# Coronado-LRA build: simulation, synthesis, layout, sign-off and hand-off views
+SHELL := /bin/bash
+BUILD ?= build
+LEVELS := lra_channel coronado_lra
+THREADS ?= 4
+export TMPDIR := /tmp
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "make sim | model | synth | place | signoff-early | checks | signoff | views"
+
+-include tools/*.mk
+-include flow/*.mk
