@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below gives the
+failing case, its severity, the fix now in the specification and the bench
+run or layout run that must show it. A finding stays open until that run
+passes; the status column says where each one stands.
+
+A second round read the plan again and found six more cases (S1 to S6). All
+six held for the plan as first written and are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 30 20 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A cycle with no TX flit still carries eight lane words, which the far
+       receiver rebuilds as a false flit; with 7 lanes a partial cycle
+       shifts every later word.
+     - high
+     - Idle word. Each cycle stripes from the lowest active lane and fills the
+       rest with idle; the receiver drops idle words.
+     - bench ``stalls`` (gaps at 8 and 7 lanes), Murphi message model
+     - open
+   * - R2
+     - The RX gearbox pairs words at a fixed phase, so a lane delayed by an
+       odd number of lane cycles never shows a whole marker.
+     - high
+     - One-word slip per lane, set from the marker found in either pairing at
+       link-up and at each join.
+     - bench ``skew`` (delays 0 to 7, odd and even, readmission with a new
+       parity)
+     - open
+   * - R3
+     - Deskew offsets only rise, so latency creeps past the limit after
+       repeated changes, and a join past offset 3 is taken silently.
+     - high
+     - Three idle cycles after a drain marker, used to re-base the deskew; a
+       join outside the window is a receive error and the link retrains.
+     - bench ``skew`` (repeated drain and readmit, a join at four cycles of
+       skew)
+     - open
+   * - R4
+     - One corrupted marker desynchronizes the lanes for good; a drain of the
+       last lane matches the empty set at once.
+     - high
+     - Majority rule; the marker cycle is always dropped; failures set the
+       receive error and the link retrains; the sequencer never drains the
+       last lane.
+     - bench ``errors``
+     - open
+   * - R5
+     - With the buffer full and a credit held, the new flit overwrote the
+       oldest before it was read.
+     - high
+     - Read on the mid-cycle lane edge, write on the edge that ends the
+       cycle; occupancy counted after the read.
+     - bench ``stalls`` (256 entries filled and drained, overflow count)
+     - open
+   * - R6
+     - Grant outputs behind stopped divided clocks stay high through a reset.
+     - high
+     - Grant outputs gated by the domain's asynchronously asserted reset;
+       ``div_hold`` only after two clock edges in reset; minimum reset
+       lengths.
+     - bench ``resets``; four-state check that no control output is unknown
+       after reset
+     - open
+   * - R7
+     - The kit's SRAM model ORs each write into the old word.
+     - high
+     - Own plain-write model, named as the macro's model and used in every
+       simulation.
+     - bench ``workload`` and ``stalls`` (more than 256 flits per channel) on
+       RTL and netlists
+     - open
+   * - R8
+     - Ports on core_clk and cfg_clk carry no phase, so an outside divider
+       one lane period off captures early.
+     - high
+     - ``core_phase`` and ``cfg_phase`` outputs; ``div_hold`` is each
+       partition's phase input.
+     - bench ``phase``; port budgets in the constraints
+     - open
+   * - R9
+     - Mask and word count written back a cycle late, so with 7 lanes words
+       repeat or drop.
+     - high
+     - Mask and word count computed from their own value in one cycle; only
+       the crossbar data is pipelined.
+     - bench ``lanes7``; Murphi pipeline model of the collect unit
+     - open
+   * - R10
+     - The RX latency table left out the deskew spread and the gearbox half
+       cycle.
+     - medium
+     - Marker detection merged with the deskew write; SRAM read straight into
+       the D2D output register; worst case 8.5 cycles.
+     - bench ``skew`` and ``workload`` (``rx_latency_cycles`` at most 10)
+     - open
+   * - R11
+     - With 6 or 7 lanes the block carries only 0.75 or 0.875 flit a cycle.
+     - medium
+     - ``LAMBDAS`` is 8; the planned size is corrected instead.
+     - first synthesis cell count; bench ``workload`` (``flits_per_cycle``)
+     - open
+   * - R12
+     - The TX hop from the top into a partition has about 5 ps of hold at
+       the fast corner, and an early SRAM tree puts the TX senders short.
+     - medium
+     - TX senders on a branch at least 30 ps later than the partition's core
+       registers; SRAM clocks about 30 ps early; offsets within the 100 ps
+       crossing limit.
+     - flat timing at the fast corner after the clock tree; crossing-skew
+       script
+     - open (no clock tree yet)
+   * - R13
+     - 9,500 flops on eight chains gives chains of 1,184 flops.
+     - low
+     - Chain count follows the flop count (about ten per level).
+     - scan target check in CI; scan shift simulation
+     - open
+   * - S1
+     - A retune of one end's wavelength also cuts the far end's transmit
+       direction, which was never drained, and a loopback bench hides it.
+     - high
+     - Each end keeps a target mask: a change taken by the receiver that
+       removes a lane removes it from the local transmitter too, so the far
+       end answers with its own marker. ``pctl_req`` rises only when the lane
+       is out of both masks.
+     - bench ``retune`` cross-linked, photonics model cutting both
+       directions; Murphi message model with two ends
+     - open
+   * - S2
+     - A data word equal to the idle code is dropped and every later flit
+       shifts; a fixed payload fails every time.
+     - high
+     - Per-lane scrambling; a scrambled word that would read as a code is
+       replaced by a skip word and sent in the next cycle.
+     - bench ``payload`` (codes and crafted collisions)
+     - open
+   * - S3
+     - An end that leaves reset after the far end's only link-up marker
+       waits for ever, and an error never recovers.
+     - high
+     - Training markers repeat with an ``aligned`` flag; data starts only after
+       four confirmed markers; a receiver that loses alignment sends the
+       far end back into training.
+     - bench ``linkup``; Murphi message model
+     - open
+   * - S4
+     - Gating the credit output in reset does not stop the adapter spending
+       the credits it holds, and the counts disagree after reset.
+     - high
+     - ``d2d_ready`` per channel; while it is low the adapter sends nothing and
+       clears its credits; both counts restart from the specification's
+       values when it rises.
+     - bench ``resets``
+     - open
+   * - S5
+     - The two blocks on a chiplet can start their dividers a lane period
+       apart, so a shared AXI master or photonics controller misses by about
+       780 ps.
+     - high
+     - ``phase_ref`` input from one chiplet source; dividers released only at
+       its mark; ``phase_error`` for a pulse out of step.
+     - bench ``phase``; divider-phase simulation
+     - open
+   * - S6
+     - The 256th change wraps to sequence 0 and looks like link-up.
+     - medium
+     - Sequence 0 is reserved for training markers; changes run 1 to 255
+       and wrap to 1.
+     - bench ``wrap``
+     - open
