@@ -5,11 +5,15 @@ LEVELS := lra_channel coronado_lra
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all help
+.PHONY: all help ci
 all: help
 
 help:
 	@echo "make sim | model | synth | place | signoff-early | checks | signoff | views"
 
+ci:
+	scripts/ci.sh
+
 -include tools/*.mk
 -include flow/*.mk
+-include model/model.mk

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Runs each landing step, prints its verdict and ends with the pass/fail count
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=()
+mkdir -p build/ci
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/${name}.log"
+  local start=$SECONDS
+  echo "== ${name}: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass (${name}, $((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "   FAIL (${name}, $((SECONDS - start)) s); last lines of ${log}:"
+    tail -n 40 "$log" | sed 's/^/   | /'
+  fi
+  grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1 | sed 's/^/   /' || true
+}
+
+# sign-off: lock, design and bench at both levels
+step signoff_channel signoff run signoff/lra_channel.toml --only lock,design,bench --out build/ci/signoff_lra_channel
+step signoff_top signoff run signoff/coronado_lra.toml --only lock,design,bench --out build/ci/signoff_coronado_lra
+
+# partition through global placement, its equivalence, early sign-off
+step place_channel make place-ci
+step eqcheck_channel make eqcheck-lra_channel
+step early_channel make signoff-early-lra_channel
+step early_top make signoff-early-coronado_lra
+
+# floorplan and scan targets, and the check seen failing on a bad input
+step floorplan_targets make check-floorplan
+step floorplan_check_fails make check-floorplan-bad
+
+echo "failed steps: ${failed_steps[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
