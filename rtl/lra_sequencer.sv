@@ -1,0 +1,228 @@
+// Retunes the lanes of one channel one at a time through the photonics
+// controller. For each lane of the command, in ascending order, it drains the
+// lane from the channel's lane request, waits until the lane has left both
+// masks, runs the four-phase pctl handshake and readmits the lane. Each wait
+// is bounded by the time-out; a time-out or a refused drain gives the lane
+// back and ends the sweep.
+module lra_sequencer
+  import lra_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // command
+  input  logic start,
+  input  logic [LAMBDAS-1:0] command_lanes,
+  input  logic [1:0] command_channel,
+  input  logic [23:0] timeout_cycles,
+  input  logic [CHANNELS-1:0][LAMBDAS-1:0] lane_enable,
+
+  // channel status
+  input  logic [CHANNELS-1:0][LAMBDAS-1:0] tx_mask,
+  input  logic [CHANNELS-1:0][LAMBDAS-1:0] rx_mask,
+  input  logic [CHANNELS-1:0] link_up,
+
+  // photonics controller
+  output logic [CHANNELS*LAMBDAS-1:0] pctl_req,
+  input  logic [CHANNELS*LAMBDAS-1:0] pctl_ack,
+
+  // lane requests towards the partitions
+  output logic [CHANNELS-1:0][LAMBDAS-1:0] lane_request,
+
+  // status
+  output logic busy,
+  output logic [2:0] step,
+  output logic [2:0] lane,
+  output logic [1:0] channel,
+  output logic timeout_event,
+  output logic refused_event,
+  output logic ignored_event
+);
+
+  typedef enum logic [2:0] {
+    STEP_IDLE = 3'd0,
+    STEP_DRAIN = 3'd1,
+    STEP_REQUEST = 3'd2,
+    STEP_RELEASE = 3'd3,
+    STEP_READMIT = 3'd4
+  } step_t;
+
+  localparam int LANE_BITS = $clog2(LAMBDAS);
+
+  step_t state;
+  step_t state_next;
+  logic [LAMBDAS-1:0] lanes_left;
+  logic [LAMBDAS-1:0] lanes_left_next;
+  logic [2:0] lane_next;
+  logic [1:0] channel_next;
+  logic [23:0] wait_cycles;
+  logic [CHANNELS*LAMBDAS-1:0] pctl_req_q;
+  logic [CHANNELS*LAMBDAS-1:0] pctl_ack_q;
+
+  logic [LAMBDAS-1:0] lane_bit;
+  logic [LAMBDAS-1:0] channel_tx_mask;
+  logic [LAMBDAS-1:0] channel_rx_mask;
+  logic [LAMBDAS-1:0] channel_lane_enable;
+  logic lane_ack;
+  logic lane_out;
+  logic lane_in;
+  logic wait_done;
+  logic wait_expired;
+  logic begin_lane;
+  logic [LAMBDAS-1:0] next_lanes;
+  logic [1:0] next_channel;
+  logic [LAMBDAS-1:0] next_lane_bit;
+  logic [2:0] next_lane;
+  logic [LAMBDAS-1:0] next_tx_mask;
+  logic [LAMBDAS-1:0] next_rx_mask;
+  logic drain_refused;
+  logic accept_start;
+  logic [CHANNELS*LAMBDAS-1:0] request_bit;
+
+  // acknowledge input register
+  always_ff @(posedge clk) begin
+    pctl_ack_q <= pctl_ack;
+  end
+
+  // current lane
+  assign lane_bit = LAMBDAS'(1) << lane;
+  assign channel_tx_mask = tx_mask[channel];
+  assign channel_rx_mask = rx_mask[channel];
+  assign channel_lane_enable = lane_enable[channel];
+  assign lane_ack = pctl_ack_q[{channel, lane}];
+  assign lane_out = !channel_tx_mask[lane] && !channel_rx_mask[lane];
+  assign lane_in = (channel_tx_mask[lane] && channel_rx_mask[lane]) || !channel_lane_enable[lane];
+
+  always_comb begin
+    case (state)
+      STEP_DRAIN: wait_done = lane_out;
+      STEP_REQUEST: wait_done = lane_ack;
+      STEP_RELEASE: wait_done = !lane_ack;
+      STEP_READMIT: wait_done = lane_in;
+      default: wait_done = 1'b0;
+    endcase
+  end
+
+  assign wait_expired = !wait_done && wait_cycles >= timeout_cycles;
+
+  // next lane of the sweep
+  // At a start it comes from the command, later from the lanes still left.
+  assign accept_start = start && state == STEP_IDLE && link_up[command_channel];
+  assign next_lanes = accept_start ? command_lanes : lanes_left;
+  assign next_channel = accept_start ? command_channel : channel;
+
+  always_comb begin
+    next_lane = '0;
+    for (int index = LAMBDAS - 1; index >= 0; index--) begin
+      if (next_lanes[index]) begin
+        next_lane = LANE_BITS'(index);
+      end
+    end
+  end
+
+  assign next_lane_bit = LAMBDAS'(1) << next_lane;
+  assign next_tx_mask = tx_mask[next_channel];
+  assign next_rx_mask = rx_mask[next_channel];
+  assign drain_refused = (next_tx_mask & ~next_lane_bit) == '0 || (next_rx_mask & ~next_lane_bit) == '0;
+
+  // A sweep moves to its next lane after a start or a finished readmit.
+  assign begin_lane = accept_start || (state == STEP_READMIT && wait_done);
+
+  always_comb begin
+    state_next = state;
+    lanes_left_next = lanes_left;
+    lane_next = lane;
+    channel_next = channel;
+    if (begin_lane) begin
+      channel_next = next_channel;
+      if (next_lanes == '0) begin
+        state_next = STEP_IDLE;
+      end else if (drain_refused) begin
+        state_next = STEP_IDLE;
+        lane_next = next_lane;
+        lanes_left_next = '0;
+      end else begin
+        state_next = STEP_DRAIN;
+        lane_next = next_lane;
+        lanes_left_next = next_lanes & ~next_lane_bit;
+      end
+    end else if (state != STEP_IDLE && wait_expired) begin
+      state_next = STEP_IDLE;
+      lanes_left_next = '0;
+    end else if (state != STEP_IDLE && wait_done) begin
+      case (state)
+        STEP_DRAIN: state_next = STEP_REQUEST;
+        STEP_REQUEST: state_next = STEP_RELEASE;
+        default: state_next = STEP_READMIT;
+      endcase
+    end
+  end
+
+  // sequence state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STEP_IDLE;
+      lanes_left <= '0;
+      lane <= '0;
+      channel <= '0;
+      wait_cycles <= '0;
+    end else begin
+      state <= state_next;
+      lanes_left <= lanes_left_next;
+      lane <= lane_next;
+      channel <= channel_next;
+      if (state_next != state || begin_lane) begin
+        wait_cycles <= '0;
+      end else if (state != STEP_IDLE) begin
+        wait_cycles <= wait_cycles + 24'd1;
+      end
+    end
+  end
+
+  // status events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_event <= 1'b0;
+      refused_event <= 1'b0;
+      ignored_event <= 1'b0;
+    end else begin
+      timeout_event <= state != STEP_IDLE && !begin_lane && wait_expired;
+      refused_event <= (start && state == STEP_IDLE && !link_up[command_channel])
+                       || (begin_lane && next_lanes != '0 && drain_refused);
+      ignored_event <= start && state != STEP_IDLE;
+    end
+  end
+
+  assign busy = state != STEP_IDLE;
+  assign step = state;
+
+  // photonics request
+  assign request_bit = (CHANNELS * LAMBDAS)'(1) << {channel_next, lane_next};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pctl_req_q <= '0;
+    end else if (state_next == STEP_REQUEST) begin
+      pctl_req_q <= request_bit;
+    end else begin
+      pctl_req_q <= '0;
+    end
+  end
+
+  // The request is cut at once by the asynchronously asserted reset, so a
+  // cfg_rst_n ends a retune even while the cfg clock is stopped.
+  assign pctl_req = pctl_req_q & {(CHANNELS * LAMBDAS){rst_n}};
+
+  // lane requests
+  // The lane under retune stays out through the drain, request and release
+  // steps; every other lane follows its enable.
+  always_comb begin
+    for (int index = 0; index < CHANNELS; index++) begin
+      lane_request[index] = lane_enable[index];
+    end
+    if (state == STEP_DRAIN || state == STEP_REQUEST || state == STEP_RELEASE) begin
+      lane_request[channel] = lane_enable[channel] & ~lane_bit;
+    end
+  end
+
+endmodule
