@@ -1,0 +1,168 @@
+// Transmit control and status of one channel. In training we send a training
+// marker every TRAIN_INTERVAL cycles until TRAIN_CONFIRM markers in a row went
+// out with both receivers aligned; then we stripe data and send a change marker
+// whenever the transmit mask differs from the target. The target follows the
+// local lane requests and the changes and training markers that the receiver
+// takes.
+module lra_channel_ctrl
+  import lra_pkg::*;
+#(
+  parameter int DROPPED_WIDTH = $clog2(WORDS_PER_FLIT + LAMBDAS)
+) (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic [LAMBDAS-1:0] lane_request,
+  input  logic retrain,
+  input  logic rx_aligned,
+  input  logic [LAMBDAS-1:0] rx_mask,
+  input  logic change_taken,
+  input  logic [LAMBDAS-1:0] change_removed,
+  input  logic [LAMBDAS-1:0] change_added,
+  input  logic training_taken,
+  input  logic training_far_aligned,
+  input  logic rx_error,
+  input  logic [DROPPED_WIDTH-1:0] rx_dropped,
+  output logic [LAMBDAS-1:0] mask,
+  output logic send_data,
+  output logic send_marker,
+  output logic restart,
+  output logic [WORD_WIDTH-1:0] marker_word,
+  output logic [LAMBDAS-1:0] marker_lanes,
+  output logic [LAMBDAS-1:0] tx_mask_out,
+  output logic [LAMBDAS-1:0] rx_mask_out,
+  output logic tx_run_out,
+  output logic rx_aligned_out,
+  output logic far_aligned_out,
+  output logic rx_error_out,
+  output logic [DROPPED_WIDTH-1:0] dropped_words_out
+);
+
+  localparam int TIMER_WIDTH = $clog2(TRAIN_INTERVAL);
+  localparam int CONFIRM_WIDTH = $clog2(TRAIN_CONFIRM + 1);
+  localparam int TAIL_WIDTH = $clog2(DRAIN_IDLE_CYCLES + 1);
+  localparam logic [7:0] FIRST_SEQUENCE = 8'd1;
+
+  logic tx_run;
+  logic far_aligned;
+  logic [TIMER_WIDTH-1:0] timer;
+  logic [CONFIRM_WIDTH-1:0] confirmed;
+  logic [LAMBDAS-1:0] target;
+  logic [LAMBDAS-1:0] request_before;
+  logic [7:0] sequence_number;
+  logic [TAIL_WIDTH-1:0] tail;
+
+  logic training_marker;
+  logic change;
+  logic drain_only;
+  logic to_training;
+  logic confirm;
+  logic [7:0] marker_flags;
+  logic [7:0] marker_sequence;
+  logic [LAMBDAS-1:0] target_next;
+
+  // what this cycle sends
+  always_comb begin
+    training_marker = !tx_run && timer == '0;
+    change = tx_run && mask != target && tail == '0 && target != '0;
+    drain_only = (target & ~mask) == '0;
+    send_marker = training_marker || change;
+    send_data = tx_run && !change && tail == '0;
+    restart = !tx_run;
+    marker_flags = '0;
+    marker_flags[MARKER_FLAG_ALIGNED] = !tx_run && rx_aligned;
+    marker_sequence = tx_run ? sequence_number : 8'd0;
+    marker_word = make_marker(marker_flags, marker_sequence, target);
+    marker_lanes = tx_run ? (mask | target) : target;
+  end
+
+  // transmit target
+  always_comb begin
+    target_next = (target & ~(request_before & ~lane_request)) | (lane_request & ~request_before);
+    if (change_taken) begin
+      target_next = (target_next & ~(change_removed | change_added)) | (change_added & lane_request);
+    end
+    if (training_taken) begin
+      target_next = lane_request;
+    end
+  end
+
+  // training ends after TRAIN_CONFIRM markers with both receivers aligned
+  always_comb begin
+    to_training = retrain || !rx_aligned || (training_taken && !training_far_aligned);
+    confirm = rx_aligned && far_aligned;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tx_run <= 1'b0;
+      far_aligned <= 1'b0;
+      timer <= '0;
+      confirmed <= '0;
+      mask <= '0;
+      target <= '1;
+      request_before <= '1;
+      sequence_number <= FIRST_SEQUENCE;
+      tail <= '0;
+    end else begin
+      target <= target_next;
+      request_before <= lane_request;
+      if (training_taken) begin
+        far_aligned <= training_far_aligned;
+      end
+
+      if (tx_run) begin
+        if (to_training) begin
+          tx_run <= 1'b0;
+          timer <= '0;
+          confirmed <= '0;
+          tail <= '0;
+        end else if (change) begin
+          mask <= target;
+          sequence_number <= next_sequence(sequence_number);
+          tail <= drain_only ? TAIL_WIDTH'(DRAIN_IDLE_CYCLES) : '0;
+        end else if (tail != '0) begin
+          tail <= tail - 1'b1;
+        end
+      end else if (retrain) begin
+        timer <= '0;
+        confirmed <= '0;
+      end else begin
+        timer <= timer + 1'b1;
+        if (training_marker) begin
+          mask <= target;
+          if (!confirm) begin
+            confirmed <= '0;
+          end else if (confirmed == CONFIRM_WIDTH'(TRAIN_CONFIRM - 1)) begin
+            tx_run <= 1'b1;
+            confirmed <= '0;
+            sequence_number <= FIRST_SEQUENCE;
+          end else begin
+            confirmed <= confirmed + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // status outputs at the partition edge
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tx_mask_out <= '0;
+      rx_mask_out <= '0;
+      tx_run_out <= 1'b0;
+      rx_aligned_out <= 1'b0;
+      far_aligned_out <= 1'b0;
+      rx_error_out <= 1'b0;
+      dropped_words_out <= '0;
+    end else begin
+      tx_mask_out <= mask;
+      rx_mask_out <= rx_mask;
+      tx_run_out <= tx_run;
+      rx_aligned_out <= rx_aligned;
+      far_aligned_out <= far_aligned;
+      rx_error_out <= rx_error;
+      dropped_words_out <= rx_dropped;
+    end
+  end
+
+endmodule

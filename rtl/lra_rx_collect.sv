@@ -1,0 +1,508 @@
+// Receiver control and collection crossbar. While searching we align on a
+// training marker seen on every lane of its mask; once aligned we read the
+// deskew rings together, take lane-set changes by majority and rebuild flits
+// from the descrambled data words of the receive mask. After a drain the read
+// pointers jump over the idle tail so that the latest lane reads at offset
+// zero again, and a join stops reading until every joining marker is in.
+module lra_rx_collect
+  import lra_pkg::*;
+#(
+  parameter int INDEX_WIDTH = $clog2(DESKEW_DEPTH),
+  parameter int FIELDS_WIDTH = 24,
+  parameter int DROPPED_WIDTH = $clog2(WORDS_PER_FLIT + LAMBDAS)
+) (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic [LAMBDAS*WORD_WIDTH-1:0] read_words,
+  input  logic [LAMBDAS*2-1:0] read_kinds,
+  input  logic [LAMBDAS*DESKEW_DEPTH*FIELDS_WIDTH-1:0] entry_fields,
+  input  logic [LAMBDAS*DESKEW_DEPTH*2-1:0] entry_kinds,
+  output logic [INDEX_WIDTH-1:0] write_index,
+  output logic [LAMBDAS*INDEX_WIDTH-1:0] read_indexes,
+  output logic [LAMBDAS-1:0] search,
+  output logic [FLIT_WIDTH-1:0] flit,
+  output logic flit_valid,
+  output logic aligned,
+  output logic [LAMBDAS-1:0] mask,
+  output logic change_taken,
+  output logic [LAMBDAS-1:0] change_removed,
+  output logic [LAMBDAS-1:0] change_added,
+  output logic training_taken,
+  output logic training_far_aligned,
+  output logic error,
+  output logic [DROPPED_WIDTH-1:0] dropped_words
+);
+
+  localparam int SLOT_WIDTH = $clog2(WORDS_PER_FLIT);
+  localparam int POSITION_WIDTH = SLOT_WIDTH + 1;
+  localparam int COUNT_WIDTH = $clog2(LAMBDAS + 1);
+  localparam int AGE_WIDTH = $clog2(DESKEW_DEPTH + 1);
+  localparam logic [AGE_WIDTH-1:0] AGE_NONE = AGE_WIDTH'(DESKEW_DEPTH);
+  localparam logic [INDEX_WIDTH-1:0] LAST_OFFSET = INDEX_WIDTH'(DESKEW_DEPTH - 1);
+  localparam logic [7:0] FIRST_SEQUENCE = 8'd1;
+
+  // marker fields within the 24 stored bits
+  localparam int FLAGS_LSB = 16;
+  localparam int SEQUENCE_LSB = 8;
+  localparam int MASK_LSB = 0;
+
+  // receiver state
+  logic [7:0] expected_sequence;
+  logic [INDEX_WIDTH-1:0] offsets [LAMBDAS];
+  logic [INDEX_WIDTH-1:0] read_index [LAMBDAS];
+  logic [WORD_WIDTH-1:0] keys [LAMBDAS];
+  logic [SLOT_WIDTH-1:0] word_count;
+  logic [WORD_WIDTH-1:0] partial [WORDS_PER_FLIT];
+
+  // search state
+  logic search_active;
+  logic [INDEX_WIDTH-1:0] search_age;
+  logic [LAMBDAS-1:0] search_mask;
+  logic search_far_aligned;
+  logic [AGE_WIDTH-1:0] ages [LAMBDAS];
+
+  // join state
+  logic stalling;
+  logic [INDEX_WIDTH-1:0] stall_cycles;
+  logic [LAMBDAS-1:0] pending;
+  logic [7:0] join_sequence;
+
+  // lanes at the read pointers
+  logic [WORD_WIDTH-1:0] lane_word [LAMBDAS];
+  word_kind_t lane_kind [LAMBDAS];
+  logic [7:0] lane_sequence [LAMBDAS];
+  logic [LAMBDAS-1:0] lane_mask [LAMBDAS];
+  logic [LAMBDAS-1:0] lane_flag;
+  logic [LAMBDAS-1:0] lane_marker;
+  logic [LAMBDAS-1:0] lane_data;
+  logic [LAMBDAS-1:0] lane_skip;
+  logic [LAMBDAS-1:0] lane_training;
+  logic [LAMBDAS-1:0] lane_vote;
+  logic [LAMBDAS-1:0] lane_match;
+  logic [LAMBDAS-1:0] lane_mask_agrees;
+
+  // ring entries
+  logic [INDEX_WIDTH-1:0] newest_index;
+  word_kind_t entry_kind [LAMBDAS][DESKEW_DEPTH];
+  logic [FIELDS_WIDTH-1:0] entry_field [LAMBDAS][DESKEW_DEPTH];
+  logic [LAMBDAS-1:0] newest_marker;
+  logic [LAMBDAS-1:0] newest_data;
+  logic [LAMBDAS-1:0] newest_training;
+  logic [7:0] newest_sequence [LAMBDAS];
+  logic [LAMBDAS-1:0] newest_mask [LAMBDAS];
+  logic [LAMBDAS-1:0] newest_flag;
+
+  // marker decisions
+  logic reading;
+  logic any_marker;
+  logic any_training;
+  logic [COUNT_WIDTH-1:0] lane_count;
+  logic [COUNT_WIDTH-1:0] vote_count [LAMBDAS];
+  logic [COUNT_WIDTH-1:0] match_count;
+  logic [LAMBDAS-1:0] candidate;
+  logic majority;
+  logic take_change;
+  logic take_training;
+  logic training_mismatch;
+  logic change_error;
+  logic far_flag;
+  logic [LAMBDAS-1:0] added;
+  logic [LAMBDAS-1:0] removed;
+
+  // join and drain
+  logic [LAMBDAS-1:0] join_found;
+  logic [INDEX_WIDTH-1:0] join_offset [LAMBDAS];
+  logic [INDEX_WIDTH-1:0] drain_shift;
+  logic [LAMBDAS-1:0] stall_hit;
+  logic [LAMBDAS-1:0] pending_after;
+  logic stall_overflow;
+  logic stall_error;
+
+  // search
+  logic search_start;
+  logic [LAMBDAS-1:0] start_mask;
+  logic start_flag;
+  logic [LAMBDAS-1:0] current_mask;
+  logic [LAMBDAS-1:0] fresh;
+  logic [AGE_WIDTH-1:0] effective_age [LAMBDAS];
+  logic search_decide;
+  logic search_complete;
+  logic [AGE_WIDTH-1:0] minimum_age;
+  logic align;
+  logic lose;
+
+  // collection
+  logic collecting;
+  logic [LAMBDAS-1:0] taken;
+  logic [POSITION_WIDTH-1:0] position [LAMBDAS];
+  logic [POSITION_WIDTH-1:0] total;
+  logic [WORD_WIDTH-1:0] descrambled [LAMBDAS];
+  logic [WORD_WIDTH-1:0] slot_word [WORDS_PER_FLIT];
+  logic [WORDS_PER_FLIT-1:0] slot_written;
+  logic [COUNT_WIDTH-1:0] data_count;
+  logic [COUNT_WIDTH-1:0] newest_data_count;
+  logic [DROPPED_WIDTH-1:0] dropped;
+
+  // offsets for the next cycle
+  logic [INDEX_WIDTH-1:0] offsets_next [LAMBDAS];
+
+  // unpack the read side and the rings
+  always_comb begin
+    newest_index = write_index - 1'b1;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      lane_word[l] = read_words[l*WORD_WIDTH +: WORD_WIDTH];
+      lane_kind[l] = word_kind_t'(read_kinds[l*2 +: 2]);
+      lane_flag[l] = lane_word[l][32 + MARKER_FLAG_ALIGNED];
+      lane_sequence[l] = lane_word[l][31:24];
+      lane_mask[l] = lane_word[l][23:16];
+      for (int e = 0; e < DESKEW_DEPTH; e++) begin
+        entry_kind[l][e] = word_kind_t'(entry_kinds[(l*DESKEW_DEPTH + e)*2 +: 2]);
+        entry_field[l][e] = entry_fields[(l*DESKEW_DEPTH + e)*FIELDS_WIDTH +: FIELDS_WIDTH];
+      end
+      newest_marker[l] = entry_kind[l][newest_index] == WORD_MARKER;
+      newest_data[l] = entry_kind[l][newest_index] == WORD_DATA;
+      newest_sequence[l] = entry_field[l][newest_index][SEQUENCE_LSB +: 8];
+      newest_mask[l] = entry_field[l][newest_index][MASK_LSB +: LAMBDAS];
+      newest_flag[l] = entry_field[l][newest_index][FLAGS_LSB + MARKER_FLAG_ALIGNED];
+      newest_training[l] = newest_marker[l] && newest_sequence[l] == 8'd0;
+    end
+  end
+
+  // classify the deskewed cycle
+  always_comb begin
+    reading = aligned && !stalling;
+    lane_count = '0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      lane_count = lane_count + COUNT_WIDTH'(mask[l]);
+      lane_marker[l] = mask[l] && lane_kind[l] == WORD_MARKER;
+      lane_data[l] = mask[l] && lane_kind[l] == WORD_DATA;
+      lane_skip[l] = mask[l] && lane_kind[l] == WORD_SKIP;
+      lane_training[l] = lane_marker[l] && lane_sequence[l] == 8'd0;
+      lane_vote[l] = lane_marker[l] && lane_sequence[l] == expected_sequence;
+      lane_mask_agrees[l] = !mask[l] || lane_mask[l] == mask;
+    end
+    any_marker = |lane_marker;
+    any_training = |lane_training;
+  end
+
+  // A majority that agrees on one mask also wins every bit of it, so the
+  // bitwise majority is the only mask that can have a majority.
+  always_comb begin
+    for (int b = 0; b < LAMBDAS; b++) begin
+      vote_count[b] = '0;
+      for (int l = 0; l < LAMBDAS; l++) begin
+        vote_count[b] = vote_count[b] + COUNT_WIDTH'(lane_vote[l] && lane_mask[l][b]);
+      end
+      candidate[b] = {vote_count[b], 1'b0} > {1'b0, lane_count};
+    end
+    match_count = '0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      lane_match[l] = lane_vote[l] && lane_mask[l] == candidate;
+      match_count = match_count + COUNT_WIDTH'(lane_match[l]);
+    end
+    majority = {match_count, 1'b0} > {1'b0, lane_count};
+    far_flag = &(lane_flag | ~mask);
+    take_change = reading && any_marker && !any_training && majority && candidate != '0;
+    change_error = reading && any_marker && !any_training && !(majority && candidate != '0);
+    take_training = reading && any_training && lane_training == mask && (&lane_mask_agrees);
+    training_mismatch = reading && any_training && !(lane_training == mask && (&lane_mask_agrees));
+    added = candidate & ~mask;
+    removed = mask & ~candidate;
+  end
+
+  // joining markers already in the rings, and the drain re-base
+  always_comb begin
+    for (int l = 0; l < LAMBDAS; l++) begin
+      join_found[l] = 1'b0;
+      join_offset[l] = '0;
+      for (int o = DESKEW_DEPTH - 1; o >= 0; o--) begin
+        if (entry_kind[l][newest_index - INDEX_WIDTH'(o)] == WORD_MARKER
+            && entry_field[l][newest_index - INDEX_WIDTH'(o)][SEQUENCE_LSB +: 8] == expected_sequence
+            && entry_field[l][newest_index - INDEX_WIDTH'(o)][MASK_LSB +: LAMBDAS] == candidate) begin
+          join_found[l] = 1'b1;
+          join_offset[l] = INDEX_WIDTH'(o);
+        end
+      end
+    end
+    drain_shift = LAST_OFFSET;
+    for (int o = DESKEW_DEPTH - 1; o >= 0; o--) begin
+      for (int l = 0; l < LAMBDAS; l++) begin
+        if (candidate[l] && offsets[l] == INDEX_WIDTH'(o)) begin
+          drain_shift = INDEX_WIDTH'(o);
+        end
+      end
+    end
+  end
+
+  // waiting for late joining lanes
+  always_comb begin
+    stall_overflow = 1'b0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      stall_hit[l] = newest_marker[l] && newest_sequence[l] == join_sequence && newest_mask[l] == mask;
+      if (mask[l] && !pending[l] && offsets[l] == LAST_OFFSET) begin
+        stall_overflow = 1'b1;
+      end
+    end
+    pending_after = pending & ~stall_hit;
+    stall_error = aligned && stalling && (stall_overflow || (pending_after != '0 && stall_cycles == INDEX_WIDTH'(2)));
+  end
+
+  // search for a training marker on every lane of its mask
+  always_comb begin
+    search_start = !aligned && !search_active && newest_training != '0;
+    start_mask = '0;
+    start_flag = 1'b0;
+    for (int l = LAMBDAS - 1; l >= 0; l--) begin
+      if (newest_training[l]) begin
+        start_mask = newest_mask[l];
+        start_flag = newest_flag[l];
+      end
+    end
+    current_mask = search_active ? search_mask : start_mask;
+    search_complete = search_mask != '0;
+    minimum_age = AGE_NONE;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      fresh[l] = newest_training[l] && newest_mask[l] == current_mask;
+      effective_age[l] = fresh[l] ? '0 : ages[l];
+      if (search_mask[l] && effective_age[l] == AGE_NONE) begin
+        search_complete = 1'b0;
+      end
+      if (search_mask[l] && effective_age[l] < minimum_age) begin
+        minimum_age = effective_age[l];
+      end
+    end
+    search_decide = !aligned && search_active && search_age == LAST_OFFSET;
+    align = search_decide && search_complete;
+    lose = change_error || training_mismatch || stall_error;
+  end
+
+  // collection crossbar
+  always_comb begin
+    collecting = reading && !any_marker;
+    taken = collecting ? lane_data : '0;
+    data_count = '0;
+    newest_data_count = '0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      position[l] = {1'b0, word_count} + POSITION_WIDTH'(data_count);
+      data_count = data_count + COUNT_WIDTH'(taken[l]);
+      newest_data_count = newest_data_count + COUNT_WIDTH'(mask[l] && newest_data[l]);
+      descrambled[l] = lane_word[l] ^ keys[l];
+    end
+    total = {1'b0, word_count} + POSITION_WIDTH'(data_count);
+    for (int s = 0; s < WORDS_PER_FLIT; s++) begin
+      slot_word[s] = '0;
+      slot_written[s] = 1'b0;
+      for (int l = 0; l < LAMBDAS; l++) begin
+        if (taken[l] && position[l][SLOT_WIDTH-1:0] == SLOT_WIDTH'(s)) begin
+          slot_word[s] = slot_word[s] | descrambled[l];
+          slot_written[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // dropped data words
+  always_comb begin
+    dropped = '0;
+    if (!aligned) begin
+      dropped = DROPPED_WIDTH'(newest_data_count);
+    end else if (stalling) begin
+      if (stall_error) begin
+        dropped = DROPPED_WIDTH'(word_count);
+      end
+    end else if (any_marker) begin
+      dropped = DROPPED_WIDTH'(popcount_data(lane_data));
+      if (!take_change) begin
+        dropped = dropped + DROPPED_WIDTH'(word_count);
+      end
+    end
+  end
+
+  function automatic logic [COUNT_WIDTH-1:0] popcount_data(input logic [LAMBDAS-1:0] lanes);
+    logic [COUNT_WIDTH-1:0] count;
+    count = '0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      count = count + COUNT_WIDTH'(lanes[l]);
+    end
+    return count;
+  endfunction
+
+  // deskew offsets
+  always_comb begin
+    for (int l = 0; l < LAMBDAS; l++) begin
+      offsets_next[l] = offsets[l];
+      if (align) begin
+        if (search_mask[l]) begin
+          offsets_next[l] = INDEX_WIDTH'(effective_age[l] - minimum_age);
+        end else begin
+          offsets_next[l] = '0;
+        end
+      end else if (take_change) begin
+        if (added == '0) begin
+          offsets_next[l] = offsets[l] - drain_shift;
+        end else if (added[l]) begin
+          offsets_next[l] = join_offset[l];
+        end
+      end else if (aligned && stalling) begin
+        if (pending[l] && stall_hit[l]) begin
+          offsets_next[l] = '0;
+        end else if (!pending[l]) begin
+          offsets_next[l] = offsets[l] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // rings and read pointers
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_index <= '0;
+      for (int l = 0; l < LAMBDAS; l++) begin
+        offsets[l] <= '0;
+        read_index[l] <= '0;
+      end
+    end else begin
+      write_index <= write_index + 1'b1;
+      for (int l = 0; l < LAMBDAS; l++) begin
+        offsets[l] <= offsets_next[l];
+        read_index[l] <= write_index - offsets_next[l];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LAMBDAS; l++) begin
+      read_indexes[l*INDEX_WIDTH +: INDEX_WIDTH] = read_index[l];
+      search[l] = !aligned || !mask[l];
+    end
+  end
+
+  // alignment, mask and sequence
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      aligned <= 1'b0;
+      mask <= '0;
+      expected_sequence <= FIRST_SEQUENCE;
+      stalling <= 1'b0;
+      stall_cycles <= '0;
+      pending <= '0;
+      join_sequence <= '0;
+    end else begin
+      if (align) begin
+        aligned <= 1'b1;
+        mask <= search_mask;
+        expected_sequence <= FIRST_SEQUENCE;
+      end else if (lose) begin
+        aligned <= 1'b0;
+      end else if (take_training) begin
+        expected_sequence <= FIRST_SEQUENCE;
+      end else if (take_change) begin
+        mask <= candidate;
+        expected_sequence <= next_sequence(expected_sequence);
+      end
+
+      if (lose) begin
+        stalling <= 1'b0;
+      end else if (take_change && (added & ~join_found) != '0) begin
+        stalling <= 1'b1;
+        stall_cycles <= '0;
+        pending <= added & ~join_found;
+        join_sequence <= expected_sequence;
+      end else if (aligned && stalling) begin
+        pending <= pending_after;
+        stall_cycles <= stall_cycles + 1'b1;
+        if (pending_after == '0) begin
+          stalling <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // search state
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      search_active <= 1'b0;
+      search_age <= '0;
+      search_mask <= '0;
+      search_far_aligned <= 1'b0;
+      for (int l = 0; l < LAMBDAS; l++) begin
+        ages[l] <= AGE_NONE;
+      end
+    end else begin
+      if (aligned || search_decide) begin
+        search_active <= 1'b0;
+      end else if (search_start) begin
+        search_active <= 1'b1;
+        search_mask <= start_mask;
+        search_far_aligned <= start_flag;
+      end
+      if (search_start) begin
+        search_age <= INDEX_WIDTH'(1);
+      end else begin
+        search_age <= search_age + 1'b1;
+      end
+      for (int l = 0; l < LAMBDAS; l++) begin
+        if (effective_age[l] < AGE_NONE) begin
+          ages[l] <= effective_age[l] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // keys, word count and flit
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (align || take_change || take_training) begin
+        keys[l] <= key_seed(l);
+      end else if (collecting && (lane_data[l] || lane_skip[l])) begin
+        keys[l] <= key_next(keys[l]);
+      end
+    end
+    for (int s = 0; s < WORDS_PER_FLIT; s++) begin
+      if (slot_written[s]) begin
+        partial[s] <= slot_word[s];
+      end
+      if (s < word_count) begin
+        flit[s*WORD_WIDTH +: WORD_WIDTH] <= partial[s];
+      end else begin
+        flit[s*WORD_WIDTH +: WORD_WIDTH] <= slot_word[s];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      word_count <= '0;
+      flit_valid <= 1'b0;
+    end else begin
+      if (align || take_training || lose) begin
+        word_count <= '0;
+      end else if (collecting) begin
+        word_count <= total[SLOT_WIDTH-1:0];
+      end
+      flit_valid <= collecting && total[SLOT_WIDTH];
+    end
+  end
+
+  // events for the channel control
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      change_taken <= 1'b0;
+      change_removed <= '0;
+      change_added <= '0;
+      training_taken <= 1'b0;
+      training_far_aligned <= 1'b0;
+      error <= 1'b0;
+      dropped_words <= '0;
+    end else begin
+      change_taken <= take_change;
+      change_removed <= take_change ? removed : '0;
+      change_added <= take_change ? added : '0;
+      training_taken <= align || take_training;
+      training_far_aligned <= align ? search_far_aligned : far_flag;
+      error <= change_error || stall_error;
+      dropped_words <= dropped;
+    end
+  end
+
+endmodule
