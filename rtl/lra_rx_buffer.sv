@@ -41,7 +41,7 @@ module lra_rx_buffer
 
   // occupancy after this cycle's read
   assign after_read = occupancy - {{RX_BUFFER_AW{1'b0}}, read_active};
-  assign full_after_read = after_read[RX_BUFFER_AW];
+  assign full_after_read = after_read == (RX_BUFFER_AW + 1)'(RX_BUFFER_DEPTH);
   assign flit_written = rx_valid && !full_after_read;
   assign flit_dropped = rx_valid && full_after_read;
 
