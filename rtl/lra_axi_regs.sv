@@ -95,6 +95,8 @@ module lra_axi_regs
   logic rvalid_q;
   logic write_fire;
   logic read_fire;
+  logic write_error_q;
+  logic read_error_q;
 
   // decode
   logic write_global;
@@ -217,11 +219,13 @@ module lra_axi_regs
   // write response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_bresp <= RESP_OKAY;
+      write_error_q <= 1'b0;
     end else if (write_fire) begin
-      axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+      write_error_q <= !write_mapped;
     end
   end
+
+  assign axi_bresp = write_error_q ? RESP_SLVERR : RESP_OKAY;
 
   // global registers
   always_ff @(posedge clk) begin
@@ -347,10 +351,12 @@ module lra_axi_regs
       axi_rdata <= read_value;
     end
     if (!rst_n) begin
-      axi_rresp <= RESP_OKAY;
+      read_error_q <= 1'b0;
     end else if (read_fire) begin
-      axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      read_error_q <= !read_mapped;
     end
   end
+
+  assign axi_rresp = read_error_q ? RESP_SLVERR : RESP_OKAY;
 
 endmodule
