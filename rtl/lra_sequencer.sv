@@ -209,8 +209,9 @@ module lra_sequencer
     end
   end
 
-  // The request is cut at once by the asynchronously asserted reset, so a
-  // cfg_rst_n ends a retune even while the cfg clock is stopped.
+  // The request is cut by the asynchronously asserted reset after its
+  // register, so the controller sees it fall at the reset and not at the
+  // next cfg edge.
   assign pctl_req = pctl_req_q & {(CHANNELS * LAMBDAS){rst_n}};
 
   // lane requests
