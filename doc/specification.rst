@@ -53,13 +53,14 @@ Kind          Value
 ============  =====================================================================
 idle          ``64'h9C3B_5A17_E2D4_680F``
 skip          ``64'h5E81_C6A3_0B7F_D249``
-marker        ``{24'hB47D2E, flags[7:0], sequence[7:0], mask[7:0], check[15:0]}``
+marker        ``{16'hB47D, flags[7:0], request[7:0], sequence[7:0], mask[7:0], check[15:0]}``
 data          anything else, after scrambling
 ============  =====================================================================
 
 The marker's check field is a CRC-16 over bits 63:16, polynomial 0x1021,
 preset 0xFFFF, most significant bit first, with no final inversion. A word
-is a marker only if both the code and the check match. Flag bit 0
+is a marker only if both the code and the check match. The request field is
+the sender's own ``lane_request``, the lanes that end wants up. Flag bit 0
 (``aligned``) is meaningful in training markers only. The other flag bits are
 sent as zero and ignored. Sequence 0 is reserved for training markers, and
 lane-set changes are numbered 1 to 255, wrapping from 255 to 1.
@@ -81,11 +82,12 @@ If a scrambled data word would classify as idle, skip or marker on its lane,
 the transmitter sends the skip word there instead, advances that lane's key,
 sends idle on every higher lane of that cycle, and sends the data word in the
 next cycle. The receiver drops skip words and advances that lane's key. So
-every payload passes unchanged, including one that contains the codes. The
-chance that a given scrambled word is moved is about 2^-62 per word
-(three codes and a 2^-40 chance per word for the marker pattern). A word is
-stalled for good only if it collides on every lane's key in turn, which is
-far below any error rate of the link.
+every payload passes unchanged, including one that contains the codes. A
+scrambled word reads as a marker with a chance of 2^-32 (16 code bits and 16
+check bits) and as idle or skip with 2^-63, so at 4.5 x 10^9 words a second
+a channel sends about one skip word a second, which costs one core cycle. A
+word is stalled for good only if it collides on every lane's key in turn,
+which is far below any error rate of the link.
 
 Striping
 --------
@@ -125,39 +127,40 @@ the sticky receive error, and the receiver returns to searching (see link
 training).
 
 Both directions of a wavelength are cut by a retune, so a change always
-involves both ends. Each end keeps a target mask ``tx_target`` for its own
-transmitter, and sends a change whenever its transmit mask differs from the
-target and no change is in its idle tail. The target is updated on events:
+involves both ends. Each end announces its own lane request in every marker,
+and keeps the far end's last announced request (``far_request``, all ones
+after reset). The target mask of its transmitter is
 
-=======================================================  ==================================
-Event                                                    Update
-=======================================================  ==================================
-local ``lane_request[l]`` falls (local drain)            ``tx_target[l] = 0``
-local ``lane_request[l]`` rises (local readmit)          ``tx_target[l] = 1``
-receiver takes a change that removes lane l              ``tx_target[l] = 0``
-receiver takes a change that adds lane l                 ``tx_target[l] = lane_request[l]``
-receiver takes a training marker (link-up)               ``tx_target = lane_request``
-=======================================================  ==================================
+``tx_target = lane_request & far_request``
+
+and the transmitter sends a change whenever its transmit mask differs from
+the target and no change is in its idle tail. The target is a function of the
+two requests, not of the changes received, so a stale answer never starts
+another change.
 
 A retune of lane 3 started at end A then runs as follows. A drops lane 3 from
-its request, and its transmitter sends a drain marker. B's receiver takes it,
-so B's target loses lane 3 and B's transmitter sends its own drain marker. A's
-receiver takes that. Only when lane 3 is out of both A's transmit mask and
-A's receive mask does A's sequencer raise ``pctl_req``, so no word in either
-direction is on the lane during the retune. When the photonics controller
-acknowledges, A requests lane 3 again and sends a join marker. B's receiver
-aligns lane 3, B's target gains lane 3 (B's own request allows it) and B sends
-a join marker. The retune ends when lane 3 is in both of A's masks. A change
-taken at the end that started it changes nothing further, so the exchange
-stops after one marker each way. The same rule serves a loopback, where an
-end's own marker switches its receiver.
+its request, so its target loses lane 3 and its transmitter sends a drain
+marker that announces the new request. B's receiver takes it, B's
+``far_request`` loses lane 3, so B's target does too and B's transmitter sends
+its own drain marker. A's receiver takes that. Only when lane 3 is out of both
+A's transmit mask and A's receive mask does A's sequencer raise ``pctl_req``,
+so no word in either direction is on the lane during the retune. When the
+photonics controller acknowledges, A requests lane 3 again and sends a join
+marker that announces it. B's receiver aligns lane 3, B's target gains lane 3
+(B's own request allows it) and B sends a join marker. The retune ends when
+lane 3 is in both of A's masks. B's markers announce B's unchanged request, so
+A's target stays as it is and the exchange stops after one marker each way,
+even when A readmits the lane before B's drain answer has arrived. In a
+loopback an end's own markers set its ``far_request``, and its target is its
+own request.
 
 Link training
 -------------
 
 After reset, and whenever the receiver loses alignment, the transmitter is in
-training. It sends a training marker (sequence 0, its target mask, flag
-``aligned`` equal to its receiver's state) on every lane of the target, then
+training. It sends a training marker (sequence 0, its target mask, its lane
+request, flag ``aligned`` equal to its receiver's state) on every lane of the
+target, then
 ``TRAIN_INTERVAL - 1`` idle cycles, and repeats. Every training marker seeds
 the lane keys at both ends.
 
