@@ -46,18 +46,21 @@ module lra_channel
   logic retrain_q;
 
   // receive lanes
-  logic [WORD_WIDTH-1:0] rx_word [LAMBDAS];
-  logic [WORD_WIDTH-1:0] rx_other_word [LAMBDAS];
+  logic [WORD_WIDTH-1:0] rx_pair [LAMBDAS];
+  logic [WORD_WIDTH-1:0] rx_slipped_pair [LAMBDAS];
+  logic [LAMBDAS-1:0] slip;
   logic [WORD_WIDTH-1:0] entry_word [LAMBDAS];
   logic [1:0] entry_kind [LAMBDAS];
   logic [LAMBDAS-1:0] slip_toggle;
   logic [LAMBDAS-1:0] search;
   logic [INDEX_WIDTH-1:0] write_index;
-  logic [LAMBDAS*INDEX_WIDTH-1:0] read_indexes;
+  logic [LAMBDAS*DESKEW_DEPTH-1:0] read_selects;
   logic [LAMBDAS*WORD_WIDTH-1:0] read_words;
   logic [LAMBDAS*2-1:0] read_kinds;
-  logic [LAMBDAS*DESKEW_DEPTH*FIELDS_WIDTH-1:0] entry_fields;
+  logic [LAMBDAS*DESKEW_DEPTH*8-1:0] entry_sequences;
   logic [LAMBDAS*DESKEW_DEPTH*2-1:0] entry_kinds;
+  logic [LAMBDAS*FIELDS_WIDTH-1:0] newest_fields;
+  logic [LAMBDAS*2-1:0] newest_kinds;
 
   // receiver to control
   logic collect_aligned;
@@ -124,13 +127,15 @@ module lra_channel
       .core_rst_n(core_rst_n_q),
       .phy_data(phy_rx_data[l*PHY_WIDTH +: PHY_WIDTH]),
       .slip_toggle(slip_toggle[l]),
-      .word(rx_word[l]),
-      .other_word(rx_other_word[l])
+      .slip(slip[l]),
+      .pair(rx_pair[l]),
+      .slipped_pair(rx_slipped_pair[l])
     );
 
     lra_marker_detect u_marker_detect (
-      .word(rx_word[l]),
-      .other_word(rx_other_word[l]),
+      .pair(rx_pair[l]),
+      .slipped_pair(rx_slipped_pair[l]),
+      .slip(slip[l]),
       .search(search[l]),
       .entry_word(entry_word[l]),
       .entry_kind(entry_kind[l]),
@@ -143,11 +148,13 @@ module lra_channel
       .write_index(write_index),
       .write_word(entry_word[l]),
       .write_kind(entry_kind[l]),
-      .read_index(read_indexes[l*INDEX_WIDTH +: INDEX_WIDTH]),
+      .read_select(read_selects[l*DESKEW_DEPTH +: DESKEW_DEPTH]),
       .read_word(read_words[l*WORD_WIDTH +: WORD_WIDTH]),
       .read_kind(read_kinds[l*2 +: 2]),
-      .entry_fields(entry_fields[l*DESKEW_DEPTH*FIELDS_WIDTH +: DESKEW_DEPTH*FIELDS_WIDTH]),
-      .entry_kinds(entry_kinds[l*DESKEW_DEPTH*2 +: DESKEW_DEPTH*2])
+      .entry_sequences(entry_sequences[l*DESKEW_DEPTH*8 +: DESKEW_DEPTH*8]),
+      .entry_kinds(entry_kinds[l*DESKEW_DEPTH*2 +: DESKEW_DEPTH*2]),
+      .newest_fields(newest_fields[l*FIELDS_WIDTH +: FIELDS_WIDTH]),
+      .newest_kind(newest_kinds[l*2 +: 2])
     );
 
     lra_tx_gearbox u_tx_gearbox (
@@ -164,10 +171,12 @@ module lra_channel
     .core_rst_n(core_rst_n_q),
     .read_words(read_words),
     .read_kinds(read_kinds),
-    .entry_fields(entry_fields),
+    .entry_sequences(entry_sequences),
     .entry_kinds(entry_kinds),
+    .newest_fields(newest_fields),
+    .newest_kinds(newest_kinds),
     .write_index(write_index),
-    .read_indexes(read_indexes),
+    .read_selects(read_selects),
     .search(search),
     .flit(rx_flit),
     .flit_valid(rx_valid),

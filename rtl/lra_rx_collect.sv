@@ -15,10 +15,12 @@ module lra_rx_collect
   input  logic core_rst_n,
   input  logic [LAMBDAS*WORD_WIDTH-1:0] read_words,
   input  logic [LAMBDAS*2-1:0] read_kinds,
-  input  logic [LAMBDAS*DESKEW_DEPTH*FIELDS_WIDTH-1:0] entry_fields,
+  input  logic [LAMBDAS*DESKEW_DEPTH*8-1:0] entry_sequences,
   input  logic [LAMBDAS*DESKEW_DEPTH*2-1:0] entry_kinds,
+  input  logic [LAMBDAS*FIELDS_WIDTH-1:0] newest_fields,
+  input  logic [LAMBDAS*2-1:0] newest_kinds,
   output logic [INDEX_WIDTH-1:0] write_index,
-  output logic [LAMBDAS*INDEX_WIDTH-1:0] read_indexes,
+  output logic [LAMBDAS*DESKEW_DEPTH-1:0] read_selects,
   output logic [LAMBDAS-1:0] search,
   output logic [FLIT_WIDTH-1:0] flit,
   output logic flit_valid,
@@ -50,7 +52,9 @@ module lra_rx_collect
   logic [7:0] expected_sequence;
   logic [INDEX_WIDTH-1:0] offsets [LAMBDAS];
   logic [INDEX_WIDTH-1:0] read_index [LAMBDAS];
+  logic [DESKEW_DEPTH-1:0] read_select [LAMBDAS];
   logic [WORD_WIDTH-1:0] keys [LAMBDAS];
+  logic reseed;
   logic [SLOT_WIDTH-1:0] word_count;
   logic [WORD_WIDTH-1:0] partial [WORDS_PER_FLIT];
 
@@ -78,13 +82,13 @@ module lra_rx_collect
   logic [LAMBDAS-1:0] lane_skip;
   logic [LAMBDAS-1:0] lane_training;
   logic [LAMBDAS-1:0] lane_vote;
-  logic [LAMBDAS-1:0] lane_match;
   logic [LAMBDAS-1:0] lane_mask_agrees;
 
   // ring entries
   logic [INDEX_WIDTH-1:0] newest_index;
   word_kind_t entry_kind [LAMBDAS][DESKEW_DEPTH];
-  logic [FIELDS_WIDTH-1:0] entry_field [LAMBDAS][DESKEW_DEPTH];
+  logic [7:0] entry_sequence [LAMBDAS][DESKEW_DEPTH];
+  word_kind_t newest_kind [LAMBDAS];
   logic [LAMBDAS-1:0] newest_marker;
   logic [LAMBDAS-1:0] newest_data;
   logic [LAMBDAS-1:0] newest_training;
@@ -97,8 +101,10 @@ module lra_rx_collect
   logic any_marker;
   logic any_training;
   logic [COUNT_WIDTH-1:0] lane_count;
-  logic [COUNT_WIDTH-1:0] vote_count [LAMBDAS];
-  logic [COUNT_WIDTH-1:0] match_count;
+  logic [COUNT_WIDTH-1:0] majority_threshold;
+  logic [COUNT_WIDTH-1:0] agreement [LAMBDAS];
+  logic [LAMBDAS-1:0] lane_majority;
+  logic [INDEX_WIDTH-1:0] lane_shift [LAMBDAS];
   logic [LAMBDAS-1:0] candidate;
   logic majority;
   logic take_change;
@@ -111,6 +117,7 @@ module lra_rx_collect
 
   // join and drain
   logic [LAMBDAS-1:0] join_found;
+  logic [INDEX_WIDTH-1:0] join_index [LAMBDAS];
   logic [INDEX_WIDTH-1:0] join_offset [LAMBDAS];
   logic [INDEX_WIDTH-1:0] drain_shift;
   logic [LAMBDAS-1:0] stall_hit;
@@ -136,6 +143,7 @@ module lra_rx_collect
   logic [LAMBDAS-1:0] taken;
   logic [POSITION_WIDTH-1:0] position [LAMBDAS];
   logic [POSITION_WIDTH-1:0] total;
+  logic [WORD_WIDTH-1:0] current_key [LAMBDAS];
   logic [WORD_WIDTH-1:0] descrambled [LAMBDAS];
   logic [WORD_WIDTH-1:0] slot_word [WORDS_PER_FLIT];
   logic [WORDS_PER_FLIT-1:0] slot_written;
@@ -145,6 +153,7 @@ module lra_rx_collect
 
   // offsets for the next cycle
   logic [INDEX_WIDTH-1:0] offsets_next [LAMBDAS];
+  logic [INDEX_WIDTH-1:0] read_index_next [LAMBDAS];
 
   // unpack the read side and the rings
   always_comb begin
@@ -157,13 +166,14 @@ module lra_rx_collect
       lane_mask[l] = lane_word[l][23:16];
       for (int e = 0; e < DESKEW_DEPTH; e++) begin
         entry_kind[l][e] = word_kind_t'(entry_kinds[(l*DESKEW_DEPTH + e)*2 +: 2]);
-        entry_field[l][e] = entry_fields[(l*DESKEW_DEPTH + e)*FIELDS_WIDTH +: FIELDS_WIDTH];
+        entry_sequence[l][e] = entry_sequences[(l*DESKEW_DEPTH + e)*8 +: 8];
       end
-      newest_marker[l] = entry_kind[l][newest_index] == WORD_MARKER;
-      newest_data[l] = entry_kind[l][newest_index] == WORD_DATA;
-      newest_sequence[l] = entry_field[l][newest_index][SEQUENCE_LSB +: 8];
-      newest_mask[l] = entry_field[l][newest_index][MASK_LSB +: LAMBDAS];
-      newest_flag[l] = entry_field[l][newest_index][FLAGS_LSB + MARKER_FLAG_ALIGNED];
+      newest_kind[l] = word_kind_t'(newest_kinds[l*2 +: 2]);
+      newest_marker[l] = newest_kind[l] == WORD_MARKER;
+      newest_data[l] = newest_kind[l] == WORD_DATA;
+      newest_sequence[l] = newest_fields[l*FIELDS_WIDTH + SEQUENCE_LSB +: 8];
+      newest_mask[l] = newest_fields[l*FIELDS_WIDTH + MASK_LSB +: LAMBDAS];
+      newest_flag[l] = newest_fields[l*FIELDS_WIDTH + FLAGS_LSB + MARKER_FLAG_ALIGNED];
       newest_training[l] = newest_marker[l] && newest_sequence[l] == 8'd0;
     end
   end
@@ -185,22 +195,35 @@ module lra_rx_collect
     any_training = |lane_training;
   end
 
-  // A majority that agrees on one mask also wins every bit of it, so the
-  // bitwise majority is the only mask that can have a majority.
+  // Each voting lane counts the voting lanes that carry its own mask. Lanes
+  // whose count is a majority all carry the same mask, so their masks, and the
+  // drain shifts worked out for them in advance, can simply be ORed.
   always_comb begin
-    for (int b = 0; b < LAMBDAS; b++) begin
-      vote_count[b] = '0;
-      for (int l = 0; l < LAMBDAS; l++) begin
-        vote_count[b] = vote_count[b] + COUNT_WIDTH'(lane_vote[l] && lane_mask[l][b]);
-      end
-      candidate[b] = {vote_count[b], 1'b0} > {1'b0, lane_count};
-    end
-    match_count = '0;
+    majority_threshold = COUNT_WIDTH'(lane_count >> 1) + COUNT_WIDTH'(1);
     for (int l = 0; l < LAMBDAS; l++) begin
-      lane_match[l] = lane_vote[l] && lane_mask[l] == candidate;
-      match_count = match_count + COUNT_WIDTH'(lane_match[l]);
+      agreement[l] = '0;
+      for (int j = 0; j < LAMBDAS; j++) begin
+        agreement[l] = agreement[l] + COUNT_WIDTH'(lane_vote[l] && lane_vote[j] && lane_mask[l] == lane_mask[j]);
+      end
+      lane_majority[l] = agreement[l] >= majority_threshold;
+      lane_shift[l] = LAST_OFFSET;
+      for (int o = DESKEW_DEPTH - 1; o >= 0; o--) begin
+        for (int k = 0; k < LAMBDAS; k++) begin
+          if (lane_mask[l][k] && offsets[k] == INDEX_WIDTH'(o)) begin
+            lane_shift[l] = INDEX_WIDTH'(o);
+          end
+        end
+      end
     end
-    majority = {match_count, 1'b0} > {1'b0, lane_count};
+    majority = |lane_majority;
+    candidate = '0;
+    drain_shift = '0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (lane_majority[l]) begin
+        candidate = candidate | lane_mask[l];
+        drain_shift = drain_shift | lane_shift[l];
+      end
+    end
     far_flag = &(lane_flag | ~mask);
     take_change = reading && any_marker && !any_training && majority && candidate != '0;
     change_error = reading && any_marker && !any_training && !(majority && candidate != '0);
@@ -210,27 +233,19 @@ module lra_rx_collect
     removed = mask & ~candidate;
   end
 
-  // joining markers already in the rings, and the drain re-base
+  // A joining lane's marker is found by its sequence number alone, because
+  // no number comes twice within the ring. Read from the next entry onwards.
   always_comb begin
     for (int l = 0; l < LAMBDAS; l++) begin
       join_found[l] = 1'b0;
-      join_offset[l] = '0;
-      for (int o = DESKEW_DEPTH - 1; o >= 0; o--) begin
-        if (entry_kind[l][newest_index - INDEX_WIDTH'(o)] == WORD_MARKER
-            && entry_field[l][newest_index - INDEX_WIDTH'(o)][SEQUENCE_LSB +: 8] == expected_sequence
-            && entry_field[l][newest_index - INDEX_WIDTH'(o)][MASK_LSB +: LAMBDAS] == candidate) begin
+      join_index[l] = '0;
+      for (int e = 0; e < DESKEW_DEPTH; e++) begin
+        if (entry_kind[l][e] == WORD_MARKER && entry_sequence[l][e] == expected_sequence) begin
           join_found[l] = 1'b1;
-          join_offset[l] = INDEX_WIDTH'(o);
+          join_index[l] = join_index[l] | INDEX_WIDTH'(e);
         end
       end
-    end
-    drain_shift = LAST_OFFSET;
-    for (int o = DESKEW_DEPTH - 1; o >= 0; o--) begin
-      for (int l = 0; l < LAMBDAS; l++) begin
-        if (candidate[l] && offsets[l] == INDEX_WIDTH'(o)) begin
-          drain_shift = INDEX_WIDTH'(o);
-        end
-      end
+      join_offset[l] = newest_index - join_index[l];
     end
   end
 
@@ -286,7 +301,8 @@ module lra_rx_collect
       position[l] = {1'b0, word_count} + POSITION_WIDTH'(data_count);
       data_count = data_count + COUNT_WIDTH'(taken[l]);
       newest_data_count = newest_data_count + COUNT_WIDTH'(mask[l] && newest_data[l]);
-      descrambled[l] = lane_word[l] ^ keys[l];
+      current_key[l] = reseed ? key_seed(l) : keys[l];
+      descrambled[l] = lane_word[l] ^ current_key[l];
     end
     total = {1'b0, word_count} + POSITION_WIDTH'(data_count);
     for (int s = 0; s < WORDS_PER_FLIT; s++) begin
@@ -327,27 +343,35 @@ module lra_rx_collect
     return count;
   endfunction
 
-  // deskew offsets
+  // Deskew offsets and read indexes. The read index of the next cycle is the
+  // write index less the offset; every choice is formed ahead of the late
+  // marker decision, which only selects among them.
   always_comb begin
     for (int l = 0; l < LAMBDAS; l++) begin
       offsets_next[l] = offsets[l];
+      read_index_next[l] = write_index - offsets[l];
       if (align) begin
         if (search_mask[l]) begin
           offsets_next[l] = INDEX_WIDTH'(effective_age[l] - minimum_age);
         end else begin
           offsets_next[l] = '0;
         end
+        read_index_next[l] = write_index - offsets_next[l];
       end else if (take_change) begin
         if (added == '0) begin
           offsets_next[l] = offsets[l] - drain_shift;
+          read_index_next[l] = write_index - offsets[l] + drain_shift;
         end else if (added[l]) begin
           offsets_next[l] = join_offset[l];
+          read_index_next[l] = join_index[l] + 1'b1;
         end
       end else if (aligned && stalling) begin
         if (pending[l] && stall_hit[l]) begin
           offsets_next[l] = '0;
+          read_index_next[l] = write_index;
         end else if (!pending[l]) begin
           offsets_next[l] = offsets[l] + 1'b1;
+          read_index_next[l] = read_index[l];
         end
       end
     end
@@ -360,19 +384,21 @@ module lra_rx_collect
       for (int l = 0; l < LAMBDAS; l++) begin
         offsets[l] <= '0;
         read_index[l] <= '0;
+        read_select[l] <= DESKEW_DEPTH'(1);
       end
     end else begin
       write_index <= write_index + 1'b1;
       for (int l = 0; l < LAMBDAS; l++) begin
         offsets[l] <= offsets_next[l];
-        read_index[l] <= write_index - offsets_next[l];
+        read_index[l] <= read_index_next[l];
+        read_select[l] <= DESKEW_DEPTH'(1) << read_index_next[l];
       end
     end
   end
 
   always_comb begin
     for (int l = 0; l < LAMBDAS; l++) begin
-      read_indexes[l*INDEX_WIDTH +: INDEX_WIDTH] = read_index[l];
+      read_selects[l*DESKEW_DEPTH +: DESKEW_DEPTH] = read_select[l];
       search[l] = !aligned || !mask[l];
     end
   end
@@ -449,13 +475,23 @@ module lra_rx_collect
     end
   end
 
+  // A key taken from a marker cycle is the seed, which the next cycle reads in
+  // place of the key register. The late marker decision so drives one flop.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reseed <= 1'b0;
+    end else begin
+      reseed <= align || take_change || take_training;
+    end
+  end
+
   // keys, word count and flit
   always_ff @(posedge core_clk) begin
     for (int l = 0; l < LAMBDAS; l++) begin
-      if (align || take_change || take_training) begin
-        keys[l] <= key_seed(l);
-      end else if (collecting && (lane_data[l] || lane_skip[l])) begin
-        keys[l] <= key_next(keys[l]);
+      if (collecting && (lane_data[l] || lane_skip[l])) begin
+        keys[l] <= key_next(current_key[l]);
+      end else begin
+        keys[l] <= current_key[l];
       end
     end
     for (int s = 0; s < WORDS_PER_FLIT; s++) begin

@@ -1,6 +1,7 @@
 // RX gearbox of one lane: PHY input register and two PHY words per core word.
 // Without slip the core word is the pair of this core cycle; with slip it is
-// the second word of the previous cycle and the first of this one.
+// the second word of the previous cycle and the first of this one. Both
+// pairings go out, because a searching lane looks for markers in each.
 module lra_rx_gearbox
   import lra_pkg::*;
 (
@@ -9,16 +10,14 @@ module lra_rx_gearbox
   input  logic core_rst_n,
   input  logic [PHY_WIDTH-1:0] phy_data,
   input  logic slip_toggle,
-  output logic [WORD_WIDTH-1:0] word,
-  output logic [WORD_WIDTH-1:0] other_word
+  output logic slip,
+  output logic [WORD_WIDTH-1:0] pair,
+  output logic [WORD_WIDTH-1:0] slipped_pair
 );
 
   logic [PHY_WIDTH-1:0] phy_word;
   logic [PHY_WIDTH-1:0] previous_word;
-  logic [WORD_WIDTH-1:0] pair;
   logic [PHY_WIDTH-1:0] previous_high;
-  logic [WORD_WIDTH-1:0] slipped;
-  logic slip;
 
   // lane domain
   always_ff @(posedge lane_clk) begin
@@ -40,8 +39,6 @@ module lra_rx_gearbox
     end
   end
 
-  assign slipped = {pair[PHY_WIDTH-1:0], previous_high};
-  assign word = slip ? slipped : pair;
-  assign other_word = slip ? pair : slipped;
+  assign slipped_pair = {pair[PHY_WIDTH-1:0], previous_high};
 
 endmodule

@@ -1,9 +1,9 @@
-// TX flit FIFO and compaction crossbar. Flits wait in a shift FIFO whose two
-// oldest entries form a 16-word window. In a data cycle we rotate the window by
-// the word count, give the next words to the active lanes from the lowest lane
-// up and scramble each with its lane key. A scrambled word that would read as a
-// code goes out as a skip word with idle above it and is sent again in the next
-// cycle, so the word count and the FIFO advance by the words really sent.
+// TX flit FIFO and compaction crossbar. Flits wait in a shift FIFO, and a
+// 16-word window over its oldest flits is rotated by the word count and placed
+// on the active lanes from the lowest lane up, each word scrambled with its
+// lane key. A scrambled word that would read as a code goes out as a skip word
+// with idle above it and is sent again in the next cycle, so the word count
+// advances by the words really sent, in the same cycle.
 module lra_tx_stripe
   import lra_pkg::*;
 (
@@ -30,6 +30,8 @@ module lra_tx_stripe
   logic [FLIT_WIDTH-1:0] entries [TX_FIFO_DEPTH];
   logic [LEVEL_WIDTH-1:0] level;
   logic [SLOT_WIDTH-1:0] word_count;
+  logic [WORDS_PER_FLIT-1:0] word_select;
+  logic consumed;
   logic [WORD_WIDTH-1:0] keys [LAMBDAS];
 
   logic [WORD_WIDTH-1:0] window [WINDOW_WORDS];
@@ -40,6 +42,7 @@ module lra_tx_stripe
   logic [WORD_WIDTH-1:0] lane_data [LAMBDAS];
   logic [LAMBDAS-1:0] lane_valid;
   logic [WORD_WIDTH-1:0] scrambled [LAMBDAS];
+  word_kind_t scrambled_kind [LAMBDAS];
   logic [LAMBDAS-1:0] collision;
   logic [LAMBDAS-1:0] first_collision;
   logic [LAMBDAS-1:0] sent;
@@ -48,12 +51,18 @@ module lra_tx_stripe
   logic [POSITION_WIDTH-1:0] valid_count;
   logic [POSITION_WIDTH-1:0] collision_position;
   logic [POSITION_WIDTH-1:0] end_position;
-  logic pop;
+  logic complete;
 
-  // two oldest flits as one window of words
+  // A flit that was finished in the last cycle still holds the head entry and
+  // leaves the FIFO now. The pop is a register, so the late end of the skip
+  // rule drives one flop and not the shift of every entry.
   always_comb begin
     for (int w = 0; w < WINDOW_WORDS; w++) begin
-      window[w] = entries[w / WORDS_PER_FLIT][(w % WORDS_PER_FLIT)*WORD_WIDTH +: WORD_WIDTH];
+      if (consumed) begin
+        window[w] = entries[w / WORDS_PER_FLIT + 1][(w % WORDS_PER_FLIT)*WORD_WIDTH +: WORD_WIDTH];
+      end else begin
+        window[w] = entries[w / WORDS_PER_FLIT][(w % WORDS_PER_FLIT)*WORD_WIDTH +: WORD_WIDTH];
+      end
     end
   end
 
@@ -62,14 +71,14 @@ module lra_tx_stripe
     for (int i = 0; i < LAMBDAS; i++) begin
       rotated[i] = '0;
       for (int c = 0; c < WORDS_PER_FLIT; c++) begin
-        if (word_count == SLOT_WIDTH'(c)) begin
-          rotated[i] = window[i + c];
+        if (word_select[c]) begin
+          rotated[i] = rotated[i] | window[i + c];
         end
       end
       if (int'(word_count) + i < WORDS_PER_FLIT) begin
-        rotated_valid[i] = level != '0;
+        rotated_valid[i] = level > LEVEL_WIDTH'(consumed);
       end else begin
-        rotated_valid[i] = level > LEVEL_WIDTH'(1);
+        rotated_valid[i] = level > LEVEL_WIDTH'(consumed) + LEVEL_WIDTH'(1);
       end
     end
   end
@@ -94,11 +103,19 @@ module lra_tx_stripe
   end
 
   // scramble and apply the skip rule
+  for (genvar l = 0; l < LAMBDAS; l++) begin : g_classify
+    assign scrambled[l] = lane_data[l] ^ keys[l];
+
+    lra_word_classify u_word_classify (
+      .word(scrambled[l]),
+      .kind(scrambled_kind[l])
+    );
+  end
+
   always_comb begin
     any_collision = 1'b0;
     for (int l = 0; l < LAMBDAS; l++) begin
-      scrambled[l] = lane_data[l] ^ keys[l];
-      collision[l] = lane_valid[l] && classify_word(scrambled[l]) != WORD_DATA;
+      collision[l] = lane_valid[l] && scrambled_kind[l] != WORD_DATA;
       first_collision[l] = collision[l] && !any_collision;
       sent[l] = lane_valid[l] && !collision[l] && !any_collision;
       any_collision = any_collision || collision[l];
@@ -121,7 +138,7 @@ module lra_tx_stripe
     end else begin
       end_position = {1'b0, word_count} + valid_count;
     end
-    pop = send_data && end_position[SLOT_WIDTH];
+    complete = send_data && end_position[SLOT_WIDTH];
   end
 
   // lane word register
@@ -156,23 +173,28 @@ module lra_tx_stripe
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       word_count <= '0;
+      word_select <= WORDS_PER_FLIT'(1);
+      consumed <= 1'b0;
       level <= '0;
       credit <= 1'b0;
     end else begin
       if (restart) begin
         word_count <= '0;
+        word_select <= WORDS_PER_FLIT'(1);
       end else if (send_data) begin
         word_count <= end_position[SLOT_WIDTH-1:0];
+        word_select <= WORDS_PER_FLIT'(1) << end_position[SLOT_WIDTH-1:0];
       end
-      level <= level + LEVEL_WIDTH'(flit_valid) - LEVEL_WIDTH'(pop);
-      credit <= pop;
+      consumed <= complete;
+      level <= level + LEVEL_WIDTH'(flit_valid) - LEVEL_WIDTH'(consumed);
+      credit <= complete;
     end
   end
 
-  // The pop decision arrives last, so it selects between two ready inputs.
+  // shift FIFO
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < TX_FIFO_DEPTH; i++) begin
-      if (pop) begin
+      if (consumed) begin
         if (flit_valid && level == LEVEL_WIDTH'(i + 1)) begin
           entries[i] <= flit;
         end else if (i + 1 < TX_FIFO_DEPTH) begin
