@@ -396,10 +396,12 @@ module lra_rx_collect
     end
   end
 
+  // A joining lane that is still awaited keeps searching, because its word
+  // alignment may have changed while it was out.
   always_comb begin
     for (int l = 0; l < LAMBDAS; l++) begin
       read_selects[l*DESKEW_DEPTH +: DESKEW_DEPTH] = read_select[l];
-      search[l] = !aligned || !mask[l];
+      search[l] = !aligned || !mask[l] || (stalling && pending[l]);
     end
   end
 
