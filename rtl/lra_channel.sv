@@ -75,6 +75,7 @@ module lra_channel
 
   // control to transmitter
   logic [LAMBDAS-1:0] stripe_mask;
+  logic [LAMBDAS-1:0] stripe_mask_next;
   logic send_data;
   logic send_marker;
   logic restart;
@@ -206,6 +207,7 @@ module lra_channel
     .rx_error(collect_error),
     .rx_dropped(collect_dropped),
     .mask(stripe_mask),
+    .mask_next(stripe_mask_next),
     .send_data(send_data),
     .send_marker(send_marker),
     .restart(restart),
@@ -226,6 +228,7 @@ module lra_channel
     .flit(tx_flit_q),
     .flit_valid(tx_valid_q),
     .mask(stripe_mask),
+    .mask_next(stripe_mask_next),
     .send_data(send_data),
     .send_marker(send_marker),
     .restart(restart),

@@ -23,6 +23,7 @@ module lra_channel_ctrl
   input  logic rx_error,
   input  logic [DROPPED_WIDTH-1:0] rx_dropped,
   output logic [LAMBDAS-1:0] mask,
+  output logic [LAMBDAS-1:0] mask_next,
   output logic send_data,
   output logic send_marker,
   output logic restart,
@@ -73,6 +74,7 @@ module lra_channel_ctrl
     marker_sequence = tx_run ? sequence_number : 8'd0;
     marker_word = make_marker(marker_flags, marker_sequence, target);
     marker_lanes = tx_run ? (mask | target) : target;
+    mask_next = (change || training_marker) ? target : mask;
   end
 
   // transmit target
@@ -104,6 +106,7 @@ module lra_channel_ctrl
       sequence_number <= FIRST_SEQUENCE;
       tail <= '0;
     end else begin
+      mask <= mask_next;
       target <= target_next;
       request_before <= lane_request;
       if (training_taken) begin
@@ -117,7 +120,6 @@ module lra_channel_ctrl
           confirmed <= '0;
           tail <= '0;
         end else if (change) begin
-          mask <= target;
           sequence_number <= next_sequence(sequence_number);
           tail <= drain_only ? TAIL_WIDTH'(DRAIN_IDLE_CYCLES) : '0;
         end else if (tail != '0) begin
@@ -129,7 +131,6 @@ module lra_channel_ctrl
       end else begin
         timer <= timer + 1'b1;
         if (training_marker) begin
-          mask <= target;
           if (!confirm) begin
             confirmed <= '0;
           end else if (confirmed == CONFIRM_WIDTH'(TRAIN_CONFIRM - 1)) begin

@@ -38,8 +38,9 @@ module lra_rx_collect
   localparam int SLOT_WIDTH = $clog2(WORDS_PER_FLIT);
   localparam int POSITION_WIDTH = SLOT_WIDTH + 1;
   localparam int COUNT_WIDTH = $clog2(LAMBDAS + 1);
-  localparam int AGE_WIDTH = $clog2(DESKEW_DEPTH + 1);
-  localparam logic [AGE_WIDTH-1:0] AGE_NONE = AGE_WIDTH'(DESKEW_DEPTH);
+  localparam int AGE_WIDTH = $clog2(DESKEW_DEPTH + 2);
+  localparam logic [AGE_WIDTH-1:0] AGE_LAST = AGE_WIDTH'(DESKEW_DEPTH);
+  localparam logic [AGE_WIDTH-1:0] AGE_NONE = AGE_WIDTH'(DESKEW_DEPTH + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_OFFSET = INDEX_WIDTH'(DESKEW_DEPTH - 1);
   localparam logic [7:0] FIRST_SEQUENCE = 8'd1;
 
@@ -60,7 +61,7 @@ module lra_rx_collect
 
   // search state
   logic search_active;
-  logic [INDEX_WIDTH-1:0] search_age;
+  logic [AGE_WIDTH-1:0] search_age;
   logic [LAMBDAS-1:0] search_mask;
   logic search_far_aligned;
   logic [AGE_WIDTH-1:0] ages [LAMBDAS];
@@ -131,7 +132,7 @@ module lra_rx_collect
   logic start_flag;
   logic [LAMBDAS-1:0] current_mask;
   logic [LAMBDAS-1:0] fresh;
-  logic [AGE_WIDTH-1:0] effective_age [LAMBDAS];
+  logic [AGE_WIDTH-1:0] age_next [LAMBDAS];
   logic search_decide;
   logic search_complete;
   logic [AGE_WIDTH-1:0] minimum_age;
@@ -141,7 +142,8 @@ module lra_rx_collect
   // collection
   logic collecting;
   logic [LAMBDAS-1:0] taken;
-  logic [POSITION_WIDTH-1:0] position [LAMBDAS];
+  logic [WORDS_PER_FLIT-1:0] slot;
+  logic [WORDS_PER_FLIT-1:0] lane_slot [LAMBDAS];
   logic [POSITION_WIDTH-1:0] total;
   logic [WORD_WIDTH-1:0] current_key [LAMBDAS];
   logic [WORD_WIDTH-1:0] descrambled [LAMBDAS];
@@ -262,7 +264,11 @@ module lra_rx_collect
     stall_error = aligned && stalling && (stall_overflow || (pending_after != '0 && stall_cycles == INDEX_WIDTH'(2)));
   end
 
-  // search for a training marker on every lane of its mask
+  // Search for a training marker on every lane of its mask. A lane's age is
+  // how many entries back its last such marker lies. We decide from the
+  // registered ages once the first marker is four entries back: every lane of
+  // the mask must then be one to four entries back, and each lane reads from
+  // its age less the smallest age, so the latest lane reads at offset zero.
   always_comb begin
     search_start = !aligned && !search_active && newest_training != '0;
     start_mask = '0;
@@ -278,27 +284,38 @@ module lra_rx_collect
     minimum_age = AGE_NONE;
     for (int l = 0; l < LAMBDAS; l++) begin
       fresh[l] = newest_training[l] && newest_mask[l] == current_mask;
-      effective_age[l] = fresh[l] ? '0 : ages[l];
-      if (search_mask[l] && effective_age[l] == AGE_NONE) begin
+      if (fresh[l]) begin
+        age_next[l] = AGE_WIDTH'(1);
+      end else if (ages[l] == AGE_NONE) begin
+        age_next[l] = AGE_NONE;
+      end else begin
+        age_next[l] = ages[l] + 1'b1;
+      end
+      if (search_mask[l] && ages[l] == AGE_NONE) begin
         search_complete = 1'b0;
       end
-      if (search_mask[l] && effective_age[l] < minimum_age) begin
-        minimum_age = effective_age[l];
+      if (search_mask[l] && ages[l] < minimum_age) begin
+        minimum_age = ages[l];
       end
     end
-    search_decide = !aligned && search_active && search_age == LAST_OFFSET;
+    search_decide = !aligned && search_active && search_age == AGE_LAST;
     align = search_decide && search_complete;
     lose = change_error || training_mismatch || stall_error;
   end
 
-  // collection crossbar
+  // Collection crossbar. Each lane's flit slot is a one-hot that starts at
+  // the word count and rotates by one past every lane that delivers a word.
   always_comb begin
     collecting = reading && !any_marker;
     taken = collecting ? lane_data : '0;
     data_count = '0;
     newest_data_count = '0;
+    slot = WORDS_PER_FLIT'(1) << word_count;
     for (int l = 0; l < LAMBDAS; l++) begin
-      position[l] = {1'b0, word_count} + POSITION_WIDTH'(data_count);
+      lane_slot[l] = slot;
+      if (taken[l]) begin
+        slot = {slot[WORDS_PER_FLIT-2:0], slot[WORDS_PER_FLIT-1]};
+      end
       data_count = data_count + COUNT_WIDTH'(taken[l]);
       newest_data_count = newest_data_count + COUNT_WIDTH'(mask[l] && newest_data[l]);
       current_key[l] = reseed ? key_seed(l) : keys[l];
@@ -309,7 +326,7 @@ module lra_rx_collect
       slot_word[s] = '0;
       slot_written[s] = 1'b0;
       for (int l = 0; l < LAMBDAS; l++) begin
-        if (taken[l] && position[l][SLOT_WIDTH-1:0] == SLOT_WIDTH'(s)) begin
+        if (taken[l] && lane_slot[l][s]) begin
           slot_word[s] = slot_word[s] | descrambled[l];
           slot_written[s] = 1'b1;
         end
@@ -352,7 +369,7 @@ module lra_rx_collect
       read_index_next[l] = write_index - offsets[l];
       if (align) begin
         if (search_mask[l]) begin
-          offsets_next[l] = INDEX_WIDTH'(effective_age[l] - minimum_age);
+          offsets_next[l] = INDEX_WIDTH'(ages[l] - minimum_age);
         end else begin
           offsets_next[l] = '0;
         end
@@ -465,14 +482,12 @@ module lra_rx_collect
         search_far_aligned <= start_flag;
       end
       if (search_start) begin
-        search_age <= INDEX_WIDTH'(1);
-      end else begin
+        search_age <= AGE_WIDTH'(1);
+      end else if (search_age != AGE_NONE) begin
         search_age <= search_age + 1'b1;
       end
       for (int l = 0; l < LAMBDAS; l++) begin
-        if (effective_age[l] < AGE_NONE) begin
-          ages[l] <= effective_age[l] + 1'b1;
-        end
+        ages[l] <= age_next[l];
       end
     end
   end

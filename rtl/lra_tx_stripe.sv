@@ -12,6 +12,7 @@ module lra_tx_stripe
   input  logic [FLIT_WIDTH-1:0] flit,
   input  logic flit_valid,
   input  logic [LAMBDAS-1:0] mask,
+  input  logic [LAMBDAS-1:0] mask_next,
   input  logic send_data,
   input  logic send_marker,
   input  logic restart,
@@ -37,7 +38,7 @@ module lra_tx_stripe
   logic [WORD_WIDTH-1:0] window [WINDOW_WORDS];
   logic [WORD_WIDTH-1:0] rotated [LAMBDAS];
   logic [LAMBDAS-1:0] rotated_valid;
-  logic [RANK_WIDTH-1:0] rank [LAMBDAS];
+  logic [LAMBDAS-1:0] rank_select [LAMBDAS];
   logic [POSITION_WIDTH-1:0] lane_position [LAMBDAS];
   logic [WORD_WIDTH-1:0] lane_data [LAMBDAS];
   logic [LAMBDAS-1:0] lane_valid;
@@ -83,19 +84,36 @@ module lra_tx_stripe
     end
   end
 
+  // Rank of every lane among the active lanes, as a one-hot select that is
+  // registered together with the mask.
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (!core_rst_n) begin
+        rank_select[l] <= LAMBDAS'(1);
+      end else begin
+        rank_select[l] <= LAMBDAS'(1) << lane_rank(mask_next, l);
+      end
+    end
+  end
+
+  function automatic logic [RANK_WIDTH-1:0] lane_rank(input logic [LAMBDAS-1:0] lanes, input int lane);
+    logic [RANK_WIDTH-1:0] count;
+    count = '0;
+    for (int k = 0; k < lane; k++) begin
+      count = count + RANK_WIDTH'(lanes[k]);
+    end
+    return count;
+  endfunction
+
   // compaction onto the active lanes
   always_comb begin
     for (int l = 0; l < LAMBDAS; l++) begin
-      rank[l] = '0;
-      for (int k = 0; k < l; k++) begin
-        rank[l] = rank[l] + RANK_WIDTH'(mask[k]);
-      end
-      lane_position[l] = {1'b0, word_count} + POSITION_WIDTH'(rank[l]);
+      lane_position[l] = {1'b0, word_count} + POSITION_WIDTH'(lane_rank(mask, l));
       lane_data[l] = '0;
       lane_valid[l] = 1'b0;
       for (int r = 0; r <= l; r++) begin
-        if (rank[l] == RANK_WIDTH'(r)) begin
-          lane_data[l] = rotated[r];
+        if (rank_select[l][r]) begin
+          lane_data[l] = lane_data[l] | rotated[r];
           lane_valid[l] = mask[l] && rotated_valid[r];
         end
       end
