@@ -20,42 +20,14 @@ foreach place $macro_places {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-# Taps: rows are cut around each macro by its halo, and the row pieces
-# that get no tap are dropped, so no cell is placed out of tap reach.
+# Taps: rows are cut around each macro by its halo. The end cells of every
+# row piece are taps as well, so a short piece beside a macro stays within
+# tap reach.
 lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
-
-# Placement regions: each cell whose name matches stays in the region's boxes.
-if {[info exists place_regions]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach entry $place_regions {
-    lassign $entry region_name box_names patterns
-    set region [odb::dbRegion_create $block $region_name]
-    $region setRegionType INCLUSIVE
-    foreach box_name $box_names {
-      lassign $boxes($box_name) x0 y0 x1 y1
-      odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    }
-    set group [odb::dbGroup_create $region $region_name]
-    set members 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      foreach pattern $patterns {
-        if {[string match $pattern $name] && ![[$inst getMaster] isBlock]} {
-          $group addInst $inst
-          incr members
-          break
-        }
-      }
-    }
-    puts "region $region_name: $members cells in [join $box_names {, }]"
-  }
-}
 
 # pins
 source $build_dir/$stage/pins.tcl

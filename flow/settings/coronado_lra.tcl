@@ -28,23 +28,6 @@ set west_band 21.6
 set macro_halo {1.08 1.08}
 set sram_owner_pattern {^u_rx_buffer%c[./]}
 
-# Placement regions: boxes of floorplan.py and the cells that must stay in them
-set place_regions {
-  {west {west} {u_axi_regs[./]* u_sequencer[./]* u_reset_ctrl[./]*}}
-  {north_0 {north_0} {u_d2d_port0[./]*}}
-  {north_1 {north_1} {u_d2d_port1[./]*}}
-  {north_2 {north_2} {u_d2d_port2[./]*}}
-  {north_3 {north_3} {u_d2d_port3[./]*}}
-  {buffer_0 {buffer_0_0 buffer_0_1} {u_rx_buffer0[./]*}}
-  {buffer_1 {buffer_1_0 buffer_1_1} {u_rx_buffer1[./]*}}
-  {buffer_2 {buffer_2_0 buffer_2_1} {u_rx_buffer2[./]*}}
-  {buffer_3 {buffer_3_0 buffer_3_1} {u_rx_buffer3[./]*}}
-  {trunk_0 {trunk_0} {u_channel_port0[./]*}}
-  {trunk_1 {trunk_1} {u_channel_port1[./]*}}
-  {trunk_2 {trunk_2} {u_channel_port2[./]*}}
-  {trunk_3 {trunk_3} {u_channel_port3[./]*}}
-}
-
 # scan
 set scan_chains 10
 set scan_max_length 1000
