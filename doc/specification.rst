@@ -128,31 +128,41 @@ training).
 
 Both directions of a wavelength are cut by a retune, so a change always
 involves both ends. Each end announces its own lane request in every marker,
-and keeps the far end's last announced request (``far_request``, all ones
-after reset). The target mask of its transmitter is
+keeps the request it announced last (``announced``) and the far end's last
+announced request (``far_request``), both all ones after reset. The target
+mask of its transmitter is
 
-``tx_target = lane_request & far_request``
+``tx_target = lane_request & (far_request | ~announced)``
 
-and the transmitter sends a change whenever its transmit mask differs from
-the target and no change is in its idle tail. The target is a function of the
-two requests, not of the changes received, so a stale answer never starts
+so a lane follows the far end's wishes, except that a lane this end has newly
+requested joins at once in the marker that announces it. The transmitter
+sends a change whenever its transmit mask differs from the target, or its
+lane request differs from the one it announced, and no change is in its idle
+tail. A change that leaves the mask as it is only announces the request; it
+costs its marker cycle and no idle tail. The target depends on the two
+requests, not on the changes received, so a stale answer never starts
 another change.
 
 A retune of lane 3 started at end A then runs as follows. A drops lane 3 from
 its request, so its target loses lane 3 and its transmitter sends a drain
 marker that announces the new request. B's receiver takes it, B's
 ``far_request`` loses lane 3, so B's target does too and B's transmitter sends
-its own drain marker. A's receiver takes that. Only when lane 3 is out of both
-A's transmit mask and A's receive mask does A's sequencer raise ``pctl_req``,
-so no word in either direction is on the lane during the retune. When the
-photonics controller acknowledges, A requests lane 3 again and sends a join
-marker that announces it. B's receiver aligns lane 3, B's target gains lane 3
-(B's own request allows it) and B sends a join marker. The retune ends when
-lane 3 is in both of A's masks. B's markers announce B's unchanged request, so
-A's target stays as it is and the exchange stops after one marker each way,
-even when A readmits the lane before B's drain answer has arrived. In a
-loopback an end's own markers set its ``far_request``, and its target is its
-own request.
+its own drain marker, which announces B's unchanged request. A's receiver
+takes that. Only when lane 3 is out of both A's transmit mask and A's receive
+mask does A's sequencer raise ``pctl_req``, so no word in either direction is
+on the lane during the retune. When the photonics controller acknowledges, A
+requests lane 3 again and sends a join marker that announces it. B's receiver
+aligns lane 3, B's target gains lane 3 (B's own request allows it) and B sends
+a join marker. The retune ends when lane 3 is in both of A's masks. The
+exchange stops after one marker each way, also when A readmits the lane
+before B's drain answer has arrived. In a loopback an end's own markers set
+its ``far_request``, and the same rules apply.
+
+If both ends drop the same lane and one readmits it first, its join is
+answered by nothing, so it drops the lane again on the far end's next
+announcement, and the lane comes back when the far end readmits it. Both ends
+retuning one wavelength at once can also cost a retrain, because a join marker
+may cross a retune in progress.
 
 Link training
 -------------

@@ -31,7 +31,7 @@ module lra_channel
 );
 
   localparam int INDEX_WIDTH = $clog2(DESKEW_DEPTH);
-  localparam int FIELDS_WIDTH = 24;
+  localparam int FIELDS_WIDTH = 32;
   localparam int DROPPED_WIDTH = $clog2(WORDS_PER_FLIT + LAMBDAS);
 
   logic core_clk;
@@ -66,10 +66,9 @@ module lra_channel
   logic collect_aligned;
   logic [LAMBDAS-1:0] collect_mask;
   logic change_taken;
-  logic [LAMBDAS-1:0] change_removed;
-  logic [LAMBDAS-1:0] change_added;
   logic training_taken;
   logic training_far_aligned;
+  logic [LAMBDAS-1:0] far_request;
   logic collect_error;
   logic [DROPPED_WIDTH-1:0] collect_dropped;
 
@@ -184,10 +183,9 @@ module lra_channel
     .aligned(collect_aligned),
     .mask(collect_mask),
     .change_taken(change_taken),
-    .change_removed(change_removed),
-    .change_added(change_added),
     .training_taken(training_taken),
     .training_far_aligned(training_far_aligned),
+    .far_request(far_request),
     .error(collect_error),
     .dropped_words(collect_dropped)
   );
@@ -200,10 +198,9 @@ module lra_channel
     .rx_aligned(collect_aligned),
     .rx_mask(collect_mask),
     .change_taken(change_taken),
-    .change_removed(change_removed),
-    .change_added(change_added),
     .training_taken(training_taken),
     .training_far_aligned(training_far_aligned),
+    .far_request(far_request),
     .rx_error(collect_error),
     .rx_dropped(collect_dropped),
     .mask(stripe_mask),

@@ -1,9 +1,11 @@
 // Transmit control and status of one channel. In training we send a training
 // marker every TRAIN_INTERVAL cycles until TRAIN_CONFIRM markers in a row went
 // out with both receivers aligned; then we stripe data and send a change marker
-// whenever the transmit mask differs from the target. The target follows the
-// local lane requests and the changes and training markers that the receiver
-// takes.
+// whenever the transmit mask differs from the target or our lane request
+// differs from the one we last announced. The target is our lane request ANDed
+// with the far end's last announced request, except that a lane we newly
+// request joins at once, so a stale answer never starts another change and a
+// readmit needs no answer first.
 module lra_channel_ctrl
   import lra_pkg::*;
 #(
@@ -16,10 +18,9 @@ module lra_channel_ctrl
   input  logic rx_aligned,
   input  logic [LAMBDAS-1:0] rx_mask,
   input  logic change_taken,
-  input  logic [LAMBDAS-1:0] change_removed,
-  input  logic [LAMBDAS-1:0] change_added,
   input  logic training_taken,
   input  logic training_far_aligned,
+  input  logic [LAMBDAS-1:0] far_request,
   input  logic rx_error,
   input  logic [DROPPED_WIDTH-1:0] rx_dropped,
   output logic [LAMBDAS-1:0] mask,
@@ -48,7 +49,8 @@ module lra_channel_ctrl
   logic [TIMER_WIDTH-1:0] timer;
   logic [CONFIRM_WIDTH-1:0] confirmed;
   logic [LAMBDAS-1:0] target;
-  logic [LAMBDAS-1:0] request_before;
+  logic [LAMBDAS-1:0] far_request_q;
+  logic [LAMBDAS-1:0] announced;
   logic [7:0] sequence_number;
   logic [TAIL_WIDTH-1:0] tail;
 
@@ -59,33 +61,22 @@ module lra_channel_ctrl
   logic confirm;
   logic [7:0] marker_flags;
   logic [7:0] marker_sequence;
-  logic [LAMBDAS-1:0] target_next;
 
   // what this cycle sends
   always_comb begin
+    target = lane_request & (far_request_q | ~announced);
     training_marker = !tx_run && timer == '0;
-    change = tx_run && mask != target && tail == '0 && target != '0;
-    drain_only = (target & ~mask) == '0;
+    change = tx_run && (mask != target || lane_request != announced) && tail == '0 && target != '0;
+    drain_only = (mask & ~target) != '0 && (target & ~mask) == '0;
     send_marker = training_marker || change;
     send_data = tx_run && !change && tail == '0;
     restart = !tx_run;
     marker_flags = '0;
     marker_flags[MARKER_FLAG_ALIGNED] = !tx_run && rx_aligned;
     marker_sequence = tx_run ? sequence_number : 8'd0;
-    marker_word = make_marker(marker_flags, marker_sequence, target);
+    marker_word = make_marker(lane_request, marker_flags, marker_sequence, target);
     marker_lanes = tx_run ? (mask | target) : target;
     mask_next = (change || training_marker) ? target : mask;
-  end
-
-  // transmit target
-  always_comb begin
-    target_next = (target & ~(request_before & ~lane_request)) | (lane_request & ~request_before);
-    if (change_taken) begin
-      target_next = (target_next & ~(change_removed | change_added)) | (change_added & lane_request);
-    end
-    if (training_taken) begin
-      target_next = lane_request;
-    end
   end
 
   // training ends after TRAIN_CONFIRM markers with both receivers aligned
@@ -101,14 +92,18 @@ module lra_channel_ctrl
       timer <= '0;
       confirmed <= '0;
       mask <= '0;
-      target <= '1;
-      request_before <= '1;
+      far_request_q <= '1;
+      announced <= '1;
       sequence_number <= FIRST_SEQUENCE;
       tail <= '0;
     end else begin
       mask <= mask_next;
-      target <= target_next;
-      request_before <= lane_request;
+      if (change_taken || training_taken) begin
+        far_request_q <= far_request;
+      end
+      if (send_marker) begin
+        announced <= lane_request;
+      end
       if (training_taken) begin
         far_aligned <= training_far_aligned;
       end

@@ -5,7 +5,7 @@ module lra_deskew
   import lra_pkg::*;
 #(
   parameter int INDEX_WIDTH = $clog2(DESKEW_DEPTH),
-  parameter int FIELDS_WIDTH = 24
+  parameter int FIELDS_WIDTH = 32
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -39,7 +39,7 @@ module lra_deskew
   end
 
   always_ff @(posedge core_clk) begin
-    newest_fields <= write_word[39:16];
+    newest_fields <= write_word[47:16];
     if (!core_rst_n) begin
       newest_kind <= WORD_IDLE;
     end else begin

@@ -33,10 +33,10 @@ package lra_pkg;
   // lane word codes
   localparam logic [63:0] IDLE_WORD = 64'h9C3B_5A17_E2D4_680F;
   localparam logic [63:0] SKIP_WORD = 64'h5E81_C6A3_0B7F_D249;
-  localparam logic [23:0] MARKER_CODE = 24'hB47D2E;
+  localparam logic [15:0] MARKER_CODE = 16'hB47D;
   localparam logic [63:0] KEY_BASE = 64'h243F_6A88_85A3_08D3;
 
-  // marker fields
+  // marker fields: code 63:48, request 47:40, flags 39:32, sequence 31:24, mask 23:16, check 15:0
   localparam int MARKER_FLAG_ALIGNED = 0;
 
   typedef enum logic [1:0] {
@@ -61,10 +61,10 @@ package lra_pkg;
     return crc;
   endfunction
 
-  function automatic logic [63:0] make_marker(input logic [7:0] flags, input logic [7:0] sequence_number,
-                                              input logic [7:0] mask);
+  function automatic logic [63:0] make_marker(input logic [7:0] request, input logic [7:0] flags,
+                                              input logic [7:0] sequence_number, input logic [7:0] mask);
     logic [47:0] body;
-    body = {MARKER_CODE, flags, sequence_number, mask};
+    body = {MARKER_CODE, request, flags, sequence_number, mask};
     return {body, marker_check(body)};
   endfunction
 
@@ -75,7 +75,7 @@ package lra_pkg;
     if (word == SKIP_WORD) begin
       return WORD_SKIP;
     end
-    if (word[63:40] == MARKER_CODE && word[15:0] == marker_check(word[63:16])) begin
+    if (word[63:48] == MARKER_CODE && word[15:0] == marker_check(word[63:16])) begin
       return WORD_MARKER;
     end
     return WORD_DATA;

@@ -8,7 +8,7 @@ module lra_rx_collect
   import lra_pkg::*;
 #(
   parameter int INDEX_WIDTH = $clog2(DESKEW_DEPTH),
-  parameter int FIELDS_WIDTH = 24,
+  parameter int FIELDS_WIDTH = 32,
   parameter int DROPPED_WIDTH = $clog2(WORDS_PER_FLIT + LAMBDAS)
 ) (
   input  logic core_clk,
@@ -27,10 +27,9 @@ module lra_rx_collect
   output logic aligned,
   output logic [LAMBDAS-1:0] mask,
   output logic change_taken,
-  output logic [LAMBDAS-1:0] change_removed,
-  output logic [LAMBDAS-1:0] change_added,
   output logic training_taken,
   output logic training_far_aligned,
+  output logic [LAMBDAS-1:0] far_request,
   output logic error,
   output logic [DROPPED_WIDTH-1:0] dropped_words
 );
@@ -44,7 +43,8 @@ module lra_rx_collect
   localparam logic [INDEX_WIDTH-1:0] LAST_OFFSET = INDEX_WIDTH'(DESKEW_DEPTH - 1);
   localparam logic [7:0] FIRST_SEQUENCE = 8'd1;
 
-  // marker fields within the 24 stored bits
+  // marker fields within the 32 stored bits
+  localparam int REQUEST_LSB = 24;
   localparam int FLAGS_LSB = 16;
   localparam int SEQUENCE_LSB = 8;
   localparam int MASK_LSB = 0;
@@ -64,6 +64,7 @@ module lra_rx_collect
   logic [AGE_WIDTH-1:0] search_age;
   logic [LAMBDAS-1:0] search_mask;
   logic search_far_aligned;
+  logic [LAMBDAS-1:0] search_request;
   logic [AGE_WIDTH-1:0] ages [LAMBDAS];
 
   // join state
@@ -78,6 +79,9 @@ module lra_rx_collect
   logic [7:0] lane_sequence [LAMBDAS];
   logic [LAMBDAS-1:0] lane_mask [LAMBDAS];
   logic [LAMBDAS-1:0] lane_flag;
+  logic [LAMBDAS-1:0] lane_request_field [LAMBDAS];
+  logic [LAMBDAS-1:0] newest_request [LAMBDAS];
+  logic [LAMBDAS-1:0] taken_request;
   logic [LAMBDAS-1:0] lane_marker;
   logic [LAMBDAS-1:0] lane_data;
   logic [LAMBDAS-1:0] lane_skip;
@@ -114,7 +118,6 @@ module lra_rx_collect
   logic change_error;
   logic far_flag;
   logic [LAMBDAS-1:0] added;
-  logic [LAMBDAS-1:0] removed;
 
   // join and drain
   logic [LAMBDAS-1:0] join_found;
@@ -130,6 +133,7 @@ module lra_rx_collect
   logic search_start;
   logic [LAMBDAS-1:0] start_mask;
   logic start_flag;
+  logic [LAMBDAS-1:0] start_request;
   logic [LAMBDAS-1:0] current_mask;
   logic [LAMBDAS-1:0] fresh;
   logic [AGE_WIDTH-1:0] age_next [LAMBDAS];
@@ -164,6 +168,7 @@ module lra_rx_collect
       lane_word[l] = read_words[l*WORD_WIDTH +: WORD_WIDTH];
       lane_kind[l] = word_kind_t'(read_kinds[l*2 +: 2]);
       lane_flag[l] = lane_word[l][32 + MARKER_FLAG_ALIGNED];
+      lane_request_field[l] = lane_word[l][40 +: LAMBDAS];
       lane_sequence[l] = lane_word[l][31:24];
       lane_mask[l] = lane_word[l][23:16];
       for (int e = 0; e < DESKEW_DEPTH; e++) begin
@@ -176,6 +181,7 @@ module lra_rx_collect
       newest_sequence[l] = newest_fields[l*FIELDS_WIDTH + SEQUENCE_LSB +: 8];
       newest_mask[l] = newest_fields[l*FIELDS_WIDTH + MASK_LSB +: LAMBDAS];
       newest_flag[l] = newest_fields[l*FIELDS_WIDTH + FLAGS_LSB + MARKER_FLAG_ALIGNED];
+      newest_request[l] = newest_fields[l*FIELDS_WIDTH + REQUEST_LSB +: LAMBDAS];
       newest_training[l] = newest_marker[l] && newest_sequence[l] == 8'd0;
     end
   end
@@ -227,12 +233,19 @@ module lra_rx_collect
       end
     end
     far_flag = &(lane_flag | ~mask);
+
+    // far end's request, from the lowest lane that carries the taken marker
+    taken_request = '1;
+    for (int l = LAMBDAS - 1; l >= 0; l--) begin
+      if (any_training ? lane_training[l] : lane_majority[l]) begin
+        taken_request = lane_request_field[l];
+      end
+    end
     take_change = reading && any_marker && !any_training && majority && candidate != '0;
     change_error = reading && any_marker && !any_training && !(majority && candidate != '0);
     take_training = reading && any_training && lane_training == mask && (&lane_mask_agrees);
     training_mismatch = reading && any_training && !(lane_training == mask && (&lane_mask_agrees));
     added = candidate & ~mask;
-    removed = mask & ~candidate;
   end
 
   // A joining lane's marker is found by its sequence number alone, because
@@ -273,10 +286,12 @@ module lra_rx_collect
     search_start = !aligned && !search_active && newest_training != '0;
     start_mask = '0;
     start_flag = 1'b0;
+    start_request = '1;
     for (int l = LAMBDAS - 1; l >= 0; l--) begin
       if (newest_training[l]) begin
         start_mask = newest_mask[l];
         start_flag = newest_flag[l];
+        start_request = newest_request[l];
       end
     end
     current_mask = search_active ? search_mask : start_mask;
@@ -470,6 +485,7 @@ module lra_rx_collect
       search_age <= '0;
       search_mask <= '0;
       search_far_aligned <= 1'b0;
+      search_request <= '1;
       for (int l = 0; l < LAMBDAS; l++) begin
         ages[l] <= AGE_NONE;
       end
@@ -480,6 +496,7 @@ module lra_rx_collect
         search_active <= 1'b1;
         search_mask <= start_mask;
         search_far_aligned <= start_flag;
+        search_request <= start_request;
       end
       if (search_start) begin
         search_age <= AGE_WIDTH'(1);
@@ -541,18 +558,16 @@ module lra_rx_collect
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       change_taken <= 1'b0;
-      change_removed <= '0;
-      change_added <= '0;
       training_taken <= 1'b0;
       training_far_aligned <= 1'b0;
+      far_request <= '1;
       error <= 1'b0;
       dropped_words <= '0;
     end else begin
       change_taken <= take_change;
-      change_removed <= take_change ? removed : '0;
-      change_added <= take_change ? added : '0;
       training_taken <= align || take_training;
       training_far_aligned <= align ? search_far_aligned : far_flag;
+      far_request <= align ? search_request : taken_request;
       error <= change_error || stall_error;
       dropped_words <= dropped;
     end

@@ -34,7 +34,7 @@ module lra_word_classify
     for (int i = 0; i < CHECK_WIDTH; i++) begin
       check[i] = CHECK_OFFSET[i] ^ (^(word[WORD_WIDTH-1:CHECK_WIDTH] & CHECK_COLUMNS[i*BODY_WIDTH +: BODY_WIDTH]));
     end
-    marker = word[WORD_WIDTH-1:WORD_WIDTH-24] == MARKER_CODE && word[CHECK_WIDTH-1:0] == check;
+    marker = word[WORD_WIDTH-1:WORD_WIDTH-16] == MARKER_CODE && word[CHECK_WIDTH-1:0] == check;
     if (word == IDLE_WORD) begin
       kind = WORD_IDLE;
     end else if (word == SKIP_WORD) begin
