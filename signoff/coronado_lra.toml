@@ -1,0 +1,57 @@
+# Block top: files, macros, modes, crossings and analog ports of the implementation
+include = "signoff/coronado_lra.limits.toml"
+design = "designs/coronado_lra.json"
+
+[files]
+synth = "build/coronado_lra/synth/synth.v"
+def = "build/coronado_lra/final/final.def"
+gds = "build/coronado_lra/final/final.gds"
+
+# RX buffer SRAMs, simulated with the plain-write model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+# The hardened channel partition, placed four times
+[[macro]]
+name = "lra_channel"
+lef = "build/lra_channel/views/lra_channel.lef"
+gds = "build/lra_channel/views/lra_channel.gds"
+lib = { slow = "build/lra_channel/views/lra_channel_ss.lib", typical = "build/lra_channel/views/lra_channel_tt.lib", fast = "build/lra_channel/views/lra_channel_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/coronado_lra.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/coronado_lra.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.analog_port]]
+name = ["phy_rx_data*", "phy_tx_data*"]
+reason = "each PHY port meets only a pin of its channel partition, which abuts the PHY macro; the 310 ps budget is held in the partition's own configuration"
+
+# Asynchronous resets: each reaches only the clears of its synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "block reset, asserted at any time and released through the lane_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "configuration reset, asserted at any time and released through its cfg_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets high through shift; an assertion still reaches only the synchronizers, which run on scan_clk"
