@@ -79,12 +79,17 @@ before ``pctl_ack``.
 Registers
 ---------
 
-All registers are 32 bits at word-aligned byte addresses. Reserved bits
-read 0. Writes honour ``axi_wstrb`` per byte. The slave accepts a write when
-address and data are both valid, raising ``axi_awready`` and ``axi_wready``
-together for one cycle; the response follows in the next cycle and is held
-until ``axi_bready``. A read address is accepted with ``axi_arready`` and its
-data follows in the next cycle, held until ``axi_rready``. Reads and writes
+All registers are 32 bits at word-aligned byte addresses; address bits 1:0
+are ignored. Reserved bits read 0. Writes honour ``axi_wstrb`` per byte
+(``SEQ_COMMAND`` start needs byte 3, the counters clear on any write). Every
+AXI input is registered at the port. The slave accepts a write two cfg_clk
+cycles after address and data are both valid, raising ``axi_awready`` and
+``axi_wready`` together for one cycle, and a read two cycles after
+``axi_arvalid``. The response follows in the next cycle and is held until
+``axi_bready`` or ``axi_rready``. No new write (or read) is accepted while its
+response is pending, so a transfer takes four cfg_clk cycles with the ready
+inputs high. Status from the channels reaches the registers two core cycles
+after the partition's output register changes. Reads and writes
 are independent and can be accepted in the same cycle. An address outside the
 map answers SLVERR (``2'b10``) with read data 0, and a write to a read-only
 field is ignored with OKAY.

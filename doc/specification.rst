@@ -225,6 +225,44 @@ descrambles them and fills the flit from word 0 to word 7, with the word count
 held from cycle to cycle. A full flit leaves the partition in its output
 register.
 
+Receiver details
+~~~~~~~~~~~~~~~~
+
+A lane searches while the receiver is not aligned, while it is outside the
+receive mask, and while it is an awaited joining lane, whose word alignment
+may have changed during its retune. The first training marker found opens a
+window. When that marker is four entries back, every lane of its mask must
+have shown a training marker with the same mask one to four entries back;
+each lane then reads from its age less the smallest age, so the latest lane
+reads at offset zero. Aligning counts as taking the marker.
+
+An aligned receiver takes a training marker only if every lane of the receive
+mask shows it in the same deskewed cycle with the receive mask in its mask
+field. Otherwise it searches again, without a receive error. For a change,
+the lanes of the receive mask whose marker carries the expected sequence
+vote, and a mask carried by more than half of the receive-mask lanes is
+taken. A change that both removes and adds lanes is handled as a join (no
+idle tail, no re-base). At a drain, the read pointers of the remaining lanes
+advance by the smallest of their offsets, skipping that many idle cycles. A
+joining lane's marker is looked for by its sequence number in all four ring
+entries. If it is not there, reading stops, and a join error is raised if the
+marker has not arrived after three stall cycles or if another stall would
+push a lane of the mask past offset 3.
+
+The gearbox slip and the four ring entries cover lane delays of 0 to 7 lane
+cycles when the far end's words are aligned to this end's core cycle, as in a
+loopback or between blocks that share ``phase_ref``. A far end at the other
+half-cycle phase needs one more entry for the same spread, so there the
+deskew covers 0 to 6 lane cycles of skew.
+
+``dropped_words`` counts, per cycle, the data words that the receiver drops:
+those on the lanes of the last receive mask while not aligned, and the
+partial flit's words when a training marker is taken, at a receive error or
+at a join error. ``rx_error`` pulses for change and join errors only; losing
+alignment keeps ``rx_mask`` and ``far_aligned`` at their last values. The
+transmitter restarts its flit at word 0 whenever it is in training, so a flit
+that was partly sent before a return to training is sent again whole.
+
 Transmit path
 -------------
 
@@ -347,6 +385,16 @@ is abandoned: ``pctl_req`` falls at once, every lane request returns to the
 value of the lane-enable register after reset (all lanes), so a drained lane
 is readmitted, and the sequencer is idle when the reset ends. The photonics
 controller sees ``pctl_req`` fall before ``pctl_ack`` and must end its retune.
+
+Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
+The lane domain leaves reset three lane edges after ``rst_n`` rises, the
+dividers restart at the next ``phase_ref`` mark, and the core and cfg domains
+leave reset four core cycles after the restart. ``d2d_ready`` rises two core
+cycles after that, 20 to 23 lane cycles after ``rst_n`` rises. The partitions
+register ``div_hold`` once at their edge and get it one register earlier than
+the top's dividers, so every divider sees the same depth. ``cfg_rst_n`` has a
+two-stage cfg_clk synchronizer, and the cfg domain's reset is the AND of it
+and the block reset.
 
 Outputs that grant a transfer (``d2d_tx_credit``, ``d2d_rx_valid``,
 ``d2d_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
