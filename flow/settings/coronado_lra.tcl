@@ -35,6 +35,8 @@ set scan_port_index_base 0
 set scan_excluded_flops {
   *divider*count*
   *div_hold*
+  *hold_source*
+  *hold_stage*
   *sync*stage1*
 }
 

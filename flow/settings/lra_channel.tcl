@@ -7,7 +7,9 @@ set macro_libs {}
 
 # floorplan
 set utilization 0.52
-set aspect_ratio [expr {73.0 / 120.0}]
+# Height over width. The top is as wide as the partition row, so this shape
+# brings the top near 2.4:1 at its own 54%.
+set aspect_ratio 0.78
 set core_margin 0.54
 set min_layer M1
 set max_layer M6
@@ -25,6 +27,8 @@ set scan_port_index_base 0
 set scan_excluded_flops {
   *divider*count*
   *div_hold*
+  *hold_source*
+  *hold_stage*
   *sync*stage1*
 }
 
