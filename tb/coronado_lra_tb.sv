@@ -1,0 +1,2616 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of coronado_lra
+module coronado_lra_tb;
+  import lra_pkg::*;
+
+  localparam int LANES = CHANNELS * LAMBDAS;
+  localparam int RING = 2048;
+  localparam int ERROR_LIMIT = 40;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SCRATCH = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_SEQ_COMMAND = 12'h010;
+  localparam logic [11:0] REG_SEQ_STATUS = 12'h014;
+  localparam logic [11:0] REG_SEQ_TIMEOUT = 12'h018;
+  localparam int LANE_ENABLE = 'h00;
+  localparam int LINK_STATUS = 'h04;
+  localparam int ERROR = 'h08;
+  localparam int DROPPED_FLITS = 'h0C;
+  localparam int DROPPED_WORDS = 'h10;
+  localparam int CONTROL = 'h14;
+  localparam logic [31:0] ID_VALUE = 32'h4C52_4101;
+  localparam logic [31:0] LINK_UP = 32'h0007_0000;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  function automatic logic [11:0] channel_reg(int channel, int offset);
+    return 12'h100 + 12'(32 * channel + offset);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // ports
+
+  logic lane_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+  logic phase_ref = 1'b0;
+  wire core_phase;
+  wire cfg_phase;
+
+  wire [LANES*PHY_WIDTH-1:0] phy_rx_data;
+  wire [LANES*PHY_WIDTH-1:0] phy_tx_data;
+
+  logic [CHANNELS*FLIT_WIDTH-1:0] d2d_tx_flit = '0;
+  logic [CHANNELS-1:0] d2d_tx_valid = '0;
+  wire [CHANNELS-1:0] d2d_tx_credit;
+  wire [CHANNELS*FLIT_WIDTH-1:0] d2d_rx_flit;
+  wire [CHANNELS-1:0] d2d_rx_valid;
+  logic [CHANNELS-1:0] d2d_rx_credit = '0;
+  wire [CHANNELS-1:0] d2d_ready;
+
+  logic [AXI_ADDR_WIDTH-1:0] axi_awaddr = '0;
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [AXI_DATA_WIDTH-1:0] axi_wdata = '0;
+  logic [AXI_DATA_WIDTH/8-1:0] axi_wstrb = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  wire [1:0] axi_bresp;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [AXI_ADDR_WIDTH-1:0] axi_araddr = '0;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  wire [AXI_DATA_WIDTH-1:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+
+  wire [LANES-1:0] pctl_req;
+  wire [LANES-1:0] pctl_ack;
+
+  coronado_lra dut (
+    .lane_clk(lane_clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .phase_ref(phase_ref),
+    .core_phase(core_phase),
+    .cfg_phase(cfg_phase),
+    .phy_rx_data(phy_rx_data),
+    .phy_tx_data(phy_tx_data),
+    .d2d_tx_flit(d2d_tx_flit),
+    .d2d_tx_valid(d2d_tx_valid),
+    .d2d_tx_credit(d2d_tx_credit),
+    .d2d_rx_flit(d2d_rx_flit),
+    .d2d_rx_valid(d2d_rx_valid),
+    .d2d_rx_credit(d2d_rx_credit),
+    .d2d_ready(d2d_ready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .pctl_req(pctl_req),
+    .pctl_ack(pctl_ack)
+  );
+
+  // ---------------------------------------------------------------------------
+  // far end models
+
+  logic cross_link = 1'b0;
+  logic [4*LANES-1:0] delay = '0;
+  logic [CHANNELS-1:0] hold_rx = '0;
+  logic [LANES-1:0] cut_arm = '0;
+  wire [LANES-1:0] cut_done;
+  wire [LANES-1:0] retuning;
+
+  logic bench_hold = 1'b0;
+  int ack_delay = 12;
+  int release_delay = 3;
+  logic [LANES-1:0] ack_mute = '0;
+  int photonics_requests;
+  int photonics_aborts;
+  int photonics_errors;
+
+  longint lane_cycle = 0;
+
+  lra_tb_phy_link u_link (
+    .lane_clk(lane_clk),
+    .low_half(lane_cycle[0] == 1'b0),
+    .cross_link(cross_link),
+    .delay(delay),
+    .retuning(retuning),
+    .hold_rx(hold_rx),
+    .cut_arm(cut_arm),
+    .cut_done(cut_done),
+    .phy_tx_data(phy_tx_data),
+    .phy_rx_data(phy_rx_data)
+  );
+
+  lra_tb_photonics #(
+    .WAVELENGTHS(LANES)
+  ) u_photonics (
+    .lane_clk(lane_clk),
+    .lane_phase(lane_cycle[1:0]),
+    .pctl_req(pctl_req),
+    .pctl_ack(pctl_ack),
+    .ack_delay(ack_delay),
+    .release_delay(release_delay),
+    .mute(ack_mute),
+    .pause(bench_hold),
+    .retuning(retuning),
+    .requests(photonics_requests),
+    .aborts(photonics_aborts),
+    .errors(photonics_errors)
+  );
+
+  // ---------------------------------------------------------------------------
+  // clocks and time base
+  //
+  // Lane cycle n follows lane_clk rise n. Core edges are the even rises and cfg
+  // edges the rises that are multiples of four, as phase_ref marks them. The
+  // bench samples and drives at falling edges only, so it never races a clock
+  // that the gates derive from lane_clk.
+
+  real period_ns = 0.888889;
+  string test_name = "workload";
+  longint watchdog_cycles = 200000;
+  int error_count = 0;
+
+  initial begin
+    $timeformat(-9, 2, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) lane_clk = ~lane_clk;
+    end
+  end
+
+  always @(posedge lane_clk) begin
+    lane_cycle <= lane_cycle + 1;
+  end
+
+  function automatic longint core_cycle();
+    return lane_cycle >>> 1;
+  endfunction
+
+  // phase reference: 0 in step, 1 always high
+  int phase_mode = 0;
+  longint extra_phase_pulse = -1;
+
+  always @(negedge lane_clk) begin
+    if (phase_mode == 1) begin
+      phase_ref = 1'b1;
+    end else begin
+      phase_ref = (lane_cycle[1:0] == 2'd3) || (lane_cycle == extra_phase_pulse);
+    end
+  end
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR at lane cycle %0d (%t): %s", lane_cycle, $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", lane_cycle, message);
+  endfunction
+
+  task automatic end_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in +test=%s", error_count, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  task automatic wait_lane(int cycles);
+    repeat (cycles) @(negedge lane_clk);
+  endtask
+
+  task automatic wait_core_pre();
+    do begin
+      @(negedge lane_clk);
+    end while (lane_cycle[0] != 1'b1);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) wait_core_pre();
+  endtask
+
+  task automatic wait_cfg_pre();
+    do begin
+      @(negedge lane_clk);
+    end while (lane_cycle[1:0] != 2'd3);
+  endtask
+
+  task automatic wait_cfg_post();
+    do begin
+      @(negedge lane_clk);
+    end while (lane_cycle[1:0] != 2'd0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  int reset_epoch = 0;
+  logic write_busy = 1'b0;
+  logic read_busy = 1'b0;
+  longint last_write_accept = -1;
+  longint last_read_accept = -1;
+  int write_w_delay = 0;
+  int write_b_delay = 0;
+  int read_r_delay = 0;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    int epoch;
+    int waited;
+    int w_wait;
+    int b_wait;
+    bit accepted;
+    bit b_seen;
+    bit done;
+    logic [1:0] b_first;
+    longint accept_cycle;
+
+    while (write_busy) begin
+      wait_cfg_post();
+    end
+    write_busy = 1'b1;
+    epoch = reset_epoch;
+    response = 2'bxx;
+    accepted = 0;
+    b_seen = 0;
+    done = 0;
+    waited = 0;
+    w_wait = write_w_delay;
+    b_wait = write_b_delay;
+    accept_cycle = -1;
+    b_first = 2'b00;
+
+    wait_cfg_post();
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_wvalid = (w_wait == 0);
+    axi_bready = (b_wait == 0);
+
+    while (!done) begin
+      wait_cfg_pre();
+      if (reset_epoch != epoch) begin
+        break;
+      end
+      if (!accepted) begin
+        if (axi_awready !== axi_wready) begin
+          fail($sformatf("AXI: awready %b and wready %b differ (address %h)", axi_awready, axi_wready, address));
+        end
+        if (axi_awready === 1'b1 && !axi_wvalid) begin
+          fail($sformatf("AXI: write address %h accepted before its data was valid", address));
+        end
+        if (axi_awready === 1'b1 && axi_wvalid) begin
+          accepted = 1;
+          accept_cycle = lane_cycle >>> 2;
+        end
+      end else if (axi_bvalid === 1'b1) begin
+        if (!b_seen) begin
+          b_seen = 1;
+          b_first = axi_bresp;
+          if ((lane_cycle >>> 2) != accept_cycle + 1) begin
+            fail($sformatf("AXI: write response %0d cfg cycles after acceptance, expected 1",
+                           (lane_cycle >>> 2) - accept_cycle));
+          end
+        end else if (axi_bresp !== b_first) begin
+          fail("AXI: bresp changed while bvalid waited for bready");
+        end
+        if (axi_bready) begin
+          response = axi_bresp;
+          done = 1;
+        end
+      end else if (b_seen) begin
+        fail("AXI: bvalid fell before bready");
+      end
+
+      wait_cfg_post();
+      if (reset_epoch != epoch) begin
+        break;
+      end
+      if (accepted) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        last_write_accept = accept_cycle;
+      end else if (w_wait > 0) begin
+        w_wait--;
+        axi_wvalid = (w_wait == 0);
+      end
+      if (b_seen && b_wait > 0) begin
+        b_wait--;
+        axi_bready = (b_wait == 0);
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("AXI: write to %h not answered after 400 cfg cycles", address));
+        break;
+      end
+    end
+
+    if (!done && reset_epoch != epoch) begin
+      // reset ended the transfer
+      @(negedge lane_clk);
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int epoch;
+    int waited;
+    int r_wait;
+    bit accepted;
+    bit r_seen;
+    bit done;
+    logic [33:0] r_first;
+    longint accept_cycle;
+
+    while (read_busy) begin
+      wait_cfg_post();
+    end
+    read_busy = 1'b1;
+    epoch = reset_epoch;
+    data = 'x;
+    response = 2'bxx;
+    accepted = 0;
+    r_seen = 0;
+    done = 0;
+    waited = 0;
+    r_wait = read_r_delay;
+    accept_cycle = -1;
+    r_first = '0;
+
+    wait_cfg_post();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_rready = (r_wait == 0);
+
+    while (!done) begin
+      wait_cfg_pre();
+      if (reset_epoch != epoch) begin
+        break;
+      end
+      if (!accepted) begin
+        if (axi_arready === 1'b1) begin
+          accepted = 1;
+          accept_cycle = lane_cycle >>> 2;
+        end
+      end else if (axi_rvalid === 1'b1) begin
+        if (!r_seen) begin
+          r_seen = 1;
+          r_first = {axi_rresp, axi_rdata};
+          if ((lane_cycle >>> 2) != accept_cycle + 1) begin
+            fail($sformatf("AXI: read data %0d cfg cycles after acceptance, expected 1",
+                           (lane_cycle >>> 2) - accept_cycle));
+          end
+        end else if ({axi_rresp, axi_rdata} !== r_first) begin
+          fail("AXI: rdata or rresp changed while rvalid waited for rready");
+        end
+        if (axi_rready) begin
+          data = axi_rdata;
+          response = axi_rresp;
+          done = 1;
+        end
+      end else if (r_seen) begin
+        fail("AXI: rvalid fell before rready");
+      end
+
+      wait_cfg_post();
+      if (reset_epoch != epoch) begin
+        break;
+      end
+      if (accepted) begin
+        axi_arvalid = 1'b0;
+        last_read_accept = accept_cycle;
+      end
+      if (r_seen && r_wait > 0) begin
+        r_wait--;
+        axi_rready = (r_wait == 0);
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("AXI: read of %h not answered after 400 cfg cycles", address));
+        break;
+      end
+    end
+
+    if (!done && reset_epoch != epoch) begin
+      @(negedge lane_clk);
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== OKAY) begin
+      fail($sformatf("AXI: write %h to %h answered %b, expected OKAY", data, address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("AXI: read of %h answered %b, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // flit records
+  //
+  // Every flit that the adapter model presents gets a record in its channel's
+  // ring. The TX line monitor and the RX scoreboard walk the ring in order.
+
+  logic [FLIT_WIDTH-1:0] record_flit [CHANNELS][RING];
+  longint record_sent [CHANNELS][RING];
+  longint record_line [CHANNELS][RING];
+  longint record_arrival [CHANNELS][RING];
+  longint record_last [CHANNELS][RING];
+  int unsigned sent_count [CHANNELS];
+  int unsigned line_count [CHANNELS];
+  int unsigned received_count [CHANNELS];
+
+  // test controls, per channel
+  int tx_mode [CHANNELS];
+  int tx_gap_percent = 40;
+  int tx_budget [CHANNELS];
+  int rx_mode [CHANNELS];
+  int rx_gap_percent = 30;
+  int code_percent = 0;
+  logic loss_ok [CHANNELS];
+  logic drop_ok [CHANNELS];
+  int lost_seen [CHANNELS];
+  int dropped_seen [CHANNELS];
+
+  // adapter state
+  int tx_credits [CHANNELS];
+  int rx_credits [CHANNELS];
+  int rx_owed [CHANNELS];
+  logic ready_seen [CHANNELS];
+  logic next_valid [CHANNELS];
+  logic [FLIT_WIDTH-1:0] next_flit [CHANNELS];
+  logic next_credit [CHANNELS];
+  logic [FLIT_WIDTH-1:0] crafted_flit [CHANNELS][16];
+  int crafted_head [CHANNELS];
+  int crafted_tail [CHANNELS];
+  int tx_credit_pulses [CHANNELS];
+
+  // measurements
+  logic window_open = 1'b0;
+  int window_rx [CHANNELS];
+  int window_tx [CHANNELS];
+  logic latency_measure = 1'b0;
+  logic latency_window = 1'b0;
+  longint rx_window_max2 [CHANNELS];
+  longint rx_window_norm [CHANNELS];
+  longint rx_latency_max2 = 0;
+  longint rx_latency_min2 = 1000;
+  longint tx_latency_max = 0;
+  longint tx_latency_min = 1000;
+  longint rx_latency_channel2 [CHANNELS];
+  longint rx_norm_channel [CHANNELS];
+  logic measure_changes = 1'b0;
+  int worst_change_idle = 0;
+  int changes_measured = 0;
+  logic retune_measure = 1'b0;
+  longint retune_lane_cycles = 0;
+  longint retune_words = 0;
+
+  // TX line monitor state
+  int line_state [CHANNELS];
+  logic [7:0] line_mask [CHANNELS];
+  logic [63:0] line_key [CHANNELS][LAMBDAS];
+  logic [7:0] line_sequence [CHANNELS];
+  int line_words [CHANNELS];
+  logic [FLIT_WIDTH-1:0] line_flit [CHANNELS];
+  longint line_first [CHANNELS];
+  int line_first_lane [CHANNELS];
+  int line_tail [CHANNELS];
+  longint line_last_training [CHANNELS];
+  logic line_data_since_training [CHANNELS];
+  logic line_far_flag [CHANNELS];
+  logic [7:0] line_request [CHANNELS];
+  int line_changes [CHANNELS];
+  int line_skips [CHANNELS];
+  int line_retrains [CHANNELS];
+  int line_data_words [CHANNELS];
+  int line_training_markers [CHANNELS];
+  logic [PHY_WIDTH-1:0] low_word [LANES];
+
+  // change cost: TX gap at the pins, then the RX stall seen in the normalized latency
+  longint change_cycle [CHANNELS];
+  int change_gap [CHANNELS];
+  logic change_gap_open [CHANNELS];
+  logic change_pending [CHANNELS];
+  longint previous_last [CHANNELS];
+  longint previous_norm [CHANNELS];
+  logic previous_valid [CHANNELS];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      sent_count[c] = 0;
+      line_count[c] = 0;
+      received_count[c] = 0;
+      tx_mode[c] = 0;
+      tx_budget[c] = -1;
+      rx_mode[c] = 0;
+      loss_ok[c] = 1'b0;
+      drop_ok[c] = 1'b0;
+      lost_seen[c] = 0;
+      dropped_seen[c] = 0;
+      crafted_head[c] = 0;
+      crafted_tail[c] = 0;
+      tx_credit_pulses[c] = 0;
+      window_rx[c] = 0;
+      window_tx[c] = 0;
+      line_changes[c] = 0;
+      line_skips[c] = 0;
+      line_retrains[c] = 0;
+      line_data_words[c] = 0;
+      line_training_markers[c] = 0;
+      rx_latency_channel2[c] = 0;
+      rx_norm_channel[c] = 0;
+      flush_channel(c);
+    end
+  end
+
+  function automatic int source_of(int receiver);
+    return cross_link ? (receiver ^ 1) : receiver;
+  endfunction
+
+  function automatic int receiver_of(int source);
+    return cross_link ? (source ^ 1) : source;
+  endfunction
+
+  function automatic int lane_delay(int receiver, int lane);
+    return int'(delay[4 * (receiver * LAMBDAS + lane) +: 4]);
+  endfunction
+
+  function automatic void flush_channel(int c);
+    received_count[c] = sent_count[c];
+    line_count[c] = sent_count[c];
+    line_state[c] = 0;
+    line_mask[c] = '0;
+    line_words[c] = 0;
+    line_tail[c] = 0;
+    line_sequence[c] = 8'd1;
+    line_last_training[c] = -1;
+    line_data_since_training[c] = 1'b0;
+    line_far_flag[c] = 1'b0;
+    tx_credits[c] = 0;
+    rx_credits[c] = 0;
+    rx_owed[c] = 0;
+    ready_seen[c] = 1'b0;
+    next_valid[c] = 1'b0;
+    next_credit[c] = 1'b0;
+    change_gap_open[c] = 1'b0;
+    change_pending[c] = 1'b0;
+    previous_valid[c] = 1'b0;
+  endfunction
+
+  function automatic logic [FLIT_WIDTH-1:0] random_flit();
+    logic [FLIT_WIDTH-1:0] flit;
+    for (int i = 0; i < FLIT_WIDTH / 32; i++) begin
+      flit[32*i +: 32] = $urandom;
+    end
+    if (code_percent > 0) begin
+      // payload words that equal the lane word codes
+      for (int w = 0; w < WORDS_PER_FLIT; w++) begin
+        if ($urandom_range(99) < code_percent) begin
+          case ($urandom_range(5))
+            0: flit[64*w +: 64] = IDLE_WORD;
+            1: flit[64*w +: 64] = SKIP_WORD;
+            2: flit[64*w +: 64] = make_marker(8'hFF, 8'h01, 8'd0, 8'hFF);
+            3: flit[64*w +: 64] = make_marker(8'($urandom), 8'h00, 8'($urandom_range(1, 255)),
+                                              8'($urandom_range(1, 255)));
+            4: flit[64*w +: 64] = make_marker(8'h7F, 8'h00, 8'd0, 8'h7F);
+            default: flit[64*w +: 64] = {MARKER_CODE, 32'hFF00_0123, 16'hBEEF};
+          endcase
+        end
+      end
+    end
+    return flit;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // per-falling-edge work
+
+  always @(negedge lane_clk) begin
+    check_grants();
+    check_phase_outputs();
+
+    if (rst_n !== 1'b1 || scan_en || bench_hold) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        flush_channel(c);
+      end
+    end
+
+    if (lane_cycle[0] == 1'b0) begin
+      for (int i = 0; i < LANES; i++) begin
+        low_word[i] = phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH];
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        drive_adapter(c, core_cycle());
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (rst_n === 1'b1 && !scan_en && !bench_hold) begin
+          decode_line(c, core_cycle());
+          sample_adapter(c, core_cycle());
+        end
+      end
+      if (lane_cycle[1:0] == 2'd3 && !bench_hold) begin
+        check_requests();
+      end
+    end
+
+    if (lane_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: +test=%s still running after %0d lane cycles", test_name, watchdog_cycles));
+      end_run();
+    end
+    if (error_count >= ERROR_LIMIT) begin
+      $display("too many errors, stopping");
+      end_run();
+    end
+  end
+
+  // grant outputs are low from the first moment of either reset
+  logic phase_check = 1'b0;
+  logic [LANES-1:0] previous_req = '0;
+  int request_log [$];
+
+  function automatic void check_grants();
+    if (rst_n === 1'b0) begin
+      if (d2d_ready !== '0 || d2d_tx_credit !== '0 || d2d_rx_valid !== '0) begin
+        fail($sformatf("rst_n low: d2d_ready %b, d2d_tx_credit %b, d2d_rx_valid %b, expected all low",
+                       d2d_ready, d2d_tx_credit, d2d_rx_valid));
+      end
+    end
+    if (rst_n === 1'b0 || cfg_rst_n === 1'b0) begin
+      if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0) begin
+        fail($sformatf("reset: AXI awready %b wready %b arready %b bvalid %b rvalid %b, expected all low",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      end
+      if (pctl_req !== '0) begin
+        fail($sformatf("reset: pctl_req %h, expected 0", pctl_req));
+      end
+    end
+  endfunction
+
+  // core_phase and cfg_phase mark the lane cycle before each core and cfg edge
+  function automatic void check_phase_outputs();
+    if (phase_check && !scan_en && rst_n === 1'b1 && d2d_ready === '1) begin
+      if (core_phase !== lane_cycle[0] || cfg_phase !== (lane_cycle[1:0] == 2'd3)) begin
+        fail($sformatf("core_phase %b cfg_phase %b in lane cycle %0d mod 4, expected %b %b", core_phase,
+                       cfg_phase, lane_cycle[1:0], lane_cycle[0], lane_cycle[1:0] == 2'd3));
+      end
+    end
+  endfunction
+
+  // a request only for a wavelength that carries nothing in either direction
+  function automatic void check_requests();
+    for (int w = 0; w < LANES; w++) begin
+      if (pctl_req[w] === 1'b1 && !previous_req[w]) begin
+        int c;
+        int l;
+        c = w / LAMBDAS;
+        l = w % LAMBDAS;
+        request_log.push_back(w);
+        if (line_mask[c][l] || line_mask[receiver_of(c)][l] || line_mask[source_of(c)][l]) begin
+          fail($sformatf("pctl_req[%0d] rose while lane %0d is still in a transmit mask (channel %0d %h, far %h)",
+                         w, l, c, line_mask[c], line_mask[receiver_of(c)]));
+        end
+      end
+    end
+    previous_req = pctl_req;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // D2D adapter model
+
+  function automatic bit want_send(int c, longint cycle);
+    if (crafted_head[c] != crafted_tail[c]) begin
+      return 1;
+    end
+    if (tx_budget[c] == 0) begin
+      return 0;
+    end
+    case (tx_mode[c])
+      1: return 1;
+      2: return $urandom_range(99) >= tx_gap_percent;
+      3: return (cycle % 16) == 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void sample_adapter(int c, longint cycle);
+    logic [FLIT_WIDTH-1:0] flit;
+
+    if (d2d_ready[c] !== 1'b1) begin
+      if (d2d_rx_valid[c] === 1'b1) begin
+        fail($sformatf("channel %0d: d2d_rx_valid while d2d_ready is low", c));
+      end
+      ready_seen[c] = 1'b0;
+      tx_credits[c] = 0;
+      rx_credits[c] = 0;
+      rx_owed[c] = 0;
+      next_valid[c] = 1'b0;
+      next_credit[c] = 1'b0;
+      return;
+    end
+
+    if (!ready_seen[c]) begin
+      ready_seen[c] = 1'b1;
+      tx_credits[c] = TX_FIFO_DEPTH;
+      rx_credits[c] = D2D_RX_CREDITS;
+      rx_owed[c] = 0;
+    end
+
+    // TX credits
+    if (d2d_tx_credit[c] === 1'b1) begin
+      tx_credit_pulses[c]++;
+      tx_credits[c]++;
+      if (tx_credits[c] > TX_FIFO_DEPTH) begin
+        fail($sformatf("channel %0d: TX credit returned beyond the %0d that the FIFO holds", c, TX_FIFO_DEPTH));
+        tx_credits[c] = TX_FIFO_DEPTH;
+      end
+    end
+
+    // RX flits and credits; our own return in this cycle counts first
+    if (d2d_rx_credit[c] === 1'b1) begin
+      rx_credits[c]++;
+    end
+    if (d2d_rx_valid[c] === 1'b1) begin
+      if (rx_credits[c] == 0) begin
+        fail($sformatf("channel %0d: RX flit sent without a credit", c));
+      end else begin
+        rx_credits[c]--;
+      end
+      rx_owed[c]++;
+      flit = d2d_rx_flit[FLIT_WIDTH*c +: FLIT_WIDTH];
+      receive_flit(c, source_of(c), flit, cycle);
+      if (window_open) begin
+        window_rx[c]++;
+      end
+    end
+
+    // next cycle
+    next_valid[c] = 1'b0;
+    if (tx_credits[c] > 0 && want_send(c, cycle + 1)) begin
+      if (sent_count[c] - received_count[c] >= RING - 16) begin
+        fail($sformatf("channel %0d: more than %0d flits outstanding", c, RING - 16));
+      end else begin
+        if (crafted_head[c] != crafted_tail[c]) begin
+          next_flit[c] = crafted_flit[c][crafted_head[c] % 16];
+          crafted_head[c]++;
+        end else begin
+          next_flit[c] = random_flit();
+          if (tx_budget[c] > 0) begin
+            tx_budget[c]--;
+          end
+        end
+        next_valid[c] = 1'b1;
+        tx_credits[c]--;
+      end
+    end
+
+    next_credit[c] = 1'b0;
+    if (rx_owed[c] > 0) begin
+      case (rx_mode[c])
+        0: next_credit[c] = 1'b1;
+        1: next_credit[c] = $urandom_range(99) >= rx_gap_percent;
+        default: next_credit[c] = 1'b0;
+      endcase
+      if (next_credit[c]) begin
+        rx_owed[c]--;
+      end
+    end
+  endfunction
+
+  function automatic void drive_adapter(int c, longint cycle);
+    int unsigned index;
+    if (d2d_ready[c] !== 1'b1 || !ready_seen[c] || bench_hold) begin
+      d2d_tx_valid[c] = 1'b0;
+      d2d_rx_credit[c] = 1'b0;
+      return;
+    end
+    d2d_tx_valid[c] = next_valid[c];
+    d2d_rx_credit[c] = next_credit[c];
+    if (next_valid[c]) begin
+      index = sent_count[c] % RING;
+      d2d_tx_flit[FLIT_WIDTH*c +: FLIT_WIDTH] = next_flit[c];
+      record_flit[c][index] = next_flit[c];
+      record_sent[c][index] = cycle;
+      record_line[c][index] = -1;
+      record_arrival[c][index] = -1;
+      record_last[c][index] = -1;
+      sent_count[c]++;
+      if (window_open) begin
+        window_tx[c]++;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // RX scoreboard
+
+  function automatic string flit_difference(logic [FLIT_WIDTH-1:0] got, logic [FLIT_WIDTH-1:0] expected);
+    string text;
+    text = "";
+    for (int w = 0; w < WORDS_PER_FLIT; w++) begin
+      if (got[64*w +: 64] !== expected[64*w +: 64]) begin
+        text = {text, $sformatf(" word%0d %h/%h", w, got[64*w +: 64], expected[64*w +: 64])};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void receive_flit(int receiver, int source, logic [FLIT_WIDTH-1:0] flit, longint cycle);
+    int unsigned index;
+    int unsigned limit;
+    longint found;
+    longint latency2;
+    longint norm;
+
+    index = received_count[source];
+    found = -1;
+    if (index < sent_count[source] && record_flit[source][index % RING] === flit) begin
+      found = index;
+    end else begin
+      limit = sent_count[source];
+      if (limit > index + RING - 16) begin
+        limit = index + RING - 16;
+      end
+      for (int unsigned j = index + 1; j < limit; j++) begin
+        if (record_flit[source][j % RING] === flit) begin
+          found = j;
+          break;
+        end
+      end
+      if (found >= 0) begin
+        if (drop_ok[source]) begin
+          dropped_seen[source] += int'(found - index);
+        end else if (loss_ok[source]) begin
+          lost_seen[source] += int'(found - index);
+        end else begin
+          fail($sformatf("channel %0d RX: flits #%0d to #%0d from channel %0d are missing, got #%0d", receiver,
+                         index, found - 1, source, found));
+        end
+        change_pending[source] = 1'b0;
+        previous_valid[source] = 1'b0;
+      end else begin
+        for (int j = 1; j <= 64 && j <= int'(index); j++) begin
+          if (record_flit[source][(index - j) % RING] === flit) begin
+            fail($sformatf("channel %0d RX: flit #%0d from channel %0d delivered again (expected #%0d)", receiver,
+                           index - j, source, index));
+            return;
+          end
+        end
+        if (index < sent_count[source]) begin
+          fail($sformatf("channel %0d RX: flit does not match #%0d from channel %0d:%s", receiver, index, source,
+                         flit_difference(flit, record_flit[source][index % RING])));
+          received_count[source] = index + 1;
+        end else begin
+          fail($sformatf("channel %0d RX: flit that channel %0d never sent", receiver, source));
+        end
+        previous_valid[source] = 1'b0;
+        return;
+      end
+    end
+
+    received_count[source] = int'(found) + 1;
+    index = int'(found) % RING;
+    if (record_arrival[source][index] < 0) begin
+      if (!loss_ok[source]) begin
+        fail($sformatf("channel %0d RX: flit #%0d never appeared at the TX pins of channel %0d", receiver, found,
+                       source));
+      end
+      previous_valid[source] = 1'b0;
+      return;
+    end
+
+    latency2 = 2 * cycle - record_arrival[source][index];
+    rx_latency_channel2[receiver] = latency2;
+    if (latency_window && latency2 > rx_window_max2[receiver]) begin
+      rx_window_max2[receiver] = latency2;
+    end
+    if (latency_measure) begin
+      if (latency2 > rx_latency_max2) rx_latency_max2 = latency2;
+      if (latency2 < rx_latency_min2) rx_latency_min2 = latency2;
+    end
+
+    // normalized to the last word, so a stall after a change shows as a step
+    norm = cycle - record_last[source][index];
+    rx_norm_channel[receiver] = norm;
+    if (latency_window && norm > rx_window_norm[receiver]) begin
+      rx_window_norm[receiver] = norm;
+    end
+    if (measure_changes && change_pending[source] && !change_gap_open[source] && previous_valid[source] &&
+        record_last[source][index] > change_cycle[source] && previous_last[source] < change_cycle[source]) begin
+      longint stall;
+      int idle;
+      stall = norm - previous_norm[source];
+      if (stall < 0) stall = 0;
+      idle = change_gap[source] + int'(stall);
+      changes_measured++;
+      if (idle > worst_change_idle) worst_change_idle = idle;
+      change_pending[source] = 1'b0;
+    end
+    previous_last[source] = record_last[source][index];
+    previous_norm[source] = norm;
+    previous_valid[source] = 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // TX line monitor: decodes each channel's transmitted lane words as the
+  // specification defines them and checks the stream against the records
+
+  function automatic void line_match(int c, logic [FLIT_WIDTH-1:0] flit, longint cycle);
+    int unsigned index;
+    longint found;
+    found = -1;
+    index = line_count[c];
+    if (index < sent_count[c] && record_flit[c][index % RING] === flit) begin
+      found = index;
+    end else if (loss_ok[c]) begin
+      for (int unsigned j = index + 1; j < sent_count[c] && j < index + 64; j++) begin
+        if (record_flit[c][j % RING] === flit) begin
+          found = j;
+          break;
+        end
+      end
+    end
+    if (found < 0) begin
+      if (index < sent_count[c]) begin
+        fail($sformatf("channel %0d TX pins: flit does not match #%0d:%s", c, index,
+                       flit_difference(flit, record_flit[c][index % RING])));
+        line_count[c] = index + 1;
+      end else begin
+        fail($sformatf("channel %0d TX pins: a flit that was never sent", c));
+      end
+      return;
+    end
+    index = int'(found) % RING;
+    record_line[c][index] = 2 * line_first[c];
+    record_arrival[c][index] = 2 * line_first[c] + lane_delay(receiver_of(c), line_first_lane[c]);
+    record_last[c][index] = cycle;
+    if (latency_measure) begin
+      longint latency;
+      latency = line_first[c] - record_sent[c][index];
+      if (latency > tx_latency_max) tx_latency_max = latency;
+      if (latency < tx_latency_min) tx_latency_min = latency;
+    end
+    line_count[c] = int'(found) + 1;
+  endfunction
+
+  function automatic void seed_keys(int c);
+    for (int l = 0; l < LAMBDAS; l++) begin
+      line_key[c][l] = key_seed(l);
+    end
+  endfunction
+
+  function automatic void decode_line(int c, longint cycle);
+    logic [63:0] word [LAMBDAS];
+    word_kind_t kind [LAMBDAS];
+    logic [7:0] marker_lanes;
+    int first;
+    logic [63:0] marker;
+    logic [7:0] flags;
+    logic [7:0] number;
+    logic [7:0] mask;
+    logic [7:0] required;
+    bit quiet;
+    int data_words;
+
+    marker_lanes = '0;
+    first = -1;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      word[l] = {phy_tx_data[PHY_WIDTH*(c*LAMBDAS+l) +: PHY_WIDTH], low_word[c*LAMBDAS+l]};
+      kind[l] = classify_word(word[l]);
+      if (kind[l] == WORD_MARKER) begin
+        marker_lanes[l] = 1'b1;
+        if (first < 0) first = l;
+      end
+    end
+
+    if (marker_lanes != 0) begin
+      marker = word[first];
+      flags = marker[39:32];
+      number = marker[31:24];
+      mask = marker[23:16];
+      for (int l = 0; l < LAMBDAS; l++) begin
+        if (marker_lanes[l] && word[l] !== marker) begin
+          fail($sformatf("channel %0d TX: different markers in one cycle (lane %0d %h, lane %0d %h)", c, first,
+                         marker, l, word[l]));
+        end
+      end
+      if (flags[7:1] != 0) begin
+        fail($sformatf("channel %0d TX: marker flags %h, bits 7:1 must be zero", c, flags));
+      end
+
+      if (number == 8'd0) begin
+        // training marker
+        if (mask == 0 || (mask & ~marker_lanes) != 0) begin
+          fail($sformatf("channel %0d TX: training marker for mask %h on lanes %h", c, mask, marker_lanes));
+        end
+        if (line_state[c] == 2) begin
+          line_retrains[c]++;
+          if (!loss_ok[c]) begin
+            fail($sformatf("channel %0d TX: transmitter returned to training", c));
+          end
+        end else if (line_state[c] == 1 && !line_data_since_training[c] &&
+                     cycle - line_last_training[c] != TRAIN_INTERVAL) begin
+          fail($sformatf("channel %0d TX: training markers %0d cycles apart, expected %0d", c,
+                         cycle - line_last_training[c], TRAIN_INTERVAL));
+        end
+        if (line_words[c] != 0 && !loss_ok[c]) begin
+          fail($sformatf("channel %0d TX: training marker after %0d words of a flit", c, line_words[c]));
+        end
+        line_state[c] = 1;
+        line_mask[c] = mask;
+        line_sequence[c] = 8'd1;
+        line_words[c] = 0;
+        line_tail[c] = 0;
+        line_last_training[c] = cycle;
+        line_data_since_training[c] = 1'b0;
+        line_far_flag[c] = flags[0];
+        line_request[c] = marker[47:40];
+        line_training_markers[c]++;
+        change_gap_open[c] = 1'b0;
+        change_pending[c] = 1'b0;
+        seed_keys(c);
+      end else if (line_state[c] != 0) begin
+        // lane-set change
+        required = line_mask[c] | mask;
+        if (line_tail[c] > 0) begin
+          fail($sformatf("channel %0d TX: change marker in the idle tail of a drain", c));
+        end
+        if (number != line_sequence[c]) begin
+          fail($sformatf("channel %0d TX: change number %0d, expected %0d", c, number, line_sequence[c]));
+        end
+        if (mask == 0) begin
+          fail($sformatf("channel %0d TX: change to an empty mask", c));
+        end
+        if ((required & ~marker_lanes) != 0) begin
+          fail($sformatf("channel %0d TX: change %0d to %h from %h carried on lanes %h only", c, number, mask,
+                         line_mask[c], marker_lanes));
+        end
+        if (line_state[c] == 1) begin
+          line_state[c] = 2;
+        end
+        line_tail[c] = (mask != line_mask[c] && (mask & ~line_mask[c]) == 0) ? DRAIN_IDLE_CYCLES : 0;
+        line_mask[c] = mask;
+        line_request[c] = marker[47:40];
+        line_sequence[c] = next_sequence(number);
+        line_changes[c]++;
+        seed_keys(c);
+        change_cycle[c] = cycle;
+        change_gap[c] = 1;
+        change_gap_open[c] = 1'b1;
+        change_pending[c] = measure_changes;
+      end
+      return;
+    end
+
+    if (line_state[c] == 0) begin
+      return;
+    end
+
+    quiet = 0;
+    data_words = 0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (line_mask[c][l]) begin
+        case (kind[l])
+          WORD_IDLE: quiet = 1;
+          WORD_SKIP: begin
+            if (quiet) begin
+              fail($sformatf("channel %0d TX: skip word on lane %0d above an idle or skip word", c, l));
+            end
+            quiet = 1;
+            line_key[c][l] = key_next(line_key[c][l]);
+            line_skips[c]++;
+          end
+          default: begin
+            if (quiet) begin
+              fail($sformatf("channel %0d TX: data on lane %0d above an idle or skip word", c, l));
+            end
+            if (line_tail[c] > 0) begin
+              fail($sformatf("channel %0d TX: data on lane %0d in the idle tail of a drain", c, l));
+            end
+            if (line_state[c] == 1) begin
+              line_state[c] = 2;
+            end
+            line_data_since_training[c] = 1'b1;
+            if (line_words[c] == 0) begin
+              line_first[c] = cycle;
+              line_first_lane[c] = l;
+            end
+            line_flit[c][64*line_words[c] +: 64] = word[l] ^ line_key[c][l];
+            line_key[c][l] = key_next(line_key[c][l]);
+            line_words[c]++;
+            line_data_words[c]++;
+            data_words++;
+            if (line_words[c] == WORDS_PER_FLIT) begin
+              line_match(c, line_flit[c], cycle);
+              line_words[c] = 0;
+            end
+          end
+        endcase
+      end
+    end
+
+    if (line_tail[c] > 0) begin
+      line_tail[c]--;
+    end
+    if (change_gap_open[c]) begin
+      if (data_words > 0) begin
+        change_gap_open[c] = 1'b0;
+      end else begin
+        change_gap[c]++;
+      end
+    end
+    if (retune_measure && line_state[c] == 2 && $countones(line_mask[c]) < LAMBDAS && line_tail[c] == 0 &&
+        !change_gap_open[c]) begin
+      retune_lane_cycles += $countones(line_mask[c]);
+      retune_words += data_words;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  task automatic assert_resets(input bit block, input bit config_only);
+    @(posedge lane_clk);
+    #0.1;
+    reset_epoch++;
+    if (block) rst_n = 1'b0;
+    if (config_only) cfg_rst_n = 1'b0;
+    #0.01;
+    check_grants();
+  endtask
+
+  task automatic release_resets();
+    @(posedge lane_clk);
+    #0.1;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // both resets for a number of lane cycles, from a chosen lane phase
+  task automatic pulse_resets(input bit block, input bit config_only, input int cycles);
+    assert_resets(block, config_only);
+    repeat (cycles - 1) @(posedge lane_clk);
+    release_resets();
+  endtask
+
+  task automatic wait_ready(input int limit = 400);
+    int waited;
+    waited = 0;
+    while (d2d_ready !== '1) begin
+      wait_core_pre();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("d2d_ready %b not all high %0d core cycles after reset", d2d_ready, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_link(input int c, input logic [7:0] tx_mask, input logic [7:0] rx_mask,
+                           input int limit = 3000);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle();
+    forever begin
+      reg_read(channel_reg(c, LINK_STATUS), status);
+      if (status[18:16] == 3'b111 && status[7:0] == tx_mask && status[15:8] == rx_mask) begin
+        return;
+      end
+      if (core_cycle() - start > limit) begin
+        fail($sformatf("channel %0d: LINK_STATUS %h after %0d core cycles, expected running and aligned with masks %h/%h",
+                       c, status, limit, tx_mask, rx_mask));
+        return;
+      end
+      wait_core(8);
+    end
+  endtask
+
+  task automatic wait_all_links(input logic [7:0] mask = 8'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      wait_link(c, mask, mask);
+    end
+  endtask
+
+  // both TX monitors of a link show the mask
+  task automatic wait_line_mask(input int c, input logic [7:0] mask, input int limit = 600);
+    longint start;
+    start = core_cycle();
+    while (line_mask[c] != mask || line_tail[c] != 0 || line_mask[receiver_of(c)] != mask ||
+           line_tail[receiver_of(c)] != 0) begin
+      wait_core_pre();
+      if (core_cycle() - start > limit) begin
+        fail($sformatf("channel %0d: transmit masks %h and %h at the pins, expected %h", c, line_mask[c],
+                       line_mask[receiver_of(c)], mask));
+        return;
+      end
+    end
+    wait_core(4);
+  endtask
+
+  task automatic set_traffic(input int mode);
+    for (int c = 0; c < CHANNELS; c++) begin
+      tx_mode[c] = mode;
+    end
+  endtask
+
+  // stop sending and wait until every flit is through
+  task automatic quiesce(input int limit = 4000);
+    longint start;
+    longint last_progress;
+    longint total;
+    longint previous_total;
+    bit busy;
+    set_traffic(0);
+    start = core_cycle();
+    last_progress = start;
+    previous_total = -1;
+    wait_core(4);
+    forever begin
+      busy = 0;
+      total = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        total += received_count[c] + line_count[c];
+        if (received_count[c] != sent_count[c] || next_valid[c] || crafted_head[c] != crafted_tail[c]) begin
+          busy = 1;
+        end
+      end
+      if (!busy) begin
+        return;
+      end
+      if (total != previous_total) begin
+        previous_total = total;
+        last_progress = core_cycle();
+      end
+      if (core_cycle() - last_progress > 400 || core_cycle() - start > limit) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (received_count[c] != sent_count[c]) begin
+            if (drop_ok[c]) begin
+              dropped_seen[c] += int'(sent_count[c] - received_count[c]);
+            end else if (loss_ok[c]) begin
+              lost_seen[c] += int'(sent_count[c] - received_count[c]);
+            end else begin
+              fail($sformatf("channel %0d: flits #%0d to #%0d never arrived (TX pins reached #%0d)", c,
+                             received_count[c], sent_count[c] - 1, line_count[c]));
+            end
+            received_count[c] = sent_count[c];
+            line_count[c] = sent_count[c];
+          end
+        end
+        return;
+      end
+      wait_core_pre();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // delays
+
+  function automatic void set_lane_delay(int receiver, int lane, int lag);
+    delay[4 * (receiver * LAMBDAS + lane) +: 4] = 4'(lag);
+  endfunction
+
+  // within one receiver the spread must fit the deskew: base 0 or 1, then up to six more
+  function automatic void random_delays();
+    for (int r = 0; r < CHANNELS; r++) begin
+      int base;
+      base = $urandom_range(1);
+      for (int l = 0; l < LAMBDAS; l++) begin
+        set_lane_delay(r, l, base + $urandom_range(6));
+      end
+    end
+  endfunction
+
+  function automatic string delay_text(int receiver);
+    string text;
+    text = "";
+    for (int l = 0; l < LAMBDAS; l++) begin
+      text = {text, $sformatf("%0d", lane_delay(receiver, l))};
+    end
+    return text;
+  endfunction
+
+  task automatic bring_up(input bit crossed, input bit randomize_delays = 1);
+    cross_link = crossed;
+    if (randomize_delays) random_delays();
+    for (int r = 0; r < CHANNELS; r++) begin
+      note($sformatf("channel %0d receives from channel %0d, lane delays %s", r, source_of(r), delay_text(r)));
+    end
+    pulse_resets(1, 1, 128);
+    phase_check = 1'b1;
+    wait_ready();
+    wait_all_links();
+    note("all links up");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sequencer
+
+  task automatic sequencer_start(input int c, input logic [7:0] lanes);
+    reg_write(REG_SEQ_COMMAND, {1'b1, 21'd0, 2'(c), lanes});
+  endtask
+
+  task automatic sequencer_wait(output logic [31:0] status, input int limit = 20000);
+    longint start;
+    bit seen_busy;
+    start = core_cycle();
+    seen_busy = 0;
+    forever begin
+      reg_read(REG_SEQ_STATUS, status);
+      if (status[0]) seen_busy = 1;
+      if (!status[0] && (seen_busy || status[18:16] != 0)) begin
+        return;
+      end
+      if (core_cycle() - start > limit) begin
+        fail($sformatf("sequencer still busy after %0d core cycles (SEQ_STATUS %h)", limit, status));
+        return;
+      end
+      wait_core(8);
+    end
+  endtask
+
+  task automatic sequencer_run(input int c, input logic [7:0] lanes, input logic [2:0] expected_flags);
+    logic [31:0] status;
+    sequencer_start(c, lanes);
+    sequencer_wait(status);
+    if (status[18:16] !== expected_flags) begin
+      fail($sformatf("sequencer on channel %0d lanes %h: SEQ_STATUS %h, expected flags %b", c, lanes, status,
+                     expected_flags));
+    end
+    if (status[18:16] != 0) begin
+      reg_write(REG_SEQ_STATUS, {13'd0, status[18:16], 16'd0});
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // end of run
+
+  task automatic final_checks(input logic [7:0] mask = 8'hFF);
+    logic [31:0] value;
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_reg(channel_reg(c, LINK_STATUS), LINK_UP | {16'd0, mask, mask}, 32'h0007_FFFF,
+                 $sformatf("final LINK_STATUS channel %0d", c));
+      expect_reg(channel_reg(c, ERROR), 32'h0, 32'h3, $sformatf("final ERROR channel %0d", c));
+      expect_reg(channel_reg(c, DROPPED_FLITS), 32'h0, 32'hFFFF_FFFF, $sformatf("final DROPPED_FLITS channel %0d", c));
+      if (lost_seen[c] != 0 || dropped_seen[c] != 0) begin
+        note($sformatf("channel %0d: %0d flits lost in allowed windows, %0d dropped", c, lost_seen[c],
+                       dropped_seen[c]));
+      end
+    end
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'h0007_0001, "final SEQ_STATUS");
+    expect_reg(REG_STATUS, 32'h0, 32'h1, "final STATUS");
+    if (photonics_errors != 0) begin
+      fail($sformatf("photonics model saw %0d handshake errors", photonics_errors));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d: %0d flits sent, %0d changes, %0d skips, %0d training markers at the TX pins", c,
+                     sent_count[c], line_changes[c], line_skips[c], line_training_markers[c]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  // ---------------------------------------------------------------------------
+  // shared steps of the runs
+
+  logic phase_strict = 1'b0;
+  logic ready_hold_check = 1'b0;
+
+  always @(negedge lane_clk) begin
+    if (phase_strict && !scan_en && rst_n === 1'b1) begin
+      if ((core_phase === 1'b1 && lane_cycle[0] != 1'b1) || (cfg_phase === 1'b1 && lane_cycle[1:0] != 2'd3)) begin
+        fail($sformatf("core_phase %b cfg_phase %b high in lane cycle %0d mod 4", core_phase, cfg_phase,
+                       lane_cycle[1:0]));
+      end
+    end
+    if (ready_hold_check && d2d_ready !== '1) begin
+      fail($sformatf("d2d_ready %b fell during a configuration reset", d2d_ready));
+    end
+  end
+
+  task automatic measure_latency(input int cycles);
+    for (int c = 0; c < CHANNELS; c++) begin
+      rx_window_max2[c] = 0;
+      rx_window_norm[c] = 0;
+    end
+    latency_window = 1'b1;
+    wait_core(cycles);
+    latency_window = 1'b0;
+  endtask
+
+  task automatic set_lane_enable(input int c, input logic [7:0] mask);
+    reg_write(channel_reg(c, LANE_ENABLE), {24'd0, mask});
+  endtask
+
+  task automatic arm_cut(input int c, input logic [7:0] lanes);
+    cut_arm[c*LAMBDAS +: LAMBDAS] = lanes;
+  endtask
+
+  task automatic wait_cut(input int c, input logic [7:0] lanes, input int limit = 2000);
+    longint start;
+    start = core_cycle();
+    while ((cut_done[c*LAMBDAS +: LAMBDAS] & lanes) != lanes) begin
+      wait_core_pre();
+      if (core_cycle() - start > limit) begin
+        fail($sformatf("channel %0d: no change marker to cut on lanes %h", c, lanes));
+        break;
+      end
+    end
+    cut_arm[c*LAMBDAS +: LAMBDAS] = '0;
+  endtask
+
+  task automatic wait_error_bit(input int c, input int bit_index, input int limit = 3000);
+    logic [31:0] value;
+    longint start;
+    start = core_cycle();
+    forever begin
+      reg_read(channel_reg(c, ERROR), value);
+      if (value[bit_index]) return;
+      if (core_cycle() - start > limit) begin
+        reg_read(channel_reg(c, LINK_STATUS), value);
+        fail($sformatf("channel %0d: ERROR[%0d] not set after %0d core cycles (LINK_STATUS %h, %0d flits through)",
+                       c, bit_index, limit, value, received_count[source_of(c)]));
+        return;
+      end
+      wait_core(8);
+    end
+  endtask
+
+  task automatic wait_request(input int wavelength, input int limit = 4000);
+    longint start;
+    start = core_cycle();
+    while (pctl_req[wavelength] !== 1'b1) begin
+      wait_core_pre();
+      if (core_cycle() - start > limit) begin
+        fail($sformatf("pctl_req[%0d] not raised after %0d core cycles", wavelength, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_tx_idle(input int c);
+    while (crafted_head[c] != crafted_tail[c] || next_valid[c] || line_count[c] != sent_count[c]) begin
+      wait_core_pre();
+    end
+    wait_core(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload
+  // R7 (more than 256 flits per buffer), R10 R11, activity for power
+
+  task automatic run_workload();
+    real worst_rate;
+    real rate;
+    watchdog_cycles = 60000;
+    bring_up(1);
+    set_traffic(1);
+    wait_core(300);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      window_rx[c] = 0;
+      window_tx[c] = 0;
+    end
+    window_open = 1'b1;
+    wait_core(2000);
+    window_open = 1'b0;
+    worst_rate = 2.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      rate = ((window_rx[c] < window_tx[c]) ? window_rx[c] : window_tx[c]) / 2000.0;
+      note($sformatf("channel %0d: %0d flits in, %0d flits out in 2000 core cycles, RX latency %.1f", c,
+                     window_tx[c], window_rx[c], rx_latency_channel2[c] / 2.0));
+      if (rate < worst_rate) worst_rate = rate;
+    end
+    if (worst_rate < 1.0) begin
+      fail($sformatf("sustained rate %.3f flits per core cycle, expected 1.0", worst_rate));
+    end
+
+    // isolated flits: buffer empty, credits held
+    quiesce();
+    latency_measure = 1'b1;
+    set_traffic(3);
+    wait_core(16 * 40);
+    quiesce();
+    latency_measure = 1'b0;
+    if (rx_latency_max2 > 20) begin
+      fail($sformatf("RX latency %.1f core cycles, limit 10", rx_latency_max2 / 2.0));
+    end
+    if (tx_latency_max > 8) begin
+      fail($sformatf("TX latency %0d core cycles, limit 8", tx_latency_max));
+    end
+
+    set_traffic(1);
+    wait_core(600);
+    final_checks();
+    $display("FIGURE flits_per_cycle %.3f", worst_rate);
+    $display("FIGURE rx_latency_cycles %.1f", rx_latency_max2 / 2.0);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    $display("FIGURE cycles %0d", core_cycle());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // retune
+  // R9 (retune at full rate), S1 (both directions drained before the request),
+  // LANE_ENABLE written during a retune, two lanes in one command
+
+  task automatic run_retune();
+    int lanes [CHANNELS];
+    int requests_before;
+    logic [31:0] status;
+    real bits;
+    lanes = '{3, 0, 7, 5};
+    watchdog_cycles = 120000;
+    bring_up(1);
+    set_traffic(1);
+    wait_core(200);
+
+    measure_changes = 1'b1;
+    retune_measure = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      requests_before = photonics_requests;
+      request_log.delete();
+      sequencer_run(c, 8'(1 << lanes[c]), 3'b000);
+      if (photonics_requests != requests_before + 1 || request_log.size() != 1 ||
+          request_log[0] != c * LAMBDAS + lanes[c]) begin
+        fail($sformatf("retune of channel %0d lane %0d: %0d requests seen", c, lanes[c],
+                       photonics_requests - requests_before));
+      end
+      wait_line_mask(c, 8'hFF);
+      wait_core(50);
+    end
+    measure_changes = 1'b0;
+    retune_measure = 1'b0;
+
+    // two lanes, and lane 6 drained by software while lane 2 is out
+    ack_delay = 80;
+    request_log.delete();
+    sequencer_start(0, 8'h24);
+    wait_request(2);
+    set_lane_enable(0, 8'hBF);
+    wait_line_mask(0, 8'hBB);
+    sequencer_wait(status);
+    if (status[18:16] != 0) begin
+      fail($sformatf("retune of channel 0 lanes 2 and 5: SEQ_STATUS %h", status));
+    end
+    if (request_log.size() != 2 || request_log[0] != 2 || request_log[1] != 5) begin
+      fail($sformatf("retune of channel 0 lanes 2 and 5: %0d requests, expected lane 2 then lane 5",
+                     request_log.size()));
+    end
+    wait_line_mask(0, 8'hBF);
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+    ack_delay = 12;
+
+    final_checks();
+    if (photonics_aborts != 0) begin
+      fail($sformatf("%0d retunes ended without an acknowledge", photonics_aborts));
+    end
+    if (retune_lane_cycles == 0 || changes_measured < 8) begin
+      fail($sformatf("retune measured %0d lane cycles and %0d changes", retune_lane_cycles, changes_measured));
+    end
+    bits = (retune_lane_cycles > 0) ? 64.0 * retune_words / retune_lane_cycles : 0.0;
+    note($sformatf("%0d changes measured, worst %0d idle cycles", changes_measured, worst_change_idle));
+    if (bits < 64.0) begin
+      fail($sformatf("%.2f data bits per active lane per cycle while a lane is out, expected 64", bits));
+    end
+    if (worst_change_idle > 4) begin
+      fail($sformatf("a lane-set change cost %0d idle cycles, limit 4", worst_change_idle));
+    end
+    $display("FIGURE retune_bits_per_lane_cycle %.2f", bits);
+    $display("FIGURE idle_cycles_per_change %0d", worst_change_idle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // skew
+  // R2 (odd and even delays, readmission with changed parity), R3 (no creep,
+  // re-base after a drain, join past the window), R10 (latency at full spread)
+
+  task automatic drain_and_readmit(input int c, input int lane, input int lag);
+    logic [7:0] mask;
+    mask = 8'hFF & ~(8'd1 << lane);
+    set_lane_enable(c, mask);
+    wait_line_mask(c, mask);
+    wait_link(c, mask, mask);
+    set_lane_delay(c, lane, lag);
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_core(40);
+  endtask
+
+  task automatic run_skew();
+    int start0 [LAMBDAS];
+    int start1 [LAMBDAS];
+    int start2 [LAMBDAS];
+    int joiner [6];
+    longint base_norm [CHANNELS];
+    longint worst2;
+    start0 = '{0, 6, 1, 5, 2, 4, 3, 6};
+    start1 = '{7, 1, 6, 2, 5, 3, 4, 7};
+    start2 = '{3, 4, 3, 4, 4, 3, 4, 3};
+    joiner = '{0, 6, 1, 3, 6, 4};
+    watchdog_cycles = 200000;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      set_lane_delay(0, l, start0[l]);
+      set_lane_delay(1, l, start1[l]);
+      set_lane_delay(2, l, start2[l]);
+      set_lane_delay(3, l, 0);
+    end
+    bring_up(0, 0);
+    set_traffic(1);
+    wait_core(200);
+
+    worst2 = 0;
+    measure_latency(200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      base_norm[c] = rx_window_norm[c];
+      if (rx_window_max2[c] > worst2) worst2 = rx_window_max2[c];
+      note($sformatf("skew: channel %0d delays %s, RX latency %.1f", c, delay_text(c), rx_window_max2[c] / 2.0));
+    end
+
+    // channel 0 lane 5 rejoins with changing skew and parity
+    foreach (joiner[i]) begin
+      drain_and_readmit(0, 5, joiner[i]);
+      measure_latency(100);
+      if (rx_window_max2[0] > worst2) worst2 = rx_window_max2[0];
+      note($sformatf("skew: channel 0 delays %s, RX latency %.1f", delay_text(0), rx_window_max2[0] / 2.0));
+    end
+    drain_and_readmit(0, 5, start0[5]);
+    measure_latency(100);
+    if (rx_window_norm[0] != base_norm[0]) begin
+      fail($sformatf("channel 0: latency %0d after the changes, %0d before with the same delays",
+                     rx_window_norm[0], base_norm[0]));
+    end
+
+    // drain of the latest lanes re-bases the deskew; two lane cycles less is
+    // a core cycle less whatever the gearbox phase
+    set_lane_enable(1, 8'h7A);
+    wait_line_mask(1, 8'h7A);
+    wait_core(40);
+    measure_latency(100);
+    note($sformatf("skew: channel 1 without lanes 0, 2 and 7, RX latency %.1f", rx_window_max2[1] / 2.0));
+    if (rx_window_norm[1] >= base_norm[1]) begin
+      fail($sformatf("channel 1: latency %0d after draining the latest lanes, %0d before", rx_window_norm[1],
+                     base_norm[1]));
+    end
+    set_lane_enable(1, 8'hFF);
+    wait_line_mask(1, 8'hFF);
+    wait_core(40);
+    measure_latency(100);
+    if (rx_window_norm[1] != base_norm[1]) begin
+      fail($sformatf("channel 1: latency %0d after rejoining, %0d before", rx_window_norm[1], base_norm[1]));
+    end
+
+    // channel 3: a join three cycles late is taken, four cycles (eight lane
+    // cycles) late is an error
+    drain_and_readmit(3, 2, 6);
+    measure_latency(100);
+    if (rx_window_max2[3] > worst2) worst2 = rx_window_max2[3];
+    note($sformatf("skew: channel 3 delays %s, RX latency %.1f", delay_text(3), rx_window_max2[3] / 2.0));
+    expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "join three cycles late");
+    set_lane_enable(3, 8'hFB);
+    wait_line_mask(3, 8'hFB);
+    wait_core(40);
+    measure_latency(100);
+    if (rx_window_norm[3] != base_norm[3]) begin
+      fail($sformatf("channel 3: latency %0d after the late lane left, %0d before", rx_window_norm[3],
+                     base_norm[3]));
+    end
+    set_lane_delay(3, 2, 8);
+    loss_ok[3] = 1'b1;
+    set_lane_enable(3, 8'hFF);
+    wait_error_bit(3, 0);
+    note("skew: join four cycles late set the receive error");
+    set_lane_delay(3, 2, 0);
+    wait_link(3, 8'hFF, 8'hFF);
+    reg_write(channel_reg(3, ERROR), 32'h1);
+    wait_core(300);
+    loss_ok[3] = 1'b0;
+    expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "after realignment");
+
+    final_checks();
+    if (worst2 > 20) begin
+      fail($sformatf("RX latency %.1f core cycles, limit 10", worst2 / 2.0));
+    end
+    $display("FIGURE rx_latency_cycles %.1f", worst2 / 2.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stalls
+  // R1 (gaps at 8 and 7 lanes), R5 (full buffer read and written in one
+  // cycle), R7 (buffer addresses rewritten), overflow counting, counter and
+  // sticky bit cleared while hardware sets them
+
+  task automatic fill_and_resume(input int c, input int offset);
+    logic [31:0] value;
+    quiesce();
+    wait_core(20);
+    dropped_seen[c] = 0;
+    rx_mode[c] = 2;
+    wait_core(2);
+    tx_budget[c] = 256 + rx_credits[c];
+    tx_mode[c] = 1;
+    while (tx_budget[c] != 0 || next_valid[c] || line_count[c] != sent_count[c]) begin
+      wait_core_pre();
+    end
+    tx_mode[c] = 0;
+    tx_budget[c] = -1;
+    wait_core(40);
+    if (sent_count[c] - received_count[c] != 256) begin
+      fail($sformatf("channel %0d: %0d flits held, expected a full buffer of 256", c,
+                     sent_count[c] - received_count[c]));
+    end
+    expect_reg(channel_reg(c, DROPPED_FLITS), 32'd0, 32'hFFFF_FFFF, "buffer filled to 256");
+
+    drop_ok[c] = 1'b1;
+    tx_mode[c] = 1;
+    wait_core(offset);
+    rx_mode[c] = 0;
+    wait_core(400);
+    quiesce();
+    reg_read(channel_reg(c, DROPPED_FLITS), value);
+    note($sformatf("stalls: credits resumed %0d cycles after traffic, %0d flits dropped", offset, dropped_seen[c]));
+    if (value != dropped_seen[c]) begin
+      fail($sformatf("channel %0d: DROPPED_FLITS %0d, scoreboard saw %0d dropped", c, value, dropped_seen[c]));
+    end
+    expect_reg(channel_reg(c, ERROR), {30'd0, dropped_seen[c] != 0, 1'b0}, 32'h2, "overflow bit after resume");
+    reg_write(channel_reg(c, ERROR), 32'h2);
+    reg_write(channel_reg(c, DROPPED_FLITS), 32'h0);
+    drop_ok[c] = 1'b0;
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] value;
+    longint elapsed;
+    watchdog_cycles = 200000;
+    bring_up(0);
+
+    tx_gap_percent = 40;
+    rx_gap_percent = 30;
+    for (int c = 0; c < CHANNELS; c++) rx_mode[c] = 1;
+    set_traffic(2);
+    wait_core(1200);
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'h7F);
+    for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'h7F);
+    set_traffic(2);
+    wait_core(1200);
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'hFF);
+    for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'hFF);
+    for (int c = 0; c < CHANNELS; c++) rx_mode[c] = 0;
+
+    fill_and_resume(0, 0);
+    fill_and_resume(0, 8);
+    fill_and_resume(0, 16);
+
+    // overflow with no credit: exactly 37 flits too many
+    quiesce();
+    wait_core(20);
+    dropped_seen[1] = 0;
+    drop_ok[1] = 1'b1;
+    rx_mode[1] = 2;
+    wait_core(2);
+    tx_budget[1] = 256 + rx_credits[1] + 37;
+    tx_mode[1] = 1;
+    while (tx_budget[1] != 0 || next_valid[1] || line_count[1] != sent_count[1]) begin
+      wait_core_pre();
+    end
+    tx_mode[1] = 0;
+    tx_budget[1] = -1;
+    wait_core(40);
+    expect_reg(channel_reg(1, DROPPED_FLITS), 32'd37, 32'hFFFF_FFFF, "overflow by 37 flits");
+    expect_reg(channel_reg(1, ERROR), 32'h2, 32'h3, "overflow bit");
+    reg_write(channel_reg(1, ERROR), 32'h2);
+    expect_reg(channel_reg(1, ERROR), 32'h0, 32'h3, "overflow bit cleared");
+    reg_write(channel_reg(1, DROPPED_FLITS), 32'h0);
+    expect_reg(channel_reg(1, DROPPED_FLITS), 32'd0, 32'hFFFF_FFFF, "drop count cleared");
+
+    // clears while every cycle drops a flit
+    tx_mode[1] = 1;
+    wait_core(20);
+    reg_write(channel_reg(1, ERROR), 32'h2);
+    expect_reg(channel_reg(1, ERROR), 32'h2, 32'h2, "overflow bit set again as it was cleared");
+    reg_write(channel_reg(1, DROPPED_FLITS), 32'h0);
+    reg_read(channel_reg(1, DROPPED_FLITS), value);
+    elapsed = 2 * (last_read_accept - last_write_accept) + 4;
+    if (value < 1 || value > elapsed) begin
+      fail($sformatf("DROPPED_FLITS %0d after a clear under overflow, expected 1 to %0d", value, elapsed));
+    end
+    tx_mode[1] = 0;
+    wait_core(40);
+    reg_write(channel_reg(1, ERROR), 32'h2);
+    reg_write(channel_reg(1, DROPPED_FLITS), 32'h0);
+    expect_reg(channel_reg(1, ERROR), 32'h0, 32'h3, "overflow bit after the overflow");
+    expect_reg(channel_reg(1, DROPPED_FLITS), 32'd0, 32'hFFFF_FFFF, "drop count after the overflow");
+    rx_mode[1] = 0;
+    quiesce();
+    drop_ok[1] = 1'b0;
+    note($sformatf("stalls: channel 1 dropped %0d flits in all", dropped_seen[1]));
+
+    set_traffic(1);
+    wait_core(300);
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+  // R6 (grants low from the first moment, every lane phase of an AXI transfer
+  // and of the credit and valid transfers), S4 (d2d_ready and credit restart),
+  // cfg_rst_n during a retune, an access right after each reset
+
+  task automatic reset_during_access(input bit block, input bit config_only, input int offset);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+
+    value = $urandom;
+    ready_hold_check = !block;
+    fork
+      axi_write(REG_SCRATCH, value, 4'hF, write_response);
+      axi_read(REG_ID, data, read_response);
+      begin
+        wait_cfg_post();
+        repeat (offset) @(negedge lane_clk);
+        pulse_resets(block, config_only, 64);
+      end
+    join
+    ready_hold_check = 1'b0;
+
+    // first access after the reset ends
+    value = $urandom;
+    fork
+      axi_write(REG_SCRATCH, value, 4'hF, write_response);
+      axi_read(REG_SEQ_TIMEOUT, data, read_response);
+    join
+    if (write_response !== OKAY || read_response !== OKAY || data !== 32'd4096) begin
+      fail($sformatf("first access after reset: write %b, read %b of SEQ_TIMEOUT = %h", write_response,
+                     read_response, data));
+    end
+    expect_reg(REG_SCRATCH, value, 32'hFFFF_FFFF, "SCRATCH written right after reset");
+    if (block) begin
+      wait_ready();
+      wait_all_links();
+    end
+    wait_core(60);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] status;
+    watchdog_cycles = 300000;
+    bring_up(0);
+    set_traffic(1);
+    wait_core(100);
+
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_during_access(1, 0, offset);
+    end
+    note("resets: rst_n alone done");
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_during_access(0, 1, offset);
+    end
+    note("resets: cfg_rst_n alone done");
+    for (int offset = 0; offset < 4; offset++) begin
+      reset_during_access(1, 1, offset);
+    end
+    note("resets: both together done");
+
+    // cfg_rst_n while the request is high
+    ack_delay = 60;
+    sequencer_start(1, 8'h10);
+    wait_request(1 * LAMBDAS + 4);
+    wait_core(4);
+    ready_hold_check = 1'b1;
+    pulse_resets(0, 1, 64);
+    ready_hold_check = 1'b0;
+    wait_line_mask(1, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "sequencer after cfg_rst_n in the request step");
+    if (photonics_aborts != 1) begin
+      fail($sformatf("photonics saw %0d withdrawn requests, expected 1", photonics_aborts));
+    end
+
+    // cfg_rst_n in the drain step
+    sequencer_start(2, 8'h02);
+    while (line_mask[2][1]) begin
+      wait_core_pre();
+    end
+    ready_hold_check = 1'b1;
+    pulse_resets(0, 1, 64);
+    ready_hold_check = 1'b0;
+    wait_line_mask(2, 8'hFF);
+    wait_link(2, 8'hFF, 8'hFF);
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "sequencer after cfg_rst_n in the drain step");
+    ack_delay = 12;
+
+    // a drained lane returns with the lane-enable reset value
+    set_lane_enable(3, 8'hEF);
+    wait_line_mask(3, 8'hEF);
+    ready_hold_check = 1'b1;
+    pulse_resets(0, 1, 64);
+    ready_hold_check = 1'b0;
+    wait_line_mask(3, 8'hFF);
+    expect_reg(channel_reg(3, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE after cfg_rst_n");
+
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // axi
+  // register map, reset values, wstrb, SLVERR, read and write of one register
+  // together, W1C against a hardware set, SEQ_COMMAND while busy or link down
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    logic [11:0] outside [12];
+    int steps_seen;
+    watchdog_cycles = 120000;
+    outside = '{12'h00C, 12'h01C, 12'h020, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h17C, 12'h180, 12'h1A0,
+                12'h400, 12'hFFC};
+
+    // receivers dark, so no link comes up
+    cross_link = 1'b0;
+    random_delays();
+    hold_rx = '1;
+    pulse_resets(1, 1, 128);
+    phase_check = 1'b1;
+    wait_ready();
+
+    // reset values
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_reg(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH reset");
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
+    expect_reg(REG_SEQ_COMMAND, 32'h0, 32'hFFFF_FFFF, "SEQ_COMMAND reset");
+    expect_reg(REG_SEQ_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "SEQ_TIMEOUT reset");
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_reg(channel_reg(c, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE reset");
+      expect_reg(channel_reg(c, LINK_STATUS), 32'h0, 32'hFFF8_0000, "LINK_STATUS reserved bits");
+      expect_reg(channel_reg(c, LINK_STATUS), 32'h0, 32'h0001_0000, "LINK_STATUS running with receivers dark");
+      expect_reg(channel_reg(c, ERROR), 32'h0, 32'hFFFF_FFFF, "ERROR reset");
+      expect_reg(channel_reg(c, DROPPED_FLITS), 32'h0, 32'hFFFF_FFFF, "DROPPED_FLITS reset");
+      expect_reg(channel_reg(c, CONTROL), 32'h0, 32'hFFFF_FFFF, "CONTROL reads 0");
+    end
+    sequencer_run(0, 8'h01, 3'b010);
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'h0007_0001, "refused cleared");
+    expect_reg(REG_SEQ_COMMAND, 32'h01, 32'hFFFF_FFFF, "SEQ_COMMAND start reads 0");
+    hold_rx = '0;
+    wait_all_links();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_reg(channel_reg(c, LINK_STATUS), 32'h0007_FFFF, 32'hFFFF_FFFF, "LINK_STATUS up");
+    end
+    set_traffic(2);
+
+    // read-write and strobes
+    reg_write(REG_SCRATCH, 32'hA5A5_5A5A);
+    expect_reg(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH");
+    value = 32'hA5A5_5A5A;
+    for (int b = 0; b < 4; b++) begin
+      read_value = $urandom;
+      axi_write(REG_SCRATCH, read_value, 4'(1 << b), response);
+      value[8*b +: 8] = read_value[8*b +: 8];
+      expect_reg(REG_SCRATCH, value, 32'hFFFF_FFFF, $sformatf("SCRATCH after strobe %b", 4'(1 << b)));
+    end
+    axi_write(REG_SCRATCH, 32'hFFFF_FFFF, 4'b0000, response);
+    expect_reg(REG_SCRATCH, value, 32'hFFFF_FFFF, "SCRATCH after empty strobe");
+    axi_write(REG_SCRATCH, 32'hCAFE_F00D, 4'b1010, response);
+    value = {8'hCA, value[23:16], 8'hF0, value[7:0]};
+    expect_reg(REG_SCRATCH, value, 32'hFFFF_FFFF, "SCRATCH after strobe 1010");
+    reg_write(REG_SEQ_TIMEOUT, 32'hFFFF_FFFF);
+    expect_reg(REG_SEQ_TIMEOUT, 32'h00FF_FFFF, 32'hFFFF_FFFF, "SEQ_TIMEOUT width");
+    axi_write(REG_SEQ_TIMEOUT, 32'h0000_3000, 4'b0010, response);
+    expect_reg(REG_SEQ_TIMEOUT, 32'h00FF_30FF, 32'hFFFF_FFFF, "SEQ_TIMEOUT strobe");
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    reg_write(REG_SEQ_COMMAND, 32'h0000_0281);
+    expect_reg(REG_SEQ_COMMAND, 32'h0000_0281, 32'hFFFF_FFFF, "SEQ_COMMAND without start");
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "SEQ_COMMAND without start stays idle");
+    reg_write(REG_SEQ_COMMAND, 32'h0);
+    reg_write(channel_reg(2, LANE_ENABLE), 32'hFFFF_FFFF);
+    expect_reg(channel_reg(2, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE width");
+
+    // read-only fields
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    reg_write(channel_reg(1, LINK_STATUS), 32'h0);
+    expect_reg(channel_reg(1, LINK_STATUS), 32'h0007_FFFF, 32'hFFFF_FFFF, "LINK_STATUS after a write");
+    reg_write(channel_reg(1, CONTROL), 32'h0);
+    expect_reg(channel_reg(1, CONTROL), 32'h0, 32'hFFFF_FFFF, "CONTROL after a write");
+
+    // outside the map
+    reg_write(REG_SCRATCH, 32'h600D_CAFE);
+    foreach (outside[i]) begin
+      axi_read(outside[i], read_value, response);
+      if (response !== SLVERR || read_value !== 32'h0) begin
+        fail($sformatf("read of %h outside the map: %b %h, expected SLVERR and 0", outside[i], response, read_value));
+      end
+      axi_write(outside[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== SLVERR) begin
+        fail($sformatf("write to %h outside the map answered %b, expected SLVERR", outside[i], response));
+      end
+    end
+    expect_reg(REG_SCRATCH, 32'h600D_CAFE, 32'hFFFF_FFFF, "SCRATCH after writes outside the map");
+
+    // read and write of one register presented together
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] previous;
+      logic [31:0] expected;
+      previous = $urandom;
+      reg_write(REG_SCRATCH, previous);
+      value = $urandom;
+      fork
+        axi_write(REG_SCRATCH, value, 4'hF, write_response);
+        axi_read(REG_SCRATCH, read_value, response);
+      join
+      expected = (last_read_accept <= last_write_accept) ? previous : value;
+      if (read_value !== expected) begin
+        fail($sformatf("read accepted in cfg cycle %0d, write in %0d: read %h, expected %h", last_read_accept,
+                       last_write_accept, read_value, expected));
+      end
+      if (i == 0) begin
+        note($sformatf("axi: read and write accepted in cfg cycles %0d and %0d", last_read_accept,
+                       last_write_accept));
+      end
+    end
+
+    // response held until ready; address before data
+    write_b_delay = 3;
+    reg_write(REG_SCRATCH, 32'h1357_9BDF);
+    write_b_delay = 0;
+    read_r_delay = 3;
+    expect_reg(REG_SCRATCH, 32'h1357_9BDF, 32'hFFFF_FFFF, "read with rready held low");
+    read_r_delay = 0;
+    write_w_delay = 3;
+    reg_write(REG_SCRATCH, 32'h2468_ACE0);
+    write_w_delay = 0;
+    expect_reg(REG_SCRATCH, 32'h2468_ACE0, 32'hFFFF_FFFF, "write with data after address");
+
+    // phase_error cleared while hardware keeps setting it
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS before a bad phase_ref");
+    phase_mode = 1;
+    wait_core(20);
+    expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "phase_error with phase_ref stuck high");
+    reg_write(REG_STATUS, 32'h1);
+    expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "phase_error cleared while still set");
+    phase_mode = 0;
+    wait_core(20);
+    reg_write(REG_STATUS, 32'h1);
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "phase_error cleared");
+
+    // SEQ_COMMAND while busy
+    ack_delay = 200;
+    request_log.delete();
+    sequencer_start(0, 8'h04);
+    wait_request(2);
+    reg_read(REG_SEQ_STATUS, value);
+    if (value[0] !== 1'b1 || value[3:1] != 3'd2 || value[6:4] != 3'd2 || value[9:8] != 2'd0) begin
+      fail($sformatf("SEQ_STATUS %h while channel 0 lane 2 is requested, expected busy, step 2, lane 2", value));
+    end
+    sequencer_start(1, 8'h08);
+    reg_read(REG_SEQ_STATUS, value);
+    if (value[18] !== 1'b1 || value[0] !== 1'b1 || value[9:8] != 2'd0) begin
+      fail($sformatf("SEQ_STATUS %h after a start while busy, expected busy and ignored", value));
+    end
+    reg_write(REG_SEQ_STATUS, 32'h0004_0000);
+    reg_read(REG_SEQ_STATUS, value);
+    if (value[18] !== 1'b0 || value[0] !== 1'b1) begin
+      fail($sformatf("SEQ_STATUS %h after clearing ignored, expected busy only", value));
+    end
+    steps_seen = 0;
+    do begin
+      reg_read(REG_SEQ_STATUS, value);
+      steps_seen |= 1 << value[3:1];
+    end while (value[0]);
+    if (value[18:16] != 0) begin
+      fail($sformatf("SEQ_STATUS %h at the end of the retune", value));
+    end
+    if (request_log.size() != 1 || request_log[0] != 2) begin
+      fail($sformatf("%0d requests during the busy test, expected channel 0 lane 2 alone", request_log.size()));
+    end
+    note($sformatf("axi: sequencer steps seen %b", 5'(steps_seen)));
+    ack_delay = 12;
+
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors
+  // R4 (marker lost on one lane, on a majority, drain of the last lane), S1 and
+  // S3 (far-end answer missing, recovery by training), photonics time-out
+
+  task automatic run_errors();
+    logic [31:0] status;
+    watchdog_cycles = 250000;
+    bring_up(1);
+    set_traffic(1);
+    wait_core(100);
+
+    // one lane of a drain and of a join
+    arm_cut(0, 8'h04);
+    set_lane_enable(0, 8'hEF);
+    wait_cut(0, 8'h04);
+    wait_line_mask(0, 8'hEF);
+    arm_cut(0, 8'h01);
+    set_lane_enable(0, 8'hFF);
+    wait_cut(0, 8'h01);
+    wait_line_mask(0, 8'hFF);
+    expect_reg(channel_reg(1, ERROR), 32'h0, 32'h3, "marker lost on one lane");
+    expect_reg(channel_reg(0, ERROR), 32'h0, 32'h3, "marker lost on one lane, near end");
+    note("errors: markers cut on one lane were taken");
+
+    // a majority: receive error and a new link-up
+    loss_ok[2] = 1'b1;
+    loss_ok[3] = 1'b1;
+    arm_cut(2, 8'h1F);
+    set_lane_enable(2, 8'h7F);
+    wait_cut(2, 8'h1F);
+    wait_error_bit(3, 0);
+    wait_link(2, 8'h7F, 8'h7F);
+    wait_link(3, 8'h7F, 8'h7F);
+    wait_core(300);
+    loss_ok[2] = 1'b0;
+    loss_ok[3] = 1'b0;
+    reg_write(channel_reg(3, ERROR), 32'h1);
+    reg_write(channel_reg(2, ERROR), 32'h1);
+    expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "receive error cleared");
+    set_lane_enable(2, 8'hFF);
+    wait_line_mask(2, 8'hFF);
+    note($sformatf("errors: marker cut on a majority, %0d and %0d flits lost", lost_seen[2], lost_seen[3]));
+
+    // the last lane is never drained
+    set_lane_enable(0, 8'h02);
+    wait_line_mask(0, 8'h02);
+    request_log.delete();
+    sequencer_run(0, 8'h02, 3'b010);
+    if (request_log.size() != 0) begin
+      fail("a retune of the last lane raised pctl_req");
+    end
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+
+    // photonics never answers
+    reg_write(REG_SEQ_TIMEOUT, 32'd300);
+    ack_mute[1 * LAMBDAS + 6] = 1'b1;
+    sequencer_run(1, 8'h40, 3'b001);
+    ack_mute = '0;
+    wait_line_mask(1, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+
+    // far end's drain answer lost on a majority
+    loss_ok[2] = 1'b1;
+    loss_ok[3] = 1'b1;
+    request_log.delete();
+    arm_cut(3, 8'h37);
+    sequencer_start(2, 8'h08);
+    wait_cut(3, 8'h37);
+    sequencer_wait(status);
+    // After the retrain both ends announce their requests, so the retune may
+    // go on; otherwise it times out without a request.
+    if (status[17:16] == 0 && (status[18] || request_log.size() != 1 || request_log[0] != 2 * LAMBDAS + 3)) begin
+      fail($sformatf("retune without the far-end answer: SEQ_STATUS %h and %0d requests", status,
+                     request_log.size()));
+    end
+    if (status[17:16] != 0 && request_log.size() != 0) begin
+      fail($sformatf("retune without the far-end answer timed out after %0d requests", request_log.size()));
+    end
+    note($sformatf("errors: retune without the far-end answer ended with SEQ_STATUS %h", status));
+    reg_write(REG_SEQ_STATUS, 32'h0007_0000);
+    wait_error_bit(2, 0);
+    wait_link(2, 8'hFF, 8'hFF);
+    wait_link(3, 8'hFF, 8'hFF);
+    wait_core(300);
+    loss_ok[2] = 1'b0;
+    loss_ok[3] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_reg(c, ERROR), 32'h3);
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    note($sformatf("errors: answer missing, %0d and %0d flits lost in all", lost_seen[2], lost_seen[3]));
+
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lanes7
+  // R1 R9: seven lanes at full rate, flits straddling cycles, retune at seven lanes
+
+  task automatic run_lanes7();
+    real worst_rate;
+    real rate;
+    watchdog_cycles = 150000;
+    bring_up(0);
+    for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'h7F);
+    for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'h7F);
+    for (int c = 0; c < CHANNELS; c++) wait_link(c, 8'h7F, 8'h7F);
+    set_traffic(1);
+    wait_core(200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      window_rx[c] = 0;
+      window_tx[c] = 0;
+    end
+    window_open = 1'b1;
+    wait_core(1600);
+    window_open = 1'b0;
+    worst_rate = 2.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      rate = window_rx[c] / 1600.0;
+      if (rate < worst_rate) worst_rate = rate;
+    end
+    note($sformatf("lanes7: %.4f flits per core cycle", worst_rate));
+    if (worst_rate < 0.874) begin
+      fail($sformatf("%.4f flits per core cycle with seven lanes, expected 0.875", worst_rate));
+    end
+
+    sequencer_run(2, 8'h08, 3'b000);
+    wait_line_mask(2, 8'h7F);
+    sequencer_run(1, 8'h01, 3'b000);
+    wait_line_mask(1, 8'h7F);
+    set_lane_enable(3, 8'h3F);
+    wait_line_mask(3, 8'h3F);
+    wait_core(300);
+    set_lane_enable(3, 8'h7F);
+    wait_line_mask(3, 8'h7F);
+    wait_core(300);
+    final_checks(8'h7F);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // linkup
+  // S3: one end dark after reset, link-up in either order, retrain recovers both directions
+
+  task automatic run_linkup();
+    int received_before [CHANNELS];
+    int retrains_before;
+    watchdog_cycles = 150000;
+    cross_link = 1'b1;
+    random_delays();
+    hold_rx = 4'b1010;
+    pulse_resets(1, 1, 128);
+    phase_check = 1'b1;
+    wait_ready();
+    set_traffic(1);
+    wait_core(500);
+    expect_reg(channel_reg(0, LINK_STATUS), 32'h0002_0000, 32'h0003_0000, "near end with the far receiver dark");
+    expect_reg(channel_reg(1, LINK_STATUS), 32'h0, 32'h0003_0000, "dark receiver");
+    if (line_data_words[0] != 0 || line_data_words[1] != 0) begin
+      fail("data sent on link 0-1 before both receivers were aligned");
+    end
+    hold_rx[3] = 1'b0;
+    wait_core(400);
+    hold_rx[1] = 1'b0;
+    wait_all_links();
+    wait_core(400);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (received_count[c] < 300) begin
+        fail($sformatf("channel %0d: only %0d flits through after link-up", c, received_count[c]));
+      end
+    end
+
+    // retrain one end
+    for (int c = 0; c < CHANNELS; c++) received_before[c] = received_count[c];
+    retrains_before = line_retrains[0];
+    loss_ok[0] = 1'b1;
+    loss_ok[1] = 1'b1;
+    reg_write(channel_reg(0, CONTROL), 32'h1);
+    wait_link(0, 8'hFF, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+    wait_core(300);
+    loss_ok[0] = 1'b0;
+    loss_ok[1] = 1'b0;
+    if (line_retrains[0] == retrains_before) begin
+      fail("CONTROL retrain did not return channel 0 to training");
+    end
+    wait_core(300);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (received_count[c] < received_before[c] + 400) begin
+        fail($sformatf("channel %0d: %0d flits through after the retrain", c, received_count[c] - received_before[c]));
+      end
+    end
+    note($sformatf("linkup: retrain lost %0d and %0d flits", lost_seen[0], lost_seen[1]));
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // payload
+  // S2: payload words equal to the codes, and words whose scrambled value is a code
+
+  // stripe one flit from an idle transmitter as the specification does, setting
+  // the chosen words so that they scramble to the target; returns the skips
+  function automatic int craft_flit(int c, inout logic [FLIT_WIDTH-1:0] flit, input int first_word,
+                                    input int second_word, input logic [63:0] target);
+    logic [63:0] key [LAMBDAS];
+    int active [LAMBDAS];
+    int count;
+    int slot;
+    int skips;
+    bit tried;
+    logic [63:0] scrambled;
+    count = 0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      key[l] = line_key[c][l];
+      if (line_mask[c][l]) begin
+        active[count] = l;
+        count++;
+      end
+    end
+    slot = 0;
+    skips = 0;
+    for (int w = 0; w < WORDS_PER_FLIT; w++) begin
+      tried = 0;
+      forever begin
+        int l;
+        if (slot == count) slot = 0;
+        l = active[slot];
+        if ((w == first_word || w == second_word) && !tried) begin
+          flit[64*w +: 64] = target ^ key[l];
+        end
+        tried = 1;
+        scrambled = flit[64*w +: 64] ^ key[l];
+        key[l] = key_next(key[l]);
+        if (classify_word(scrambled) != WORD_DATA) begin
+          skips++;
+          slot = 0;
+        end else begin
+          slot++;
+          break;
+        end
+      end
+    end
+    return skips;
+  endfunction
+
+  task automatic craft_series(input int c);
+    logic [63:0] targets [6];
+    int positions [4][2];
+    logic [FLIT_WIDTH-1:0] flit;
+    int expected;
+    int skips_seen;
+    // one by one: Verilator drops function results inside an array pattern
+    targets[0] = IDLE_WORD;
+    targets[1] = SKIP_WORD;
+    targets[2] = make_marker(8'hFF, 8'h01, 8'd0, 8'hFF);
+    targets[3] = make_marker(8'h7F, 8'h00, 8'd7, 8'h7F);
+    targets[4] = make_marker(8'hFF, 8'h00, 8'd255, 8'h01);
+    targets[5] = {MARKER_CODE, 32'hFF00_01FF, 16'h0000};
+    positions = '{'{0, -1}, '{3, -1}, '{7, -1}, '{1, 6}};
+    foreach (targets[t]) begin
+      foreach (positions[p]) begin
+        wait_tx_idle(c);
+        flit = random_flit();
+        expected = craft_flit(c, flit, positions[p][0], positions[p][1], targets[t]);
+        if (t < 5 && expected == 0) begin
+          fail($sformatf("channel %0d: crafted flit predicts no skip for target %0d", c, t));
+        end
+        skips_seen = line_skips[c];
+        crafted_flit[c][crafted_tail[c] % 16] = flit;
+        crafted_tail[c]++;
+        wait_tx_idle(c);
+        if (line_skips[c] - skips_seen != expected) begin
+          fail($sformatf("channel %0d: %0d skip words for a flit crafted to need %0d (target %0d, words %0d %0d)",
+                         c, line_skips[c] - skips_seen, expected, t, positions[p][0], positions[p][1]));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_payload();
+    int skips_before;
+    watchdog_cycles = 150000;
+    bring_up(0);
+    code_percent = 25;
+    set_traffic(1);
+    wait_core(800);
+    quiesce();
+    code_percent = 0;
+
+    skips_before = line_skips[0] + line_skips[1] + line_skips[2] + line_skips[3];
+    fork
+      craft_series(0);
+      craft_series(1);
+      craft_series(2);
+      craft_series(3);
+    join
+    quiesce();
+    note($sformatf("payload: %0d skip words at eight lanes",
+                   line_skips[0] + line_skips[1] + line_skips[2] + line_skips[3] - skips_before));
+
+    for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'h7F);
+    for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'h7F);
+    fork
+      craft_series(0);
+      craft_series(1);
+      craft_series(2);
+      craft_series(3);
+    join
+    code_percent = 25;
+    set_traffic(1);
+    wait_core(400);
+    quiesce();
+    code_percent = 0;
+    for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'hFF);
+    for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'hFF);
+    set_traffic(1);
+    wait_core(200);
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // wrap
+  // S6: more than 255 lane-set changes in each direction across the sequence wrap
+
+  task automatic toggle_lane(input int c, input int lane, input int pairs);
+    logic [7:0] mask;
+    mask = 8'hFF & ~(8'd1 << lane);
+    for (int i = 0; i < pairs; i++) begin
+      set_lane_enable(c, mask);
+      wait_line_mask(c, mask);
+      set_lane_enable(c, 8'hFF);
+      wait_line_mask(c, 8'hFF);
+    end
+  endtask
+
+  task automatic run_wrap();
+    watchdog_cycles = 300000;
+    bring_up(1);
+    set_traffic(1);
+    wait_core(100);
+    fork
+      toggle_lane(0, 6, 130);
+      toggle_lane(3, 1, 130);
+    join
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("wrap: channel %0d sent %0d changes, next number %0d", c, line_changes[c], line_sequence[c]));
+      if (line_changes[c] < 260) begin
+        fail($sformatf("channel %0d: %0d changes, expected more than 255", c, line_changes[c]));
+      end
+    end
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // phase
+  // R8 S5: dividers on phase_ref after resets released at each lane phase and
+  // after scan shift; phase_error for an out-of-step pulse
+
+  task automatic run_phase();
+    watchdog_cycles = 100000;
+    cross_link = 1'b0;
+    random_delays();
+    phase_strict = 1'b1;
+    for (int release_phase = 0; release_phase < 8; release_phase++) begin
+      pulse_resets(1, (release_phase % 2) == 0, 64 + release_phase);
+      phase_check = 1'b1;
+      wait_ready();
+      wait_core(8);
+    end
+    wait_all_links();
+    set_traffic(1);
+    wait_core(100);
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "phase_error with phase_ref in step");
+
+    // one pulse out of step
+    wait_cfg_post();
+    extra_phase_pulse = lane_cycle + 5;
+    wait_core(10);
+    expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "phase_error after a pulse out of step");
+    reg_write(REG_STATUS, 32'h1);
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "phase_error cleared");
+
+    // scan shift and back
+    quiesce();
+    phase_check = 1'b0;
+    phase_strict = 1'b0;
+    bench_hold = 1'b1;
+    @(negedge lane_clk);
+    scan_en = 1'b1;
+    #20;
+    repeat (12) begin
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+    #20;
+    @(negedge lane_clk);
+    scan_en = 1'b0;
+    wait_lane(64);
+    for (int i = 0; i < 64; i++) begin
+      @(negedge lane_clk);
+      if (core_phase !== lane_cycle[0] || cfg_phase !== (lane_cycle[1:0] == 2'd3)) begin
+        fail($sformatf("after scan shift: core_phase %b cfg_phase %b in lane cycle %0d mod 4", core_phase,
+                       cfg_phase, lane_cycle[1:0]));
+        break;
+      end
+    end
+    note("phase: dividers in step after scan shift");
+
+    pulse_resets(1, 1, 64);
+    bench_hold = 1'b0;
+    phase_strict = 1'b1;
+    phase_check = 1'b1;
+    wait_ready();
+    wait_all_links();
+    set_traffic(1);
+    wait_core(300);
+    final_checks();
+  endtask
+
+  initial begin
+    watchdog_cycles = 400000;
+    wait_lane(2);
+    note($sformatf("+test=%s, lane_clk period %f ns", test_name, period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "retune": run_retune();
+      "skew": run_skew();
+      "stalls": run_stalls();
+      "resets": run_resets();
+      "axi": run_axi();
+      "errors": run_errors();
+      "lanes7": run_lanes7();
+      "linkup": run_linkup();
+      "payload": run_payload();
+      "wrap": run_wrap();
+      "phase": run_phase();
+      default: fail($sformatf("unknown +test=%s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule

@@ -1,0 +1,113 @@
+// Photonics controller model: four-phase retune handshake per wavelength
+module lra_tb_photonics #(
+  parameter int WAVELENGTHS = 32
+) (
+  input  logic lane_clk,
+  input  logic [1:0] lane_phase,
+  input  logic [WAVELENGTHS-1:0] pctl_req,
+  output logic [WAVELENGTHS-1:0] pctl_ack,
+  input  int ack_delay,
+  input  int release_delay,
+  input  logic [WAVELENGTHS-1:0] mute,
+  input  logic pause,
+  output logic [WAVELENGTHS-1:0] retuning,
+  output int requests,
+  output int aborts,
+  output int errors
+);
+
+  typedef enum int {
+    IDLE,
+    TUNING,
+    ACKED,
+    RELEASING
+  } state_t;
+
+  state_t state [WAVELENGTHS];
+  int count [WAVELENGTHS];
+  logic [WAVELENGTHS-1:0] ack_next;
+
+  initial begin
+    pctl_ack = '0;
+    ack_next = '0;
+    requests = 0;
+    aborts = 0;
+    errors = 0;
+    for (int w = 0; w < WAVELENGTHS; w++) begin
+      state[w] = IDLE;
+      count[w] = 0;
+    end
+  end
+
+  // the wavelength is out of service from the request until the acknowledge falls
+  always_comb begin
+    retuning = pctl_req | pctl_ack;
+  end
+
+  always @(negedge lane_clk) begin
+    // sample in the lane cycle before the cfg edge
+    if (lane_phase == 2'd3 && !pause) begin
+      if ($countones(pctl_req) > 1) begin
+        $display("%0t ERROR: photonics: more than one pctl_req high (%h)", $time, pctl_req);
+        errors++;
+      end
+
+      for (int w = 0; w < WAVELENGTHS; w++) begin
+        case (state[w])
+          IDLE: begin
+            if (pctl_req[w] === 1'b1) begin
+              requests++;
+              count[w] = ack_delay;
+              state[w] = TUNING;
+            end
+          end
+          TUNING: begin
+            if (pctl_req[w] !== 1'b1) begin
+              // request withdrawn before the acknowledge: end the retune at once
+              aborts++;
+              state[w] = IDLE;
+            end else if (!mute[w]) begin
+              if (count[w] > 0) begin
+                count[w]--;
+              end else begin
+                ack_next[w] = 1'b1;
+                state[w] = ACKED;
+              end
+            end
+          end
+          ACKED: begin
+            if (pctl_req[w] !== 1'b1) begin
+              count[w] = release_delay;
+              state[w] = RELEASING;
+            end
+          end
+          RELEASING: begin
+            if (pctl_req[w] === 1'b1) begin
+              $display("%0t ERROR: photonics: pctl_req[%0d] rose again before pctl_ack fell", $time, w);
+              errors++;
+            end
+            if (count[w] > 0) begin
+              count[w]--;
+            end else begin
+              ack_next[w] = 1'b0;
+              state[w] = IDLE;
+            end
+          end
+          default: state[w] = IDLE;
+        endcase
+      end
+    end
+
+    // drive after the cfg edge
+    if (pause) begin
+      ack_next = '0;
+      for (int w = 0; w < WAVELENGTHS; w++) begin
+        state[w] = IDLE;
+      end
+    end
+    if (lane_phase == 2'd0) begin
+      pctl_ack = ack_next;
+    end
+  end
+
+endmodule
