@@ -82,13 +82,15 @@ place-ci: global-place-lra_channel
 # Floorplan and scan targets: the partition from global placement on, the top
 # from its floorplan on, and each placed level where it has been placed.
 check-floorplan: $(BUILD)/lra_channel/global_place/global_place.odb $(BUILD)/coronado_lra/floorplan/floorplan.odb
-	$(PYTHON) scripts/check_floorplan.py --level lra_channel --stage global_place --build $(BUILD)
-	$(PYTHON) scripts/check_floorplan.py --level coronado_lra --stage floorplan --build $(BUILD)
-	@for level in lra_channel coronado_lra; do \
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --level lra_channel --stage global_place --build $(BUILD) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level coronado_lra --stage floorplan --build $(BUILD) || status=1; \
+	for level in lra_channel coronado_lra; do \
 	  if [ -f $(BUILD)/$$level/place/place.def ]; then \
-	    $(PYTHON) scripts/check_floorplan.py --level $$level --stage place --build $(BUILD) || exit 1; \
+	    $(PYTHON) scripts/check_floorplan.py --level $$level --stage place --build $(BUILD) || status=1; \
 	  fi; \
-	done
+	done; \
+	exit $$status
 
 # The bad case must be rejected: this target passes only when the check fails.
 check-floorplan-bad:

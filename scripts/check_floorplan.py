@@ -108,7 +108,7 @@ def bus(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
-def check_layers(report, level, settings, limits, design):
+def check_layers(report, level, settings, limits, design, grid_built):
     top_layer = limits["routing"]["top_layer"]
     supply_layer = limits["routing"]["top_supply_layer"]
     report.check(settings["max_layer"] == top_layer,
@@ -123,6 +123,9 @@ def check_layers(report, level, settings, limits, design):
             high_pins.append(name)
     report.check(not high_pins, f"routing: {len(high_pins)} pins above the layer limit, such as {high_pins[:3]}")
     supply_pins = [pin for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")]
+    if not grid_built:
+        print("grid: the supply grid comes after this stage, so its pins are not checked")
+        return
     report.check(supply_pins and all(settings["supply_pin_layer"] in pin["layers"] for pin in supply_pins),
                  f"grid: supply pins are not on {settings['supply_pin_layer']} straps")
     above = [layer for layer in design["special_layers"] if LAYER_ORDER.index(layer) > LAYER_ORDER.index(supply_layer)]
@@ -331,7 +334,7 @@ def main():
 
     report = Report()
     die = check_utilization(report, level, settings, case["netlist"], sizes, design)
-    check_layers(report, level, settings, limits, design)
+    check_layers(report, level, settings, limits, design, args.case or args.stage not in ("floorplan", "scan"))
     partitions = check_macros(report, settings, design, sizes, die)
     if settings.get("partition"):
         check_top_pins(report, design, die, partitions)
