@@ -71,6 +71,10 @@ $(BUILD)/lra_channel/views/lra_channel_%.lib: $(BUILD)/lra_channel/place/place.o
 	LEVEL=lra_channel SDC=$(call constraints,lra_channel) VIEW_CORNER=$* \
 	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/lra_channel/views/timing_$*.log 2>&1
 
+# all partition views, the typical corner too for sign-off of the top
+.PHONY: views-lra_channel
+views-lra_channel: $(PARTITION_VIEWS) $(BUILD)/lra_channel/views/lra_channel_tt.lib
+
 .PHONY: place place-ci check-floorplan check-floorplan-bad
 place: place-lra_channel place-coronado_lra
 
