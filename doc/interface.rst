@@ -19,8 +19,8 @@ Port                 Dir  Width  Clock        Edge   Function
 ``rst_n``            in   1      async        West   block reset, active low
 ``cfg_rst_n``        in   1      async        West   configuration reset, active low
 ``scan_en``          in   1      static       West   scan shift enable, held in each mode
-``scan_in``          in   50     scan_clk     West   chain inputs: 0 to 9 top, 10+10c to 19+10c channel c
-``scan_out``         out  50     scan_clk     West   chain outputs, as ``scan_in``
+``scan_in``          in   56     scan_clk     West   chain inputs: 0 to 7 top, 8+12c to 19+12c channel c
+``scan_out``         out  56     scan_clk     West   chain outputs, as ``scan_in``
 ``phase_ref``        in   1      lane_clk     West   chiplet phase reference, high one lane cycle in four
 ``core_phase``       out  1      lane_clk     North  high in the lane cycle before each core_clk rise
 ``cfg_phase``        out  1      lane_clk     West   high in the lane cycle before each cfg_clk rise
@@ -162,8 +162,8 @@ Port                 Dir  Width  Clock      Edge   Function
 ``core_rst_n``       in   1      core_clk   North  synchronous reset of the core domain
 ``div_hold``         in   1      lane_clk   North  holds the core divider; the phase at the boundary
 ``scan_en``          in   1      static     North  scan shift enable
-``scan_in``          in   10     scan_clk   North  chain inputs
-``scan_out``         out  10     scan_clk   North  chain outputs
+``scan_in``          in   12     scan_clk   North  chain inputs
+``scan_out``         out  12     scan_clk   North  chain outputs
 ``phy_rx_data``      in   256    lane_clk   South  lane l at bits 32*l+31 : 32*l
 ``phy_tx_data``      out  256    lane_clk   South  as ``phy_rx_data``
 ``tx_flit``          in   512    core_clk   North  TX flit

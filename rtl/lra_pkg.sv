@@ -22,8 +22,8 @@ package lra_pkg;
   localparam int DRAIN_IDLE_CYCLES = 3;
 
   // scan
-  localparam int CHANNEL_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int CHANNEL_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + CHANNELS * CHANNEL_SCAN_CHAINS;
 
   // AXI4-Lite

@@ -29,7 +29,7 @@ set macro_halo {1.08 1.08}
 set sram_owner_pattern {^u_rx_buffer%c[./]}
 
 # scan
-set scan_chains 10
+set scan_chains 8
 set scan_max_length 1000
 set scan_port_index_base 0
 set scan_excluded_flops {

@@ -21,7 +21,7 @@ set tap_distance 25
 set macro_halo {0 0}
 
 # scan
-set scan_chains 10
+set scan_chains 12
 set scan_max_length 1000
 set scan_port_index_base 0
 set scan_excluded_flops {
