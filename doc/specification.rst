@@ -425,20 +425,31 @@ Total (limit 10)                            5.5-8.5 Total (limit 8)             
 Floorplan
 ---------
 
-A partition of about 25,000 cells is about 4,500 um2 of cells, so at 52%
-utilization it is about 120 x 73 um. Its PHY pins lie on the south edge in
-lane order, lane 0 at the west, with each lane's gearbox, marker detector and
-deskew in a column above its pins. The crossbars fill the north half, and the
-flit, control and clock pins are on the north edge.
+The plan estimated about 25,000 cells per partition and 18,000 for the top's
+own logic. The first synthesis gave 55,448 cells (11,542 flops, 8,075 um2 of
+cells) for the partition and 18,549 cells (7,053 flops, 2,859 um2) for the
+top. About 11,000 of the partition's cells are inverters behind the flops,
+because the kit's only scannable flop has an inverted output and registers
+keep their polarity for the equivalence check; about 8,000 are the multiplexers
+of the deskew read and the two crossbars, and the 24 word classifiers (eight
+on the transmit side, two pairings on each receive lane) add most of the rest.
+``LAMBDAS`` stays at 8, and the planned size is corrected to these figures.
 
-The top holds about 60,700 um2 of partitions, SRAMs and its own cells, so at
-54% its core is about 112,000 um2, about 520 x 216 um at 2.4:1. The
-partitions sit in a row flush with the south edge with channels of 12 um or
-less. Above each partition stand its four SRAMs as two mirrored pairs whose
-pin edges face a channel holding the buffer logic. The D2D registers lie in
-the north band under their channel's pins, and the AXI, sequencer and reset
-logic at the west end of the SRAM band. These outlines are first estimates;
-the first synthesis sets them, and they are fixed at RTL freeze.
+The partition is sized at 52% utilization from its synthesized area:
+8,075 um2 / 0.52 = 15,530 um2 of core, drawn as 142.3 x 111.2 um. Its height
+is chosen so that the top keeps its 2.4:1 shape. Its PHY pins lie on the
+south edge in lane order, lane 0 at the west, with each lane's gearbox, marker
+detector and deskew in a column above its pins. The crossbars fill the north
+half, and the flit, control and clock pins are on the north edge.
+
+The top holds four partitions (63,300 um2), sixteen SRAMs (16 x 16.72 x 84 =
+22,470 um2) and its own cells (2,859 um2), 88,600 um2 in all, so at 54% its
+core is about 164,000 um2, drawn as 628.1 x 261.9 um (2.40:1). The partitions
+sit in a row flush with the south edge with channels of 12 um or less. Above
+each partition stand its four SRAMs as two mirrored pairs whose pin edges face
+a channel holding that channel's buffer logic. The D2D registers lie in the
+north band under their channel's pins, and the AXI, sequencer and reset logic
+near the west end of the SRAM band. These outlines are fixed at RTL freeze.
 
 Partitions route on M1 to M6 and the top on M1 to M7, with power on M8 and M9.
 The 3% static IR-drop budget is shared as 1% in a partition and 2% at the top,
