@@ -264,6 +264,7 @@ module coronado_lra_tb;
   longint last_write_accept = -1;
   longint last_read_accept = -1;
   int write_w_delay = 0;
+  int write_aw_delay = 0;
   int write_b_delay = 0;
   int read_r_delay = 0;
 
@@ -272,6 +273,7 @@ module coronado_lra_tb;
     int epoch;
     int waited;
     int w_wait;
+    int aw_wait;
     int b_wait;
     bit accepted;
     bit b_seen;
@@ -290,13 +292,14 @@ module coronado_lra_tb;
     done = 0;
     waited = 0;
     w_wait = write_w_delay;
+    aw_wait = write_aw_delay;
     b_wait = write_b_delay;
     accept_cycle = -1;
     b_first = 2'b00;
 
     wait_cfg_post();
     axi_awaddr = address;
-    axi_awvalid = 1'b1;
+    axi_awvalid = (aw_wait == 0);
     axi_wdata = data;
     axi_wstrb = strobe;
     axi_wvalid = (w_wait == 0);
@@ -311,10 +314,10 @@ module coronado_lra_tb;
         if (axi_awready !== axi_wready) begin
           fail($sformatf("AXI: awready %b and wready %b differ (address %h)", axi_awready, axi_wready, address));
         end
-        if (axi_awready === 1'b1 && !axi_wvalid) begin
-          fail($sformatf("AXI: write address %h accepted before its data was valid", address));
+        if ((axi_awready === 1'b1 || axi_wready === 1'b1) && !(axi_wvalid && axi_awvalid)) begin
+          fail($sformatf("AXI: write to %h accepted before both address and data were valid", address));
         end
-        if (axi_awready === 1'b1 && axi_wvalid) begin
+        if (axi_awready === 1'b1 && axi_wvalid && axi_awvalid) begin
           accepted = 1;
           accept_cycle = lane_cycle >>> 2;
         end
@@ -345,9 +348,15 @@ module coronado_lra_tb;
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
         last_write_accept = accept_cycle;
-      end else if (w_wait > 0) begin
-        w_wait--;
-        axi_wvalid = (w_wait == 0);
+      end else begin
+        if (w_wait > 0) begin
+          w_wait--;
+          axi_wvalid = (w_wait == 0);
+        end
+        if (aw_wait > 0) begin
+          aw_wait--;
+          axi_awvalid = (aw_wait == 0);
+        end
       end
       if (b_seen && b_wait > 0) begin
         b_wait--;
@@ -705,6 +714,8 @@ module coronado_lra_tb;
   logic phase_check = 1'b0;
   logic [LANES-1:0] previous_req = '0;
   int request_log [$];
+  longint request_rise [LANES];
+  longint request_length [LANES];
 
   function automatic void check_grants();
     if (rst_n === 1'b0) begin
@@ -743,10 +754,16 @@ module coronado_lra_tb;
         c = w / LAMBDAS;
         l = w % LAMBDAS;
         request_log.push_back(w);
+        request_rise[w] = lane_cycle >>> 2;
         if (line_mask[c][l] || line_mask[receiver_of(c)][l] || line_mask[source_of(c)][l]) begin
           fail($sformatf("pctl_req[%0d] rose while lane %0d is still in a transmit mask (channel %0d %h, far %h)",
                          w, l, c, line_mask[c], line_mask[receiver_of(c)]));
         end
+      end
+    end
+    for (int w = 0; w < LANES; w++) begin
+      if (pctl_req[w] !== 1'b1 && previous_req[w]) begin
+        request_length[w] = (lane_cycle >>> 2) - request_rise[w];
       end
     end
     previous_req = pctl_req;
@@ -1366,6 +1383,9 @@ module coronado_lra_tb;
     return text;
   endfunction
 
+  logic words_may_drop = 1'b1;
+  logic [31:0] dropped_words_start [CHANNELS];
+
   task automatic bring_up(input bit crossed, input bit randomize_delays = 1);
     cross_link = crossed;
     if (randomize_delays) random_delays();
@@ -1376,6 +1396,10 @@ module coronado_lra_tb;
     phase_check = 1'b1;
     wait_ready();
     wait_all_links();
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(channel_reg(c, DROPPED_WORDS), dropped_words_start[c]);
+    end
+    words_may_drop = 1'b0;
     note("all links up");
   endtask
 
@@ -1429,6 +1453,13 @@ module coronado_lra_tb;
                  $sformatf("final LINK_STATUS channel %0d", c));
       expect_reg(channel_reg(c, ERROR), 32'h0, 32'h3, $sformatf("final ERROR channel %0d", c));
       expect_reg(channel_reg(c, DROPPED_FLITS), 32'h0, 32'hFFFF_FFFF, $sformatf("final DROPPED_FLITS channel %0d", c));
+      if (!words_may_drop) begin
+        expect_reg(channel_reg(c, DROPPED_WORDS), dropped_words_start[c], 32'hFFFF_FFFF,
+                   $sformatf("DROPPED_WORDS channel %0d without errors", c));
+      end
+      if (line_request[c] !== mask) begin
+        fail($sformatf("channel %0d: last marker announced request %h, expected %h", c, line_request[c], mask));
+      end
       if (lost_seen[c] != 0 || dropped_seen[c] != 0) begin
         note($sformatf("channel %0d: %0d flits lost in allowed windows, %0d dropped", c, lost_seen[c],
                        dropped_seen[c]));
@@ -1756,6 +1787,7 @@ module coronado_lra_tb;
     end
     set_lane_delay(3, 2, 8);
     loss_ok[3] = 1'b1;
+    words_may_drop = 1'b1;
     set_lane_enable(3, 8'hFF);
     wait_error_bit(3, 0);
     note("skew: join four cycles late set the receive error");
@@ -1840,6 +1872,8 @@ module coronado_lra_tb;
 
     fill_and_resume(0, 0);
     fill_and_resume(0, 8);
+    fill_and_resume(0, 10);
+    fill_and_resume(0, 12);
     fill_and_resume(0, 16);
 
     // overflow with no credit: exactly 37 flits too many
@@ -1938,6 +1972,7 @@ module coronado_lra_tb;
     logic [31:0] status;
     watchdog_cycles = 300000;
     bring_up(0);
+    words_may_drop = 1'b1;
     set_traffic(1);
     wait_core(100);
 
@@ -2124,6 +2159,25 @@ module coronado_lra_tb;
     reg_write(REG_SCRATCH, 32'h2468_ACE0);
     write_w_delay = 0;
     expect_reg(REG_SCRATCH, 32'h2468_ACE0, 32'hFFFF_FFFF, "write with data after address");
+    write_aw_delay = 3;
+    reg_write(REG_SCRATCH, 32'h0F0F_7070);
+    write_aw_delay = 0;
+    expect_reg(REG_SCRATCH, 32'h0F0F_7070, 32'hFFFF_FFFF, "write with address after data");
+
+    // a read goes on while a write waits for its data
+    write_w_delay = 6;
+    fork
+      reg_write(REG_SCRATCH, 32'h7777_1111);
+      begin
+        wait_cfg_post();
+        reg_read(REG_ID, read_value);
+      end
+    join
+    write_w_delay = 0;
+    if (read_value !== ID_VALUE || last_read_accept >= last_write_accept) begin
+      fail($sformatf("read during a write waiting for data: %h accepted in cfg cycle %0d, write in %0d", read_value,
+                     last_read_accept, last_write_accept));
+    end
 
     // phase_error cleared while hardware keeps setting it
     expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS before a bad phase_ref");
@@ -2160,7 +2214,13 @@ module coronado_lra_tb;
     do begin
       reg_read(REG_SEQ_STATUS, value);
       steps_seen |= 1 << value[3:1];
+      if (value[0] && (value[6:4] != 3'd2 || value[9:8] != 2'd0 || value[3:1] == 3'd0)) begin
+        fail($sformatf("SEQ_STATUS %h during the retune of channel 0 lane 2", value));
+      end
     end while (value[0]);
+    if (!steps_seen[2] || !steps_seen[4]) begin
+      fail($sformatf("sequencer steps seen %b, expected request and readmit among them", 5'(steps_seen)));
+    end
     if (value[18:16] != 0) begin
       fail($sformatf("SEQ_STATUS %h at the end of the retune", value));
     end
@@ -2204,6 +2264,7 @@ module coronado_lra_tb;
     arm_cut(2, 8'h1F);
     set_lane_enable(2, 8'h7F);
     wait_cut(2, 8'h1F);
+    words_may_drop = 1'b1;
     wait_error_bit(3, 0);
     wait_link(2, 8'h7F, 8'h7F);
     wait_link(3, 8'h7F, 8'h7F);
@@ -2213,6 +2274,12 @@ module coronado_lra_tb;
     reg_write(channel_reg(3, ERROR), 32'h1);
     reg_write(channel_reg(2, ERROR), 32'h1);
     expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "receive error cleared");
+    reg_read(channel_reg(3, DROPPED_WORDS), status);
+    if (status == 0) begin
+      fail("channel 3: no dropped words counted after a receive error");
+    end
+    reg_write(channel_reg(3, DROPPED_WORDS), 32'h0);
+    expect_reg(channel_reg(3, DROPPED_WORDS), 32'h0, 32'hFFFF_FFFF, "DROPPED_WORDS cleared");
     set_lane_enable(2, 8'hFF);
     wait_line_mask(2, 8'hFF);
     note($sformatf("errors: marker cut on a majority, %0d and %0d flits lost", lost_seen[2], lost_seen[3]));
@@ -2231,10 +2298,27 @@ module coronado_lra_tb;
     // photonics never answers
     reg_write(REG_SEQ_TIMEOUT, 32'd300);
     ack_mute[1 * LAMBDAS + 6] = 1'b1;
+    request_log.delete();
     sequencer_run(1, 8'h40, 3'b001);
     ack_mute = '0;
+    if (request_log.size() != 1 || request_length[1 * LAMBDAS + 6] < 298 ||
+        request_length[1 * LAMBDAS + 6] > 310) begin
+      fail($sformatf("photonics time-out: pctl_req[14] high for %0d cfg cycles with SEQ_TIMEOUT 300",
+                     request_length[1 * LAMBDAS + 6]));
+    end
     wait_line_mask(1, 8'hFF);
     wait_link(1, 8'hFF, 8'hFF);
+
+    // drain wait shorter than the marker round trip
+    reg_write(REG_SEQ_TIMEOUT, 32'd3);
+    request_log.delete();
+    sequencer_run(1, 8'h20, 3'b001);
+    if (request_log.size() != 0) begin
+      fail("pctl_req rose although the drain timed out");
+    end
+    wait_line_mask(1, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+    reg_write(REG_SEQ_TIMEOUT, 32'd300);
 
     // far end's drain answer lost on a majority
     loss_ok[2] = 1'b1;
@@ -2328,7 +2412,11 @@ module coronado_lra_tb;
     wait_ready();
     set_traffic(1);
     wait_core(500);
-    expect_reg(channel_reg(0, LINK_STATUS), 32'h0002_0000, 32'h0003_0000, "near end with the far receiver dark");
+    expect_reg(channel_reg(0, LINK_STATUS), 32'h0002_0000, 32'h0007_0000, "near end with the far receiver dark");
+    if (line_far_flag[0] !== 1'b1 || line_far_flag[1] !== 1'b0) begin
+      fail($sformatf("training markers announce aligned %b (channel 0) and %b (dark channel 1), expected 1 and 0",
+                     line_far_flag[0], line_far_flag[1]));
+    end
     expect_reg(channel_reg(1, LINK_STATUS), 32'h0, 32'h0003_0000, "dark receiver");
     if (line_data_words[0] != 0 || line_data_words[1] != 0) begin
       fail("data sent on link 0-1 before both receivers were aligned");
@@ -2349,6 +2437,7 @@ module coronado_lra_tb;
     retrains_before = line_retrains[0];
     loss_ok[0] = 1'b1;
     loss_ok[1] = 1'b1;
+    words_may_drop = 1'b1;
     reg_write(channel_reg(0, CONTROL), 32'h1);
     wait_link(0, 8'hFF, 8'hFF);
     wait_link(1, 8'hFF, 8'hFF);
