@@ -53,7 +53,7 @@ Kind          Value
 ============  =====================================================================
 idle          ``64'h9C3B_5A17_E2D4_680F``
 skip          ``64'h5E81_C6A3_0B7F_D249``
-marker        ``{16'hB47D, flags[7:0], request[7:0], sequence[7:0], mask[7:0], check[15:0]}``
+marker        ``{16'hB47D, request[7:0], flags[7:0], sequence[7:0], mask[7:0], check[15:0]}``
 data          anything else, after scrambling
 ============  =====================================================================
 
