@@ -27,8 +27,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 2 [get_ports phy_tx_data*]
-set_load 4 [get_ports {scan_out* core_phase cfg_phase d2d_tx_credit* d2d_rx_flit* d2d_rx_valid* d2d_ready* axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid pctl_req*}]
+set_load 4 [all_outputs]
 
 # variation
 set_timing_derate -early -cell_delay 0.95

@@ -13,8 +13,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 2 [get_ports phy_tx_data*]
-set_load 4 [get_ports {scan_out* tx_credit rx_flit* rx_valid tx_mask* rx_mask* tx_run rx_aligned far_aligned rx_error dropped_words*}]
+set_load 4 [all_outputs]
 
 # variation
 set_timing_derate -early -cell_delay 0.95
