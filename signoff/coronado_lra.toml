@@ -55,3 +55,26 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "the tester holds both resets high through shift; an assertion still reaches only the synchronizers, which run on scan_clk"
+
+# Functional mode: the phase ports and the idle scan chains on lane_clk,
+# registered at both ends, with half a lane period outside
+[[timing.port]]
+name = ["phase_ref", "core_phase", "cfg_phase", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444444]
+output_ns = [0.0, 0.444444]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan shift: every port on scan_clk, with 3 ns of the 10 ns period outside
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
