@@ -2,6 +2,7 @@
 # functional mode: scan_en held low and the scan outputs taken off both sides
 EQ_TOOL := eqcheck
 EQ_REF_TOOL := gatesyn
+PYTHON ?= python3
 EQ_DIR := $(BUILD)/eqcheck/lra_channel
 EQ_NETLIST ?= $(firstword $(shell ls -t $(BUILD)/lra_channel/place/place.v \
   $(BUILD)/lra_channel/global_place/global_place.v 2>/dev/null))
