@@ -12,7 +12,7 @@ constraints = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
 # Runs one stage of a level, with its log beside its database.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/$(2)
-	LEVEL=$(1) NETLIST=$(call netlist,$(1)) SDC=$(call constraints,$(1)) \
+	LEVEL=$(1) THREADS=$(THREADS) NETLIST=$(call netlist,$(1)) SDC=$(call constraints,$(1)) \
 	  $(PNR_RUN) $(FLOW_DIR)/$(3) 2>&1 | tee $(BUILD)/$(1)/$(2)/$(2).log; exit $${PIPESTATUS[0]}
 endef
 
@@ -61,19 +61,6 @@ PARTITION_VIEWS := $(BUILD)/lra_channel/views/lra_channel.lef \
 $(eval $(call level_rules,lra_channel,,,,pdn_channel.tcl))
 $(eval $(call level_rules,coronado_lra,$(PARTITION_VIEWS),$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(BUILD)/lra_channel/views/lra_channel.lef,$(BUILD)/lra_channel/floorplan/pins.json,pdn_top.tcl))
-
-# partition views for the top, one session a corner
-$(BUILD)/lra_channel/views/lra_channel.lef: $(BUILD)/lra_channel/place/place.odb flow/views.tcl
-	$(call run_stage,lra_channel,views,views.tcl)
-
-$(BUILD)/lra_channel/views/lra_channel_%.lib: $(BUILD)/lra_channel/place/place.odb flow/views.tcl
-	@mkdir -p $(BUILD)/lra_channel/views
-	LEVEL=lra_channel SDC=$(call constraints,lra_channel) VIEW_CORNER=$* \
-	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/lra_channel/views/timing_$*.log 2>&1
-
-# all partition views, the typical corner too for sign-off of the top
-.PHONY: views-lra_channel
-views-lra_channel: $(PARTITION_VIEWS) $(BUILD)/lra_channel/views/lra_channel_tt.lib
 
 .PHONY: place place-ci check-floorplan check-floorplan-bad
 place: place-lra_channel place-coronado_lra

@@ -8,6 +8,7 @@ load_stage pdn
 read_constraints $stage
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_layer -clock M4-$max_layer
+hook stage_start $stage
 
 set faults [expr {[check_macros] + [check_supplies]}]
 if {$faults > 0} {

@@ -3,7 +3,21 @@ set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD)/$level
 source $::env(FLOW_DIR)/settings/$level.tcl
+if {[file exists $::env(FLOW_DIR)/settings/${level}_route.tcl]} {
+  source $::env(FLOW_DIR)/settings/${level}_route.tcl
+}
 set_thread_count $::env(THREADS)
+
+# Tool hooks: steps that only the layout tool of the day has, kept with its
+# make include. A stage calls them by name and runs on without them.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+proc hook {name args} {
+  if {[info commands ::hook_$name] ne ""} {
+    ::hook_$name {*}$args
+  }
+}
 
 # Corners: SS for setup, FF for hold. A timing view is written with its own
 # corner alone, because a second one loaded leaks into its clock-to-output.
@@ -51,9 +65,9 @@ proc save_stage {stage} {
 
 # Reads the constraints with its messages in a file of their own, so a
 # constraint that matches nothing stops the stage.
-proc read_constraints {stage} {
+proc read_constraints {stage {name sdc_messages}} {
   global build_dir level
-  set log $build_dir/$stage/sdc_messages.log
+  set log $build_dir/$stage/$name.log
   log_begin $log
   read_sdc $::env(SDC)
   log_end
@@ -73,4 +87,12 @@ proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# After the tree: the SDC again, so that port budgets count from the mean
+# clock arrival at the registers.
+proc read_built_constraints {stage} {
+  set ::clock_tree_built 1
+  read_constraints $stage sdc_built_messages
+  set_propagated_clock [all_clocks]
 }

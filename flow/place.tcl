@@ -9,6 +9,7 @@ read_constraints $stage
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_layer -clock M4-$max_layer
 set_dont_use $dont_use_cells
+hook stage_start $stage
 
 # Fanout cap: with it repair_design gives scan_en its buffer tree.
 set_max_fanout $max_fanout [current_design]

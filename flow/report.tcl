@@ -1,9 +1,12 @@
 # Placement figures: slack per clock at SS, area, cell counts
 
-proc report_placement {stage} {
+proc report_placement {stage {label ""}} {
   global build_dir level
+  if {$label eq ""} {
+    set label $stage
+  }
   set block [ord::get_db_block]
-  set file $build_dir/$stage/${stage}_summary.txt
+  set file $build_dir/$stage/${label}_summary.txt
   set out [open $file w]
 
   # slack per clock, setup at SS and hold at FF, ideal clocks
@@ -32,6 +35,9 @@ proc report_placement {stage} {
     if {[$master isBlock]} {
       dict incr counts macros
       set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[string match FILLER* $name]} {
       continue
     }
     if {[string match TAPCELL* $name]} {
@@ -63,7 +69,60 @@ proc report_placement {stage} {
   close $handle
 
   report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-    > $build_dir/$stage/${stage}_setup_paths.txt
+    > $build_dir/$stage/${label}_setup_paths.txt
   report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded \
-    > $build_dir/$stage/${stage}_hold_paths.txt
+    > $build_dir/$stage/${label}_hold_paths.txt
+}
+
+# Clock tree figures: insertion at the registers from the block pin (midway
+# between early and late, as the port budgets count it), skew and clock-pin
+# slew per clock and corner, and the offset at each crossing between clocks.
+proc report_tree {stage} {
+  global build_dir
+  set file $build_dir/$stage/${stage}_clocks.txt
+  set out [open $file w]
+  set spans [dict create]
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+      set times [dict values $pins]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict set spans $name $corner [list $low $mean $high]
+      puts $out [format "clock %-9s corner %-3s registers %6d  insertion min %6.1f mean %6.1f max %6.1f ps  skew %5.1f ps" \
+        $name $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  foreach {first second} {lane_clk core_clk core_clk cfg_clk} {
+    if {![dict exists $spans $first] || ![dict exists $spans $second]} {
+      continue
+    }
+    dict for {corner span} [dict get $spans $first] {
+      lassign $span first_low first_mean first_high
+      lassign [dict get $spans $second $corner] second_low second_mean second_high
+      puts $out [format "crossing %s/%s corner %-3s mean offset %6.1f ps  largest offset %6.1f ps" $first $second $corner \
+        [expr {$second_mean - $first_mean}] [expr {max(abs($second_high - $first_low), abs($first_high - $second_low))}]]
+    }
+  }
+  set slew 0.0
+  set worst ""
+  foreach pin [all_registers -clock_pins] {
+    set value [get_property $pin slew_max]
+    if {$value ne "" && $value > $slew} {
+      set slew $value
+      set worst [get_full_name $pin]
+    }
+  }
+  puts $out [format "clock pin slew max %.1f ps at %s" $slew $worst]
+  close $out
+
+  set handle [open $file]
+  puts [read $handle]
+  close $handle
+  foreach corner [sta::scenes] {
+    set name [$corner name]
+    report_clock_skew -corner $name > $build_dir/$stage/${stage}_skew_$name.txt
+    report_clock_latency -corner $name > $build_dir/$stage/${stage}_latency_$name.txt
+  }
 }
