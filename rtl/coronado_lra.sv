@@ -61,7 +61,7 @@ module coronado_lra
   logic cfg_clk;
   logic div_hold;
   logic core_count;
-  logic core_last_phase;
+  logic core_phase_next;
   logic [1:0] cfg_count;
   logic cfg_last_phase;
   logic cfg_closing;
@@ -141,7 +141,7 @@ module coronado_lra
     .test_enable(scan_en),
     .divided_clk(core_clk),
     .count(core_count),
-    .last_phase(core_last_phase)
+    .last_phase()
   );
 
   lra_clock_divider #(
@@ -178,6 +178,7 @@ module coronado_lra
     .channel_lane_rst_n(channel_lane_rst_n),
     .channel_core_rst_n(channel_core_rst_n),
     .core_phase(core_phase),
+    .core_phase_next(core_phase_next),
     .cfg_phase(cfg_phase),
     .phase_error_event(phase_error_event)
   );
@@ -247,7 +248,7 @@ module coronado_lra
     .lane_clk(lane_root_clk),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .write_phase(core_last_phase),
+    .write_phase_next(core_phase_next),
     .rx_flit(partition_rx_flit[0]),
     .rx_valid(partition_rx_valid[0]),
     .credit_return(buffer_credit_return[0]),
@@ -336,7 +337,7 @@ module coronado_lra
     .lane_clk(lane_root_clk),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .write_phase(core_last_phase),
+    .write_phase_next(core_phase_next),
     .rx_flit(partition_rx_flit[1]),
     .rx_valid(partition_rx_valid[1]),
     .credit_return(buffer_credit_return[1]),
@@ -425,7 +426,7 @@ module coronado_lra
     .lane_clk(lane_root_clk),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .write_phase(core_last_phase),
+    .write_phase_next(core_phase_next),
     .rx_flit(partition_rx_flit[2]),
     .rx_valid(partition_rx_valid[2]),
     .credit_return(buffer_credit_return[2]),
@@ -514,7 +515,7 @@ module coronado_lra
     .lane_clk(lane_root_clk),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .write_phase(core_last_phase),
+    .write_phase_next(core_phase_next),
     .rx_flit(partition_rx_flit[3]),
     .rx_valid(partition_rx_valid[3]),
     .credit_return(buffer_credit_return[3]),

@@ -32,6 +32,7 @@ module lra_reset_ctrl
 
   // phase outputs and check
   output logic core_phase,
+  output logic core_phase_next,
   output logic cfg_phase,
   output logic phase_error_event
 );
@@ -141,8 +142,10 @@ module lra_reset_ctrl
   // phase outputs
   // Each is high in the lane cycle before a divided edge, so it is computed
   // one lane cycle ahead from the divider count and its next hold.
+  assign core_phase_next = !top_hold_stage2 && !div_hold && (core_count == 1'b0);
+
   always_ff @(posedge lane_clk) begin
-    core_phase <= !top_hold_stage2 && !div_hold && (core_count == 1'b0);
+    core_phase <= core_phase_next;
     cfg_phase <= !top_hold_stage2 && !div_hold && (cfg_count == 2'd2);
   end
 

@@ -10,7 +10,7 @@ module lra_rx_buffer
   input  logic lane_clk,
   input  logic core_clk,
   input  logic core_rst_n,
-  input  logic write_phase,
+  input  logic write_phase_next,
 
   // flits from the partition's output register
   input  logic [FLIT_WIDTH-1:0] rx_flit,
@@ -38,6 +38,7 @@ module lra_rx_buffer
   logic read_next;
   logic sram_enable;
   logic [RX_BUFFER_AW-1:0] sram_address;
+  logic write_phase;
 
   // occupancy after this cycle's read
   assign after_read = occupancy - {{RX_BUFFER_AW{1'b0}}, read_active};
@@ -68,6 +69,12 @@ module lra_rx_buffer
   end
 
   // SRAM access slots
+  // A local copy of the core divider's phase, one lane register per buffer,
+  // keeps the slot select off a net that spans all four buffers.
+  always_ff @(posedge lane_clk) begin
+    write_phase <= write_phase_next;
+  end
+
   // The read address and enable come straight from core registers and have
   // one lane period to the middle edge; the write has the whole core cycle.
   assign sram_enable = write_phase ? flit_written : read_active;
