@@ -27,8 +27,8 @@ step() {
 }
 
 # sign-off: lock, design, bench and mutants at both levels
-step signoff_channel signoff run signoff/lra_channel.toml --only lock,design,bench,mutants --out build/ci/signoff_lra_channel
-step signoff_top signoff run signoff/coronado_lra.toml --only lock,design,bench,mutants --out build/ci/signoff_coronado_lra
+step signoff_channel signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/lra_channel.toml --only lock,design,bench,mutants --out build/ci/signoff_lra_channel
+step signoff_top signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/coronado_lra.toml --only lock,design,bench,mutants --out build/ci/signoff_coronado_lra
 
 # partition through global placement, its equivalence, early sign-off
 step place_channel make place-ci
