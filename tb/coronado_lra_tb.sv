@@ -36,8 +36,8 @@ module coronado_lra_tb;
 
   logic lane_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
@@ -129,6 +129,8 @@ module coronado_lra_tb;
   wire [LANES-1:0] retuning;
 
   logic bench_hold = 1'b0;
+  // from a random start state, outputs are judged only once a reset edge has acted
+  logic reset_acted = 1'b0;
   int ack_delay = 12;
   int release_delay = 3;
   logic [LANES-1:0] ack_mute = '0;
@@ -161,7 +163,7 @@ module coronado_lra_tb;
     .ack_delay(ack_delay),
     .release_delay(release_delay),
     .mute(ack_mute),
-    .pause(bench_hold),
+    .pause(bench_hold || !reset_acted),
     .retuning(retuning),
     .requests(photonics_requests),
     .aborts(photonics_aborts),
@@ -675,7 +677,7 @@ module coronado_lra_tb;
     check_grants();
     check_phase_outputs();
 
-    if (rst_n !== 1'b1 || scan_en || bench_hold) begin
+    if (rst_n !== 1'b1 || scan_en || bench_hold || !reset_acted) begin
       for (int c = 0; c < CHANNELS; c++) begin
         flush_channel(c);
       end
@@ -690,12 +692,12 @@ module coronado_lra_tb;
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (rst_n === 1'b1 && !scan_en && !bench_hold) begin
+        if (rst_n === 1'b1 && !scan_en && !bench_hold && reset_acted) begin
           decode_line(c, core_cycle());
           sample_adapter(c, core_cycle());
         end
       end
-      if (lane_cycle[1:0] == 2'd3 && !bench_hold) begin
+      if (lane_cycle[1:0] == 2'd3 && !bench_hold && reset_acted) begin
         check_requests();
       end
     end
@@ -718,6 +720,9 @@ module coronado_lra_tb;
   longint request_length [LANES];
 
   function automatic void check_grants();
+    if (!reset_acted) begin
+      return;
+    end
     if (rst_n === 1'b0) begin
       if (d2d_ready !== '0 || d2d_tx_credit !== '0 || d2d_rx_valid !== '0) begin
         fail($sformatf("rst_n low: d2d_ready %b, d2d_tx_credit %b, d2d_rx_valid %b, expected all low",
@@ -873,7 +878,7 @@ module coronado_lra_tb;
 
   function automatic void drive_adapter(int c, longint cycle);
     int unsigned index;
-    if (d2d_ready[c] !== 1'b1 || !ready_seen[c] || bench_hold) begin
+    if (d2d_ready[c] !== 1'b1 || !ready_seen[c] || bench_hold || !reset_acted) begin
       d2d_tx_valid[c] = 1'b0;
       d2d_rx_credit[c] = 1'b0;
       return;
@@ -1229,6 +1234,7 @@ module coronado_lra_tb;
     reset_epoch++;
     if (block) rst_n = 1'b0;
     if (config_only) cfg_rst_n = 1'b0;
+    reset_acted = 1'b1;
     #0.01;
     check_grants();
   endtask
@@ -2623,9 +2629,9 @@ module coronado_lra_tb;
     watchdog_cycles = 100000;
     cross_link = 1'b0;
     random_delays();
-    phase_strict = 1'b1;
     for (int release_phase = 0; release_phase < 8; release_phase++) begin
       pulse_resets(1, (release_phase % 2) == 0, 64 + release_phase);
+      phase_strict = 1'b1;
       phase_check = 1'b1;
       wait_ready();
       wait_core(8);
