@@ -82,11 +82,12 @@ set_output_delay {*}$cfg_outside -max 1750 [get_ports pctl_req*]
 set_output_delay {*}$cfg_outside -min 0 [get_ports pctl_req*]
 
 # scan chain ends
-# The chains are idle in this mode but are held to the lane_clk share of the
-# phase ports, so that no endpoint is left untimed.
-set_input_delay {*}$lane_outside -max 444.444 [get_ports scan_in*]
+# The chains are idle in this mode. Their ends keep 100 ps outside only so that
+# no endpoint is left untimed; the rest of the lane period is for the
+# feedthroughs from the west edge to the partitions' north pins, up to 600 um.
+set_input_delay {*}$lane_outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$lane_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$lane_outside -max 444.444 [get_ports scan_out*]
+set_output_delay {*}$lane_outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$lane_outside -min 0 [get_ports scan_out*]
 
 # asynchronous resets

@@ -56,13 +56,21 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "the tester holds both resets high through shift; an assertion still reaches only the synchronizers, which run on scan_clk"
 
-# Functional mode: the phase ports and the idle scan chains on lane_clk,
-# registered at both ends, with half a lane period outside
+# Functional mode: the phase ports on lane_clk, registered at both ends, with
+# half a lane period outside
 [[timing.port]]
-name = ["phase_ref", "core_phase", "cfg_phase", "scan_in*", "scan_out*"]
+name = ["phase_ref", "core_phase", "cfg_phase"]
 modes = ["func"]
 input_ns = [0.0, 0.444444]
 output_ns = [0.0, 0.444444]
+
+# Functional mode: the idle scan chain ends, 100 ps outside, so that the
+# feedthroughs to the partitions have the rest of the lane period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["*"]
