@@ -410,17 +410,25 @@ Latency is counted from the first PHY word of a flit at the pins to the flit
 at the die-side pins, with the buffer empty, a credit held and no retune in
 progress.
 
-==========================================  ======  ========================================  ======
-RX stage                                    Cycles  TX stage                                  Cycles
-==========================================  ======  ========================================  ======
-PHY register and gearbox                    1.5     D2D input register (top)                  1
-Marker detect and deskew write              1       pipeline register at the partition        1
-Deskew wait for lane spread                 0 to 3  TX FIFO                                   1
-Descramble, collect, output register        1       compaction crossbar register              1
-SRAM write (end of cycle)                   1       TX gearbox and PHY register               1
-SRAM read into the D2D output register      1
-Total (limit 10)                            5.5-8.5 Total (limit 8)                           5
-==========================================  ======  ========================================  ======
+==========================================  =======  ========================================  ======
+RX stage                                    Cycles   TX stage                                  Cycles
+==========================================  =======  ========================================  ======
+PHY register and gearbox                    1.5-2    D2D input register (top)                  1
+Marker detect and deskew write              1        pipeline register near the partition      1
+Deskew wait for lane spread                 0 to 3   partition edge register                   1
+Descramble, collect, output register        1        TX FIFO                                   1
+SRAM write (end of cycle)                   1        compaction crossbar register              1
+SRAM read into the D2D output register      1        TX gearbox and PHY register               1
+Total (limit 10)                            5.5-9    Total (limit 8)                           6
+==========================================  =======  ========================================  ======
+
+The gearbox stage takes 2 cycles instead of 1.5 when the lane needs its slip,
+as in a loopback, where the far end's words are aligned to this end's core
+cycle. The bench measures 7 core cycles of RX latency and 6 of TX latency in
+its workload run, and at most 10 of RX latency in its skew run. There the
+first word of a flit can be on a lane seven lane cycles earlier than its last,
+and the bench counts from that first word, half a cycle more than the table's
+worst case. The SRAM bypass that the plan kept in reserve is not needed.
 
 Floorplan
 ---------
