@@ -1676,6 +1676,38 @@ module coronado_lra_tb;
     wait_line_mask(0, 8'hFF);
     ack_delay = 12;
 
+    // both ends drop lane 4, and it returns only when both readmit it
+    set_lane_enable(0, 8'hEF);
+    set_lane_enable(1, 8'hEF);
+    wait_line_mask(0, 8'hEF);
+    set_lane_enable(0, 8'hFF);
+    wait_core(150);
+    if (line_mask[0] != 8'hEF || line_mask[1] != 8'hEF) begin
+      fail($sformatf("lane 4 in masks %h and %h although only one end readmitted it", line_mask[0], line_mask[1]));
+    end
+    set_lane_enable(1, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+
+    // drains at both ends at once, so a far change meets a local idle tail
+    for (int gap = 0; gap < 12; gap += 3) begin
+      fork
+        set_lane_enable(2, 8'hFE);
+        begin
+          wait_lane(gap);
+          set_lane_enable(3, 8'hFD);
+        end
+      join
+      wait_line_mask(2, 8'hFC);
+      fork
+        set_lane_enable(3, 8'hFF);
+        begin
+          wait_lane(gap);
+          set_lane_enable(2, 8'hFF);
+        end
+      join
+      wait_line_mask(2, 8'hFF);
+    end
+
     final_checks();
     if (photonics_aborts != 0) begin
       fail($sformatf("%0d retunes ended without an acknowledge", photonics_aborts));
