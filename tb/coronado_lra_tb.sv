@@ -635,6 +635,7 @@ module coronado_lra_tb;
     line_last_training[c] = -1;
     line_data_since_training[c] = 1'b0;
     line_far_flag[c] = 1'b0;
+    line_training_markers[c] = 0;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
     rx_owed[c] = 0;
@@ -1384,7 +1385,7 @@ module coronado_lra_tb;
     string text;
     text = "";
     for (int l = 0; l < LAMBDAS; l++) begin
-      text = {text, $sformatf("%0d", lane_delay(receiver, l))};
+      text = {text, $sformatf("%h", 4'(lane_delay(receiver, l)))};
     end
     return text;
   endfunction
@@ -1402,8 +1403,14 @@ module coronado_lra_tb;
     phase_check = 1'b1;
     wait_ready();
     wait_all_links();
+    // One marker aligns the far receiver, the next sets far_aligned, and
+    // TRAIN_CONFIRM more with both set end the training.
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read(channel_reg(c, DROPPED_WORDS), dropped_words_start[c]);
+      if (line_training_markers[c] != 2 + TRAIN_CONFIRM) begin
+        fail($sformatf("channel %0d: %0d training markers before data at a common link-up, expected %0d", c,
+                       line_training_markers[c], 2 + TRAIN_CONFIRM));
+      end
     end
     words_may_drop = 1'b0;
     note("all links up");
@@ -1754,7 +1761,7 @@ module coronado_lra_tb;
     longint worst2;
     start0 = '{0, 6, 1, 5, 2, 4, 3, 6};
     start1 = '{7, 1, 6, 2, 5, 3, 4, 7};
-    start2 = '{3, 4, 3, 4, 4, 3, 4, 3};
+    start2 = '{9, 10, 9, 10, 10, 9, 10, 9};
     joiner = '{0, 6, 1, 3, 6, 4};
     watchdog_cycles = 200000;
     for (int l = 0; l < LAMBDAS; l++) begin
@@ -1835,6 +1842,26 @@ module coronado_lra_tb;
     wait_core(300);
     loss_ok[3] = 1'b0;
     expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "after realignment");
+
+    // channel 2: a join three cycles early is taken, four cycles early is an error
+    drain_and_readmit(2, 4, 4);
+    measure_latency(100);
+    note($sformatf("skew: channel 2 delays %s, RX latency %.1f", delay_text(2), rx_window_max2[2] / 2.0));
+    expect_reg(channel_reg(2, ERROR), 32'h0, 32'h1, "join three cycles early");
+    set_lane_enable(2, 8'hEF);
+    wait_line_mask(2, 8'hEF);
+    wait_link(2, 8'hEF, 8'hEF);
+    set_lane_delay(2, 4, 2);
+    loss_ok[2] = 1'b1;
+    set_lane_enable(2, 8'hFF);
+    wait_error_bit(2, 0);
+    note("skew: join four cycles early set the receive error");
+    set_lane_delay(2, 4, 10);
+    wait_link(2, 8'hFF, 8'hFF);
+    reg_write(channel_reg(2, ERROR), 32'h1);
+    wait_core(300);
+    loss_ok[2] = 1'b0;
+    expect_reg(channel_reg(2, ERROR), 32'h0, 32'h1, "after realignment");
 
     final_checks();
     if (worst2 > 20) begin
@@ -2278,6 +2305,8 @@ module coronado_lra_tb;
 
   task automatic run_errors();
     logic [31:0] status;
+    int retrains_before [CHANNELS];
+    longint long_wait;
     watchdog_cycles = 250000;
     bring_up(1);
     set_traffic(1);
@@ -2299,6 +2328,8 @@ module coronado_lra_tb;
     // a majority: receive error and a new link-up
     loss_ok[2] = 1'b1;
     loss_ok[3] = 1'b1;
+    retrains_before[2] = line_retrains[2];
+    retrains_before[3] = line_retrains[3];
     arm_cut(2, 8'h1F);
     set_lane_enable(2, 8'h7F);
     wait_cut(2, 8'h1F);
@@ -2309,6 +2340,10 @@ module coronado_lra_tb;
     wait_core(300);
     loss_ok[2] = 1'b0;
     loss_ok[3] = 1'b0;
+    if (line_retrains[3] == retrains_before[3] || line_retrains[2] == retrains_before[2]) begin
+      fail($sformatf("after the receive error at channel 3, %0d and %0d returns to training at channels 3 and 2",
+                     line_retrains[3] - retrains_before[3], line_retrains[2] - retrains_before[2]));
+    end
     reg_write(channel_reg(3, ERROR), 32'h1);
     reg_write(channel_reg(2, ERROR), 32'h1);
     expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "receive error cleared");
@@ -2346,6 +2381,47 @@ module coronado_lra_tb;
     end
     wait_line_mask(1, 8'hFF);
     wait_link(1, 8'hFF, 8'hFF);
+
+    long_wait = request_length[1 * LAMBDAS + 6];
+    reg_write(REG_SEQ_TIMEOUT, 32'd45);
+    ack_mute[1 * LAMBDAS + 6] = 1'b1;
+    request_log.delete();
+    sequencer_run(1, 8'h40, 3'b001);
+    ack_mute = '0;
+    if (request_log.size() != 1 || long_wait - request_length[1 * LAMBDAS + 6] != 255) begin
+      fail($sformatf("photonics time-out: pctl_req high %0d cfg cycles with SEQ_TIMEOUT 300 and %0d with 45",
+                     long_wait, request_length[1 * LAMBDAS + 6]));
+    end
+    wait_line_mask(1, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+
+    // readmit never answered: the far end does not request the lane
+    set_lane_enable(0, 8'hF7);
+    wait_line_mask(0, 8'hF7);
+    request_log.delete();
+    sequencer_run(1, 8'h08, 3'b001);
+    if (request_log.size() != 1) begin
+      fail($sformatf("readmit time-out: %0d requests, expected 1", request_log.size()));
+    end
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+    wait_link(0, 8'hFF, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+
+    // the acknowledge stays high past the time-out, so the lane comes back
+    // while it is still being retuned and the link retrains
+    loss_ok[0] = 1'b1;
+    loss_ok[1] = 1'b1;
+    release_delay = 150;
+    request_log.delete();
+    sequencer_run(0, 8'h10, 3'b001);
+    release_delay = 3;
+    wait_link(0, 8'hFF, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+    wait_core(300);
+    loss_ok[0] = 1'b0;
+    loss_ok[1] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) reg_write(channel_reg(c, ERROR), 32'h1);
 
     // drain wait shorter than the marker round trip
     reg_write(REG_SEQ_TIMEOUT, 32'd3);
