@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 all: help
 
 help:
-	@echo "make sim | model | synth | place | signoff-early | checks | signoff | views"
+	@echo "make sim | model | synth | place | signoff-early | checks | checks-targets | signoff | views"
 
 ci:
 	scripts/ci.sh
@@ -17,3 +17,4 @@ ci:
 -include tools/*.mk
 -include flow/*.mk
 -include model/model.mk
+-include tests/*.mk

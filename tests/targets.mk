@@ -1,0 +1,116 @@
+# Targets that sign-off does not measure: scan shift, clock trees, flat
+# timing and the Vt mix of the final layouts, and the floorplan targets.
+# Every check has a -bad target that passes only when its check fails on the
+# case in tests/cases/. The layouts are read as they are and never rebuilt
+# from here; paths other than the final ones go in the *_ARGS variables.
+
+PYTHON ?= python3
+TARGETS_DIR := $(BUILD)/checks
+FLAT_ARGS ?=
+SCAN_SHIFT_ARGS ?=
+VT_MIX_ARGS ?=
+FLAT_BAD := tests/cases/flat_bad
+FLAT_BAD_ARGS := --top bad_top --partition bad_channel --sdc $(FLAT_BAD)/func.sdc --modes func \
+  --top-netlist $(FLAT_BAD)/top.v --top-spef $(FLAT_BAD)/top.spef \
+  --partition-netlist $(FLAT_BAD)/channel.v --partition-spef $(FLAT_BAD)/channel.spef
+
+.PHONY: checks-targets check-scan-shift check-scan-shift-bad check-clock-targets check-clock-targets-bad \
+  check-flat-timing check-flat-timing-bad check-vt-mix check-vt-mix-bad check-floorplan-targets
+
+# every check and every bad case, each run to its end
+TARGET_CHECKS := check-floorplan-targets check-vt-mix check-scan-shift check-clock-targets check-flat-timing \
+  check-vt-mix-bad check-scan-shift-bad check-clock-targets-bad check-flat-timing-bad
+checks-targets:
+	@failed=; \
+	for check in $(TARGET_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "checks-targets: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# The floorplan script on each level's placed layout, with its summary here too.
+check-floorplan-targets:
+	@mkdir -p $(TARGETS_DIR)
+	@status=0; \
+	for level in lra_channel coronado_lra; do \
+	  $(PYTHON) scripts/check_floorplan.py --level $$level --stage place --build $(BUILD) || status=1; \
+	done > $(TARGETS_DIR)/floorplan.txt 2>&1; \
+	cat $(TARGETS_DIR)/floorplan.txt; exit $$status
+
+# scan shift through every chain of both levels
+check-scan-shift: $(SCAN_SHIFT_MODELS)
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIMULATOR)" --build $(BUILD) \
+	  --models $(SCAN_SHIFT_MODELS) --work $(TARGETS_DIR)/scan_shift --out $(TARGETS_DIR)/scan_shift.txt $(SCAN_SHIFT_ARGS)
+
+# the partition with one chain cut: must fail on that chain alone
+check-scan-shift-bad: $(SCAN_SHIFT_MODELS)
+	@if $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIMULATOR)" --build $(BUILD) --levels lra_channel \
+	    --cut tests/cases/scan_chain_cut/cut.json --models $(SCAN_SHIFT_MODELS) \
+	    --work $(TARGETS_DIR)/scan_shift_bad --out $(TARGETS_DIR)/scan_shift_bad.txt > /dev/null; then \
+	  echo "check-scan-shift-bad: the cut chain passed"; exit 1; \
+	fi; \
+	if grep -Eq '^scan shift: [0-9]+ passed, 1 failed$$' $(TARGETS_DIR)/scan_shift_bad.txt \
+	    && grep -Eq '^  chain +5 .*FAIL$$' $(TARGETS_DIR)/scan_shift_bad.txt; then \
+	  echo "check-scan-shift-bad: chain 5 failed as it must"; \
+	else \
+	  cat $(TARGETS_DIR)/scan_shift_bad.txt; echo "check-scan-shift-bad: failed, but not on the cut chain alone"; exit 1; \
+	fi
+
+# insertion, skew and crossings of the flat block at SS and FF in both modes
+check-clock-targets:
+	$(PYTHON) scripts/clock_targets.py --runner "$(FLAT_TIMER)" --build $(BUILD) \
+	  --work $(TARGETS_DIR)/clock_targets --out $(TARGETS_DIR)/clock_targets.txt $(FLAT_ARGS)
+
+# a small block whose top register hangs behind a long clock path: every
+# kind of limit must fail
+check-clock-targets-bad:
+	@if $(PYTHON) scripts/clock_targets.py --runner "$(FLAT_TIMER)" --build $(BUILD) $(FLAT_BAD_ARGS) \
+	    --clocks lane_clk core_clk --work $(TARGETS_DIR)/clock_targets_bad \
+	    --out $(TARGETS_DIR)/clock_targets_bad.txt > /dev/null; then \
+	  echo "check-clock-targets-bad: the bad clock trees passed"; exit 1; \
+	fi; \
+	missing=; \
+	for target in 'insertion lane_clk' 'skew lane_clk across' 'skew within u_channel0' 'crossing core_clk to lane_clk'; do \
+	  grep -q "^$$target .* FAIL " $(TARGETS_DIR)/clock_targets_bad.txt || missing="$$missing, $$target"; \
+	done; \
+	if grep -q '^run \|^inputs \|^parasitics ' $(TARGETS_DIR)/clock_targets_bad.txt || test -n "$$missing"; then \
+	  cat $(TARGETS_DIR)/clock_targets_bad.txt; echo "check-clock-targets-bad: not failed as it must$$missing"; exit 1; \
+	fi; \
+	echo "check-clock-targets-bad: insertion, skew and crossing failed as they must"
+
+# setup at SS and hold at FF of the flat block in both modes
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py --runner "$(FLAT_TIMER)" --build $(BUILD) \
+	  --work $(TARGETS_DIR)/flat_timing --out $(TARGETS_DIR)/flat_timing.txt $(FLAT_ARGS)
+
+# the same small block: setup and hold of lane_clk must fail
+check-flat-timing-bad:
+	@if $(PYTHON) scripts/flat_timing.py --runner "$(FLAT_TIMER)" --build $(BUILD) $(FLAT_BAD_ARGS) \
+	    --clocks func=lane_clk,core_clk --work $(TARGETS_DIR)/flat_timing_bad \
+	    --out $(TARGETS_DIR)/flat_timing_bad.txt > /dev/null; then \
+	  echo "check-flat-timing-bad: the bad block passed"; exit 1; \
+	fi; \
+	if grep -q '^lane_clk .* ss .* setup .* FAIL ' $(TARGETS_DIR)/flat_timing_bad.txt \
+	    && grep -q '^lane_clk .* ff .* hold .* FAIL ' $(TARGETS_DIR)/flat_timing_bad.txt \
+	    && ! grep -q '^run \|^inputs \|^parasitics ' $(TARGETS_DIR)/flat_timing_bad.txt; then \
+	  echo "check-flat-timing-bad: setup and hold failed as they must"; \
+	else \
+	  cat $(TARGETS_DIR)/flat_timing_bad.txt; echo "check-flat-timing-bad: not failed on setup and hold"; exit 1; \
+	fi
+
+# SLVT share of each final layout and of the flat block
+check-vt-mix:
+	$(PYTHON) scripts/vt_mix.py --build $(BUILD) --out $(TARGETS_DIR)/vt_mix.txt $(VT_MIX_ARGS)
+
+# a partition of two SLVT cells in three: it and the flat block must fail
+check-vt-mix-bad:
+	@if $(PYTHON) scripts/vt_mix.py --top bad_top --partition bad_channel --top-def tests/cases/vt_mix_bad/top.def \
+	    --partition-def tests/cases/vt_mix_bad/channel.def --out $(TARGETS_DIR)/vt_mix_bad.txt > /dev/null; then \
+	  echo "check-vt-mix-bad: the SLVT-heavy partition passed"; exit 1; \
+	fi; \
+	if grep -q '^bad_channel .* FAIL ' $(TARGETS_DIR)/vt_mix_bad.txt && grep -q '^flat .* FAIL ' $(TARGETS_DIR)/vt_mix_bad.txt \
+	    && grep -q '^bad_top .* pass ' $(TARGETS_DIR)/vt_mix_bad.txt; then \
+	  echo "check-vt-mix-bad: the partition and the flat block failed as they must"; \
+	else \
+	  cat $(TARGETS_DIR)/vt_mix_bad.txt; echo "check-vt-mix-bad: not failed as it must"; exit 1; \
+	fi
