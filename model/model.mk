@@ -1,0 +1,59 @@
+# Murphi models of the lane-set change protocol and the RX collect pipeline (outside CI)
+BUILD ?= build
+THREADS ?= 4
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_BUILD := $(BUILD)/model
+MURPHI_DIR := model/murphi
+MODEL_TIMEOUT ?= 300
+
+# Each run is one model with some constants changed, because no single run fits in five minutes.
+MODEL_RUNS := lane_change.changes lane_change.faults lane_change.live_changes lane_change.live_faults \
+              collect_pipeline.all
+SETTINGS_lane_change.changes ?= FAULTS=0 RETRAINS=0
+SETTINGS_lane_change.faults ?= FAR_RETUNES=0 SKIPS=0
+SETTINGS_lane_change.live_changes ?= TRACK_DATA=false FAULTS=0 RETRAINS=0
+SETTINGS_lane_change.live_faults ?= TRACK_DATA=false FAR_RETUNES=0
+SETTINGS_collect_pipeline.all ?=
+
+.PHONY: model model-tools model-settings-changed
+
+model-tools:
+	@command -v $(RUMUR) > /dev/null || { echo "make model: $(RUMUR) not found; install the rumur package"; exit 1; }
+	@command -v $(MODEL_CC) > /dev/null || { echo "make model: $(MODEL_CC) not found"; exit 1; }
+
+# a run is rebuilt when its constants change on the command line
+$(MODEL_BUILD)/%.settings: model-settings-changed
+	mkdir -p $(MODEL_BUILD)
+	echo '$(SETTINGS_$*)' | cmp -s - $@ || echo '$(SETTINGS_$*)' > $@
+
+# the verifier is generated from a copy with the run's constants, and every change is checked
+$(MODEL_BUILD)/%.bin: $(MURPHI_DIR)/lane_change.m $(MURPHI_DIR)/collect_pipeline.m $(MODEL_BUILD)/%.settings | model-tools
+	mkdir -p $(MODEL_BUILD)
+	cp $(MURPHI_DIR)/$(basename $*).m $(MODEL_BUILD)/$*.m
+	for setting in $(SETTINGS_$*); do \
+	  name=$${setting%%=*}; value=$${setting#*=}; \
+	  sed -i -E "s/^(  $$name: )[^;]+;/\1$$value;/" $(MODEL_BUILD)/$*.m; \
+	  grep -q "^  $$name: $$value;" $(MODEL_BUILD)/$*.m || { echo "make model: no constant $$name in $(basename $*).m"; exit 1; }; \
+	done
+	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
+	$(MODEL_CC) -O2 -mcx16 -o $@ $(MODEL_BUILD)/$*.c -lpthread
+
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.bin)
+	@status=0; \
+	for run in $(MODEL_RUNS); do \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$run.bin > $(MODEL_BUILD)/$$run.log 2>&1; result=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -o "[0-9]* states, [0-9]* rules fired" $(MODEL_BUILD)/$$run.log | tail -1); \
+	  if [ $$result -eq 0 ] && grep -q "No error found" $(MODEL_BUILD)/$$run.log; then \
+	    echo "PASS $$run: $$states, $$seconds s"; \
+	  elif [ $$result -eq 124 ]; then \
+	    echo "FAIL $$run: no result within $(MODEL_TIMEOUT) s"; status=1; \
+	  else \
+	    reason=$$(grep -m1 'violated' $(MODEL_BUILD)/$$run.log); \
+	    [ -n "$$reason" ] || reason=$$(grep -A2 'error trace' $(MODEL_BUILD)/$$run.log | grep -v '^\s*$$' | sed -n 2p); \
+	    echo "FAIL $$run:$$reason (see $(MODEL_BUILD)/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
