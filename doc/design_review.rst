@@ -37,7 +37,8 @@ six held for the plan as first written and are fixed in the specification.
        link-up and at each join.
      - bench ``skew`` (delays 0 to 7, odd and even, readmission with a new
        parity)
-     - open
+     - open; the four-entry ring covers a spread of 7 lane cycles only when
+       the earliest lane's delay is odd, otherwise 6
    * - R3
      - Deskew offsets only rise, so latency creeps past the limit after
        repeated changes, and a join past offset 3 is taken silently.

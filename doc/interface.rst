@@ -106,6 +106,7 @@ Address   Name             Access  Fields
 0x014     ``SEQ_STATUS``   RO/W1C  [0] busy, [3:1] step, [6:4] lane, [9:8] channel, [16] timeout (W1C),
                                    [17] refused (W1C), [18] ignored (W1C)
 0x018     ``SEQ_TIMEOUT``  RW      [23:0] time-out of each sequencer wait in cfg_clk cycles, reset 4096
+0x01C     ``SEQ_SETTLE``   RW      [15:0] cfg_clk cycles from a lane leaving both masks to ``pctl_req``, reset 64
 ========  ===============  ======  ======================================================================
 
 Channel registers, at ``0x100 + 0x20*c``:
@@ -137,6 +138,7 @@ hardware sets a W1C bit as software clears it            the bit stays set
 a counter increments as software clears it               the counter reads 1 afterwards
 ``SEQ_COMMAND`` start while the sequencer is busy        ignored; ``SEQ_STATUS.ignored`` is set
 ``SEQ_COMMAND`` start while the channel's link is down   refused; ``SEQ_STATUS.refused`` is set
+a commanded lane that is not in both masks               refused; the sweep stops
 a drain that would leave either mask empty               refused; the sweep stops
 ``LANE_ENABLE`` written during a retune of that channel  takes effect at once; the retuned lane stays out
                                                          until its readmit step
@@ -144,6 +146,7 @@ a far-end change while a local change is in its tail     the local change finish
 a credit returned in the cycle in which a flit is sent   both count; the credit count is unchanged
 RX buffer full with a read in the same cycle             the read frees a slot first, so the flit is written
 ``cfg_rst_n`` during a retune                            ``pctl_req`` falls at once; the lane is readmitted
+                                                         once ``pctl_ack`` has fallen
 ``rst_n`` during traffic                                 ``d2d_ready`` and the credit and valid outputs fall
                                                          at once; both credit counts restart when ready rises
 =======================================================  =====================================================

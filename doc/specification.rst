@@ -182,17 +182,29 @@ lane at offset zero, takes the marker's mask as its receive mask, expects
 sequence 1 next and is aligned. Otherwise it waits for the next marker.
 
 A receiver that is aligned records the ``aligned`` flag of every training
-marker it takes (``far_aligned``). A transmitter leaves training after it has
-sent ``TRAIN_CONFIRM`` training markers in a row with its own receiver aligned
-and ``far_aligned`` set, and then starts data with sequence 1 as its next
-change number. Because the far receiver was aligned while those markers were
+marker it takes (``far_aligned``). A transmitter counts the training markers
+it sends in a row with its own receiver aligned and ``far_aligned`` set; the
+count restarts when the marker's mask changes, because the far receiver
+searches again on the marker that changed it. After the ``TRAIN_CONFIRM``-th
+confirmed marker it leaves training at the end of that interval, in the cycle
+in which the next marker would go, and starts data with sequence 1 as its
+next change number. Markers are therefore never closer than
+``TRAIN_INTERVAL`` cycles, and a receiver that aligns on the last marker has
+its whole window before the first data word. ``TRAIN_CONFIRM`` must be at
+least 2, since with 1 the marker that changes the mask is also the only
+confirmed one, and ``TRAIN_INTERVAL`` must exceed the search window plus the
+lane spread (3 + 3); 4 and 16 leave margin. Because the far receiver was aligned while those markers were
 sent, it sees at least one of them, learns that this end is aligned, and
 finishes its own training. A transmitter returns to training when its
 receiver loses alignment, when the receiver takes a training marker whose
 ``aligned`` flag is clear (the far end lost alignment or was reset), or on
 ``retrain``. The link then comes up whatever the order in which the two ends
-leave reset, and recovers after an error, with no flit lost except those in
-flight across the failed link.
+leave reset, and recovers after an error. Flits are lost only between a
+receiver's failure and the moment the far transmitter learns of it from a
+training marker with ``aligned`` clear. Entering training rewinds the
+transmitter to word 0 of its head flit, which stays in the FIFO, so the flit
+that was partly sent is sent again whole, and the receiver, which drops its
+partial flit, loses nothing and repeats nothing.
 
 A training marker taken by an aligned receiver drops any partial flit
 (counted as dropped words) and restarts the flit at word 0, because the far
@@ -249,11 +261,12 @@ entries. If it is not there, reading stops, and a join error is raised if the
 marker has not arrived after three stall cycles or if another stall would
 push a lane of the mask past offset 3.
 
-The gearbox slip and the four ring entries cover lane delays of 0 to 7 lane
-cycles when the far end's words are aligned to this end's core cycle, as in a
-loopback or between blocks that share ``phase_ref``. A far end at the other
-half-cycle phase needs one more entry for the same spread, so there the
-deskew covers 0 to 6 lane cycles of skew.
+The gearbox slip and the four ring entries cover a spread of 6 lane cycles
+between the earliest and the latest lane, and of 7 when the earliest lane's
+words arrive aligned to this end's core cycle (an odd delay in a loopback). A
+spread of 7 the other way is 4 core cycles after the gearbox, one more than
+the search window and the ring hold, and the link does not come up; the
+specification keeps the four-entry ring, so this is a limit of the design.
 
 ``dropped_words`` counts, per cycle, the data words that the receiver drops:
 those on the lanes of the last receive mask while not aligned, and the
@@ -321,11 +334,66 @@ ascending order. For each lane it drains (clears the lane from the channel's
 ``lane_request``), waits until the lane is out of both the transmit and the
 receive mask, raises ``pctl_req``, waits for ``pctl_ack``, lowers
 ``pctl_req``, waits for ``pctl_ack`` to fall, readmits the lane and waits
-until it is back in both masks. It refuses a drain that would leave either
-mask empty, and it only starts while the channel's link is up. Each wait has
-a time-out (``SEQ_TIMEOUT`` cfg_clk cycles). On a time-out or a refusal the
-sequencer sets its error bit, lowers ``pctl_req``, restores the lane's
-request and stops.
+until it is back in both masks. It only starts while the channel's link is
+up, and the drain wait is met only while the link is up, because a searching
+receiver's mask says nothing about the far transmitter. It refuses a lane
+that is not in both masks when its drain step begins, since no answer would
+come, and a drain that would leave either mask empty. ``pctl_req`` rises no
+earlier than ``SEQ_SETTLE`` cfg_clk cycles (64 after reset, 228 ns) after the
+lane has left both masks, so that words still in flight on the lane through
+the PHY and the fiber have arrived; a far-end drain that crosses this end's
+own drain would otherwise look like its answer. Each wait has a time-out
+(``SEQ_TIMEOUT`` cfg_clk cycles). On a time-out or a refusal the sequencer
+sets its error bit, lowers ``pctl_req``, restores the lane's request and
+stops.
+
+A lane stays out of its channel's ``lane_request`` from the moment
+``pctl_req`` rises until ``pctl_ack`` falls after having risen, whatever the
+sequencer does meanwhile. This hold is in the block reset's domain, not the
+configuration reset's, so neither a time-out nor ``cfg_rst_n`` can readmit a
+lane while the photonics controller is still retuning it. The controller
+always completes the four phases, raising ``pctl_ack`` once the wavelength
+works even if ``pctl_req`` fell early.
+
+Both ends of a link must never retune one wavelength at overlapping times, and
+a ``LANE_ENABLE`` bit must not rise at one end while the far end retunes that
+lane. That case is outside the lossless guarantee: the first end to readmit
+sends a join that the other cannot see, and the link retrains.
+
+Protocol models
+---------------
+
+The lane-change protocol and the sequencer handshake were model-checked in
+Murphi before the transmit stripe, the collect unit and the sequencer were
+written (``make model``, outside CI, Debian package rumur). Each rule above
+that carries a reason was added when a model found a counterexample without
+it, and each counterexample is a case in ``tests/cases/``.
+
+The message model has two ends linked both ways, each with a transmitter,
+receiver, sequencer and photonics controller, three lanes with skews of 0 to 2
+core cycles, idle, skip, change and training markers, two changes back to
+back, joins and drains at both ends, retrains, a corrupted marker copy, and
+``cfg_rst_n`` or a time-out at every sequencer step. It checks flit order,
+loss and repetition, that no word is on a wavelength under retune, and, in
+runs without data, that the link comes up and every retune ends. The pipeline
+model follows the collect unit cycle by cycle with its four-entry rings, mask
+register, word count, keys, re-base and join stall, and checks key agreement,
+word placement, order, loss, repetition and ring overruns.
+
+To finish within five minutes each, the models are smaller than the design:
+3 lanes, 2-word flits and a 2-flit FIFO in the message model, sequence
+numbers 1 to 3, ``TRAIN_INTERVAL`` 6 and ``TRAIN_CONFIRM`` 2, one retune per end
+and one fault per run, data in one direction only, no 32-bit halves, no
+credits and no RX buffer; the pipeline model starts aligned and takes two
+changes per run. Liveness is proved without data only. The message model is
+split into four runs of 14 to 125 s, with 0.3 to 4.4 million states.
+
+The models and the reference model also set three limits. A corrupted marker
+with no intact copy on the receive lanes, which can only happen on a one-lane
+set, reads as a data word. A reset that falls between the two halves of a lane
+word can deliver one mixed word to the far receiver, which the block does not
+detect. The lane spread is bounded by the four-entry ring, as the receiver
+details say.
 
 Clocks
 ------
