@@ -124,6 +124,7 @@ module coronado_lra_tb;
   logic cross_link = 1'b0;
   logic [4*LANES-1:0] delay = '0;
   logic [CHANNELS-1:0] hold_rx = '0;
+  logic [LANES-1:0] noise = '0;
   logic [LANES-1:0] cut_arm = '0;
   wire [LANES-1:0] cut_done;
   wire [LANES-1:0] retuning;
@@ -147,6 +148,7 @@ module coronado_lra_tb;
     .delay(delay),
     .retuning(retuning),
     .hold_rx(hold_rx),
+    .noise(noise),
     .cut_arm(cut_arm),
     .cut_done(cut_done),
     .phy_tx_data(phy_tx_data),
@@ -573,6 +575,10 @@ module coronado_lra_tb;
   int line_retrains [CHANNELS];
   int line_data_words [CHANNELS];
   int line_training_markers [CHANNELS];
+  int line_aligned_run [CHANNELS];
+  int line_after_far [CHANNELS];
+  logic line_far_zero [CHANNELS];
+  longint line_transition [CHANNELS];
   logic [PHY_WIDTH-1:0] low_word [LANES];
 
   // change cost: TX gap at the pins, then the RX stall seen in the normalized latency
@@ -636,6 +642,10 @@ module coronado_lra_tb;
     line_data_since_training[c] = 1'b0;
     line_far_flag[c] = 1'b0;
     line_training_markers[c] = 0;
+    line_aligned_run[c] = 0;
+    line_after_far[c] = 0;
+    line_far_zero[c] = 1'b1;
+    line_transition[c] = -1;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
     rx_owed[c] = 0;
@@ -1053,6 +1063,15 @@ module coronado_lra_tb;
     line_count[c] = int'(found) + 1;
   endfunction
 
+  // a transmitter leaves training only after TRAIN_CONFIRM markers sent with
+  // its receiver aligned and far_aligned set
+  function automatic void check_confirmed(int c);
+    if (line_aligned_run[c] < TRAIN_CONFIRM || line_after_far[c] < TRAIN_CONFIRM) begin
+      fail($sformatf("channel %0d TX: data after %0d aligned training markers in a row, %0d since the far end aligned",
+                     c, line_aligned_run[c], line_after_far[c]));
+    end
+  endfunction
+
   function automatic void seed_keys(int c);
     for (int l = 0; l < LAMBDAS; l++) begin
       line_key[c][l] = key_seed(l);
@@ -1126,6 +1145,19 @@ module coronado_lra_tb;
         line_far_flag[c] = flags[0];
         line_request[c] = marker[47:40];
         line_training_markers[c]++;
+        // markers in a row with this end aligned, and markers sent after the
+        // far end announced its own alignment
+        line_aligned_run[c] = flags[0] ? line_aligned_run[c] + 1 : 0;
+        if (cycle > line_transition[receiver_of(c)]) begin
+          line_after_far[c]++;
+        end
+        if (!flags[0]) begin
+          line_far_zero[c] = 1'b1;
+        end else if (line_far_zero[c]) begin
+          line_far_zero[c] = 1'b0;
+          line_transition[c] = cycle;
+          line_after_far[receiver_of(c)] = 0;
+        end
         change_gap_open[c] = 1'b0;
         change_pending[c] = 1'b0;
         seed_keys(c);
@@ -1147,6 +1179,7 @@ module coronado_lra_tb;
         end
         if (line_state[c] == 1) begin
           line_state[c] = 2;
+          check_confirmed(c);
         end
         line_tail[c] = (mask != line_mask[c] && (mask & ~line_mask[c]) == 0) ? DRAIN_IDLE_CYCLES : 0;
         line_mask[c] = mask;
@@ -1189,6 +1222,7 @@ module coronado_lra_tb;
             end
             if (line_state[c] == 1) begin
               line_state[c] = 2;
+              check_confirmed(c);
             end
             line_data_since_training[c] = 1'b1;
             if (line_words[c] == 0) begin
@@ -2516,6 +2550,7 @@ module coronado_lra_tb;
 
   task automatic run_linkup();
     int received_before [CHANNELS];
+    int moved;
     int retrains_before;
     watchdog_cycles = 150000;
     cross_link = 1'b1;
@@ -2535,11 +2570,34 @@ module coronado_lra_tb;
     if (line_data_words[0] != 0 || line_data_words[1] != 0) begin
       fail("data sent on link 0-1 before both receivers were aligned");
     end
+    // channel 3 sees all lanes but one: no alignment while lane 5 is dark
+    noise[3 * LAMBDAS + 5] = 1'b1;
     hold_rx[3] = 1'b0;
-    wait_core(400);
+    wait_core(300);
+    expect_reg(channel_reg(3, LINK_STATUS), 32'h0, 32'h0002_0000, "receiver with one lane dark");
+    if (line_data_words[2] != 0 || line_data_words[3] != 0) begin
+      fail("data sent on link 2-3 while one lane of channel 3 was dark");
+    end
+    noise = '0;
+
+    // channel 0 loses its alignment while it confirms: the confirmation starts
+    // again, and flits that channel 1 sends meanwhile may be lost, never corrupted
+    loss_ok[0] = 1'b1;
+    loss_ok[1] = 1'b1;
+    words_may_drop = 1'b1;
     hold_rx[1] = 1'b0;
+    while (!line_far_flag[1]) begin
+      wait_core_pre();
+    end
+    wait_core(20);
+    moved = lane_delay(0, 0) >= 2 ? lane_delay(0, 0) - 2 : lane_delay(0, 0) + 2;
+    set_lane_delay(0, 0, moved);
+    note($sformatf("linkup: channel 0 lane 0 delay moved to %0d during its confirmation", moved));
     wait_all_links();
-    wait_core(400);
+    wait_core(200);
+    loss_ok[0] = 1'b0;
+    loss_ok[1] = 1'b0;
+    wait_core(200);
     for (int c = 0; c < CHANNELS; c++) begin
       if (received_count[c] < 300) begin
         fail($sformatf("channel %0d: only %0d flits through after link-up", c, received_count[c]));

@@ -10,6 +10,7 @@ module lra_tb_phy_link
   input  logic [4*LANES-1:0] delay,
   input  logic [LANES-1:0] retuning,
   input  logic [CHANNELS-1:0] hold_rx,
+  input  logic [LANES-1:0] noise,
   input  logic [LANES-1:0] cut_arm,
   output logic [LANES-1:0] cut_done,
   input  logic [LANES*PHY_WIDTH-1:0] phy_tx_data,
@@ -72,7 +73,7 @@ module lra_tb_phy_link
         word = history[tx_index][(step + HISTORY - lag) % HISTORY];
         if (hold_rx[receiver]) begin
           word = DARK_WORD;
-        end else if (retuning[rx_index] || retuning[tx_index]) begin
+        end else if (retuning[rx_index] || retuning[tx_index] || noise[rx_index]) begin
           word = $urandom;
         end
         phy_rx_data[PHY_WIDTH*rx_index +: PHY_WIDTH] = word;
