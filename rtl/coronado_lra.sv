@@ -67,6 +67,7 @@ module coronado_lra
   logic cfg_closing;
   logic core_rst_n;
   logic cfg_domain_rst_n;
+  logic cfg_block_rst_n;
   logic [CHANNELS-1:0] channel_div_hold;
   logic [CHANNELS-1:0] channel_lane_rst_n;
   logic [CHANNELS-1:0] channel_core_rst_n;
@@ -175,6 +176,7 @@ module coronado_lra
     .channel_div_hold(channel_div_hold),
     .core_rst_n(core_rst_n),
     .cfg_domain_rst_n(cfg_domain_rst_n),
+    .cfg_block_rst_n(cfg_block_rst_n),
     .channel_lane_rst_n(channel_lane_rst_n),
     .channel_core_rst_n(channel_core_rst_n),
     .core_phase(core_phase),
@@ -551,6 +553,7 @@ module coronado_lra
   lra_sequencer u_sequencer (
     .clk(cfg_clk),
     .rst_n(cfg_domain_rst_n),
+    .hold_rst_n(cfg_block_rst_n),
     .start(seq_start),
     .command_lanes(seq_lanes),
     .command_channel(seq_command_channel),

@@ -27,6 +27,7 @@ module lra_reset_ctrl
   // domain resets
   output logic core_rst_n,
   output logic cfg_domain_rst_n,
+  output logic cfg_block_rst_n,
   output logic [CHANNELS-1:0] channel_lane_rst_n,
   output logic [CHANNELS-1:0] channel_core_rst_n,
 
@@ -134,6 +135,7 @@ module lra_reset_ctrl
 
   assign core_rst_n = core_sync_rst_n;
   assign cfg_domain_rst_n = cfg_main_rst_n && cfg_local_rst_n;
+  assign cfg_block_rst_n = cfg_main_rst_n;
 
   always_ff @(posedge core_clk) begin
     channel_core_rst_n <= {CHANNELS{core_sync_rst_n}};

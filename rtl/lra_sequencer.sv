@@ -3,12 +3,14 @@
 // lane from the channel's lane request, waits until the lane has left both
 // masks, runs the four-phase pctl handshake and readmits the lane. Each wait
 // is bounded by the time-out; a time-out or a refused drain gives the lane
-// back and ends the sweep.
+// back and ends the sweep. A lane whose handshake has started stays out of its
+// request until the controller has finished it, whatever the sweep does.
 module lra_sequencer
   import lra_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic hold_rst_n,
 
   // command
   input  logic start,
@@ -58,6 +60,9 @@ module lra_sequencer
   logic [23:0] wait_cycles;
   logic [CHANNELS*LAMBDAS-1:0] pctl_req_q;
   logic [CHANNELS*LAMBDAS-1:0] pctl_ack_q;
+  logic [CHANNELS*LAMBDAS-1:0] held;
+  logic [CHANNELS*LAMBDAS-1:0] held_acked;
+  logic [CHANNELS*LAMBDAS-1:0] hold_release;
 
   logic [LAMBDAS-1:0] lane_bit;
   logic [LAMBDAS-1:0] channel_tx_mask;
@@ -80,6 +85,8 @@ module lra_sequencer
   logic [CHANNELS*LAMBDAS-1:0] request_bit;
 
   // acknowledge input register
+  // It has no reset, so it keeps sampling while cfg_rst_n holds the rest of
+  // the sequencer and the retune hold below still sees the acknowledge fall.
   always_ff @(posedge clk) begin
     pctl_ack_q <= pctl_ack;
   end
@@ -93,9 +100,11 @@ module lra_sequencer
   assign lane_out = !channel_tx_mask[lane] && !channel_rx_mask[lane];
   assign lane_in = (channel_tx_mask[lane] && channel_rx_mask[lane]) || !channel_lane_enable[lane];
 
+  // A request waits also for the end of every hold, so the controller never
+  // has two wavelengths in its handshake.
   always_comb begin
     case (state)
-      STEP_DRAIN: wait_done = lane_out;
+      STEP_DRAIN: wait_done = lane_out && held == '0;
       STEP_REQUEST: wait_done = lane_ack;
       STEP_RELEASE: wait_done = !lane_ack;
       STEP_READMIT: wait_done = lane_in;
@@ -214,12 +223,31 @@ module lra_sequencer
   // next cfg edge.
   assign pctl_req = pctl_req_q & {(CHANNELS * LAMBDAS){rst_n}};
 
+  // retune hold
+  // A wavelength is held from the request until its acknowledge has risen and
+  // fallen again. Only rst_n clears the hold, because after cfg_rst_n or a
+  // time-out in the request step the controller still completes its four
+  // phases, and a lane readmitted before that would carry words that the far
+  // receiver cannot see.
+  assign hold_release = held_acked & ~pctl_ack_q;
+
+  always_ff @(posedge clk) begin
+    if (!hold_rst_n) begin
+      held <= '0;
+      held_acked <= '0;
+    end else begin
+      held <= (held & ~hold_release) | pctl_req_q;
+      held_acked <= held & pctl_ack_q;
+    end
+  end
+
   // lane requests
   // The lane under retune stays out through the drain, request and release
-  // steps; every other lane follows its enable.
+  // steps, and a held lane until its hold ends; every other lane follows its
+  // enable.
   always_comb begin
     for (int index = 0; index < CHANNELS; index++) begin
-      lane_request[index] = lane_enable[index];
+      lane_request[index] = lane_enable[index] & ~held[index*LAMBDAS +: LAMBDAS];
     end
     if (state == STEP_DRAIN || state == STEP_REQUEST || state == STEP_RELEASE) begin
       lane_request[channel] = lane_enable[channel] & ~lane_bit;
