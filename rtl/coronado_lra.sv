@@ -118,6 +118,7 @@ module coronado_lra
   logic [LAMBDAS-1:0] seq_lanes;
   logic [1:0] seq_command_channel;
   logic [23:0] seq_timeout_cycles;
+  logic [15:0] seq_settle_cycles;
   logic seq_busy;
   logic [2:0] seq_step;
   logic [2:0] seq_lane;
@@ -558,6 +559,7 @@ module coronado_lra
     .command_lanes(seq_lanes),
     .command_channel(seq_command_channel),
     .timeout_cycles(seq_timeout_cycles),
+    .settle_cycles(seq_settle_cycles),
     .lane_enable(lane_enable),
     .tx_mask(status_tx_mask),
     .rx_mask(status_rx_mask),
@@ -615,6 +617,7 @@ module coronado_lra
     .seq_lanes(seq_lanes),
     .seq_command_channel(seq_command_channel),
     .seq_timeout_cycles(seq_timeout_cycles),
+    .seq_settle_cycles(seq_settle_cycles),
     .lane_enable(lane_enable),
     .retrain(retrain)
   );

@@ -52,6 +52,7 @@ module lra_axi_regs
   output logic [LAMBDAS-1:0] seq_lanes,
   output logic [1:0] seq_command_channel,
   output logic [23:0] seq_timeout_cycles,
+  output logic [15:0] seq_settle_cycles,
 
   // channel controls
   output logic [CHANNELS-1:0][LAMBDAS-1:0] lane_enable,
@@ -62,6 +63,7 @@ module lra_axi_regs
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [31:0] ID_VALUE = 32'h4C52_4101;
   localparam logic [23:0] TIMEOUT_RESET = 24'd4096;
+  localparam logic [15:0] SETTLE_RESET = 16'd64;
 
   // global register words (address bits 4:2)
   localparam logic [2:0] WORD_ID = 3'd0;
@@ -70,6 +72,7 @@ module lra_axi_regs
   localparam logic [2:0] WORD_SEQ_COMMAND = 3'd4;
   localparam logic [2:0] WORD_SEQ_STATUS = 3'd5;
   localparam logic [2:0] WORD_SEQ_TIMEOUT = 3'd6;
+  localparam logic [2:0] WORD_SEQ_SETTLE = 3'd7;
 
   // channel register words
   localparam logic [2:0] WORD_LANE_ENABLE = 3'd0;
@@ -128,6 +131,7 @@ module lra_axi_regs
   logic write_seq_command;
   logic write_seq_status;
   logic write_seq_timeout;
+  logic write_seq_settle;
   logic [CHANNELS-1:0] write_lane_enable;
   logic [CHANNELS-1:0] write_error;
   logic [CHANNELS-1:0] write_dropped_flits;
@@ -188,7 +192,7 @@ module lra_axi_regs
   always_comb begin
     write_mapped = 1'b0;
     if (write_global) begin
-      write_mapped = write_word != 3'd3 && write_word != 3'd7;
+      write_mapped = write_word != 3'd3;
     end
     if (write_in_channels) begin
       write_mapped = write_word <= WORD_CONTROL;
@@ -200,6 +204,7 @@ module lra_axi_regs
   assign write_seq_command = write_fire && write_global && write_word == WORD_SEQ_COMMAND;
   assign write_seq_status = write_fire && write_global && write_word == WORD_SEQ_STATUS;
   assign write_seq_timeout = write_fire && write_global && write_word == WORD_SEQ_TIMEOUT;
+  assign write_seq_settle = write_fire && write_global && write_word == WORD_SEQ_SETTLE;
 
   always_comb begin
     for (int index = 0; index < CHANNELS; index++) begin
@@ -236,6 +241,7 @@ module lra_axi_regs
       seq_command_channel <= '0;
       seq_start <= 1'b0;
       seq_timeout_cycles <= TIMEOUT_RESET;
+      seq_settle_cycles <= SETTLE_RESET;
       seq_timeout_flag <= 1'b0;
       seq_refused_flag <= 1'b0;
       seq_ignored_flag <= 1'b0;
@@ -256,6 +262,9 @@ module lra_axi_regs
 
       if (write_seq_timeout) begin
         seq_timeout_cycles <= (seq_timeout_cycles & ~byte_mask[23:0]) | (wdata_q[23:0] & byte_mask[23:0]);
+      end
+      if (write_seq_settle) begin
+        seq_settle_cycles <= (seq_settle_cycles & ~byte_mask[15:0]) | (wdata_q[15:0] & byte_mask[15:0]);
       end
 
       seq_timeout_flag <= seq_timeout_event || (seq_timeout_flag && !(write_seq_status && wstrb_q[2] && wdata_q[16]));
@@ -327,6 +336,7 @@ module lra_axi_regs
         WORD_SEQ_STATUS: read_value = {13'd0, seq_ignored_flag, seq_refused_flag, seq_timeout_flag,
                                        6'd0, seq_channel, 1'b0, seq_lane, seq_step, seq_busy};
         WORD_SEQ_TIMEOUT: read_value = {8'd0, seq_timeout_cycles};
+        WORD_SEQ_SETTLE: read_value = {16'd0, seq_settle_cycles};
         default: read_mapped = 1'b0;
       endcase
     end

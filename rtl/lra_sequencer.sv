@@ -17,6 +17,7 @@ module lra_sequencer
   input  logic [LAMBDAS-1:0] command_lanes,
   input  logic [1:0] command_channel,
   input  logic [23:0] timeout_cycles,
+  input  logic [15:0] settle_cycles,
   input  logic [CHANNELS-1:0][LAMBDAS-1:0] lane_enable,
 
   // channel status
@@ -58,6 +59,7 @@ module lra_sequencer
   logic [2:0] lane_next;
   logic [1:0] channel_next;
   logic [23:0] wait_cycles;
+  logic [15:0] settle_count;
   logic [CHANNELS*LAMBDAS-1:0] pctl_req_q;
   logic [CHANNELS*LAMBDAS-1:0] pctl_ack_q;
   logic [CHANNELS*LAMBDAS-1:0] held;
@@ -71,6 +73,9 @@ module lra_sequencer
   logic lane_ack;
   logic lane_out;
   logic lane_in;
+  logic drained;
+  logic settled;
+  logic wait_met;
   logic wait_done;
   logic wait_expired;
   logic begin_lane;
@@ -102,17 +107,36 @@ module lra_sequencer
 
   // A request waits also for the end of every hold, so the controller never
   // has two wavelengths in its handshake.
+  assign drained = lane_out && held == '0;
+
   always_comb begin
     case (state)
-      STEP_DRAIN: wait_done = lane_out && held == '0;
-      STEP_REQUEST: wait_done = lane_ack;
-      STEP_RELEASE: wait_done = !lane_ack;
-      STEP_READMIT: wait_done = lane_in;
-      default: wait_done = 1'b0;
+      STEP_DRAIN: wait_met = drained;
+      STEP_REQUEST: wait_met = lane_ack;
+      STEP_RELEASE: wait_met = !lane_ack;
+      STEP_READMIT: wait_met = lane_in;
+      default: wait_met = 1'b0;
     endcase
   end
 
-  assign wait_expired = !wait_done && wait_cycles >= timeout_cycles;
+  // The time-out bounds the wait for a condition. The settle time after the
+  // drain is fixed, so the wait counter stops while it runs.
+  assign wait_done = wait_met && (state != STEP_DRAIN || settled);
+  assign wait_expired = !wait_met && wait_cycles >= timeout_cycles;
+
+  // drain settle
+  // The far receiver takes our last words through its PHY, the fiber and its
+  // deskew, so the request waits settle_cycles after the lane has left both
+  // masks. The count restarts whenever the drain condition is lost.
+  assign settled = settle_count >= settle_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != STEP_DRAIN || !drained) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 16'd1;
+    end
+  end
 
   // next lane of the sweep
   // At a start it comes from the command, later from the lanes still left.
@@ -182,7 +206,7 @@ module lra_sequencer
       channel <= channel_next;
       if (state_next != state || begin_lane) begin
         wait_cycles <= '0;
-      end else if (state != STEP_IDLE) begin
+      end else if (state != STEP_IDLE && !wait_met) begin
         wait_cycles <= wait_cycles + 24'd1;
       end
     end
