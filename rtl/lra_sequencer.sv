@@ -105,9 +105,10 @@ module lra_sequencer
   assign lane_out = !channel_tx_mask[lane] && !channel_rx_mask[lane];
   assign lane_in = (channel_tx_mask[lane] && channel_rx_mask[lane]) || !channel_lane_enable[lane];
 
-  // A request waits also for the end of every hold, so the controller never
-  // has two wavelengths in its handshake.
-  assign drained = lane_out && held == '0;
+  // A receiver that searches shows an empty mask, so the drain counts only
+  // while the link is up. A request waits also for the end of every hold, so
+  // the controller never has two wavelengths in its handshake.
+  assign drained = lane_out && link_up[channel] && held == '0;
 
   always_comb begin
     case (state)
