@@ -154,10 +154,13 @@ module lra_sequencer
     end
   end
 
+  // A drain is refused if it would empty either mask, and also for a lane that
+  // is not up both ways: the far end would never answer its drain.
   assign next_lane_bit = LAMBDAS'(1) << next_lane;
   assign next_tx_mask = tx_mask[next_channel];
   assign next_rx_mask = rx_mask[next_channel];
-  assign drain_refused = (next_tx_mask & ~next_lane_bit) == '0 || (next_rx_mask & ~next_lane_bit) == '0;
+  assign drain_refused = (next_tx_mask & ~next_lane_bit) == '0 || (next_rx_mask & ~next_lane_bit) == '0
+                         || !next_tx_mask[next_lane] || !next_rx_mask[next_lane];
 
   // A sweep moves to its next lane after a start or a finished readmit.
   assign begin_lane = accept_start || (state == STEP_READMIT && wait_done);
