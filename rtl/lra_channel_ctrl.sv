@@ -1,11 +1,11 @@
 // Transmit control and status of one channel. In training we send a training
 // marker every TRAIN_INTERVAL cycles until TRAIN_CONFIRM markers in a row went
-// out with both receivers aligned; then we stripe data and send a change marker
-// whenever the transmit mask differs from the target or our lane request
-// differs from the one we last announced. The target is our lane request ANDed
-// with the far end's last announced request, except that a lane we newly
-// request joins at once, so a stale answer never starts another change and a
-// readmit needs no answer first.
+// out with both receivers aligned; from the slot of the next marker on we
+// stripe data and send a change marker whenever the transmit mask differs from
+// the target or our lane request differs from the one we last announced. The
+// target is our lane request ANDed with the far end's last announced request,
+// except that a lane we newly request joins at once, so a stale answer never
+// starts another change and a readmit needs no answer first.
 module lra_channel_ctrl
   import lra_pkg::*;
 #(
@@ -59,6 +59,7 @@ module lra_channel_ctrl
   logic drain_only;
   logic to_training;
   logic confirm;
+  logic leave_training;
   logic [7:0] marker_flags;
   logic [7:0] marker_sequence;
 
@@ -79,10 +80,15 @@ module lra_channel_ctrl
     mask_next = (change || training_marker) ? target : mask;
   end
 
-  // training ends after TRAIN_CONFIRM markers with both receivers aligned
+  // Training ends in the last idle cycle of the interval after the
+  // TRAIN_CONFIRM-th confirmed marker, so data starts in the slot of the next
+  // marker. Leaving right after a marker would put data under a receiver that
+  // aligns on that marker mid-flit, and a quick return to training would send
+  // two markers closer than TRAIN_INTERVAL.
   always_comb begin
     to_training = retrain || !rx_aligned || (training_taken && !training_far_aligned);
     confirm = rx_aligned && far_aligned;
+    leave_training = timer == TIMER_WIDTH'(TRAIN_INTERVAL - 1) && confirmed == CONFIRM_WIDTH'(TRAIN_CONFIRM);
   end
 
   always_ff @(posedge core_clk) begin
@@ -128,12 +134,14 @@ module lra_channel_ctrl
         if (training_marker) begin
           if (!confirm) begin
             confirmed <= '0;
-          end else if (confirmed == CONFIRM_WIDTH'(TRAIN_CONFIRM - 1)) begin
-            tx_run <= 1'b1;
-            confirmed <= '0;
-            sequence_number <= FIRST_SEQUENCE;
           end else begin
             confirmed <= confirmed + 1'b1;
+          end
+        end else if (leave_training) begin
+          confirmed <= '0;
+          if (confirm && !to_training) begin
+            tx_run <= 1'b1;
+            sequence_number <= FIRST_SEQUENCE;
           end
         end
       end
