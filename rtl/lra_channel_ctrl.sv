@@ -131,9 +131,14 @@ module lra_channel_ctrl
         confirmed <= '0;
       end else begin
         timer <= timer + 1'b1;
+        // A training marker with a new mask makes the far receiver search
+        // again on exactly that marker, so the count restarts with it. In
+        // training the mask register holds the last training marker's mask.
         if (training_marker) begin
           if (!confirm) begin
             confirmed <= '0;
+          end else if (target != mask) begin
+            confirmed <= CONFIRM_WIDTH'(1);
           end else begin
             confirmed <= confirmed + 1'b1;
           end
