@@ -15,6 +15,7 @@ module coronado_lra_tb;
   localparam logic [11:0] REG_SEQ_COMMAND = 12'h010;
   localparam logic [11:0] REG_SEQ_STATUS = 12'h014;
   localparam logic [11:0] REG_SEQ_TIMEOUT = 12'h018;
+  localparam logic [11:0] REG_SEQ_SETTLE = 12'h01C;
   localparam int LANE_ENABLE = 'h00;
   localparam int LINK_STATUS = 'h04;
   localparam int ERROR = 'h08;
@@ -134,9 +135,10 @@ module coronado_lra_tb;
   logic reset_acted = 1'b0;
   int ack_delay = 12;
   int release_delay = 3;
-  logic [LANES-1:0] ack_mute = '0;
+  int slow_delay = 400;
+  logic [LANES-1:0] ack_slow = '0;
   int photonics_requests;
-  int photonics_aborts;
+  int photonics_early_falls;
   int photonics_errors;
 
   longint lane_cycle = 0;
@@ -164,11 +166,12 @@ module coronado_lra_tb;
     .pctl_ack(pctl_ack),
     .ack_delay(ack_delay),
     .release_delay(release_delay),
-    .mute(ack_mute),
+    .slow_delay(slow_delay),
+    .slow(ack_slow),
     .pause(bench_hold || !reset_acted),
     .retuning(retuning),
     .requests(photonics_requests),
-    .aborts(photonics_aborts),
+    .early_falls(photonics_early_falls),
     .errors(photonics_errors)
   );
 
@@ -655,6 +658,9 @@ module coronado_lra_tb;
     change_gap_open[c] = 1'b0;
     change_pending[c] = 1'b0;
     previous_valid[c] = 1'b0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      lane_left[c][l] = 0;
+    end
   endfunction
 
   function automatic logic [FLIT_WIDTH-1:0] random_flit();
@@ -729,6 +735,9 @@ module coronado_lra_tb;
   int request_log [$];
   longint request_rise [LANES];
   longint request_length [LANES];
+  longint request_settle [LANES];
+  int settle_cycles = 64;
+  longint lane_left [CHANNELS][LAMBDAS];
 
   function automatic void check_grants();
     if (!reset_acted) begin
@@ -774,6 +783,14 @@ module coronado_lra_tb;
         if (line_mask[c][l] || line_mask[receiver_of(c)][l] || line_mask[source_of(c)][l]) begin
           fail($sformatf("pctl_req[%0d] rose while lane %0d is still in a transmit mask (channel %0d %h, far %h)",
                          w, l, c, line_mask[c], line_mask[receiver_of(c)]));
+        end else begin
+          longint left;
+          left = lane_left[c][l] > lane_left[receiver_of(c)][l] ? lane_left[c][l] : lane_left[receiver_of(c)][l];
+          request_settle[w] = (lane_cycle - left) >>> 2;
+          if (request_settle[w] < settle_cycles) begin
+            fail($sformatf("pctl_req[%0d] rose %0d cfg cycles after the lane left both transmit masks, SEQ_SETTLE %0d",
+                           w, request_settle[w], settle_cycles));
+          end
         end
       end
     end
@@ -1065,10 +1082,14 @@ module coronado_lra_tb;
 
   // a transmitter leaves training only after TRAIN_CONFIRM markers sent with
   // its receiver aligned and far_aligned set
-  function automatic void check_confirmed(int c);
+  function automatic void check_confirmed(int c, longint cycle);
     if (line_aligned_run[c] < TRAIN_CONFIRM || line_after_far[c] < TRAIN_CONFIRM) begin
       fail($sformatf("channel %0d TX: data after %0d aligned training markers in a row, %0d since the far end aligned",
                      c, line_aligned_run[c], line_after_far[c]));
+    end
+    if (cycle - line_last_training[c] < TRAIN_INTERVAL) begin
+      fail($sformatf("channel %0d TX: data %0d cycles after the last training marker, expected at least %0d", c,
+                     cycle - line_last_training[c], TRAIN_INTERVAL));
     end
   endfunction
 
@@ -1135,6 +1156,11 @@ module coronado_lra_tb;
         if (line_words[c] != 0 && !loss_ok[c]) begin
           fail($sformatf("channel %0d TX: training marker after %0d words of a flit", c, line_words[c]));
         end
+        for (int l = 0; l < LAMBDAS; l++) begin
+          if (line_mask[c][l] && !mask[l]) begin
+            lane_left[c][l] = lane_cycle;
+          end
+        end
         line_state[c] = 1;
         line_mask[c] = mask;
         line_sequence[c] = 8'd1;
@@ -1147,6 +1173,9 @@ module coronado_lra_tb;
         line_training_markers[c]++;
         // markers in a row with this end aligned, and markers sent after the
         // far end announced its own alignment
+        if (line_state[c] == 1 && mask != line_mask[c]) begin
+          line_aligned_run[c] = 0;
+        end
         line_aligned_run[c] = flags[0] ? line_aligned_run[c] + 1 : 0;
         if (cycle > line_transition[receiver_of(c)]) begin
           line_after_far[c]++;
@@ -1179,9 +1208,14 @@ module coronado_lra_tb;
         end
         if (line_state[c] == 1) begin
           line_state[c] = 2;
-          check_confirmed(c);
+          check_confirmed(c, cycle);
         end
         line_tail[c] = (mask != line_mask[c] && (mask & ~line_mask[c]) == 0) ? DRAIN_IDLE_CYCLES : 0;
+        for (int l = 0; l < LAMBDAS; l++) begin
+          if (line_mask[c][l] && !mask[l]) begin
+            lane_left[c][l] = lane_cycle;
+          end
+        end
         line_mask[c] = mask;
         line_request[c] = marker[47:40];
         line_sequence[c] = next_sequence(number);
@@ -1222,7 +1256,7 @@ module coronado_lra_tb;
             end
             if (line_state[c] == 1) begin
               line_state[c] = 2;
-              check_confirmed(c);
+              check_confirmed(c, cycle);
             end
             line_data_since_training[c] = 1'b1;
             if (line_words[c] == 0) begin
@@ -1750,8 +1784,8 @@ module coronado_lra_tb;
     end
 
     final_checks();
-    if (photonics_aborts != 0) begin
-      fail($sformatf("%0d retunes ended without an acknowledge", photonics_aborts));
+    if (photonics_early_falls != 0) begin
+      fail($sformatf("%0d requests fell before their acknowledge", photonics_early_falls));
     end
     if (retune_lane_cycles == 0 || changes_measured < 8) begin
       fail($sformatf("retune measured %0d lane cycles and %0d changes", retune_lane_cycles, changes_measured));
@@ -1780,6 +1814,21 @@ module coronado_lra_tb;
     wait_line_mask(c, mask);
     wait_link(c, mask, mask);
     set_lane_delay(c, lane, lag);
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_core(40);
+  endtask
+
+  task automatic drain_and_readmit_two(input int c, input int first, input int first_lag, input int second,
+                                      input int second_lag);
+    logic [7:0] mask;
+    mask = 8'hFF & ~(8'd1 << first) & ~(8'd1 << second);
+    set_lane_enable(c, mask);
+    wait_line_mask(c, mask);
+    wait_link(c, mask, mask);
+    set_lane_delay(c, first, first_lag);
+    set_lane_delay(c, second, second_lag);
     set_lane_enable(c, 8'hFF);
     wait_line_mask(c, 8'hFF);
     wait_link(c, 8'hFF, 8'hFF);
@@ -1849,6 +1898,27 @@ module coronado_lra_tb;
       fail($sformatf("channel 1: latency %0d after rejoining, %0d before", rx_window_norm[1], base_norm[1]));
     end
 
+    // channel 3: joins late by every amount up to three cycles, on several
+    // lanes and in both word alignments, alone and two at once
+    drain_and_readmit(3, 0, 1);
+    drain_and_readmit(3, 3, 2);
+    drain_and_readmit(3, 7, 3);
+    drain_and_readmit(3, 0, 4);
+    drain_and_readmit(3, 3, 5);
+    drain_and_readmit(3, 7, 6);
+    drain_and_readmit_two(3, 1, 2, 6, 5);
+    measure_latency(100);
+    note($sformatf("skew: channel 3 delays %s, RX latency %.1f", delay_text(3), rx_window_max2[3] / 2.0));
+    drain_and_readmit_two(3, 0, 0, 3, 0);
+    drain_and_readmit_two(3, 7, 0, 1, 0);
+    drain_and_readmit(3, 6, 0);
+    measure_latency(100);
+    if (rx_window_norm[3] != base_norm[3]) begin
+      fail($sformatf("channel 3: latency %0d with all delays back at 0, %0d before", rx_window_norm[3],
+                     base_norm[3]));
+    end
+    expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "joins up to three cycles late");
+
     // channel 3: a join three cycles late is taken, four cycles (eight lane
     // cycles) late is an error
     drain_and_readmit(3, 2, 6);
@@ -1877,7 +1947,14 @@ module coronado_lra_tb;
     loss_ok[3] = 1'b0;
     expect_reg(channel_reg(3, ERROR), 32'h0, 32'h1, "after realignment");
 
-    // channel 2: a join three cycles early is taken, four cycles early is an error
+    // channel 2: joins early by up to three cycles, then four cycles early is an error
+    drain_and_readmit(2, 0, 8);
+    drain_and_readmit(2, 7, 7);
+    drain_and_readmit(2, 3, 6);
+    drain_and_readmit(2, 0, 5);
+    drain_and_readmit_two(2, 7, 9, 3, 10);
+    drain_and_readmit(2, 0, 9);
+    expect_reg(channel_reg(2, ERROR), 32'h0, 32'h1, "joins up to three cycles early");
     drain_and_readmit(2, 4, 4);
     measure_latency(100);
     note($sformatf("skew: channel 2 delays %s, RX latency %.1f", delay_text(2), rx_window_max2[2] / 2.0));
@@ -2099,9 +2176,29 @@ module coronado_lra_tb;
     wait_line_mask(1, 8'hFF);
     wait_link(1, 8'hFF, 8'hFF);
     expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "sequencer after cfg_rst_n in the request step");
-    if (photonics_aborts != 1) begin
-      fail($sformatf("photonics saw %0d withdrawn requests, expected 1", photonics_aborts));
+    if (photonics_early_falls != 1) begin
+      fail($sformatf("photonics saw %0d withdrawn requests, expected 1", photonics_early_falls));
     end
+
+    // cfg_rst_n in the release step: the lane waits for the acknowledge to fall
+    ack_delay = 12;
+    release_delay = 60;
+    sequencer_start(1, 8'h20);
+    wait_request(1 * LAMBDAS + 5);
+    while (pctl_req[1 * LAMBDAS + 5] === 1'b1) begin
+      wait_core_pre();
+    end
+    ready_hold_check = 1'b1;
+    pulse_resets(0, 1, 64);
+    ready_hold_check = 1'b0;
+    if (pctl_ack[1 * LAMBDAS + 5] !== 1'b1 || line_mask[1][5]) begin
+      fail($sformatf("cfg_rst_n in the release step: pctl_ack %b, lane 5 in mask %h before the acknowledge fell",
+                     pctl_ack[1 * LAMBDAS + 5], line_mask[1]));
+    end
+    wait_line_mask(1, 8'hFF);
+    wait_link(1, 8'hFF, 8'hFF);
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "sequencer after cfg_rst_n in the release step");
+    release_delay = 3;
 
     // cfg_rst_n in the drain step
     sequencer_start(2, 8'h02);
@@ -2141,7 +2238,7 @@ module coronado_lra_tb;
     logic [11:0] outside [12];
     int steps_seen;
     watchdog_cycles = 120000;
-    outside = '{12'h00C, 12'h01C, 12'h020, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h17C, 12'h180, 12'h1A0,
+    outside = '{12'h00C, 12'h020, 12'h03C, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h17C, 12'h180, 12'h1A0,
                 12'h400, 12'hFFC};
 
     // receivers dark, so no link comes up
@@ -2158,6 +2255,7 @@ module coronado_lra_tb;
     expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
     expect_reg(REG_SEQ_COMMAND, 32'h0, 32'hFFFF_FFFF, "SEQ_COMMAND reset");
     expect_reg(REG_SEQ_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "SEQ_TIMEOUT reset");
+    expect_reg(REG_SEQ_SETTLE, 32'd64, 32'hFFFF_FFFF, "SEQ_SETTLE reset");
     for (int c = 0; c < CHANNELS; c++) begin
       expect_reg(channel_reg(c, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE reset");
       expect_reg(channel_reg(c, LINK_STATUS), 32'h0, 32'hFFF8_0000, "LINK_STATUS reserved bits");
@@ -2196,6 +2294,9 @@ module coronado_lra_tb;
     axi_write(REG_SEQ_TIMEOUT, 32'h0000_3000, 4'b0010, response);
     expect_reg(REG_SEQ_TIMEOUT, 32'h00FF_30FF, 32'hFFFF_FFFF, "SEQ_TIMEOUT strobe");
     reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    reg_write(REG_SEQ_SETTLE, 32'hFFFF_FFFF);
+    expect_reg(REG_SEQ_SETTLE, 32'h0000_FFFF, 32'hFFFF_FFFF, "SEQ_SETTLE width");
+    reg_write(REG_SEQ_SETTLE, 32'd64);
     reg_write(REG_SEQ_COMMAND, 32'h0000_0281);
     expect_reg(REG_SEQ_COMMAND, 32'h0000_0281, 32'hFFFF_FFFF, "SEQ_COMMAND without start");
     expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "SEQ_COMMAND without start stays idle");
@@ -2402,60 +2503,89 @@ module coronado_lra_tb;
     set_lane_enable(0, 8'hFF);
     wait_line_mask(0, 8'hFF);
 
-    // photonics never answers
+    // photonics slower than SEQ_TIMEOUT: the request times out, and the lane
+    // comes back only after the acknowledge has risen and fallen
     reg_write(REG_SEQ_TIMEOUT, 32'd300);
-    ack_mute[1 * LAMBDAS + 6] = 1'b1;
+    ack_slow[1 * LAMBDAS + 6] = 1'b1;
     request_log.delete();
     sequencer_run(1, 8'h40, 3'b001);
-    ack_mute = '0;
-    if (request_log.size() != 1 || request_length[1 * LAMBDAS + 6] < 298 ||
-        request_length[1 * LAMBDAS + 6] > 310) begin
+    if (request_log.size() != 1 || request_length[1 * LAMBDAS + 6] < 300 ||
+        request_length[1 * LAMBDAS + 6] > 306) begin
       fail($sformatf("photonics time-out: pctl_req[14] high for %0d cfg cycles with SEQ_TIMEOUT 300",
                      request_length[1 * LAMBDAS + 6]));
     end
-    wait_line_mask(1, 8'hFF);
+    if (line_mask[1][6] || pctl_ack[1 * LAMBDAS + 6] === 1'b1) begin
+      fail("lane 6 readmitted before its acknowledge rose and fell");
+    end
+    wait_line_mask(1, 8'hFF, 1200);
     wait_link(1, 8'hFF, 8'hFF);
-
     long_wait = request_length[1 * LAMBDAS + 6];
     reg_write(REG_SEQ_TIMEOUT, 32'd45);
-    ack_mute[1 * LAMBDAS + 6] = 1'b1;
     request_log.delete();
     sequencer_run(1, 8'h40, 3'b001);
-    ack_mute = '0;
+    ack_slow = '0;
     if (request_log.size() != 1 || long_wait - request_length[1 * LAMBDAS + 6] != 255) begin
       fail($sformatf("photonics time-out: pctl_req high %0d cfg cycles with SEQ_TIMEOUT 300 and %0d with 45",
                      long_wait, request_length[1 * LAMBDAS + 6]));
     end
-    wait_line_mask(1, 8'hFF);
+    wait_line_mask(1, 8'hFF, 1200);
     wait_link(1, 8'hFF, 8'hFF);
 
-    // readmit never answered: the far end does not request the lane
+    // a lane that is not in both masks is refused
     set_lane_enable(0, 8'hF7);
     wait_line_mask(0, 8'hF7);
     request_log.delete();
-    sequencer_run(1, 8'h08, 3'b001);
-    if (request_log.size() != 1) begin
-      fail($sformatf("readmit time-out: %0d requests, expected 1", request_log.size()));
+    sequencer_run(1, 8'h08, 3'b010);
+    if (request_log.size() != 0) begin
+      fail("a lane already out of the masks was retuned");
     end
+
+    // readmit never answered: the far end gives the lane up during the retune
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+    reg_write(REG_SEQ_TIMEOUT, 32'd300);
+    ack_delay = 60;
+    request_log.delete();
+    sequencer_start(1, 8'h08);
+    wait_request(1 * LAMBDAS + 3);
+    set_lane_enable(0, 8'hF7);
+    sequencer_wait(status);
+    ack_delay = 12;
+    if (status[18:16] != 3'b001 || request_log.size() != 1) begin
+      fail($sformatf("readmit without an answer: SEQ_STATUS %h and %0d requests", status, request_log.size()));
+    end
+    reg_write(REG_SEQ_STATUS, 32'h0007_0000);
     set_lane_enable(0, 8'hFF);
     wait_line_mask(0, 8'hFF);
     wait_link(0, 8'hFF, 8'hFF);
     wait_link(1, 8'hFF, 8'hFF);
 
-    // the acknowledge stays high past the time-out, so the lane comes back
-    // while it is still being retuned and the link retrains
-    loss_ok[0] = 1'b1;
-    loss_ok[1] = 1'b1;
+    // the acknowledge stays high past the time-out; the lane stays out until it falls
+    reg_write(REG_SEQ_TIMEOUT, 32'd45);
     release_delay = 150;
     request_log.delete();
     sequencer_run(0, 8'h10, 3'b001);
+    if (line_mask[0][4] || pctl_ack[4] !== 1'b1) begin
+      fail("lane 4 readmitted while its acknowledge was still high");
+    end
     release_delay = 3;
+    wait_line_mask(0, 8'hFF, 1200);
     wait_link(0, 8'hFF, 8'hFF);
     wait_link(1, 8'hFF, 8'hFF);
-    wait_core(300);
-    loss_ok[0] = 1'b0;
-    loss_ok[1] = 1'b0;
-    for (int c = 0; c < CHANNELS; c++) reg_write(channel_reg(c, ERROR), 32'h1);
+
+    // a longer settle wait
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    reg_write(REG_SEQ_SETTLE, 32'd200);
+    settle_cycles = 200;
+    request_log.delete();
+    sequencer_run(2, 8'h01, 3'b000);
+    if (request_log.size() != 1 || request_settle[2 * LAMBDAS] > 200 + 24) begin
+      fail($sformatf("SEQ_SETTLE 200: pctl_req rose %0d cfg cycles after the lane left both masks",
+                     request_settle[2 * LAMBDAS]));
+    end
+    reg_write(REG_SEQ_SETTLE, 32'd64);
+    settle_cycles = 64;
+    wait_line_mask(2, 8'hFF);
 
     // drain wait shorter than the marker round trip
     reg_write(REG_SEQ_TIMEOUT, 32'd3);

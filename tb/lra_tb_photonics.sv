@@ -8,11 +8,12 @@ module lra_tb_photonics #(
   output logic [WAVELENGTHS-1:0] pctl_ack,
   input  int ack_delay,
   input  int release_delay,
-  input  logic [WAVELENGTHS-1:0] mute,
+  input  int slow_delay,
+  input  logic [WAVELENGTHS-1:0] slow,
   input  logic pause,
   output logic [WAVELENGTHS-1:0] retuning,
   output int requests,
-  output int aborts,
+  output int early_falls,
   output int errors
 );
 
@@ -26,12 +27,16 @@ module lra_tb_photonics #(
   state_t state [WAVELENGTHS];
   int count [WAVELENGTHS];
   logic [WAVELENGTHS-1:0] ack_next;
+  logic [WAVELENGTHS-1:0] busy;
+  logic [WAVELENGTHS-1:0] withdrawn;
 
   initial begin
     pctl_ack = '0;
     ack_next = '0;
+    busy = '0;
+    withdrawn = '0;
     requests = 0;
-    aborts = 0;
+    early_falls = 0;
     errors = 0;
     for (int w = 0; w < WAVELENGTHS; w++) begin
       state[w] = IDLE;
@@ -39,9 +44,9 @@ module lra_tb_photonics #(
     end
   end
 
-  // the wavelength is out of service from the request until the acknowledge falls
+  // out of service from the request until the acknowledge has fallen
   always_comb begin
-    retuning = pctl_req | pctl_ack;
+    retuning = pctl_req | pctl_ack | busy;
   end
 
   always @(negedge lane_clk) begin
@@ -57,22 +62,24 @@ module lra_tb_photonics #(
           IDLE: begin
             if (pctl_req[w] === 1'b1) begin
               requests++;
-              count[w] = ack_delay;
+              count[w] = slow[w] ? slow_delay : ack_delay;
+              withdrawn[w] = 1'b0;
+              busy[w] = 1'b1;
               state[w] = TUNING;
             end
           end
           TUNING: begin
-            if (pctl_req[w] !== 1'b1) begin
-              // request withdrawn before the acknowledge: end the retune at once
-              aborts++;
-              state[w] = IDLE;
-            end else if (!mute[w]) begin
-              if (count[w] > 0) begin
-                count[w]--;
-              end else begin
-                ack_next[w] = 1'b1;
-                state[w] = ACKED;
-              end
+            // a request withdrawn early still gets its acknowledge, once the
+            // wavelength works again
+            if (pctl_req[w] !== 1'b1 && !withdrawn[w]) begin
+              withdrawn[w] = 1'b1;
+              early_falls++;
+            end
+            if (count[w] > 0) begin
+              count[w]--;
+            end else begin
+              ack_next[w] = 1'b1;
+              state[w] = ACKED;
             end
           end
           ACKED: begin
@@ -90,6 +97,7 @@ module lra_tb_photonics #(
               count[w]--;
             end else begin
               ack_next[w] = 1'b0;
+              busy[w] = 1'b0;
               state[w] = IDLE;
             end
           end
@@ -98,13 +106,15 @@ module lra_tb_photonics #(
       end
     end
 
-    // drive after the cfg edge
     if (pause) begin
       ack_next = '0;
+      busy = '0;
       for (int w = 0; w < WAVELENGTHS; w++) begin
         state[w] = IDLE;
       end
     end
+
+    // drive after the cfg edge
     if (lane_phase == 2'd0) begin
       pctl_ack = ack_next;
     end
