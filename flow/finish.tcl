@@ -28,5 +28,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage/$stage.spef
 read_spef $build_dir/$stage/$stage.spef
 report_tree $stage
+report_blocks $stage
 report_placement $stage
 file rename -force $build_dir/$stage/$stage.def.part $build_dir/$stage/$stage.def

@@ -13,6 +13,10 @@ ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 # macros go on a grid that is common to the sites and the M5 pin tracks
 MACRO_GRID = 0.432
+# The SRAM's pins lie on its west edge on M4, so its bottom edge goes on a
+# grid common to the rows and the M4 tracks (0.048 um), or the router finds
+# no way into them.
+SRAM_ROW_GRID = 2.16
 
 
 def read_settings(path, env):
@@ -125,7 +129,7 @@ def plan_top(settings, area, sizes, instances, out):
         macros.append({"name": name, "master": partition, "x": part_x[index], "y": 0.0, "orient": "R0"})
 
     # four SRAMs over each partition: two mirrored pairs, pin edges facing a buffer channel
-    sram_y = snap(part_height + trunk, ROW_HEIGHT, math.ceil)
+    sram_y = snap(part_height + trunk, SRAM_ROW_GRID, math.ceil)
     channel = snap((part_width - 4 * sram_width - 3 * MACRO_GRID) / 2, MACRO_GRID)
     srams = sorted(name for name, master in instances.items() if master == sram)
     per_channel = len(srams) // len(names)

@@ -96,3 +96,70 @@ proc read_built_constraints {stage} {
   read_constraints $stage sdc_built_messages
   set_propagated_clock [all_clocks]
 }
+
+# Every port that switches gets a buffer of its own at its pin: an input
+# that meets logic, or an output driven by logic. Buffers and inverters count
+# as a port's buffer, and so does a register's data, scan or clock pin. Clock
+# ports and nets under dont_touch are left as they are.
+proc buffer_bare_ports {cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [$net isDoNotTouch]
+        || [dict exists $clock_ports [$bterm getName]]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] == $input} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^(BUF|INV|HB)} $master] && !($input && [regexp {^(SDF|DFF)} $master] && $pin in {D SI SE CLK})} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+      incr count
+    }
+  }
+  puts "ports: $count buffers added at ports that met logic"
+}
+
+# Delay cells between each input port of the pattern and its loads, the
+# first cell at the pin; repairs keep them.
+proc add_port_delay {pattern cells} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    set net [get_full_name [get_nets -of_objects $port]]
+    foreach cell [lreverse $cells] {
+      set inst [insert_buffer -buffer_cell $cell -net $net -buffer_name port_delay -net_name port_delay_net]
+      lappend names [get_full_name $inst]
+    }
+  }
+  set_dont_touch $names
+  puts "ports: [llength $names] delay cells at [llength [get_ports $pattern]] ports of $pattern"
+}
+
+# Design repair with the case analysis of the given ports lifted, since the
+# timer gives a constant net no slew, while sign-off judges its slew in every
+# mode (scan_en drives every scan flop's enable).
+proc repair_design_unheld {ports} {
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach port $ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
