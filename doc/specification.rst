@@ -46,12 +46,15 @@ Lane words
 
 Every 64-bit lane word in a core cycle is a data word, an idle word, a skip
 word or a marker word. A lane word travels as two PHY words, the low half
-(bits 31:0) first and the high half second.
+(bits 31:0) first and the high half second. The idle word has two equal
+halves, so a transmitter in reset, whose gearbox phase is held and which
+repeats one half, still sends idle in either pairing, and an aligned far
+receiver drops it instead of taking it as data.
 
 ============  =====================================================================
 Kind          Value
 ============  =====================================================================
-idle          ``64'h9C3B_5A17_E2D4_680F``
+idle          ``64'h9C3B_5A17_9C3B_5A17``
 skip          ``64'h5E81_C6A3_0B7F_D249``
 marker        ``{16'hB47D, request[7:0], flags[7:0], sequence[7:0], mask[7:0], check[15:0]}``
 data          anything else, after scrambling

@@ -31,7 +31,7 @@ package lra_pkg;
   localparam int AXI_DATA_WIDTH = 32;
 
   // lane word codes
-  localparam logic [63:0] IDLE_WORD = 64'h9C3B_5A17_E2D4_680F;
+  localparam logic [63:0] IDLE_WORD = 64'h9C3B_5A17_9C3B_5A17;
   localparam logic [63:0] SKIP_WORD = 64'h5E81_C6A3_0B7F_D249;
   localparam logic [15:0] MARKER_CODE = 16'hB47D;
   localparam logic [63:0] KEY_BASE = 64'h243F_6A88_85A3_08D3;
