@@ -345,8 +345,11 @@ come, and a drain that would leave either mask empty. ``pctl_req`` rises no
 earlier than ``SEQ_SETTLE`` cfg_clk cycles (64 after reset, 228 ns) after the
 lane has left both masks, so that words still in flight on the lane through
 the PHY and the fiber have arrived; a far-end drain that crosses this end's
-own drain would otherwise look like its answer. Each wait has a time-out
-(``SEQ_TIMEOUT`` cfg_clk cycles). On a time-out or a refusal the sequencer
+own drain would otherwise look like its answer. The request step also waits
+until no lane of the block is held (below), so the photonics controller never
+has two wavelengths in its handshake. Each wait for the masks and for
+``pctl_ack`` has a time-out (``SEQ_TIMEOUT`` cfg_clk cycles); the settle wait
+has none. On a time-out or a refusal the sequencer
 sets its error bit, lowers ``pctl_req``, restores the lane's request and
 stops.
 
