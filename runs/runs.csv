@@ -1,0 +1,11 @@
+run,date,commit,level,stage reached,WNS ns per clock,TNS,hold WNS,overflow,DRC count,area um2,note
+place-1,2026-12-25,3d166f4,lra_channel,place,lane +0.318 core +0.274,0,-0.010,,,9104,ideal clocks; ten chains of 1154
+place-1,2026-12-25,3d166f4,coronado_lra,place,lane -0.124 core +0.112 cfg +0.183,-1.822,-0.010,,,6048,scan feedthroughs miss; 23224 buffers from the crosstalk cure
+route-1a,2026-12-25,dd40873,lra_channel,grt,lane +0.243 core +0.212,0,+0.007,11 at 25% / 0 at 10%,,9695,layer adjustment 25% and 15% overflow at the pin rows; 10% kept
+route-1b,2026-12-25,dd40873,lra_channel,gds,lane +0.245 core +0.214,0,+0.003,0,0,9695,first routed partition; views from it; sign-off electrical fails on scan_en slew and two bare ports
+route-2a,2026-12-25,dd40873,coronado_lra,place,lane -0.135 core +0.202 cfg +0.202,-2.441,+0.003,,,4276,crosstalk cure off: 2972 buffers in place of 23224
+route-2b,2026-12-25,dd40873,coronado_lra,grt,lane -1.304 core +0.085 cfg +0.382,-185.834,-0.006,14471,,,hold cells on the PHY nets crowd the south edge; PHY nets left alone since
+route-2c,2026-12-25,dd40873,coronado_lra,route,lane +0.138 core +0.255 cfg +0.402,0,-0.030,0,4272 pins without access,,SRAM row off the M4 tracks; moved to a 2.16 um grid
+route-2d,2026-12-25,40d879b,coronado_lra,gds,lane +0.155 core +0.204 cfg +0.375,0,-0.025,0,0,6081,senders short at extraction (14-38 ps); trimmed after detailed route since; PHY hold -25 ps
+route-3,2026-12-25,40d879b,lra_channel,gds,lane +0.168 core +0.204,0,+0.009,0,0,9699,three delay cells at each PHY input for the top's hold; scan_en slew 253 ps (limit 320)
+route-3,2026-12-25,40d879b,coronado_lra,gds,lane +0.121 core +0.077 cfg +0.349,0,+0.012,0,0,6105,all flow checks met; SRAMs 30-50 ps ahead and senders 32-48 ps behind their partition at FF
