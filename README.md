@@ -14,17 +14,18 @@ trees, routed and streamed to GDS, and the partition has had one whole
 sign-off run. The open items are listed in `signoff/pending` and
 `tb/pending`, and in the table below.
 
-![Placed top level](runs/coronado_lra_place.png)
+![Routed top level: four partitions along the south edge, sixteen SRAMs above them](runs/coronado_lra_route.png)
 
 ## Targets and results
 
-Figures come from the partition's first whole sign-off (run S1, layout built
-from the RTL of commit 94bac7e, record in `runs/signoff-lra_channel-1.rst`),
-from the layout flow's own reports of the first routed top (build of the RTL
-of commit bd06832, marked *flow*), and from the bench at commit 4f509ea in CI.
-The RTL has changed since (protocol rules from the models, the idle code), so
-every layout figure is to be repeated on the current RTL. SRAM timing rests on
-the kit's typical-only SRAM model and is an estimate.
+Figures come from three sources, each named in the table: the partition's
+first whole sign-off (run S1 in `runs/signoff-lra_channel-1.rst`, layout from
+the RTL of commit 94bac7e), the layout flow's own reports of the latest
+routed layouts (run route-3 in `runs/route-3.rst`, RTL of commit 40d879b,
+marked *flow*), and the bench in CI (commit 9e96e1e and later). The idle code
+changed after route-3 (commit 6f7c95f), so the layouts are to be rebuilt and
+signed off on the current RTL. SRAM timing rests on the kit's typical-only
+SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
@@ -33,19 +34,20 @@ the kit's typical-only SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | bench 4 | bench 4 | met (bench) |
 | RX latency | at most 10 core cycles | bench 7 (10 at full skew) | | met (bench) |
 | TX latency | at most 8 core cycles | bench 6 | | met (bench) |
-| Setup slack, SS, both modes | at least 0 | +224 ps (S1) | +155 ps lane_clk (*flow*) | partition met; top open |
-| Hold slack, FF, both modes | at least 0 | +2.5 ps (S1) | -25 ps lane_clk (*flow*) | partition met; top open |
-| Insertion, lane_clk | at most 590 ps | 215 ps (S1 layout) | 476 ps mean, 496 max (*flow*) | met (flow report) |
-| Insertion, core_clk / cfg_clk | at most 700 ps | 216 ps | 582 / 495 ps max (*flow*) | met (flow report) |
+| Setup slack at SS | at least 0 | +224 ps (S1); +168 ps (*flow*, route-3) | +77 ps core_clk (*flow*, route-3) | met in the flow; top sign-off not run |
+| Hold slack at FF | at least 0 | +2.5 ps (S1); +9 ps (*flow*) | +12 ps (*flow*, route-3) | met in the flow; top sign-off not run |
+| Insertion, lane_clk | at most 590 ps | 215 ps (S1 layout) | 496 ps max (*flow*, route-2d) | met (flow report) |
+| Insertion, core_clk / cfg_clk | at most 700 ps | 216 ps | 582 / 495 ps max (*flow*, route-2d) | met (flow report) |
 | Skew within a partition | at most 80 ps | 10 ps | | met |
-| Skew per domain across the block | at most 100 ps | | core_clk 121 ps (*flow*) | open |
-| Skew at lane/core and core/cfg crossings | at most 100 ps | 6 ps | 92 ps (*flow*) | met (flow report) |
-| Vt mix | SLVT at most 35% | 0.1% | 0.2% | met |
+| Skew per domain across the block | at most 100 ps | | core_clk 123 ps (own check on route-2d) | open |
+| Skew at lane/core and core/cfg crossings | at most 100 ps | 6 ps | 92 ps (own check on route-2d) | met |
+| Vt mix | SLVT at most 35% | 0.1% | 0.4% (0.1% flat) | met (own check) |
 | Static IR drop | 1% partition, 2% top | 0.20% VDD, 0.21% VSS (S1) | not run | partition met; top open |
-| Utilization at the floorplan | 52% / 54% | 51.9% | 53.9% | met (floorplan check) |
+| Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
 | No unknown control output after reset | none | | none | met (own check) |
+| Scan chains through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check on route-2d) |
 | Planned size | 25,000 and 18,000 cells | 55,554 synthesized | 18,550 of its own | plan corrected (see the specification) |
 | Mutants caught | 85% and 70% | 76.7% | 76.7% and 65% | open |
 | Sign-off verdict | SIGNOFF PASS | FAIL in S1 (electrical, one gate-level run) | not run whole | open |
