@@ -39,15 +39,15 @@ SRAM model and is an estimate.
 | Insertion, lane_clk | at most 590 ps | 215 ps (S1 layout) | 496 ps max (*flow*, route-2d) | met (flow report) |
 | Insertion, core_clk / cfg_clk | at most 700 ps | 216 ps | 582 / 495 ps max (*flow*, route-2d) | met (flow report) |
 | Skew within a partition | at most 80 ps | 10 ps | | met |
-| Skew per domain across the block | at most 100 ps | | core_clk 123 ps (own check on route-2d) | open |
-| Skew at lane/core and core/cfg crossings | at most 100 ps | 6 ps | 92 ps (own check on route-2d) | met |
+| Skew per domain across the block | at most 100 ps | | core_clk 123 ps (own check on a route-2 layout) | open |
+| Skew at lane/core and core/cfg crossings | at most 100 ps | 6 ps | 92 ps (own check on a route-2 layout) | met |
 | Vt mix | SLVT at most 35% | 0.1% | 0.4% (0.1% flat) | met (own check) |
 | Static IR drop | 1% partition, 2% top | 0.20% VDD, 0.21% VSS (S1) | not run | partition met; top open |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
 | No unknown control output after reset | none | | none | met (own check) |
-| Scan chains through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check on route-2d) |
+| Scan chains through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check on a route-2 layout) |
 | Planned size | 25,000 and 18,000 cells | 55,554 synthesized | 18,550 of its own | plan corrected (see the specification) |
 | Mutants caught | 85% and 70% | 76.7% | 76.7% and 65% | open |
 | Sign-off verdict | SIGNOFF PASS | FAIL in S1 (electrical, one gate-level run) | not run whole | open |
