@@ -29,3 +29,7 @@ eqcheck-lra_channel: $(BUILD)/lra_channel/synth/synth.v
 	{ cat tools/eqcheck/lra_channel.job; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; } > $(EQ_DIR)/job.yaml
 	cd -P $(EQ_DIR) && $(EQ_TOOL) --config job.yaml
+
+# tool-neutral name for the landing check
+.PHONY: equiv-lra_channel
+equiv-lra_channel: eqcheck-lra_channel
