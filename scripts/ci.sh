@@ -32,7 +32,7 @@ step signoff_top signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/coronado_
 
 # partition through global placement, its equivalence, early sign-off
 step place_channel make place-ci
-step eqcheck_channel make eqcheck-lra_channel
+step equiv_channel make equiv-lra_channel
 step early_channel make signoff-early-lra_channel
 step early_top make signoff-early-coronado_lra
 
