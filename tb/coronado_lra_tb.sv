@@ -908,8 +908,17 @@ module coronado_lra_tb;
     end
   endfunction
 
+  // junk offered while d2d_ready is low, which no port may accept
+  logic junk_in_reset = 1'b0;
+
   function automatic void drive_adapter(int c, longint cycle);
     int unsigned index;
+    if (junk_in_reset && reset_acted && d2d_ready[c] !== 1'b1) begin
+      d2d_tx_valid[c] = 1'($urandom);
+      d2d_rx_credit[c] = 1'($urandom);
+      d2d_tx_flit[FLIT_WIDTH*c +: FLIT_WIDTH] = random_flit();
+      return;
+    end
     if (d2d_ready[c] !== 1'b1 || !ready_seen[c] || bench_hold || !reset_acted) begin
       d2d_tx_valid[c] = 1'b0;
       d2d_rx_credit[c] = 1'b0;
@@ -2217,6 +2226,7 @@ module coronado_lra_tb;
     watchdog_cycles = 300000;
     bring_up(0);
     words_may_drop = 1'b1;
+    junk_in_reset = 1'b1;
     set_traffic(1);
     wait_core(100);
 
