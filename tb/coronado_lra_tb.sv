@@ -2379,6 +2379,8 @@ module coronado_lra_tb;
     expect_reg(REG_SEQ_COMMAND, 32'h0000_0281, 32'hFFFF_FFFF, "SEQ_COMMAND without start");
     expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "SEQ_COMMAND without start stays idle");
     reg_write(REG_SEQ_COMMAND, 32'h0);
+    reg_write(REG_SEQ_STATUS, 32'h0000_FFFF);
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "SEQ_STATUS after a write to its read-only fields");
     reg_write(channel_reg(2, LANE_ENABLE), 32'hFFFF_FFFF);
     expect_reg(channel_reg(2, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE width");
 
@@ -2609,13 +2611,13 @@ module coronado_lra_tb;
     wait_line_mask(1, 8'hFF, 1200);
     wait_link(1, 8'hFF, 8'hFF);
 
-    // a lane that is not in both masks is refused
+    // a lane that is not in both masks is refused, and the sweep stops there
     set_lane_enable(0, 8'hF7);
     wait_line_mask(0, 8'hF7);
     request_log.delete();
-    sequencer_run(1, 8'h08, 3'b010);
+    sequencer_run(1, 8'h18, 3'b010);
     if (request_log.size() != 0) begin
-      fail("a lane already out of the masks was retuned");
+      fail($sformatf("a sweep refused at lane 3 raised %0d requests", request_log.size()));
     end
 
     // readmit never answered: the far end gives the lane up during the retune
