@@ -8,4 +8,4 @@ route-2b,2026-12-25,dd40873,coronado_lra,grt,lane -1.304 core +0.085 cfg +0.382,
 route-2c,2026-12-25,dd40873,coronado_lra,route,lane +0.138 core +0.255 cfg +0.402,0,-0.030,0,4272 pins without access,,SRAM row off the M4 tracks; moved to a 2.16 um grid
 route-2d,2026-12-25,40d879b,coronado_lra,gds,lane +0.155 core +0.204 cfg +0.375,0,-0.025,0,0,6081,senders short at extraction (14-38 ps); trimmed after detailed route since; PHY hold -25 ps
 route-3,2026-12-25,40d879b,lra_channel,gds,lane +0.168 core +0.204,0,+0.009,0,0,9699,three delay cells at each PHY input for the top's hold; scan_en slew 253 ps (limit 320)
-route-3,2026-12-25,40d879b,coronado_lra,gds,lane +0.121 core +0.077 cfg +0.349,0,+0.012,0,0,6105,all flow checks met; SRAMs 30-50 ps ahead and senders 32-48 ps behind their partition at FF
+route-3,2026-12-25,28cb8e3,coronado_lra,gds,lane +0.120 core +0.080 cfg +0.338,0,+0.012,0,0,6123,all flow checks met; SRAMs 30-48 ps ahead and senders 32-48 ps behind their partition at FF; sign-off slack 48 of 48
