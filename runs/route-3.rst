@@ -69,5 +69,6 @@ their port buffers. Those are kept now, and the layout in the table above
 has them. It also found 2,064 nets without parasitics: the 2,048 PHY nets,
 each a top port that lies on its partition's pin at the die's edge with no
 wire between, and the 16 nets between each SRAM's own clock buffer and its
-first delay cell, which are still to be looked at. Not checked yet at the
+first delay cell, each of which had the same name as its buffer. Those nets
+have names of their own now, not yet checked again. Not checked yet at the
 top: drc, power, ir, levels and the checks of function and logic.
