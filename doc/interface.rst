@@ -60,7 +60,8 @@ one-cycle pulse on ``d2d_rx_credit`` for each flit that it has taken.
 
 While ``d2d_ready`` is low (reset) the adapter sends nothing, ignores the
 credit outputs and clears its own credit state. ``d2d_ready`` is low from the
-moment ``rst_n`` falls.
+moment ``rst_n`` falls. A flit or a credit that the adapter offers while
+``d2d_ready`` is low is not taken.
 
 Flits arrive at ``d2d_rx_flit`` in the order in which they were written to
 ``d2d_tx_flit`` at the far end. A flit that arrives while the 256-entry

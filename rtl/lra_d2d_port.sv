@@ -40,7 +40,8 @@ module lra_d2d_port
 
   // valid, credit and ready registers
   // Ready rises one cycle after the partition's own core reset is released,
-  // together with the reset credit counts on both sides.
+  // together with the reset credit counts on both sides. A flit or a credit
+  // offered while d2d_ready is low is not taken.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       tx_valid <= 1'b0;
@@ -49,10 +50,10 @@ module lra_d2d_port
       rx_credit <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      tx_valid <= d2d_tx_valid;
+      tx_valid <= d2d_tx_valid && ready_q;
       tx_credit_q <= tx_credit;
       rx_valid_q <= read_active;
-      rx_credit <= d2d_rx_credit;
+      rx_credit <= d2d_rx_credit && ready_q;
       ready_q <= partition_rst_n;
     end
   end
