@@ -521,6 +521,8 @@ module coronado_lra_tb;
   int rx_gap_percent = 30;
   int code_percent = 0;
   logic loss_ok [CHANNELS];
+  logic retrain_ok [CHANNELS];
+  int expected_dropped_words [CHANNELS];
   logic drop_ok [CHANNELS];
   int lost_seen [CHANNELS];
   int dropped_seen [CHANNELS];
@@ -602,6 +604,8 @@ module coronado_lra_tb;
       tx_budget[c] = -1;
       rx_mode[c] = 0;
       loss_ok[c] = 1'b0;
+      retrain_ok[c] = 1'b0;
+      expected_dropped_words[c] = 0;
       drop_ok[c] = 1'b0;
       lost_seen[c] = 0;
       dropped_seen[c] = 0;
@@ -904,8 +908,17 @@ module coronado_lra_tb;
     end
   endfunction
 
+  // junk offered while d2d_ready is low, which no port may accept
+  logic junk_in_reset = 1'b0;
+
   function automatic void drive_adapter(int c, longint cycle);
     int unsigned index;
+    if (junk_in_reset && reset_acted && d2d_ready[c] !== 1'b1) begin
+      d2d_tx_valid[c] = 1'($urandom);
+      d2d_rx_credit[c] = 1'($urandom);
+      d2d_tx_flit[FLIT_WIDTH*c +: FLIT_WIDTH] = random_flit();
+      return;
+    end
     if (d2d_ready[c] !== 1'b1 || !ready_seen[c] || bench_hold || !reset_acted) begin
       d2d_tx_valid[c] = 1'b0;
       d2d_rx_credit[c] = 1'b0;
@@ -1145,7 +1158,9 @@ module coronado_lra_tb;
         end
         if (line_state[c] == 2) begin
           line_retrains[c]++;
-          if (!loss_ok[c]) begin
+          // the far receiver drops the partial flit, which is sent again whole
+          expected_dropped_words[receiver_of(c)] += line_words[c];
+          if (!loss_ok[c] && !retrain_ok[c]) begin
             fail($sformatf("channel %0d TX: transmitter returned to training", c));
           end
         end else if (line_state[c] == 1 && !line_data_since_training[c] &&
@@ -1153,7 +1168,7 @@ module coronado_lra_tb;
           fail($sformatf("channel %0d TX: training markers %0d cycles apart, expected %0d", c,
                          cycle - line_last_training[c], TRAIN_INTERVAL));
         end
-        if (line_words[c] != 0 && !loss_ok[c]) begin
+        if (line_words[c] != 0 && !loss_ok[c] && !retrain_ok[c]) begin
           fail($sformatf("channel %0d TX: training marker after %0d words of a flit", c, line_words[c]));
         end
         for (int l = 0; l < LAMBDAS; l++) begin
@@ -1475,6 +1490,7 @@ module coronado_lra_tb;
     // TRAIN_CONFIRM more with both set end the training.
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read(channel_reg(c, DROPPED_WORDS), dropped_words_start[c]);
+      expected_dropped_words[c] = 0;
       if (line_training_markers[c] != 2 + TRAIN_CONFIRM) begin
         fail($sformatf("channel %0d: %0d training markers before data at a common link-up, expected %0d", c,
                        line_training_markers[c], 2 + TRAIN_CONFIRM));
@@ -1535,7 +1551,7 @@ module coronado_lra_tb;
       expect_reg(channel_reg(c, ERROR), 32'h0, 32'h3, $sformatf("final ERROR channel %0d", c));
       expect_reg(channel_reg(c, DROPPED_FLITS), 32'h0, 32'hFFFF_FFFF, $sformatf("final DROPPED_FLITS channel %0d", c));
       if (!words_may_drop) begin
-        expect_reg(channel_reg(c, DROPPED_WORDS), dropped_words_start[c], 32'hFFFF_FFFF,
+        expect_reg(channel_reg(c, DROPPED_WORDS), dropped_words_start[c] + expected_dropped_words[c], 32'hFFFF_FFFF,
                    $sformatf("DROPPED_WORDS channel %0d without errors", c));
       end
       if (line_request[c] !== mask) begin
@@ -1556,9 +1572,6 @@ module coronado_lra_tb;
                      sent_count[c], line_changes[c], line_skips[c], line_training_markers[c]));
     end
   endtask
-
-  // ---------------------------------------------------------------------------
-  // runs
 
   // ---------------------------------------------------------------------------
   // shared steps of the runs
@@ -1636,6 +1649,27 @@ module coronado_lra_tb;
         return;
       end
     end
+  endtask
+
+  // CONTROL retrain: nothing lost or repeated, only the partial flit's words counted
+  task automatic retrain(input int c, input logic [7:0] mask);
+    int retrains_before;
+    longint start;
+    retrain_ok[c] = 1'b1;
+    retrains_before = line_retrains[c];
+    reg_write(channel_reg(c, CONTROL), 32'h1);
+    start = core_cycle();
+    while (line_retrains[c] == retrains_before) begin
+      wait_core_pre();
+      if (core_cycle() - start > 200) begin
+        fail($sformatf("channel %0d: CONTROL retrain sent no training marker", c));
+        break;
+      end
+    end
+    wait_link(c, mask, mask);
+    wait_link(receiver_of(c), mask, mask);
+    wait_core(40);
+    retrain_ok[c] = 1'b0;
   endtask
 
   task automatic wait_tx_idle(input int c);
@@ -1835,6 +1869,44 @@ module coronado_lra_tb;
     wait_core(40);
   endtask
 
+  // random drains and joins within the deskew window, one to three lanes at a time
+  task automatic random_joins(input int c, input int count);
+    logic [7:0] mask;
+    logic [7:0] out;
+    int lo;
+    int hi;
+    int lag;
+    for (int i = 0; i < count; i++) begin
+      out = '0;
+      repeat ($urandom_range(1, 3)) out[$urandom_range(LAMBDAS - 1)] = 1'b1;
+      mask = 8'hFF & ~out;
+      set_lane_enable(c, mask);
+      wait_line_mask(c, mask);
+      lo = 0;
+      hi = 15;
+      for (int l = 0; l < LAMBDAS; l++) begin
+        if (mask[l]) begin
+          if (lane_delay(c, l) - 6 > lo) lo = lane_delay(c, l) - 6;
+          if (lane_delay(c, l) + 6 < hi) hi = lane_delay(c, l) + 6;
+        end
+      end
+      for (int l = 0; l < LAMBDAS; l++) begin
+        if (out[l]) begin
+          lag = $urandom_range(hi, lo);
+          set_lane_delay(c, l, lag);
+          if (lag - 6 > lo) lo = lag - 6;
+          if (lag + 6 < hi) hi = lag + 6;
+        end
+      end
+      wait_core($urandom_range(0, 20));
+      set_lane_enable(c, 8'hFF);
+      wait_line_mask(c, 8'hFF);
+      wait_core($urandom_range(0, 30));
+    end
+    expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "random joins");
+    note($sformatf("skew: channel %0d after %0d random joins, delays %s", c, count, delay_text(c)));
+  endtask
+
   task automatic run_skew();
     int start0 [LAMBDAS];
     int start1 [LAMBDAS];
@@ -1897,6 +1969,11 @@ module coronado_lra_tb;
     if (rx_window_norm[1] != base_norm[1]) begin
       fail($sformatf("channel 1: latency %0d after rejoining, %0d before", rx_window_norm[1], base_norm[1]));
     end
+
+    fork
+      random_joins(0, 30);
+      random_joins(1, 30);
+    join
 
     // channel 3: joins late by every amount up to three cycles, on several
     // lanes and in both word alignments, alone and two at once
@@ -2149,6 +2226,7 @@ module coronado_lra_tb;
     watchdog_cycles = 300000;
     bring_up(0);
     words_may_drop = 1'b1;
+    junk_in_reset = 1'b1;
     set_traffic(1);
     wait_core(100);
 
@@ -2301,6 +2379,8 @@ module coronado_lra_tb;
     expect_reg(REG_SEQ_COMMAND, 32'h0000_0281, 32'hFFFF_FFFF, "SEQ_COMMAND without start");
     expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "SEQ_COMMAND without start stays idle");
     reg_write(REG_SEQ_COMMAND, 32'h0);
+    reg_write(REG_SEQ_STATUS, 32'h0000_FFFF);
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "SEQ_STATUS after a write to its read-only fields");
     reg_write(channel_reg(2, LANE_ENABLE), 32'hFFFF_FFFF);
     expect_reg(channel_reg(2, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE width");
 
@@ -2531,13 +2611,13 @@ module coronado_lra_tb;
     wait_line_mask(1, 8'hFF, 1200);
     wait_link(1, 8'hFF, 8'hFF);
 
-    // a lane that is not in both masks is refused
+    // a lane that is not in both masks is refused, and the sweep stops there
     set_lane_enable(0, 8'hF7);
     wait_line_mask(0, 8'hF7);
     request_log.delete();
-    sequencer_run(1, 8'h08, 3'b010);
+    sequencer_run(1, 8'h18, 3'b010);
     if (request_log.size() != 0) begin
-      fail("a lane already out of the masks was retuned");
+      fail($sformatf("a sweep refused at lane 3 raised %0d requests", request_log.size()));
     end
 
     // readmit never answered: the far end gives the lane up during the retune
@@ -2671,6 +2751,15 @@ module coronado_lra_tb;
     set_lane_enable(3, 8'h7F);
     wait_line_mask(3, 8'h7F);
     wait_core(300);
+
+    // retrains in mid-flit, each with its partial flit counted as dropped words
+    for (int i = 0; i < 8; i++) begin
+      retrain(i % CHANNELS, 8'h7F);
+      wait_core($urandom_range(3, 40));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("lanes7: channel %0d expects %0d dropped words from retrains", c, expected_dropped_words[c]));
+    end
     final_checks(8'h7F);
   endtask
 
@@ -2681,6 +2770,9 @@ module coronado_lra_tb;
   task automatic run_linkup();
     int received_before [CHANNELS];
     int moved;
+    logic [31:0] words_before;
+    logic [31:0] words_after;
+    int expected_before;
     int retrains_before;
     watchdog_cycles = 150000;
     cross_link = 1'b1;
@@ -2734,24 +2826,19 @@ module coronado_lra_tb;
       end
     end
 
-    // retrain one end
+    // retrain one end: nothing lost, the partial flit counted as dropped words
     for (int c = 0; c < CHANNELS; c++) received_before[c] = received_count[c];
-    retrains_before = line_retrains[0];
-    loss_ok[0] = 1'b1;
-    loss_ok[1] = 1'b1;
-    words_may_drop = 1'b1;
-    reg_write(channel_reg(0, CONTROL), 32'h1);
-    wait_link(0, 8'hFF, 8'hFF);
-    wait_link(1, 8'hFF, 8'hFF);
-    wait_core(300);
-    loss_ok[0] = 1'b0;
-    loss_ok[1] = 1'b0;
-    if (line_retrains[0] == retrains_before) begin
-      fail("CONTROL retrain did not return channel 0 to training");
+    reg_read(channel_reg(1, DROPPED_WORDS), words_before);
+    expected_before = expected_dropped_words[1];
+    retrain(0, 8'hFF);
+    reg_read(channel_reg(1, DROPPED_WORDS), words_after);
+    if (words_after - words_before != expected_dropped_words[1] - expected_before) begin
+      fail($sformatf("channel 1: %0d words dropped at the far end's retrain, %0d were in the partial flit",
+                     words_after - words_before, expected_dropped_words[1] - expected_before));
     end
     wait_core(300);
     for (int c = 0; c < CHANNELS; c++) begin
-      if (received_count[c] < received_before[c] + 400) begin
+      if (received_count[c] < received_before[c] + 300) begin
         fail($sformatf("channel %0d: %0d flits through after the retrain", c, received_count[c] - received_before[c]));
       end
     end
@@ -2808,6 +2895,88 @@ module coronado_lra_tb;
     return skips;
   endfunction
 
+  // every word of the flit set so that its scrambled value is its target
+  function automatic int craft_all(int c, inout logic [FLIT_WIDTH-1:0] flit, input logic [63:0] target [8]);
+    logic [63:0] key [LAMBDAS];
+    int active [LAMBDAS];
+    int count;
+    int slot;
+    int skips;
+    bit tried;
+    logic [63:0] scrambled;
+    count = 0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      key[l] = line_key[c][l];
+      if (line_mask[c][l]) begin
+        active[count] = l;
+        count++;
+      end
+    end
+    slot = 0;
+    skips = 0;
+    for (int w = 0; w < WORDS_PER_FLIT; w++) begin
+      tried = 0;
+      forever begin
+        int l;
+        if (slot == count) slot = 0;
+        l = active[slot];
+        if (!tried) begin
+          flit[64*w +: 64] = target[w] ^ key[l];
+        end
+        tried = 1;
+        scrambled = flit[64*w +: 64] ^ key[l];
+        key[l] = key_next(key[l]);
+        if (classify_word(scrambled) != WORD_DATA) begin
+          skips++;
+          slot = 0;
+        end else begin
+          slot++;
+          break;
+        end
+      end
+    end
+    return skips;
+  endfunction
+
+  // words one bit away from a code scramble to data: no skip, passed unchanged
+  task automatic near_code_series(input int c);
+    logic [63:0] target [8];
+    logic [63:0] marker;
+    logic [47:0] body;
+    logic [FLIT_WIDTH-1:0] flit;
+    int expected;
+    int skips_seen;
+    for (int group = 0; group < 6; group++) begin
+      for (int w = 0; w < WORDS_PER_FLIT; w++) begin
+        int b;
+        b = (group % 2) * 8 + w;
+        marker = make_marker(8'($urandom), 8'h00, 8'($urandom_range(1, 255)), 8'($urandom_range(1, 255)));
+        case (group / 2)
+          0: begin
+            body = {MARKER_CODE ^ (16'd1 << b), marker[47:16]};
+            target[w] = {body, marker_check(body)};
+          end
+          1: target[w] = marker ^ (64'd1 << b);
+          default: target[w] = ((w % 2) == 0 ? IDLE_WORD : SKIP_WORD) ^ (64'd1 << $urandom_range(63));
+        endcase
+      end
+      wait_tx_idle(c);
+      flit = random_flit();
+      expected = craft_all(c, flit, target);
+      if (expected != 0) begin
+        fail($sformatf("channel %0d: near-code flit %0d predicts %0d skips", c, group, expected));
+      end
+      skips_seen = line_skips[c];
+      crafted_flit[c][crafted_tail[c] % 16] = flit;
+      crafted_tail[c]++;
+      wait_tx_idle(c);
+      if (line_skips[c] != skips_seen) begin
+        fail($sformatf("channel %0d: %0d skip words for a flit of near-code words (group %0d)", c,
+                       line_skips[c] - skips_seen, group));
+      end
+    end
+  endtask
+
   task automatic craft_series(input int c);
     logic [63:0] targets [6];
     int positions [4][2];
@@ -2859,6 +3028,12 @@ module coronado_lra_tb;
       craft_series(2);
       craft_series(3);
     join
+    fork
+      near_code_series(0);
+      near_code_series(1);
+      near_code_series(2);
+      near_code_series(3);
+    join
     quiesce();
     note($sformatf("payload: %0d skip words at eight lanes",
                    line_skips[0] + line_skips[1] + line_skips[2] + line_skips[3] - skips_before));
@@ -2870,6 +3045,12 @@ module coronado_lra_tb;
       craft_series(1);
       craft_series(2);
       craft_series(3);
+    join
+    fork
+      near_code_series(0);
+      near_code_series(1);
+      near_code_series(2);
+      near_code_series(3);
     join
     code_percent = 25;
     set_traffic(1);
