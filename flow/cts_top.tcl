@@ -65,7 +65,9 @@ foreach entry $srams {
 
   set name sram_clock_[string map {. _} [$inst getName]]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  # The net takes a name apart from its buffer's, which parasitics files
+  # would otherwise confuse with it.
+  set net [odb::dbNet_create $block ${name}_pin]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net

@@ -109,7 +109,7 @@ proc buffer_bare_ports {cell} {
       dict set clock_ports [get_full_name $source] 1
     }
   }
-  set count 0
+  set buffers {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [$net isDoNotTouch]
@@ -129,11 +129,17 @@ proc buffer_bare_ports {cell} {
       }
     }
     if {$logic} {
-      insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
-      incr count
+      lappend buffers [get_full_name [insert_buffer -buffer_cell $cell -net [$net getName] \
+        -buffer_name port_buffer -net_name port_net]]
     }
   }
-  puts "ports: $count buffers added at ports that met logic"
+
+  # Setup repair would take out a buffer that gains it nothing, as on the
+  # resets, so the new ones are kept.
+  if {[llength $buffers] > 0} {
+    set_dont_touch $buffers
+  }
+  puts "ports: [llength $buffers] buffers added at ports that met logic"
 }
 
 # Delay cells between each input port of the pattern and its loads, the
