@@ -9,12 +9,13 @@ export TMPDIR := /tmp
 all: help
 
 help:
-	@echo "make sim | model | synth | place | signoff-early | checks | checks-targets | signoff | views"
+	@echo "make sim | model | synth | place | layout | signoff-early | checks | checks-targets | signoff"
 
 ci:
 	scripts/ci.sh
 
 -include tools/*.mk
 -include flow/*.mk
+-include signoff/signoff.mk
 -include model/model.mk
 -include tests/*.mk

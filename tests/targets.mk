@@ -28,6 +28,17 @@ checks-targets:
 	echo "checks-targets: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# the four-state checks of the RTL and their bad cases
+CHECKS := check-divider-phase check-x-after-reset check-divider-phase-bad check-x-after-reset-bad
+.PHONY: checks
+checks:
+	@failed=; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "checks: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
 # The floorplan script on each level's placed layout, with its summary here too.
 check-floorplan-targets:
 	@mkdir -p $(TARGETS_DIR)
