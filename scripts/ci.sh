@@ -26,9 +26,9 @@ step() {
   grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1 | sed 's/^/   /' || true
 }
 
-# sign-off: lock, design, bench and mutants at both levels
-step signoff_channel signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/lra_channel.toml --only lock,design,bench,mutants --out build/ci/signoff_lra_channel
-step signoff_top signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/coronado_lra.toml --only lock,design,bench,mutants --out build/ci/signoff_coronado_lra
+# sign-off: lock, design, bench, coverage and mutants at both levels
+step signoff_channel signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/lra_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lra_channel
+step signoff_top signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/coronado_lra.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_coronado_lra
 
 # partition through global placement, its equivalence, early sign-off
 step place_channel make place-ci
