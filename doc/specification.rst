@@ -545,6 +545,8 @@ and cfg_clk from the block pin. The top trunk runs from the mid-west pin along
 the band between partitions and SRAMs and branches to the four partition
 clock pins, the SRAMs and the top's registers. A partition's own tree is built
 to about 200 ps. The SRAM clock pins are about 30 ps (fast corner) ahead of
-the partition registers that write them, and the top registers that send TX
-flits into a partition are at least 30 ps later than the partition's core
-registers, both inside the 100 ps crossing-skew limit.
+the partition registers that write them, inside the 100 ps crossing-skew
+limit. The top registers that send TX flits into a partition are clocked no
+earlier than the partition's core registers. The partition's TX inputs carry
+hold delay for their own input budget, so the hop needs no further lag, and a
+lag would count against the 100 ps skew of core_clk across the block.

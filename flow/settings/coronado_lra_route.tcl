@@ -8,18 +8,20 @@ set cts_max_skew 30
 set min_clock_layer M4
 # Each SRAM's clock pin hangs on the register tree about 30 ps (fast corner)
 # ahead of the registers of its partition that write it, behind a buffer of
-# its own. The registers that send TX flits into a partition are clocked at
-# least 30 ps after the partition's own core registers. Both are set on the
-# placement's estimate, which the routed trunk moves by up to 20 ps, so the
-# senders that global routing or the extracted detailed route leave short
-# get more delay there.
+# its own. The registers that send TX flits into a partition are clocked no
+# earlier than the partition's own core registers. The hop keeps its hold in
+# the delay at the partition's TX inputs, and a 30 ps lag here had put the
+# senders 98 ps behind at the slow corner, past core_clk's 100 ps skew across
+# the block. Both offsets are set on the placement's estimate, which the
+# routed trunk moves by up to 20 ps, so the senders that global routing or
+# the extracted detailed route leave early get more delay there.
 set sram_clock_lead 33
 set sram_clock_window 6
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_reach 200
-set sender_clock_lag 30
-set sender_route_lag 32
-set sender_final_lag 32
+set sender_clock_lag 0
+set sender_route_lag 0
+set sender_final_lag 0
 set sender_pattern {u_channel_port%d.(tx_flit|tx_valid)}
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_loads 12
