@@ -9,3 +9,6 @@ route-2c,2026-12-25,dd40873,coronado_lra,route,lane +0.138 core +0.255 cfg +0.40
 route-2d,2026-12-25,40d879b,coronado_lra,gds,lane +0.155 core +0.204 cfg +0.375,0,-0.025,0,0,6081,senders short at extraction (14-38 ps); trimmed after detailed route since; PHY hold -25 ps
 route-3,2026-12-25,40d879b,lra_channel,gds,lane +0.168 core +0.204,0,+0.009,0,0,9699,three delay cells at each PHY input for the top's hold; scan_en slew 253 ps (limit 320)
 route-3,2026-12-25,28cb8e3,coronado_lra,gds,lane +0.120 core +0.080 cfg +0.338,0,+0.012,0,0,6123,all flow checks met; SRAMs 30-48 ps ahead and senders 32-48 ps behind their partition at FF; sign-off slack 48 of 48
+route-4a,2026-12-25,01c9ea9,lra_channel,gds,lane +0.168 core +0.204,0,+0.009,0,0,9699,current RTL (a353a1c); same figures as route-3
+route-4a,2026-12-25,01c9ea9,coronado_lra,gds,lane +0.110 core +0.110 cfg +0.350,0,+0.011,0,0,6232,core_clk skew across the block 132 ps at SS (own check); senders 42-98 ps behind at SS
+route-4b,2026-12-25,a3ed2d4,coronado_lra,gds,lane +0.106 core +0.111 cfg +0.388,0,+0.010,0,0,5597,senders without lag: core_clk skew 69 ps; all own clock and flat timing checks pass
