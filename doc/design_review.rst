@@ -118,12 +118,13 @@ six held for the plan as first written and are fixed in the specification.
      - The TX hop from the top into a partition has about 5 ps of hold at
        the fast corner, and an early SRAM tree puts the TX senders short.
      - medium
-     - TX senders on a branch at least 30 ps later than the partition's core
-       registers; SRAM clocks about 30 ps early; offsets within the 100 ps
-       crossing limit.
+     - Hold delay at the partition's TX and PHY inputs; TX senders clocked
+       no earlier than the partition's core registers; SRAM clocks about
+       30 ps early; offsets within the 100 ps crossing limit.
      - flat timing at the fast corner after the clock tree; crossing-skew
        script
-     - open: flat hold at FF misses by 22 ps from the PHY inputs
+     - closed on route-4b: flat hold +2.4 ps at FF, the TX hop +65 ps,
+       core_clk skew across the block 69 ps, crossings within 85 ps
    * - R13
      - 9,500 flops on eight chains gives chains of 1,184 flops.
      - low
