@@ -33,6 +33,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# AXI4-Lite ports that the register map fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so address bits 1:0 are ignored as the interface specifies"
+
 [[timing.analog_port]]
 name = ["phy_rx_data*", "phy_tx_data*"]
 reason = "each PHY port meets only a pin of its channel partition, which abuts the PHY macro; the 310 ps budget is held in the partition's own configuration"
