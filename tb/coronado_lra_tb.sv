@@ -126,6 +126,7 @@ module coronado_lra_tb;
   logic [4*LANES-1:0] delay = '0;
   logic [CHANNELS-1:0] hold_rx = '0;
   logic [LANES-1:0] noise = '0;
+  logic [LANES-1:0] zero = '0;
   logic [LANES-1:0] cut_arm = '0;
   wire [LANES-1:0] cut_done;
   wire [LANES-1:0] retuning;
@@ -151,6 +152,7 @@ module coronado_lra_tb;
     .retuning(retuning),
     .hold_rx(hold_rx),
     .noise(noise),
+    .zero(zero),
     .cut_arm(cut_arm),
     .cut_done(cut_done),
     .phy_tx_data(phy_tx_data),
@@ -580,6 +582,7 @@ module coronado_lra_tb;
   int line_retrains [CHANNELS];
   int line_data_words [CHANNELS];
   int line_training_markers [CHANNELS];
+  int line_unaligned_markers [CHANNELS];
   int line_aligned_run [CHANNELS];
   int line_after_far [CHANNELS];
   logic line_far_zero [CHANNELS];
@@ -619,6 +622,7 @@ module coronado_lra_tb;
       line_retrains[c] = 0;
       line_data_words[c] = 0;
       line_training_markers[c] = 0;
+      line_unaligned_markers[c] = 0;
       rx_latency_channel2[c] = 0;
       rx_norm_channel[c] = 0;
       flush_channel(c);
@@ -1186,6 +1190,9 @@ module coronado_lra_tb;
         line_far_flag[c] = flags[0];
         line_request[c] = marker[47:40];
         line_training_markers[c]++;
+        if (!flags[0]) begin
+          line_unaligned_markers[c]++;
+        end
         // markers in a row with this end aligned, and markers sent after the
         // far end announced its own alignment
         if (line_state[c] == 1 && mask != line_mask[c]) begin
@@ -1907,23 +1914,132 @@ module coronado_lra_tb;
     note($sformatf("skew: channel %0d after %0d random joins, delays %s", c, count, delay_text(c)));
   endtask
 
+  // stop one loopback channel's traffic and wait until its flits are through
+  task automatic drain_traffic(input int c);
+    longint start;
+    tx_mode[c] = 0;
+    start = core_cycle();
+    while (next_valid[c] || crafted_head[c] != crafted_tail[c] || received_count[c] != sent_count[c]) begin
+      wait_core_pre();
+      if (core_cycle() - start > 600) begin
+        fail($sformatf("channel %0d: flits #%0d to #%0d still outstanding", c, received_count[c], sent_count[c] - 1));
+        return;
+      end
+    end
+    wait_core(8);
+  endtask
+
+  // New delays on an idle loopback link do not show until the next marker, so
+  // we retrain: the training marker then no longer lines up, and the receiver
+  // must search again. Each lane moves by whole core cycles only, because a
+  // lane whose word alignment changes under an aligned receiver splits the
+  // marker into two data words. Returns the RX latency after the new alignment.
+  task automatic realign(input int c, input logic [7:0] mask, input int lags [LAMBDAS], output longint norm);
+    int unaligned_before;
+    longint start;
+    drain_traffic(c);
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (mask[l] && (lags[l] - lane_delay(c, l)) % 2 != 0) begin
+        fail($sformatf("channel %0d: realign moves lane %0d by an odd delay", c, l));
+      end
+      set_lane_delay(c, l, lags[l]);
+    end
+    wait_core(8);
+    retrain_ok[c] = 1'b1;
+    unaligned_before = line_unaligned_markers[c];
+    reg_write(channel_reg(c, CONTROL), 32'h1);
+    start = core_cycle();
+    while (line_unaligned_markers[c] == unaligned_before) begin
+      wait_core_pre();
+      if (core_cycle() - start > 200) begin
+        fail($sformatf("channel %0d: receiver did not search again after a retrain with lane delays %s", c,
+                       delay_text(c)));
+        break;
+      end
+    end
+    tx_mode[c] = 1;
+    wait_link(c, mask, mask);
+    wait_core(60);
+    norm = 0;
+    repeat (50) begin
+      wait_core_pre();
+      if (rx_norm_channel[c] > norm) norm = rx_norm_channel[c];
+    end
+    retrain_ok[c] = 1'b0;
+  endtask
+
+  // every lane of one loopback channel as the latest, the earliest, a late
+  // joiner and a lane left out of training, from equal delays of base + 2
+  task automatic lane_sweep(input int c, input int base);
+    int lags [LAMBDAS];
+    int late [4];
+    longint norm;
+    longint first_norm;
+    logic [7:0] mask;
+    late = '{5, 4, 3, 6};
+
+    // The latest delay is the same in every step, and so must be the latency.
+    for (int step = 0; step < LAMBDAS; step++) begin
+      for (int l = 0; l < LAMBDAS; l++) lags[l] = base + 2 + 2 * ((l + step) % 2);
+      lags[step] = base + 6;
+      lags[(step + 4) % LAMBDAS] = base;
+      realign(c, 8'hFF, lags, norm);
+      if (step == 0) begin
+        first_norm = norm;
+      end else if (norm != first_norm) begin
+        fail($sformatf("channel %0d: RX latency %0d with delays %s, %0d with the same latest delay before", c, norm,
+                       delay_text(c), first_norm));
+      end
+    end
+    note($sformatf("skew: channel %0d aligned with each lane the latest, RX latency %0d", c, first_norm));
+
+    // joins two and three cycles late stall the reading, and the odd ones
+    // change the lane's word alignment
+    for (int l = 0; l < LAMBDAS; l++) lags[l] = base + 2;
+    realign(c, 8'hFF, lags, norm);
+    for (int l = 0; l < LAMBDAS; l++) begin
+      drain_and_readmit(c, l, base + 2 + late[l % 4]);
+      drain_and_readmit(c, l, base + 2);
+    end
+    expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "late joins on every lane");
+
+    // A lane outside the training mask that reads all zeros must not hold up
+    // the alignment of the others.
+    for (int l = 0; l < LAMBDAS; l++) begin
+      mask = 8'hFF & ~(8'd1 << l);
+      set_lane_enable(c, mask);
+      wait_line_mask(c, mask);
+      zero[c * LAMBDAS + l] = 1'b1;
+      for (int k = 0; k < LAMBDAS; k++) lags[k] = base + 2 + 2 * ((k + l) % 3);
+      lags[l] = base + 2;
+      realign(c, mask, lags, norm);
+      zero[c * LAMBDAS + l] = 1'b0;
+      set_lane_enable(c, 8'hFF);
+      wait_line_mask(c, 8'hFF);
+      wait_link(c, 8'hFF, 8'hFF);
+    end
+    note($sformatf("skew: channel %0d aligned with each lane left out", c));
+  endtask
+
   task automatic run_skew();
     int start0 [LAMBDAS];
     int start1 [LAMBDAS];
     int start2 [LAMBDAS];
+    int start3 [LAMBDAS];
     int joiner [6];
     longint base_norm [CHANNELS];
     longint worst2;
     start0 = '{0, 6, 1, 5, 2, 4, 3, 6};
     start1 = '{7, 1, 6, 2, 5, 3, 4, 7};
     start2 = '{9, 10, 9, 10, 10, 9, 10, 9};
+    start3 = '{0, 0, 0, 0, 0, 0, 0, 0};
     joiner = '{0, 6, 1, 3, 6, 4};
     watchdog_cycles = 200000;
     for (int l = 0; l < LAMBDAS; l++) begin
       set_lane_delay(0, l, start0[l]);
       set_lane_delay(1, l, start1[l]);
       set_lane_delay(2, l, start2[l]);
-      set_lane_delay(3, l, 0);
+      set_lane_delay(3, l, start3[l]);
     end
     bring_up(0, 0);
     set_traffic(1);
@@ -2050,6 +2166,40 @@ module coronado_lra_tb;
     wait_core(300);
     loss_ok[2] = 1'b0;
     expect_reg(channel_reg(2, ERROR), 32'h0, 32'h1, "after realignment");
+
+    // every lane in every role, from a new link-up with equal delays
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int l = 0; l < LAMBDAS; l++) set_lane_delay(c, l, c + 2);
+    end
+    bring_up(0, 0);
+    set_traffic(1);
+    wait_core(100);
+    fork
+      lane_sweep(0, 0);
+      lane_sweep(1, 1);
+      lane_sweep(2, 2);
+      lane_sweep(3, 3);
+    join
+
+    // back to the first delays: the same latency as at the start
+    quiesce();
+    for (int l = 0; l < LAMBDAS; l++) begin
+      set_lane_delay(0, l, start0[l]);
+      set_lane_delay(1, l, start1[l]);
+      set_lane_delay(2, l, start2[l]);
+      set_lane_delay(3, l, start3[l]);
+    end
+    bring_up(0, 0);
+    set_traffic(1);
+    wait_core(100);
+    measure_latency(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rx_window_norm[c] != base_norm[c]) begin
+        fail($sformatf("channel %0d: latency %0d after a new link-up with the first delays, %0d at the start", c,
+                       rx_window_norm[c], base_norm[c]));
+      end
+    end
 
     final_checks();
     if (worst2 > 20) begin

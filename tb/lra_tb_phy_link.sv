@@ -1,4 +1,4 @@
-// Far end of the PHY: per-lane delay, loopback or cross-link, retune and marker corruption
+// Far end of the PHY: per-lane delay, loopback or cross-link, retune, dead lanes and marker corruption
 module lra_tb_phy_link
   import lra_pkg::*;
 #(
@@ -11,6 +11,7 @@ module lra_tb_phy_link
   input  logic [LANES-1:0] retuning,
   input  logic [CHANNELS-1:0] hold_rx,
   input  logic [LANES-1:0] noise,
+  input  logic [LANES-1:0] zero,
   input  logic [LANES-1:0] cut_arm,
   output logic [LANES-1:0] cut_done,
   input  logic [LANES*PHY_WIDTH-1:0] phy_tx_data,
@@ -75,6 +76,8 @@ module lra_tb_phy_link
           word = DARK_WORD;
         end else if (retuning[rx_index] || retuning[tx_index] || noise[rx_index]) begin
           word = $urandom;
+        end else if (zero[rx_index]) begin
+          word = '0;
         end
         phy_rx_data[PHY_WIDTH*rx_index +: PHY_WIDTH] = word;
       end
