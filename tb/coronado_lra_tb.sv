@@ -2907,6 +2907,21 @@ module coronado_lra_tb;
       retrain(i % CHANNELS, 8'h7F);
       wait_core($urandom_range(3, 40));
     end
+    // more retrains of channel 0, each partial flit counted exactly
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] words_before;
+      logic [31:0] words_after;
+      int expected_before;
+      reg_read(channel_reg(0, DROPPED_WORDS), words_before);
+      expected_before = expected_dropped_words[0];
+      retrain(0, 8'h7F);
+      reg_read(channel_reg(0, DROPPED_WORDS), words_after);
+      if (words_after - words_before != expected_dropped_words[0] - expected_before) begin
+        fail($sformatf("channel 0: %0d words dropped at a retrain, %0d were in the partial flit",
+                       words_after - words_before, expected_dropped_words[0] - expected_before));
+      end
+      wait_core($urandom_range(1, 24));
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       note($sformatf("lanes7: channel %0d expects %0d dropped words from retrains", c, expected_dropped_words[c]));
     end
