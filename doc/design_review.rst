@@ -11,6 +11,7 @@ and bench of commit 9e96e1e.
 
 A second round read the plan again and found six more cases (S1 to S6). All
 six held for the plan as first written and are fixed in the specification.
+The testbench's skew sweep later found S7, which stays a limit.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,13 @@ six held for the plan as first written and are fixed in the specification.
        and wrap to 1.
      - bench ``wrap``
      - closed: the run passes at commit 9e96e1e
+   * - S7
+     - A lane delay that jumps by an odd number of lane cycles under an
+       aligned receiver pairs the halves the other way, and the next marker
+       is delivered as data.
+     - medium
+     - None in the RTL, since flits carry no check word. The specification
+       lists it as a limit, and a PHY relock is bracketed by a retrain.
+     - bench ``skew`` (its realign sweep retrains around each jump)
+     - open: a limit of the design; two bad flits per channel were seen when
+       the bench moved a lane without a retrain

@@ -401,6 +401,14 @@ word can deliver one mixed word to the far receiver, which the block does not
 detect. The lane spread is bounded by the four-entry ring, as the receiver
 details say.
 
+The testbench sets a fourth. When a lane's delay jumps by an odd number of
+lane cycles while the receiver is aligned, its 32-bit halves pair up the other
+way. The next marker on that lane then reads as two data halves, and the
+receiver delivers the flits built from them (two per channel in the skew
+run) before it misses the marker and searches again. Flits carry no check
+word, so the block cannot detect them. A PHY relock that can move a lane's
+delay must therefore be bracketed by a retrain through ``CONTROL``.
+
 Clocks
 ------
 
