@@ -14,12 +14,14 @@ FLAT_BAD_ARGS := --top bad_top --partition bad_channel --sdc $(FLAT_BAD)/func.sd
   --top-netlist $(FLAT_BAD)/top.v --top-spef $(FLAT_BAD)/top.spef \
   --partition-netlist $(FLAT_BAD)/channel.v --partition-spef $(FLAT_BAD)/channel.spef
 
+.PHONY: check-abutted-nets check-abutted-nets-bad
 .PHONY: checks-targets check-scan-shift check-scan-shift-bad check-clock-targets check-clock-targets-bad \
   check-flat-timing check-flat-timing-bad check-vt-mix check-vt-mix-bad check-floorplan-targets
 
 # every check and every bad case, each run to its end
 TARGET_CHECKS := check-floorplan-targets check-vt-mix check-scan-shift check-clock-targets check-flat-timing \
-  check-vt-mix-bad check-scan-shift-bad check-clock-targets-bad check-flat-timing-bad
+  check-abutted-nets check-vt-mix-bad check-scan-shift-bad check-clock-targets-bad check-flat-timing-bad \
+  check-abutted-nets-bad
 checks-targets:
 	@failed=; \
 	for check in $(TARGET_CHECKS); do \
@@ -124,4 +126,29 @@ check-vt-mix-bad:
 	  echo "check-vt-mix-bad: the partition and the flat block failed as they must"; \
 	else \
 	  cat $(TARGETS_DIR)/vt_mix_bad.txt; echo "check-vt-mix-bad: not failed as it must"; exit 1; \
+	fi
+
+# The top's PHY nets that sign-off's parasitics leave out: each must be a
+# port lying on its partition's pin, with no wire between
+ABUTTED_SPEF ?= $(BUILD)/signoff/coronado_lra/parasitics/SS.spef
+check-abutted-nets:
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/abutted_nets.py --def $(BUILD)/coronado_lra/final/final.def --spef $(ABUTTED_SPEF) \
+	  --lef $(BUILD)/lra_channel/views/lra_channel.lef --macro lra_channel --pattern 'phy_*' \
+	  --out $(TARGETS_DIR)/abutted_nets.txt
+
+# one PHY port off its block pin and one other net without parasitics
+check-abutted-nets-bad:
+	@mkdir -p $(TARGETS_DIR)
+	@if $(PYTHON) scripts/abutted_nets.py --def tests/cases/abutted_bad/top.def --spef tests/cases/abutted_bad/top.spef \
+	    --lef tests/cases/abutted_bad/block.lef --macro bad_block --pattern 'phy_*' \
+	    --out $(TARGETS_DIR)/abutted_nets_bad.txt > /dev/null; then \
+	  echo "check-abutted-nets-bad: the bad nets passed"; exit 1; \
+	fi; \
+	if grep -q '^FAIL phy_b: port phy_b does not touch' $(TARGETS_DIR)/abutted_nets_bad.txt \
+	    && grep -q '^FAIL sig_c: ' $(TARGETS_DIR)/abutted_nets_bad.txt \
+	    && grep -q ', 2 failed$$' $(TARGETS_DIR)/abutted_nets_bad.txt; then \
+	  echo "check-abutted-nets-bad: both bad nets failed as they must"; \
+	else \
+	  cat $(TARGETS_DIR)/abutted_nets_bad.txt; echo "check-abutted-nets-bad: not failed on both nets"; exit 1; \
 	fi
