@@ -9,48 +9,93 @@ for a retune and back without losing or reordering a flit. The top
 register file. lane_clk runs at 1.125 GHz, core_clk at half and cfg_clk at a
 quarter of it.
 
-The design is **not signed off**. Both levels have been placed, given clock
-trees, routed and streamed to GDS, and the partition has had one whole
-sign-off run. The open items are listed in `signoff/pending` and
-`tb/pending`, and in the table below.
+**Status.** The partition `lra_channel` is signed off: its whole sign-off
+run S2 ended in SIGNOFF PASS. The top `coronado_lra` is not: its whole run T1
+had not ended when this was written. Every check of T1 that had ended passed
+(20 of them, slack in all 48 items, drc, lvs, electrical, mutants and
+power among them), except parasitics, which fails on the 2,048 abutted PHY
+nets and is listed as a limit of the sign-off command (see *Open*). Still
+running or queued were ir (VSS), clocks, exceptions, constrained, sdc,
+routing, levels and record. S2 comes from `make signoff` on a clean checkout
+of commit 82f941a, and T1 ran with `--record` on the layouts of that same
+build at commit 2339afd, which adds only the open-item row and an own check.
+`runs/signoff-2.rst` records both. The
+open items are in `signoff/pending` and under *Open* below.
+
+**RTL freeze.** The RTL is frozen at commit a353a1c, the last change to
+`rtl/`. The outlines are fixed with it:
+
+| Level | Die (um) | Core (um) | Utilization at the floorplan |
+|---|---|---|---|
+| `lra_channel` | 142.344 x 111.240 | (0.540, 0.540) to (141.804, 110.700) | 52.0% |
+| `coronado_lra` | 628.128 x 261.900 | (0, 0) to (628.128, 261.900), with the partitions and SRAMs inside | 53.9% |
 
 ![Routed top level: four partitions along the south edge, sixteen SRAMs above them](runs/coronado_lra_route.png)
 
 ## Targets and results
 
-Figures come from three sources, each named in the table: the partition's
-first whole sign-off (run S1 in `runs/signoff-lra_channel-1.rst`, layout from
-the RTL of commit 94bac7e), the layout flow's own reports of the latest
-routed layouts (run route-3 in `runs/route-3.rst`, RTL of commit 40d879b,
-marked *flow*), and the bench in CI (commit 9e96e1e and later). The idle code
-changed after route-3 (commit 6f7c95f), so the layouts are to be rebuilt and
-signed off on the current RTL. SRAM timing rests on the kit's typical-only
-SRAM model and is an estimate.
+Sign-off figures are from runs S2 and T1 (`runs/signoff-2.rst`). The own
+checks (`make checks` and `make checks-targets`: clock trees, flat timing,
+scan shift, floorplan and Vt targets, abutted PHY nets, divider phase,
+unknowns after reset) ran on the same layouts and all passed. The layouts
+are identical to run route-4b (`runs/route-4.rst`).
+SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
-| Throughput, all lanes up | 1 flit per core cycle | bench 1.0 | bench 1.0 | met (bench) |
-| Throughput during a retune | 64 bits per lane per cycle | bench 64 | bench 64 | met (bench) |
-| Idle cycles per lane-set change | at most 4 | bench 4 | bench 4 | met (bench) |
-| RX latency | at most 10 core cycles | bench 7 (10 at full skew) | | met (bench) |
-| TX latency | at most 8 core cycles | bench 6 | | met (bench) |
-| Setup slack at SS | at least 0 | +224 ps (S1); +168 ps (*flow*, route-3) | +77 ps core_clk (*flow*, route-3) | met in the flow; top sign-off not run |
-| Hold slack at FF | at least 0 | +2.5 ps (S1); +9 ps (*flow*) | +12 ps (*flow*, route-3) | met in the flow; top sign-off not run |
-| Insertion, lane_clk | at most 590 ps | 215 ps (S1 layout) | 496 ps max (*flow*, route-2d) | met (flow report) |
-| Insertion, core_clk / cfg_clk | at most 700 ps | 216 ps | 582 / 495 ps max (*flow*, route-2d) | met (flow report) |
-| Skew within a partition | at most 80 ps | 10 ps | | met |
-| Skew per domain across the block | at most 100 ps | | core_clk 123 ps (own check on a route-2 layout) | open |
-| Skew at lane/core and core/cfg crossings | at most 100 ps | 6 ps | 92 ps (own check on a route-2 layout) | met |
-| Vt mix | SLVT at most 35% | 0.1% | 0.4% (0.1% flat) | met (own check) |
-| Static IR drop | 1% partition, 2% top | 0.20% VDD, 0.21% VSS (S1) | not run | partition met; top open |
+| Throughput, all lanes up | 1 flit per core cycle | 1.0 (bench) | 1.0 (bench) | met |
+| Throughput during a retune | 64 bits per lane per cycle | 64 | 64 | met |
+| Idle cycles per lane-set change | at most 4 | 4 | 4 | met |
+| RX latency | at most 10 core cycles | 7 (10 at full skew) | | met |
+| TX latency | at most 8 core cycles | 6 | | met |
+| Setup slack at SS | at least 0 | +170 ps (S2) | +65.5 ps (T1); flat +66 ps lane_clk (own check) | met |
+| Hold slack at FF | at least 0 | +9.0 ps (S2) | +4.8 ps (shift), +10.0 ps (func) (T1); flat +2.4 ps (own check) | met |
+| Insertion, lane_clk | at most 590 ps | 220 ps (S2) | 477 ps at SS, flat (own check) | met |
+| Insertion, core_clk / cfg_clk | at most 700 ps | 218 ps | 506 / 467 ps at SS, flat | met |
+| Skew within a partition | at most 80 ps | 10 ps | 10 ps in each copy, flat | met |
+| Skew per domain across the block | at most 100 ps | | lane 90, core 69, cfg 5 ps at SS, flat | met |
+| Skew at lane/core and core/cfg crossings | at most 100 ps | | 85 ps at SS, flat | met |
+| Vt mix | SLVT at most 35% | 0.1% | 1.4% (flow report) | met |
+| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.22% VSS (S2) | 1.09% VDD (7.65 mV, T1's VDD run); VSS not finished | partition met; top VDD within its 2% |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
 | No unknown control output after reset | none | | none | met (own check) |
-| Scan chains through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check on a route-2 layout) |
-| Planned size | 25,000 and 18,000 cells | 55,554 synthesized | 18,550 of its own | plan corrected (see the specification) |
-| Mutants caught | 85% and 70% | 76.7% | 76.7% and 65% | open |
-| Sign-off verdict | SIGNOFF PASS | FAIL in S1 (electrical, one gate-level run) | not run whole | open |
+| Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
+| Coverage, lines and branches | at least 90% | 99.5% and 99.5% | 99.7% and 99.4% | met (in CI too) |
+| Mutants caught | 85% and 70% | 90% and 95% | 100% and 90% (CI run at 2339afd) | met |
+| Planned size | 25,000 and 18,000 cells | 55,685 synthesized | 18,987 synthesized of its own | plan corrected (see the specification) |
+| Power, workload at TT | | 24.1 mW | 232 mW over VDD, partitions and SRAMs included (T1's IR run) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S2) | not ended (T1); parasitics open as a tool limit | partition met; top open |
+
+The static IR drop on VDD, partition and top added, is 0.23% + 1.09% = 1.32% of the 3% budget. VSS has 0.22% in the partition, and the top's VSS figure is still to come.
+
+## Open
+
+- The top's parasitics check fails on the 2,048 PHY nets. Each joins a top
+  port to its partition's pin by abutment at the die's edge, with no wire,
+  and the extraction writes no net for them. This is listed in
+  `signoff/pending` as a limit of the sign-off command (`tool:`), and
+  `make check-abutted-nets` stands in for it: it finds 2,048 of 2,048 such
+  nets abutted with no wire and no other net without parasitics.
+- Limits of the design, given in the specification: the four-entry
+  deskew ring covers a lane spread of 7 lane cycles only when the earliest
+  lane's delay is odd, otherwise 6; a corrupted marker with no intact copy
+  (one-lane set) reads as data; a reset between the two halves of a lane
+  word can deliver one mixed word; a lane delay that jumps by an odd number
+  of lane cycles under an aligned receiver delivers the next marker as data
+  (design review S7), so a PHY relock must be bracketed by a retrain.
+- Mutants that the bars allow to survive, with no test yet (the reasons come
+  from reading each one, not from a proof): in the
+  partition the divider's hold input (seen only in reset and at the entry
+  to shift), one lane's drain shift (redundant, since the majority lanes
+  share it), a join lookup that needs a drain and a join within four core
+  cycles (reachable only through `cfg_rst_n` just after a drain), and the
+  drain's idle tail on a return to training; at the top the reset value of
+  the deskew offsets and the search guard in the first four cycles after
+  reset.
+- SRAM timing rests on the kit's typical-only SRAM model.
+- The Murphi models run with `make model`, outside CI.
 
 ## Layout of the repository
 
@@ -80,9 +125,12 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: sign-off's lock, design and bench checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, and the floorplan and scan targets |
+| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, and the floorplan and scan targets |
 | `make sim` | all bench runs in the simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, grid, scan and placement of both levels |
-| `make checks` | the project's own checks (divider phase, unknowns after reset) |
+| `make layout` | both levels to GDS with the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
+| `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
+| `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets) and their bad cases |
