@@ -13,4 +13,4 @@ route-4a,2026-12-25,01c9ea9,lra_channel,gds,lane +0.168 core +0.204,0,+0.009,0,0
 route-4a,2026-12-25,01c9ea9,coronado_lra,gds,lane +0.110 core +0.110 cfg +0.350,0,+0.011,0,0,6232,core_clk skew across the block 132 ps at SS (own check); senders 42-98 ps behind at SS
 route-4b,2026-12-25,a3ed2d4,coronado_lra,gds,lane +0.106 core +0.111 cfg +0.388,0,+0.010,0,0,5597,senders without lag: core_clk skew 69 ps; all own clock and flat timing checks pass
 S2,2026-12-25,82f941a,lra_channel,sign-off,lane +0.170,0,+0.009,0,0,9645,make signoff on a clean checkout: SIGNOFF PASS (27 checks)
-T1,2026-12-25,2339afd,coronado_lra,sign-off,setup +0.066 at SS,0,+0.005,0,0,,whole run with --record on the same build; parasitics open on 2048 abutted PHY nets (tool); not ended when recorded
+T1,2026-12-25,2339afd,coronado_lra,sign-off,setup +0.066 at SS,0,+0.005,0,0,,whole run with --record on the same build; 25 checks pass; parasitics open on 2048 abutted PHY nets (tool); IR 1.09% VDD 1.35% VSS; routing levels record not ended when recorded

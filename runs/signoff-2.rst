@@ -61,9 +61,10 @@ structure (with the AXI response bit 0 and address bits 1:0 listed), design,
 equivalence and the RTL comparison, bench, coverage (99.7% of lines, 99.4%
 of branches), gatesim, crossings, mutants, placement, grid, macros, lvs with
 the partition's GDS merged, drc, power, electrical, slack in all 48 items
-and corners. The slack reports give setup +65.5 ps at SS and hold +10.0 ps
-at FF in ``func`` and +4.8 ps in ``shift``. The VDD run of the ir check
-read 1.09% (7.65 mV) at 232 mW against the top's 2%.
+and corners, then exceptions, clocks, constrained, sdc and ir. The slack
+reports give setup +65.5 ps at SS and hold +10.0 ps
+at FF in ``func`` and +4.8 ps in ``shift``. The ir check read 1.09%
+(7.65 mV) on VDD and 1.35% (9.48 mV) on VSS at 232 mW, against the top's 2%.
 
 ``parasitics`` fails on the 2,048 PHY nets in all three corners and on
 nothing else. Each such net is a top port that lies on its partition's pin
@@ -75,6 +76,5 @@ layout and this run's SPEF it finds 2,048 nets without parasitics, all of
 them abutted with no wire. Its bad case (a port moved off its pin and a
 routed net missing from the SPEF) fails as it must.
 
-Not yet seen when this was written: ir on VSS, clocks, exceptions,
-constrained, sdc, routing, levels and record. The run was started with
+Not yet seen when this was written: routing, levels and record. The run was started with
 ``--record``, so ``runs/signoff.csv`` gets the top's rows only if it ends.

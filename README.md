@@ -12,11 +12,10 @@ quarter of it.
 **Status.** The partition `lra_channel` is signed off: its whole sign-off
 run S2 ended in SIGNOFF PASS. The top `coronado_lra` is not: its whole run T1
 had not ended when this was written. Every check of T1 that had ended passed
-(20 of them, slack in all 48 items, drc, lvs, electrical, mutants and
-power among them), except parasitics, which fails on the 2,048 abutted PHY
-nets and is listed as a limit of the sign-off command (see *Open*). Still
-running or queued were ir (VSS), clocks, exceptions, constrained, sdc,
-routing, levels and record. S2 comes from `make signoff` on a clean checkout
+(25 of them, slack in all 48 items, drc, lvs, electrical, clocks, ir,
+mutants and power among them), except parasitics, which fails on the 2,048
+abutted PHY nets and is listed as a limit of the sign-off command (see
+*Open*). Still running were routing, levels and record. S2 comes from `make signoff` on a clean checkout
 of commit 82f941a, and T1 ran with `--record` on the layouts of that same
 build at commit 2339afd, which adds only the open-item row and an own check.
 `runs/signoff-2.rst` records both. The
@@ -56,7 +55,7 @@ SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
 | Skew per domain across the block | at most 100 ps | | lane 90, core 69, cfg 5 ps at SS, flat | met |
 | Skew at lane/core and core/cfg crossings | at most 100 ps | | 85 ps at SS, flat | met |
 | Vt mix | SLVT at most 35% | 0.1% | 1.4% (flow report) | met |
-| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.22% VSS (S2) | 1.09% VDD (7.65 mV, T1's VDD run); VSS not finished | partition met; top VDD within its 2% |
+| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.22% VSS (S2) | 1.09% VDD, 1.35% VSS (7.65 and 9.48 mV, T1) | met |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
@@ -68,7 +67,7 @@ SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
 | Power, workload at TT | | 24.1 mW | 232 mW over VDD, partitions and SRAMs included (T1's IR run) | |
 | Sign-off verdict | SIGNOFF PASS | PASS (S2) | not ended (T1); parasitics open as a tool limit | partition met; top open |
 
-The static IR drop on VDD, partition and top added, is 0.23% + 1.09% = 1.32% of the 3% budget. VSS has 0.22% in the partition, and the top's VSS figure is still to come.
+The static IR drop, partition and top added, is 0.23% + 1.09% = 1.32% on VDD and 0.22% + 1.35% = 1.57% on VSS, within the 3% budget.
 
 ## Open
 
