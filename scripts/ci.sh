@@ -26,9 +26,25 @@ step() {
   grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1 | sed 's/^/   /' || true
 }
 
-# sign-off: lock, design, bench, coverage and mutants at both levels
-step signoff_channel signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/lra_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lra_channel
-step signoff_top signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/coronado_lra.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_coronado_lra
+# sign-off: lock, design, bench, coverage and mutants at both levels, the
+# two levels side by side with half the cores each
+jobs=${SIGNOFF_JOBS:-7}
+step signoff_channel signoff run -j "$jobs" signoff/lra_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lra_channel >build/ci/signoff_channel.out &
+step signoff_top signoff run -j "$jobs" signoff/coronado_lra.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_coronado_lra >build/ci/signoff_top.out &
+wait
+for name in signoff_channel signoff_top; do
+  cat "build/ci/${name}.out"
+  if grep -q "^   FAIL (${name}" "build/ci/${name}.out"; then
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  elif grep -q "^   pass (${name}" "build/ci/${name}.out"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "   FAIL (${name}): no verdict"
+  fi
+done
 
 # partition through global placement, its equivalence, early sign-off
 step place_channel make place-ci
