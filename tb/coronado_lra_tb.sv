@@ -587,6 +587,11 @@ module coronado_lra_tb;
   int line_after_far [CHANNELS];
   logic line_far_zero [CHANNELS];
   longint line_transition [CHANNELS];
+  logic line_waiting [CHANNELS];
+  longint line_change_at [CHANNELS];
+  longint line_drain_at [CHANNELS];
+  longint line_join_gap [CHANNELS];
+  longint line_retrain_gap [CHANNELS];
   logic [PHY_WIDTH-1:0] low_word [LANES];
 
   // change cost: TX gap at the pins, then the RX stall seen in the normalized latency
@@ -657,6 +662,11 @@ module coronado_lra_tb;
     line_after_far[c] = 0;
     line_far_zero[c] = 1'b1;
     line_transition[c] = -1;
+    line_waiting[c] = 1'b0;
+    line_change_at[c] = -1000;
+    line_drain_at[c] = -1000;
+    line_join_gap[c] = -1;
+    line_retrain_gap[c] = -1;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
     rx_owed[c] = 0;
@@ -1162,6 +1172,7 @@ module coronado_lra_tb;
         end
         if (line_state[c] == 2) begin
           line_retrains[c]++;
+          line_retrain_gap[c] = cycle - line_drain_at[c];
           // the far receiver drops the partial flit, which is sent again whole
           expected_dropped_words[receiver_of(c)] += line_words[c];
           if (!loss_ok[c] && !retrain_ok[c]) begin
@@ -1187,6 +1198,7 @@ module coronado_lra_tb;
         line_tail[c] = 0;
         line_last_training[c] = cycle;
         line_data_since_training[c] = 1'b0;
+        line_waiting[c] = sent_count[c] != line_count[c];
         line_far_flag[c] = flags[0];
         line_request[c] = marker[47:40];
         line_training_markers[c]++;
@@ -1233,6 +1245,13 @@ module coronado_lra_tb;
           check_confirmed(c, cycle);
         end
         line_tail[c] = (mask != line_mask[c] && (mask & ~line_mask[c]) == 0) ? DRAIN_IDLE_CYCLES : 0;
+        if (line_tail[c] > 0) begin
+          line_drain_at[c] = cycle;
+        end
+        if ((mask & ~line_mask[c]) != 0) begin
+          line_join_gap[c] = cycle - line_change_at[c];
+        end
+        line_change_at[c] = cycle;
         for (int l = 0; l < LAMBDAS; l++) begin
           if (line_mask[c][l] && !mask[l]) begin
             lane_left[c][l] = lane_cycle;
@@ -1253,6 +1272,17 @@ module coronado_lra_tb;
 
     if (line_state[c] == 0) begin
       return;
+    end
+
+    // data in the slot of the next marker, when flits wait
+    if (line_state[c] == 1 && line_waiting[c] && cycle - line_last_training[c] <= TRAIN_INTERVAL + DRAIN_IDLE_CYCLES) begin
+      for (int l = 0; l < LAMBDAS; l++) begin
+        if (line_mask[c][l] && kind[l] != WORD_IDLE && cycle - line_last_training[c] != TRAIN_INTERVAL) begin
+          fail($sformatf("channel %0d TX: first word after training %0d cycles after the last marker, expected %0d",
+                         c, cycle - line_last_training[c], TRAIN_INTERVAL));
+          break;
+        end
+      end
     end
 
     quiet = 0;
@@ -2932,6 +2962,41 @@ module coronado_lra_tb;
   // linkup
   // S3: one end dark after reset, link-up in either order, retrain recovers both directions
 
+  // Channel c answers a drain of its far end, and CONTROL retrains it zero to
+  // seven cfg cycles later. Some of these retrains fall into the idle tail of
+  // the answer.
+  task automatic retrains_in_tail(input int c);
+    int far;
+    int hits;
+    far = receiver_of(c);
+    hits = 0;
+    for (int gap = 0; gap < 8; gap++) begin
+      retrain_ok[c] = 1'b1;
+      retrain_ok[far] = 1'b1;
+      line_retrain_gap[c] = -1;
+      set_lane_enable(far, 8'hEF);
+      repeat (gap) wait_cfg_post();
+      reg_write(channel_reg(c, CONTROL), 32'h1);
+      wait_link(c, 8'hEF, 8'hEF);
+      wait_link(far, 8'hEF, 8'hEF);
+      wait_core(40);
+      retrain_ok[c] = 1'b0;
+      retrain_ok[far] = 1'b0;
+      note($sformatf("linkup: channel %0d returned to training %0d cycles after its drain", c,
+                     line_retrain_gap[c]));
+      if (line_retrain_gap[c] >= 1 && line_retrain_gap[c] <= DRAIN_IDLE_CYCLES - 1) begin
+        hits++;
+      end
+      set_lane_enable(far, 8'hFF);
+      wait_line_mask(c, 8'hFF);
+      wait_link(c, 8'hFF, 8'hFF);
+      wait_link(far, 8'hFF, 8'hFF);
+    end
+    if (hits == 0) begin
+      fail($sformatf("channel %0d: no retrain fell into the idle tail of a drain", c));
+    end
+  endtask
+
   task automatic run_linkup();
     int received_before [CHANNELS];
     int moved;
@@ -3008,6 +3073,8 @@ module coronado_lra_tb;
       end
     end
     note($sformatf("linkup: retrain lost %0d and %0d flits", lost_seen[0], lost_seen[1]));
+
+    retrains_in_tail(0);
     final_checks();
   endtask
 
