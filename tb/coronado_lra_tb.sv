@@ -2401,6 +2401,44 @@ module coronado_lra_tb;
     wait_core(60);
   endtask
 
+  // cfg_rst_n right after a drain readmits its lanes at the end of the idle
+  // tail. The joining lanes are two cycles late, and their rings still hold
+  // the drain marker when the join marker is looked up.
+  task automatic quick_rejoins(input int c);
+    int lags [LAMBDAS];
+    longint norm;
+    logic [7:0] lanes;
+    int close;
+    close = 0;
+    for (int base = 0; base <= 2; base += 2) begin
+      for (int group = 0; group < LAMBDAS / 2; group++) begin
+        lanes = 8'h11 << group;
+        for (int l = 0; l < LAMBDAS; l++) lags[l] = lanes[l] ? base + 4 : base;
+        realign(c, 8'hFF, lags, norm);
+        repeat (2) begin
+          line_join_gap[c] = -1;
+          set_lane_enable(c, ~lanes);
+          ready_hold_check = 1'b1;
+          pulse_resets(0, 1, 64);
+          ready_hold_check = 1'b0;
+          wait_line_mask(c, 8'hFF);
+          wait_link(c, 8'hFF, 8'hFF);
+          note($sformatf("resets: channel %0d lanes %h rejoined %0d cycles after their drain", c, lanes,
+                         line_join_gap[c]));
+          if (line_join_gap[c] >= DRAIN_IDLE_CYCLES + 1 && line_join_gap[c] <= DRAIN_IDLE_CYCLES + 2) begin
+            close++;
+          end
+          wait_core($urandom_range(20, 27));
+        end
+      end
+    end
+    expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "joins right after a drain");
+    if (close < LAMBDAS) begin
+      fail($sformatf("channel %0d: %0d joins within two cycles of the idle tail, expected at least %0d", c, close,
+                     LAMBDAS));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     watchdog_cycles = 300000;
@@ -2479,6 +2517,14 @@ module coronado_lra_tb;
     ready_hold_check = 1'b0;
     wait_line_mask(3, 8'hFF);
     expect_reg(channel_reg(3, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE after cfg_rst_n");
+
+    // drains readmitted by cfg_rst_n, from a new link-up with even delays
+    quiesce();
+    delay = '0;
+    bring_up(0, 0);
+    set_traffic(1);
+    wait_core(100);
+    quick_rejoins(0);
 
     final_checks();
   endtask
