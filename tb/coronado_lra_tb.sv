@@ -2049,6 +2049,38 @@ module coronado_lra_tb;
       wait_link(c, 8'hFF, 8'hFF);
     end
     note($sformatf("skew: channel %0d aligned with each lane left out", c));
+
+    // Draining the latest lanes (the even ones) re-bases the rest by their
+    // smallest offset, two cycles, and the latency drops by as much.
+    for (int l = 0; l < LAMBDAS; l++) lags[l] = (l % 2 == 0) ? base + 6 : base + 2;
+    lags[3] = base;
+    realign(c, 8'hFF, lags, first_norm);
+    set_lane_enable(c, 8'hAA);
+    wait_line_mask(c, 8'hAA);
+    wait_core(40);
+    norm = 0;
+    repeat (50) begin
+      wait_core_pre();
+      if (rx_norm_channel[c] > norm) norm = rx_norm_channel[c];
+    end
+    if (norm != first_norm - 2) begin
+      fail($sformatf("channel %0d: RX latency %0d after draining the lanes two cycles later than the rest, %0d before",
+                     c, norm, first_norm));
+    end
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_core(40);
+    norm = 0;
+    repeat (50) begin
+      wait_core_pre();
+      if (rx_norm_channel[c] > norm) norm = rx_norm_channel[c];
+    end
+    if (norm != first_norm) begin
+      fail($sformatf("channel %0d: RX latency %0d after the late lanes rejoined, %0d before the drain", c, norm,
+                     first_norm));
+    end
+    expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "drain of the latest lanes");
   endtask
 
   task automatic run_skew();
