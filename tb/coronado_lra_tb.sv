@@ -129,6 +129,8 @@ module coronado_lra_tb;
   logic [LANES-1:0] zero = '0;
   logic [LANES-1:0] cut_arm = '0;
   wire [LANES-1:0] cut_done;
+  logic [CHANNELS-1:0] replay = '0;
+  int replay_shift = 0;
   wire [LANES-1:0] retuning;
 
   logic bench_hold = 1'b0;
@@ -155,6 +157,8 @@ module coronado_lra_tb;
     .zero(zero),
     .cut_arm(cut_arm),
     .cut_done(cut_done),
+    .replay(replay),
+    .replay_shift(replay_shift),
     .phy_tx_data(phy_tx_data),
     .phy_rx_data(phy_rx_data)
   );
@@ -3075,6 +3079,82 @@ module coronado_lra_tb;
     end
   endtask
 
+  // Every receiver replays the last training interval of its far end, as if
+  // the far end kept training through our resets, and we release the reset
+  // at each of the 16 core phases of that interval. A receiver aligns on the
+  // first marker it sees, so the count of unaligned markers from its own
+  // transmitter is a step function of the phase and changes at most twice
+  // around the interval.
+  task automatic replay_sweep();
+    int unaligned [CHANNELS][16];
+    bit [15:0] seen;
+    int markers_before [CHANNELS];
+    int changes;
+    int index;
+    longint start;
+
+    // far ends in training, then frozen
+    set_traffic(0);
+    quiesce();
+    for (int c = 0; c < CHANNELS; c++) begin
+      retrain_ok[c] = 1'b1;
+      markers_before[c] = line_training_markers[c];
+      reg_write(channel_reg(c, CONTROL), 32'h1);
+    end
+    for (int r = 0; r < CHANNELS; r++) begin
+      while (line_training_markers[source_of(r)] < markers_before[source_of(r)] + 2 ||
+             core_cycle() - line_last_training[source_of(r)] < 10) begin
+        wait_core_pre();
+      end
+      replay[r] = 1'b1;
+    end
+
+    seen = '0;
+    for (int shift = 0; shift <= 2; shift += 2) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        while (lane_cycle % 32 != 4 * phase) begin
+          @(negedge lane_clk);
+        end
+        assert_resets(1, 1);
+        replay_shift = shift;
+        repeat (63) @(posedge lane_clk);
+        release_resets();
+        for (int c = 0; c < CHANNELS; c++) markers_before[c] = line_unaligned_markers[c];
+        start = lane_cycle;
+        while (d2d_ready !== '1 && lane_cycle - start < 100) begin
+          @(negedge lane_clk);
+        end
+        index = int'((lane_cycle + shift) % 32) / 2;
+        seen[index] = 1'b1;
+        wait_core(5 * TRAIN_INTERVAL);
+        for (int c = 0; c < CHANNELS; c++) begin
+          unaligned[c][index] = line_unaligned_markers[c] - markers_before[c];
+          if (line_training_markers[c] <= unaligned[c][index]) begin
+            fail($sformatf("channel %0d: no aligned training marker after a reset against a replayed far end", c));
+          end
+        end
+      end
+    end
+    if (seen != '1) begin
+      fail($sformatf("replayed far end: release phases %b, expected all 16", seen));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      changes = 0;
+      for (int i = 0; i < 16; i++) begin
+        if (unaligned[c][i] != unaligned[c][(i + 1) % 16]) changes++;
+      end
+      if (changes > 2) begin
+        string text;
+        text = "";
+        for (int i = 0; i < 16; i++) text = {text, $sformatf("%0d", unaligned[c][i])};
+        fail($sformatf("channel %0d: unaligned training markers after reset by release phase %s", c, text));
+      end
+    end
+    replay = '0;
+    replay_shift = 0;
+    for (int c = 0; c < CHANNELS; c++) retrain_ok[c] = 1'b0;
+  endtask
+
   task automatic run_linkup();
     int received_before [CHANNELS];
     int moved;
@@ -3153,6 +3233,11 @@ module coronado_lra_tb;
     note($sformatf("linkup: retrain lost %0d and %0d flits", lost_seen[0], lost_seen[1]));
 
     retrains_in_tail(0);
+
+    replay_sweep();
+    bring_up(1, 0);
+    set_traffic(1);
+    wait_core(200);
     final_checks();
   endtask
 

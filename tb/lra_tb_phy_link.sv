@@ -1,4 +1,4 @@
-// Far end of the PHY: per-lane delay, loopback or cross-link, retune, dead lanes and marker corruption
+// Far end of the PHY: per-lane delay, loopback or cross-link, retune, dead lanes, marker corruption and replay
 module lra_tb_phy_link
   import lra_pkg::*;
 #(
@@ -13,16 +13,20 @@ module lra_tb_phy_link
   input  logic [LANES-1:0] noise,
   input  logic [LANES-1:0] zero,
   input  logic [LANES-1:0] cut_arm,
+  input  logic [CHANNELS-1:0] replay,
+  input  int replay_shift,
   output logic [LANES-1:0] cut_done,
   input  logic [LANES*PHY_WIDTH-1:0] phy_tx_data,
   output logic [LANES*PHY_WIDTH-1:0] phy_rx_data
 );
 
   localparam int HISTORY = 16;
+  localparam int LOOP = 32;
   localparam logic [31:0] DARK_WORD = 32'h0F1E_2D3C;
 
   logic [PHY_WIDTH-1:0] history [LANES][HISTORY];
   logic [PHY_WIDTH-1:0] low_word [LANES];
+  logic [PHY_WIDTH-1:0] loop [LANES][LOOP];
   int unsigned step;
 
   initial begin
@@ -33,6 +37,9 @@ module lra_tb_phy_link
       low_word[i] = '0;
       for (int j = 0; j < HISTORY; j++) begin
         history[i][j] = '0;
+      end
+      for (int j = 0; j < LOOP; j++) begin
+        loop[i][j] = '0;
       end
     end
   end
@@ -78,6 +85,13 @@ module lra_tb_phy_link
           word = $urandom;
         end else if (zero[rx_index]) begin
           word = '0;
+        end
+        // A replaying receiver gets the last training interval it saw again
+        // and again, as from a far end that keeps training through our reset.
+        if (replay[receiver]) begin
+          word = loop[rx_index][(step + replay_shift) % LOOP];
+        end else begin
+          loop[rx_index][step % LOOP] = word;
         end
         phy_rx_data[PHY_WIDTH*rx_index +: PHY_WIDTH] = word;
       end
