@@ -201,7 +201,11 @@ sent, it sees at least one of them, learns that this end is aligned, and
 finishes its own training. A transmitter returns to training when its
 receiver loses alignment, when the receiver takes a training marker whose
 ``aligned`` flag is clear (the far end lost alignment or was reset), or on
-``retrain``. The link then comes up whatever the order in which the two ends
+``retrain``. A ``retrain`` that arrives while the transmitter is still
+training restarts its interval, so the next training marker goes out in the
+following cycle and the count of confirmed markers starts again from zero.
+Only such a retrain puts two training markers closer than
+``TRAIN_INTERVAL``. The link then comes up whatever the order in which the two ends
 leave reset, and recovers after an error. Flits are lost only between a
 receiver's failure and the moment the far transmitter learns of it from a
 training marker with ``aligned`` clear. Entering training rewinds the
