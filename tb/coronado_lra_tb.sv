@@ -333,6 +333,11 @@ module coronado_lra_tb;
         if (axi_awready === 1'b1 && axi_wvalid && axi_awvalid) begin
           accepted = 1;
           accept_cycle = lane_cycle >>> 2;
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (address[11:2] == channel_reg(c, CONTROL) >> 2 && data[0] && strobe[0]) begin
+              control_accept[c] = core_cycle();
+            end
+          end
         end
       end else if (axi_bvalid === 1'b1) begin
         if (!b_seen) begin
@@ -596,7 +601,15 @@ module coronado_lra_tb;
   longint line_drain_at [CHANNELS];
   longint line_join_gap [CHANNELS];
   longint line_retrain_gap [CHANNELS];
+  longint line_run_at [CHANNELS];
   logic [PHY_WIDTH-1:0] low_word [LANES];
+
+  // CONTROL retrain timing, checked where retrain_timing is set
+  logic retrain_timing [CHANNELS];
+  longint control_accept [CHANNELS];
+  longint retrain_delay = -1;
+  longint restart_marker [CHANNELS];
+  int restart_offset [CHANNELS];
 
   // change cost: TX gap at the pins, then the RX stall seen in the normalized latency
   longint change_cycle [CHANNELS];
@@ -634,6 +647,9 @@ module coronado_lra_tb;
       line_unaligned_markers[c] = 0;
       rx_latency_channel2[c] = 0;
       rx_norm_channel[c] = 0;
+      retrain_timing[c] = 1'b0;
+      control_accept[c] = -1;
+      restart_marker[c] = -1;
       flush_channel(c);
     end
   end
@@ -671,6 +687,7 @@ module coronado_lra_tb;
     line_drain_at[c] = -1000;
     line_join_gap[c] = -1;
     line_retrain_gap[c] = -1;
+    line_run_at[c] = -1;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
     rx_owed[c] = 0;
@@ -1114,6 +1131,7 @@ module coronado_lra_tb;
   // a transmitter leaves training only after TRAIN_CONFIRM markers sent with
   // its receiver aligned and far_aligned set
   function automatic void check_confirmed(int c, longint cycle);
+    line_run_at[c] = cycle;
     if (line_aligned_run[c] < TRAIN_CONFIRM || line_after_far[c] < TRAIN_CONFIRM) begin
       fail($sformatf("channel %0d TX: data after %0d aligned training markers in a row, %0d since the far end aligned",
                      c, line_aligned_run[c], line_after_far[c]));
@@ -1155,6 +1173,7 @@ module coronado_lra_tb;
     end
 
     if (marker_lanes != 0) begin
+      bit restart;
       marker = word[first];
       flags = marker[39:32];
       number = marker[31:24];
@@ -1174,6 +1193,28 @@ module coronado_lra_tb;
         if (mask == 0 || (mask & ~marker_lanes) != 0) begin
           fail($sformatf("channel %0d TX: training marker for mask %h on lanes %h", c, mask, marker_lanes));
         end
+
+        // the marker that a CONTROL retrain sends, unless a regular one comes first
+        restart = 0;
+        if (retrain_timing[c] && control_accept[c] >= 0 &&
+            !(line_state[c] == 1 && retrain_delay >= 0 && cycle - control_accept[c] < retrain_delay &&
+              cycle - line_last_training[c] == TRAIN_INTERVAL)) begin
+          if (retrain_delay < 0 && line_state[c] == 2) begin
+            retrain_delay = cycle - control_accept[c];
+            note($sformatf("channel %0d: training marker %0d core cycles after the CONTROL write was accepted", c,
+                           retrain_delay));
+          end else if (cycle - control_accept[c] != retrain_delay) begin
+            fail($sformatf("channel %0d TX: training marker %0d core cycles after the CONTROL write, expected %0d", c,
+                           cycle - control_accept[c], retrain_delay));
+          end
+          if (line_state[c] == 1) begin
+            restart = 1;
+            restart_marker[c] = cycle;
+            restart_offset[c] = int'(cycle - 1 - line_last_training[c]);
+          end
+          control_accept[c] = -1;
+        end
+
         if (line_state[c] == 2) begin
           line_retrains[c]++;
           line_retrain_gap[c] = cycle - line_drain_at[c];
@@ -1182,7 +1223,7 @@ module coronado_lra_tb;
           if (!loss_ok[c] && !retrain_ok[c]) begin
             fail($sformatf("channel %0d TX: transmitter returned to training", c));
           end
-        end else if (line_state[c] == 1 && !line_data_since_training[c] &&
+        end else if (line_state[c] == 1 && !line_data_since_training[c] && !restart &&
                      cycle - line_last_training[c] != TRAIN_INTERVAL) begin
           fail($sformatf("channel %0d TX: training markers %0d cycles apart, expected %0d", c,
                          cycle - line_last_training[c], TRAIN_INTERVAL));
@@ -1211,7 +1252,7 @@ module coronado_lra_tb;
         end
         // markers in a row with this end aligned, and markers sent after the
         // far end announced its own alignment
-        if (line_state[c] == 1 && mask != line_mask[c]) begin
+        if ((line_state[c] == 1 && mask != line_mask[c]) || restart) begin
           line_aligned_run[c] = 0;
         end
         line_aligned_run[c] = flags[0] ? line_aligned_run[c] + 1 : 0;
@@ -1272,6 +1313,12 @@ module coronado_lra_tb;
         change_pending[c] = measure_changes;
       end
       return;
+    end
+
+    if (retrain_timing[c] && control_accept[c] >= 0 && retrain_delay >= 0 &&
+        cycle - control_accept[c] >= retrain_delay) begin
+      fail($sformatf("channel %0d TX: no training marker %0d core cycles after the CONTROL write", c, retrain_delay));
+      control_accept[c] = -1;
     end
 
     if (line_state[c] == 0) begin
@@ -3079,6 +3126,117 @@ module coronado_lra_tb;
     end
   endtask
 
+  // CONTROL write accepted in the given cfg cycle, or at the next chance when
+  // it is negative. The first write measures how far ahead to start.
+  longint write_lead = -1;
+
+  task automatic control_at(input int c, input longint slot);
+    longint start;
+    do begin
+      wait_cfg_post();
+    end while (slot >= 0 && (lane_cycle >>> 2) + write_lead < slot);
+    start = lane_cycle >>> 2;
+    if (slot >= 0 && start + write_lead != slot) begin
+      fail($sformatf("channel %0d: CONTROL write for cfg cycle %0d started too late", c, slot));
+    end
+    reg_write(channel_reg(c, CONTROL), 32'h1);
+    if (write_lead < 0) begin
+      write_lead = last_write_accept - start;
+    end else if (last_write_accept != start + write_lead) begin
+      fail($sformatf("channel %0d: CONTROL write accepted %0d cfg cycles after its start, expected %0d", c,
+                     last_write_accept - start, write_lead));
+    end
+  endtask
+
+  // Retrain channel c so that the retrain takes effect the given number of
+  // core cycles after one of its training markers. Writes land on cfg cycles
+  // only, so the offset must have the parity of the marker grid.
+  task automatic retrain_at_offset(input int c, input int offset);
+    longint effect;
+    longint slot;
+    longint start;
+    effect = line_last_training[c] + offset;
+    while ((effect - retrain_delay) % 2 != 0 || (effect - retrain_delay) / 2 - write_lead <= (lane_cycle >>> 2) + 1)
+    begin
+      if ((effect - retrain_delay) % 2 != 0 && effect - line_last_training[c] < TRAIN_INTERVAL) begin
+        fail($sformatf("channel %0d: marker grid of the wrong parity for a retrain %0d cycles after a marker", c,
+                       offset));
+        return;
+      end
+      effect += TRAIN_INTERVAL;
+    end
+    slot = (effect - retrain_delay) / 2;
+    control_at(c, slot);
+    start = core_cycle();
+    while (control_accept[c] >= 0 && core_cycle() - start < 2 * TRAIN_INTERVAL) begin
+      wait_core_pre();
+    end
+    note($sformatf("linkup: channel %0d retrained %0d cycles after a marker, next marker at cycle %0d", c,
+                   restart_offset[c], restart_marker[c]));
+    if (restart_offset[c] != offset || restart_marker[c] != effect + 1) begin
+      fail($sformatf("channel %0d: retrain %0d cycles after a marker gave the next one at cycle %0d, expected %0d", c,
+                     offset, restart_marker[c], effect + 1));
+    end
+  endtask
+
+  // data in the slot after TRAIN_CONFIRM confirmed markers from the last
+  // restart, both directions up and nothing lost, repeated or in error
+  task automatic check_restarted_link(input int c);
+    int far;
+    int received_before [2];
+    far = receiver_of(c);
+    received_before = '{received_count[c], received_count[far]};
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_link(far, 8'hFF, 8'hFF);
+    if (line_run_at[c] - restart_marker[c] != TRAIN_CONFIRM * TRAIN_INTERVAL) begin
+      fail($sformatf("channel %0d: data %0d cycles after the restarted training marker, expected %0d", c,
+                     line_run_at[c] - restart_marker[c], TRAIN_CONFIRM * TRAIN_INTERVAL));
+    end
+    wait_core(100);
+    if (received_count[c] < received_before[0] + 50 || received_count[far] < received_before[1] + 50) begin
+      fail($sformatf("channels %0d and %0d: %0d and %0d flits through after retrains in training", c, far,
+                     received_count[c] - received_before[0], received_count[far] - received_before[1]));
+    end
+    expect_reg(channel_reg(c, ERROR), 32'h0, 32'h3, "ERROR after retrains in training");
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "far ERROR after retrains in training");
+  endtask
+
+  // Channel c is retrained again while it trains, first after a retrain from
+  // running (odd offsets), then from a reset, whose marker grid has the other
+  // parity against the cfg edges.
+  task automatic retrains_in_training(input int c);
+    int even_offsets [2] = '{0, 1};
+    int odd_offsets [4] = '{1, 15, 7, 3};
+    retrain_ok[c] = 1'b1;
+    retrain_timing[c] = 1'b1;
+
+    // delay from running, then the odd points of the interval
+    control_at(c, -1);
+    for (int i = 0; i < 2 * TRAIN_INTERVAL && control_accept[c] >= 0; i++) wait_core_pre();
+    if (retrain_delay < 0 || line_state[c] != 1) begin
+      fail($sformatf("channel %0d: no training marker after a CONTROL retrain", c));
+      return;
+    end
+    note($sformatf("linkup: CONTROL write %0d cfg cycles ahead, marker %0d core cycles after acceptance", write_lead,
+                   retrain_delay));
+    for (int i = 0; i < 4; i++) begin
+      retrain_at_offset(c, odd_offsets[i]);
+    end
+    check_restarted_link(c);
+
+    // from a reset, inside the confirmation
+    pulse_resets(1, 1, 128);
+    wait_ready();
+    set_traffic(1);
+    while (line_training_markers[c] < 3) wait_core_pre();
+    for (int i = 0; i < 2; i++) begin
+      retrain_at_offset(c, even_offsets[i]);
+    end
+    check_restarted_link(c);
+    retrain_timing[c] = 1'b0;
+    retrain_ok[c] = 1'b0;
+  endtask
+
   // Every receiver replays the last training interval of its far end, as if
   // the far end kept training through our resets, and we release the reset
   // at each of the 16 core phases of that interval. A receiver aligns on the
@@ -3233,6 +3391,7 @@ module coronado_lra_tb;
     note($sformatf("linkup: retrain lost %0d and %0d flits", lost_seen[0], lost_seen[1]));
 
     retrains_in_tail(0);
+    retrains_in_training(0);
 
     replay_sweep();
     bring_up(1, 0);
