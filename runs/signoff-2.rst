@@ -76,5 +76,5 @@ layout and this run's SPEF it finds 2,048 nets without parasitics, all of
 them abutted with no wire. Its bad case (a port moved off its pin and a
 routed net missing from the SPEF) fails as it must.
 
-Not yet seen when this was written: routing, levels and record. The run was started with
-``--record``, so ``runs/signoff.csv`` gets the top's rows only if it ends.
+Not seen in T1: routing, levels and record, since the run was stopped
+before they ended. T2 (``signoff-3.rst``) is the same run to its end.

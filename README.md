@@ -10,16 +10,17 @@ register file. lane_clk runs at 1.125 GHz, core_clk at half and cfg_clk at a
 quarter of it.
 
 **Status.** The partition `lra_channel` is signed off: its whole sign-off
-run S2 ended in SIGNOFF PASS. The top `coronado_lra` is not: its whole run T1
-had not ended when this was written. Every check of T1 that had ended passed
-(25 of them, slack in all 48 items, drc, lvs, electrical, clocks, ir,
-mutants and power among them), except parasitics, which fails on the 2,048
-abutted PHY nets and is listed as a limit of the sign-off command (see
-*Open*). Still running were routing, levels and record. S2 comes from `make signoff` on a clean checkout
-of commit 82f941a, and T1 ran with `--record` on the layouts of that same
-build at commit 2339afd, which adds only the open-item row and an own check.
-`runs/signoff-2.rst` records both. The
-open items are in `signoff/pending` and under *Open* below.
+run S2 ended in SIGNOFF PASS. The top `coronado_lra` is not: its whole run
+T2 ended in SIGNOFF OPEN, with 28 checks passed and one open. That one is
+parasitics, which fails on the 2,048 PHY nets that abut the partitions with
+no wire. It is listed in `signoff/pending` as a limit of the sign-off
+command, and an own check stands in for it (see *Open*). S2 comes from
+`make signoff` on a clean checkout of commit 82f941a. T2 ran with `--record`
+on the layouts of that same build at commit 0a57341, whose changes since
+82f941a touch no input of the layout. `runs/signoff-2.rst` and
+`runs/signoff-3.rst` record them. The testbench has since been extended
+(commits after 0a57341), and the sign-off checks that read it (bench,
+coverage, mutants and gatesim) were run again on it at both levels.
 
 **RTL freeze.** The RTL is frozen at commit a353a1c, the last change to
 `rtl/`. The outlines are fixed with it:
@@ -33,7 +34,7 @@ open items are in `signoff/pending` and under *Open* below.
 
 ## Targets and results
 
-Sign-off figures are from runs S2 and T1 (`runs/signoff-2.rst`). The own
+Sign-off figures are from runs S2 and T2 (`runs/signoff-2.rst`, `runs/signoff-3.rst`). The own
 checks (`make checks` and `make checks-targets`: clock trees, flat timing,
 scan shift, floorplan and Vt targets, abutted PHY nets, divider phase,
 unknowns after reset) ran on the same layouts and all passed. The layouts
@@ -47,15 +48,15 @@ SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4 | met |
 | RX latency | at most 10 core cycles | 7 (10 at full skew) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +170 ps (S2) | +65.5 ps (T1); flat +66 ps lane_clk (own check) | met |
-| Hold slack at FF | at least 0 | +9.0 ps (S2) | +4.8 ps (shift), +10.0 ps (func) (T1); flat +2.4 ps (own check) | met |
+| Setup slack at SS | at least 0 | +170 ps (S2) | +65.5 ps (T2); flat +66 ps lane_clk (own check) | met |
+| Hold slack at FF | at least 0 | +9.0 ps (S2) | +4.8 ps (shift), +10.0 ps (func) (T2); flat +2.4 ps (own check) | met |
 | Insertion, lane_clk | at most 590 ps | 220 ps (S2) | 477 ps at SS, flat (own check) | met |
 | Insertion, core_clk / cfg_clk | at most 700 ps | 218 ps | 506 / 467 ps at SS, flat | met |
 | Skew within a partition | at most 80 ps | 10 ps | 10 ps in each copy, flat | met |
 | Skew per domain across the block | at most 100 ps | | lane 90, core 69, cfg 5 ps at SS, flat | met |
 | Skew at lane/core and core/cfg crossings | at most 100 ps | | 85 ps at SS, flat | met |
 | Vt mix | SLVT at most 35% | 0.1% | 1.4% (flow report) | met |
-| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.22% VSS (S2) | 1.09% VDD, 1.35% VSS (7.65 and 9.48 mV, T1) | met |
+| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.22% VSS (S2) | 1.09% VDD, 1.35% VSS (7.65 and 9.48 mV, T2) | met |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
@@ -64,8 +65,8 @@ SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
 | Coverage, lines and branches | at least 90% | 99.5% and 99.5% | 99.7% and 99.4% | met (in CI too) |
 | Mutants caught | 85% and 70% | 90% and 95% | 100% and 90% (CI run at 2339afd) | met |
 | Planned size | 25,000 and 18,000 cells | 55,685 synthesized | 18,987 synthesized of its own | plan corrected (see the specification) |
-| Power, workload at TT | | 24.1 mW | 232 mW over VDD, partitions and SRAMs included (T1's IR run) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S2) | not ended (T1); parasitics open as a tool limit | partition met; top open |
+| Power, workload at TT | | 24.1 mW | 232 mW, partitions and SRAMs included (T2) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S2) | OPEN (T2): parasitics, a limit of the sign-off command | partition met; top open |
 
 The static IR drop, partition and top added, is 0.23% + 1.09% = 1.32% on VDD and 0.22% + 1.35% = 1.57% on VSS, within the 3% budget.
 
@@ -84,15 +85,20 @@ The static IR drop, partition and top added, is 0.23% + 1.09% = 1.32% on VDD and
   word can deliver one mixed word; a lane delay that jumps by an odd number
   of lane cycles under an aligned receiver delivers the next marker as data
   (design review S7), so a PHY relock must be bracketed by a retrain.
-- Mutants that the bars allow to survive, with no test yet (the reasons come
-  from reading each one, not from a proof): in the
-  partition the divider's hold input (seen only in reset and at the entry
-  to shift), one lane's drain shift (redundant, since the majority lanes
-  share it), a join lookup that needs a drain and a join within four core
-  cycles (reachable only through `cfg_rst_n` just after a drain), and the
-  drain's idle tail on a return to training; at the top the reset value of
-  the deskew offsets and the search guard in the first four cycles after
-  reset.
+- Three mutants survive. Each was judged equivalent at the ports by
+  reading the specification, and the first and last also by comparing the
+  bench's logs with and without them. None of this is a proof, and
+  sign-off's own proof did not finish on them. In the
+  partition, the divider ignoring its hold input shows only while the core
+  domain is in reset or the clock gates are in test; one lane's copy of the
+  drain shift is redundant, since a drain has at least two voting lanes
+  whose copies are combined. At the top, the reset value of the deskew
+  offsets is never used, since alignment sets every offset before any read.
+- Coverage leaves out the saturation of the 32-bit `DROPPED_WORDS` counter,
+  which no simulation of bench length reaches.
+- The bench's `realign` task expects a new search after every change of the
+  lane delays, so it must be given a new skew pattern each time (a common
+  shift of every lane needs none).
 - SRAM timing rests on the kit's typical-only SRAM model.
 - The Murphi models run with `make model`, outside CI.
 
