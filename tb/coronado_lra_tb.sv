@@ -233,6 +233,8 @@ module coronado_lra_tb;
   endfunction
 
   task automatic end_run();
+    note($sformatf("confirmed-marker count restarted on a mask change %0d, %0d, %0d and %0d times", mask_restarts[0],
+                   mask_restarts[1], mask_restarts[2], mask_restarts[3]));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -593,6 +595,7 @@ module coronado_lra_tb;
   int line_training_markers [CHANNELS];
   int line_unaligned_markers [CHANNELS];
   int line_aligned_run [CHANNELS];
+  int mask_restarts [CHANNELS] = '{default: 0};
   int line_after_far [CHANNELS];
   logic line_far_zero [CHANNELS];
   longint line_transition [CHANNELS];
@@ -1174,6 +1177,7 @@ module coronado_lra_tb;
 
     if (marker_lanes != 0) begin
       bit restart;
+      bit mask_changed;
       marker = word[first];
       flags = marker[39:32];
       number = marker[31:24];
@@ -1236,6 +1240,7 @@ module coronado_lra_tb;
             lane_left[c][l] = lane_cycle;
           end
         end
+        mask_changed = line_state[c] == 1 && mask != line_mask[c];
         line_state[c] = 1;
         line_mask[c] = mask;
         line_sequence[c] = 8'd1;
@@ -1252,7 +1257,10 @@ module coronado_lra_tb;
         end
         // markers in a row with this end aligned, and markers sent after the
         // far end announced its own alignment
-        if ((line_state[c] == 1 && mask != line_mask[c]) || restart) begin
+        if (mask_changed && line_aligned_run[c] > 0) begin
+          mask_restarts[c]++;
+        end
+        if (mask_changed || restart) begin
           line_aligned_run[c] = 0;
         end
         line_aligned_run[c] = flags[0] ? line_aligned_run[c] + 1 : 0;
@@ -3237,6 +3245,53 @@ module coronado_lra_tb;
     retrain_ok[c] = 1'b0;
   endtask
 
+  // Both ends of a link retrain, and LANE_ENABLE drops lane 3 of channel c
+  // while they confirm. Each receiver searches again on the first training
+  // marker with the new mask and, aligned again before its own transmitter's
+  // next marker, keeps announcing aligned, so only the restart of the
+  // confirmed-marker count at that marker holds back the data.
+  task automatic mask_change_in_training(input int c);
+    int far;
+    int retrains_before [2];
+    int restarts_before;
+    longint start;
+    far = receiver_of(c);
+    retrain_ok[c] = 1'b1;
+    retrain_ok[far] = 1'b1;
+    retrains_before = '{line_retrains[c], line_retrains[far]};
+    restarts_before = mask_restarts[c];
+
+    // both ends retrain, then the new request inside the confirmation
+    reg_write(channel_reg(c, CONTROL), 32'h1);
+    reg_write(channel_reg(far, CONTROL), 32'h1);
+    start = core_cycle();
+    while ((line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) &&
+           core_cycle() - start < 200) begin
+      wait_core_pre();
+    end
+    if (line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) begin
+      fail($sformatf("channels %0d and %0d: CONTROL retrain sent no training marker", c, far));
+    end
+    set_lane_enable(c, 8'hF7);
+    wait_link(c, 8'hF7, 8'hF7);
+    wait_link(far, 8'hF7, 8'hF7);
+    note($sformatf("linkup: channel %0d confirmed-marker count restarted %0d times on a mask change", c,
+                   mask_restarts[c] - restarts_before));
+    if (mask_restarts[c] == restarts_before) begin
+      fail($sformatf("channel %0d: no training marker changed the mask while the count ran", c));
+    end
+    wait_core(100);
+
+    // lane 3 back
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_link(far, 8'hFF, 8'hFF);
+    wait_core(40);
+    retrain_ok[c] = 1'b0;
+    retrain_ok[far] = 1'b0;
+  endtask
+
   // Every receiver replays the last training interval of its far end, as if
   // the far end kept training through our resets, and we release the reset
   // at each of the 16 core phases of that interval. A receiver aligns on the
@@ -3392,6 +3447,7 @@ module coronado_lra_tb;
 
     retrains_in_tail(0);
     retrains_in_training(0);
+    mask_change_in_training(0);
 
     replay_sweep();
     bring_up(1, 0);
