@@ -3246,10 +3246,11 @@ module coronado_lra_tb;
   endtask
 
   // Both ends of a link retrain, and LANE_ENABLE drops lane 3 of channel c
-  // while they confirm. Each receiver searches again on the first training
-  // marker with the new mask and, aligned again before its own transmitter's
-  // next marker, keeps announcing aligned, so only the restart of the
-  // confirmed-marker count at that marker holds back the data.
+  // while they confirm, so the monitor's confirmed-marker count restarts at
+  // the marker with the new mask. Note that the far receiver is still
+  // searching at the far end's next marker, which then goes out with aligned
+  // clear and holds back the data too, so this step alone would not catch a
+  // transmitter that kept its count across the change.
   task automatic mask_change_in_training(input int c);
     int far;
     int retrains_before [2];
