@@ -55,6 +55,21 @@ net for it. ``make check-abutted-nets`` on this run's SPEF finds those
 parasitics. The item stays open as a limit of the sign-off command.
 
 Not run here: the own checks, which ran on the same layouts after S2 and T1
-and all passed (``signoff-2.rst``), and gate-level simulation of the
-testbench as it was later extended. That newer testbench was run on these
-netlists with ``--only gatesim`` at both levels (24 of 24 items each).
+and all passed (``signoff-2.rst``), and the testbench as it was later
+extended (commits up to dcb56a6). That testbench was run on the final
+netlists of this build with ``signoff run --only gatesim`` at both levels,
+24 of 24 items passing at each, and its bench, coverage and mutants checks
+ran in the clean-checkout landing check at dcb56a6 (8 of 8 steps passed,
+24 minutes):
+
+======================  =====================  =====================
+Check at dcb56a6        lra_channel            coronado_lra
+======================  =====================  =====================
+Coverage                100% lines, 100%       100% lines, 99.7%
+                        branches               branches
+Mutants                 28 of 30, control      30 of 30, control
+                        20 of 20               19 of 20
+======================  =====================  =====================
+
+The survivors are mutants 8 and 13 in the partition and 91 at the top, all
+judged equivalent at the ports by reading, not by a proof (README, *Open*).
