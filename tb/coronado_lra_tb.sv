@@ -1222,6 +1222,8 @@ module coronado_lra_tb;
         if (line_state[c] == 2) begin
           line_retrains[c]++;
           line_retrain_gap[c] = cycle - line_drain_at[c];
+          // a return to training counts its confirmed markers afresh
+          line_aligned_run[c] = 0;
           // the far receiver drops the partial flit, which is sent again whole
           expected_dropped_words[receiver_of(c)] += line_words[c];
           if (!loss_ok[c] && !retrain_ok[c]) begin
