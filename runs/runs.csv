@@ -16,3 +16,4 @@ S2,2026-12-25,82f941a,lra_channel,sign-off,lane +0.170,0,+0.009,0,0,9645,make si
 T1,2026-12-25,2339afd,coronado_lra,sign-off,setup +0.066 at SS,0,+0.005,0,0,,whole run with --record on the same build; 25 checks pass; parasitics open on 2048 abutted PHY nets (tool); IR 1.09% VDD 1.35% VSS; routing levels record not ended when recorded
 T2,2026-12-25,0a57341,coronado_lra,sign-off,setup +0.065 at SS,0,+0.005,0,0,5120,whole run with --record to its end: SIGNOFF OPEN (28 pass); only parasitics open on 2048 abutted PHY nets (tool); routing 0 violations; levels pass
 CI-6,2026-12-25,dcb56a6,both,landing check,,,,,,,clean checkout 8 of 8 steps in 24 min; coverage 100/100 and 100/99.7; mutants 28/30 20/20 and 30/30 19/20; gatesim of this bench on the S2/T2 netlists 24/24 at each level
+CI-7,2026-12-25,002f357,both,landing check,,,,,,,clean checkout 8 of 8 steps in 20 min; coverage 100/100 and 100/99.7; mutants 28/30 20/20 and 30/30 19/20; gatesim of this bench on the S2/T2 netlists 24/24 at each level

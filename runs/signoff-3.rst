@@ -56,14 +56,14 @@ parasitics. The item stays open as a limit of the sign-off command.
 
 Not run here: the own checks, which ran on the same layouts after S2 and T1
 and all passed (``signoff-2.rst``), and the testbench as it was later
-extended (commits up to dcb56a6). That testbench was run on the final
+extended (commits up to 002f357). That testbench was run on the final
 netlists of this build with ``signoff run --only gatesim`` at both levels,
 24 of 24 items passing at each, and its bench, coverage and mutants checks
-ran in the clean-checkout landing check at dcb56a6 (8 of 8 steps passed,
-24 minutes):
+ran in the clean-checkout landing check at 002f357 (8 of 8 steps passed,
+20 minutes):
 
 ======================  =====================  =====================
-Check at dcb56a6        lra_channel            coronado_lra
+Check at 002f357        lra_channel            coronado_lra
 ======================  =====================  =====================
 Coverage                100% lines, 100%       100% lines, 99.7%
                         branches               branches

@@ -19,9 +19,9 @@ command, and an own check stands in for it (see *Open*). S2 comes from
 on the layouts of that same build at commit 0a57341, whose changes since
 82f941a touch no input of the layout. `runs/signoff-2.rst` and
 `runs/signoff-3.rst` record them. The testbench has since been extended
-(commits up to dcb56a6, RTL unchanged), and the sign-off checks that read
+(commits up to 002f357, RTL unchanged), and the sign-off checks that read
 it were run again at both levels: bench, coverage and mutants in a
-clean-checkout landing check at dcb56a6, and gatesim on the signed-off
+clean-checkout landing check at 002f357, and gatesim on the signed-off
 netlists, all passing.
 
 **RTL freeze.** The RTL is frozen at commit a353a1c, the last change to
@@ -64,8 +64,8 @@ SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
 | No unknown control output after reset | none | | none | met (own check) |
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
-| Coverage, lines and branches | at least 90% | 100% and 100% (CI at dcb56a6; 99.5% and 99.5% in S2) | 100% and 99.7% (CI at dcb56a6; 99.7% and 99.4% in T2) | met |
-| Mutants caught | 85% and 70% | 93% and 100% (CI at dcb56a6) | 100% and 95% (CI at dcb56a6) | met |
+| Coverage, lines and branches | at least 90% | 100% and 100% (CI at 002f357; 99.5% and 99.5% in S2) | 100% and 99.7% (CI at 002f357; 99.7% and 99.4% in T2) | met |
+| Mutants caught | 85% and 70% | 93% and 100% (CI at 002f357) | 100% and 95% (CI at 002f357) | met |
 | Planned size | 25,000 and 18,000 cells | 55,685 synthesized | 18,987 synthesized of its own | plan corrected (see the specification) |
 | Power, workload at TT | | 24.1 mW | 232 mW, partitions and SRAMs included (T2) | |
 | Sign-off verdict | SIGNOFF PASS | PASS (S2) | OPEN (T2): parasitics, a limit of the sign-off command | partition met; top open |
@@ -106,9 +106,6 @@ The static IR drop, partition and top added, is 0.23% + 1.09% = 1.32% on VDD and
     first training marker. The bench measures it once (6 core cycles from
     the write's handshake) and holds only the retrains during training to
     it, of which it tries one even offset (0) and four odd ones.
-  - The monitor's counts of confirmed markers are not cleared when a
-    running transmitter returns to training, so a transmitter that sent
-    data after a single marker following such a retrain would pass.
   - The restart of the confirmed count on a mask change in training is
     reached in the linkup run, but the data start there is also held back
     by the far end's markers with `aligned` clear, so a transmitter that
