@@ -66,7 +66,7 @@ SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
 | Coverage, lines and branches | at least 90% | 100% and 100% (CI at 002f357; 99.5% and 99.5% in S2) | 100% and 99.7% (CI at 002f357; 99.7% and 99.4% in T2) | met |
 | Mutants caught | 85% and 70% | 93% and 100% (CI at 002f357) | 100% and 95% (CI at 002f357) | met |
-| Planned size | 25,000 and 18,000 cells | 55,685 synthesized | 18,987 synthesized of its own | plan corrected (see the specification) |
+| Planned size | 25,000 and 18,000 cells | 55,685 synthesized (S2) | 18,967 synthesized of its own (T2) | plan corrected (see the specification) |
 | Power, workload at TT | | 24.1 mW | 232 mW, partitions and SRAMs included (T2) | |
 | Sign-off verdict | SIGNOFF PASS | PASS (S2) | OPEN (T2): parasitics, a limit of the sign-off command | partition met; top open |
 
