@@ -86,3 +86,30 @@ max = 10
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 8
+
+# Worst case over every bench run that reports the figure
+[[goal]]
+figure = "bench_min_flits_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_min_retune_bits_per_lane_cycle"
+min = 64
+
+[[goal]]
+figure = "bench_max_idle_cycles_per_change"
+max = 4
+
+[[goal]]
+figure = "bench_max_rx_latency_cycles"
+max = 10
+
+[[goal]]
+figure = "bench_max_tx_latency_cycles"
+max = 8
+
+# Outline fixed at RTL freeze: die 628.128 x 261.900 um (2.4:1), 54% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 164506.72
+max = 164506.73

@@ -29,3 +29,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: die 142.344 x 111.240 um, 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 15834.34
+max = 15834.35
