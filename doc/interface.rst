@@ -21,9 +21,9 @@ Port                 Dir  Width  Clock        Edge   Function
 ``scan_en``          in   1      static       West   scan shift enable, held in each mode
 ``scan_in``          in   56     scan_clk     West   chain inputs: 0 to 7 top, 8+12c to 19+12c channel c
 ``scan_out``         out  56     scan_clk     West   chain outputs, as ``scan_in``
-``phase_ref``        in   1      lane_clk     West   chiplet phase reference, high one lane cycle in four
-``core_phase``       out  1      lane_clk     North  high in the lane cycle before each core_clk rise
-``cfg_phase``        out  1      lane_clk     West   high in the lane cycle before each cfg_clk rise
+``phase_ref``        in   1      lane_clk     West   phase reference, high in the lane cycle ending on a cfg_clk rise
+``core_phase``       out  1      lane_clk     North  registered, high in the lane cycle before each core_clk rise
+``cfg_phase``        out  1      lane_clk     West   registered, high in the lane cycle before each cfg_clk rise
 ``phy_rx_data``      in   1024   lane_clk     South  received PHY words, 310 ps outside
 ``phy_tx_data``      out  1024   lane_clk     South  transmitted PHY words, 310 ps outside
 ``d2d_tx_flit``      in   2048   core_clk     North  TX flits from the die side, 800 ps outside
