@@ -97,3 +97,13 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Drop counters at their top
+# The saturating add serves DROPPED_FLITS and DROPPED_WORDS. A count grows by
+# at most 31 a cfg cycle, so reaching 2^32 takes at least 1.4e8 cfg cycles of
+# drops (half a second of operation), which no bench run reaches, and the bench
+# may not preset a count inside the design.
+[[coverage.exclude]]
+module = "lra_axi_regs"
+text = ["return sum[32] ? '1 : sum[31:0];"]
+reason = "saturation of the 32-bit drop counters needs at least 1.4e8 cfg cycles of drops, beyond any simulation of bench length, and the bench cannot preset a count"
