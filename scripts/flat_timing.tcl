@@ -46,6 +46,26 @@ dict for {group path} $worst {
 # the worst paths, for the record
 set paths $report.paths
 report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded > $paths
+
+# The five worst hold paths through each outside interface, which set what
+# the PHY, the D2D adapter and the AXI master must supply (the block only).
+if {$check eq "hold" && $top eq "coronado_lra"} {
+  foreach {name direction pattern} {
+    phy_in from {phy_rx_data*}
+    phy_out to {phy_tx_data*}
+    d2d_in from {d2d_tx_flit* d2d_tx_valid* d2d_rx_credit*}
+    d2d_out to {d2d_rx_flit* d2d_rx_valid* d2d_tx_credit* d2d_ready*}
+    axi_in from {axi_*}
+    axi_out to {axi_*}
+  } {
+    set ports [get_ports $pattern]
+    if {[llength $ports] == 0} {
+      stop "no ports match $pattern"
+    }
+    report_checks -path_delay min -$direction $ports -group_path_count 5 -endpoint_path_count 1 \
+      -format full_clock_expanded > $report.$name
+  }
+}
 puts $out "end"
 close $out
 file rename -force $report.part $report
