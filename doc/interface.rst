@@ -115,7 +115,7 @@ Channel registers, at ``0x100 + 0x20*c``:
 ======  =================  ======  ==================================================================
 Offset  Name               Access  Fields
 ======  =================  ======  ==================================================================
-0x00    ``LANE_ENABLE``    RW      [7:0] lanes this end offers, reset 8'hFF
+0x00    ``LANE_ENABLE``    RW      [7:0] lanes this end offers, reset 8'hFF by ``rst_n`` only
 0x04    ``LINK_STATUS``    RO      [7:0] transmit mask, [15:8] receive mask, [16] transmitter running,
                                    [17] receiver aligned, [18] far end aligned
 0x08    ``ERROR``          W1C     [0] receive error, [1] RX buffer overflow
@@ -147,7 +147,9 @@ a far-end change while a local change is in its tail     the local change finish
 a credit returned in the cycle in which a flit is sent   both count; the credit count is unchanged
 RX buffer full with a read in the same cycle             the read frees a slot first, so the flit is written
 ``cfg_rst_n`` during a retune                            ``pctl_req`` falls at once; the lane is readmitted
-                                                         once ``pctl_ack`` has fallen
+                                                         once ``pctl_ack`` has fallen, or at once if no
+                                                         cfg_clk edge saw the request
+``cfg_rst_n`` with a lane disabled in ``LANE_ENABLE``      the register keeps its value and the lane stays out
 ``rst_n`` during traffic                                 ``d2d_ready`` and the credit and valid outputs fall
                                                          at once; both credit counts restart when ready rises
 =======================================================  =====================================================

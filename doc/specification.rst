@@ -398,14 +398,15 @@ credits and no RX buffer; the pipeline model starts aligned and takes two
 changes per run. Liveness is proved without data only. The message model is
 split into four runs of 14 to 125 s, with 0.3 to 4.4 million states.
 
-The models and the reference model also set three limits. A corrupted marker
+The models and the reference model also set two limits. A corrupted marker
 with no intact copy on the receive lanes, which can only happen on a one-lane
-set, reads as a data word. A reset that falls between the two halves of a lane
-word can deliver one mixed word to the far receiver, which the block does not
-detect. The lane spread is bounded by the four-entry ring, as the receiver
-details say.
+set, reads as a data word. The lane spread is bounded by the four-entry ring,
+as the receiver details say. A reset falling between the two halves of a
+lane word would send half a data word and half an idle word, which the far
+receiver takes as data, so the TX gearbox samples the lane reset once a word,
+with the low half, and every word leaves either whole or as idle.
 
-The testbench sets a fourth. When a lane's delay jumps by an odd number of
+The testbench sets a third. When a lane's delay jumps by an odd number of
 lane cycles while the receiver is aligned, its 32-bit halves pair up the other
 way. The next marker on that lane then reads as two data halves, and the
 receiver delivers the flits built from them (two per channel in the skew
@@ -449,12 +450,12 @@ the sticky ``phase_error`` bit.
 Resets
 ------
 
-==============  ===================================  ==========================================
-Reset           Scope                                Minimum length
-==============  ===================================  ==========================================
-``rst_n``       whole block                          64 lane_clk cycles with lane_clk running
-``cfg_rst_n``   AXI, registers, sequencer            16 cfg_clk cycles (64 lane_clk cycles)
-==============  ===================================  ==========================================
+==============  =============================================  ==========================================
+Reset           Scope                                          Minimum length
+==============  =============================================  ==========================================
+``rst_n``       whole block                                    64 lane_clk cycles with lane_clk running
+``cfg_rst_n``   AXI, registers but ``LANE_ENABLE``, sequencer  16 cfg_clk cycles (64 lane_clk cycles)
+==============  =============================================  ==========================================
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer on
 lane_clk. While it is synchronized low, ``div_hold`` stays high after the
@@ -465,12 +466,20 @@ synchronizer (3 cycles), two cfg edges while the dividers still run (8 lane
 cycles), the pipelines to the partitions and the longest handshake
 (an AXI transfer, 4 cfg cycles), with margin.
 
-``cfg_rst_n`` resets the AXI slave, the register file and the sequencer alone.
-The datapath keeps running with its current lane masks. A retune in progress
-is abandoned: ``pctl_req`` falls at once, every lane request returns to the
-value of the lane-enable register after reset (all lanes), so a drained lane
-is readmitted, and the sequencer is idle when the reset ends. The photonics
-controller sees ``pctl_req`` fall before ``pctl_ack`` and must end its retune.
+``cfg_rst_n`` resets the AXI slave, the sequencer and the register file except
+``LANE_ENABLE``, which only ``rst_n`` sets to all lanes. The datapath keeps
+running with its current lane masks, and a lane that software has disabled
+(a dark wavelength) stays out. A retune in progress is abandoned: ``pctl_req``
+falls at once, every lane request returns to ``LANE_ENABLE``, so a lane that
+the sequencer drained is readmitted, and the sequencer is idle when the reset
+ends. The photonics controller sees ``pctl_req`` fall before ``pctl_ack`` and
+must end its retune.
+
+The controller samples ``pctl_req`` on cfg_clk rising edges. A wavelength is
+held out of its lane request from the first edge on which the controller sees
+its request until ``pctl_ack`` has risen and fallen, and only ``rst_n`` ends
+that hold early. A request that ``cfg_rst_n`` cuts before its first edge is
+never seen by the controller and is not held, so the lane rejoins at once.
 
 Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
 The lane domain leaves reset three lane edges after ``rst_n`` rises, the

@@ -580,6 +580,7 @@ module coronado_lra
   lra_axi_regs u_axi_regs (
     .clk(cfg_clk),
     .rst_n(cfg_domain_rst_n),
+    .block_rst_n(cfg_block_rst_n),
     .axi_awaddr(axi_awaddr),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),

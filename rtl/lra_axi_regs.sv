@@ -9,6 +9,7 @@ module lra_axi_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic block_rst_n,
 
   // AXI4-Lite
   input  logic [AXI_ADDR_WIDTH-1:0] axi_awaddr,
@@ -273,22 +274,30 @@ module lra_axi_regs
     end
   end
 
+  // lane enables
+  // Only the block reset sets them, so a lane that software has taken out
+  // (a dark wavelength) stays out through cfg_rst_n.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < CHANNELS; index++) begin
+      if (!block_rst_n) begin
+        lane_enable[index] <= '1;
+      end else if (write_lane_enable[index] && wstrb_q[0]) begin
+        lane_enable[index] <= wdata_q[7:0];
+      end
+    end
+  end
+
   // channel registers
   // A write to a drop counter clears it whatever the strobes; the count of
   // the same cycle is kept, so an increment is never lost.
   always_ff @(posedge clk) begin
     for (int index = 0; index < CHANNELS; index++) begin
       if (!rst_n) begin
-        lane_enable[index] <= '1;
         error_flags[index] <= '0;
         dropped_flits[index] <= '0;
         dropped_words[index] <= '0;
         retrain[index] <= 1'b0;
       end else begin
-        if (write_lane_enable[index] && wstrb_q[0]) begin
-          lane_enable[index] <= wdata_q[7:0];
-        end
-
         error_flags[index][0] <= rx_error_seen[index]
                                  || (error_flags[index][0] && !(write_error[index] && wstrb_q[0] && wdata_q[0]));
         error_flags[index][1] <= dropped_flits_sum[index] != '0

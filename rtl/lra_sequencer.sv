@@ -252,8 +252,11 @@ module lra_sequencer
   assign pctl_req = pctl_req_q & {(CHANNELS * LAMBDAS){rst_n}};
 
   // retune hold
-  // A wavelength is held from the request until its acknowledge has risen and
-  // fallen again. Only rst_n clears the hold, because after cfg_rst_n or a
+  // A wavelength is held from the first cfg edge that the controller sees its
+  // request on until its acknowledge has risen and fallen again. The hold
+  // samples the port after the reset gate, so a request that cfg_rst_n cuts
+  // before that edge is never held, since the controller never saw it and
+  // will not answer. Only rst_n clears the hold, because after cfg_rst_n or a
   // time-out in the request step the controller still completes its four
   // phases, and a lane readmitted before that would carry words that the far
   // receiver cannot see.
@@ -264,7 +267,7 @@ module lra_sequencer
       held <= '0;
       held_acked <= '0;
     end else begin
-      held <= (held & ~hold_release) | pctl_req_q;
+      held <= (held & ~hold_release) | pctl_req;
       held_acked <= held & pctl_ack_q;
     end
   end

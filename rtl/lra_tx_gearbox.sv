@@ -12,6 +12,7 @@ module lra_tx_gearbox
 
   logic phase;
   logic [PHY_WIDTH-1:0] high_half;
+  logic word_idle;
 
   // Local copy of the divider count, high in the lane cycle that ends on a
   // core edge. It follows the same hold and so stays equal to the divider.
@@ -27,11 +28,20 @@ module lra_tx_gearbox
     high_half <= word[WORD_WIDTH-1:PHY_WIDTH];
   end
 
+  // The reset is sampled once a word, with its low half, so a reset that
+  // falls or rises between the halves never sends half a data word and half
+  // an idle word, which a far receiver would take as data.
+  always_ff @(posedge lane_clk) begin
+    if (phase) begin
+      word_idle <= !lane_rst_n;
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
     if (phase) begin
       phy_data <= lane_rst_n ? word[PHY_WIDTH-1:0] : IDLE_WORD[PHY_WIDTH-1:0];
     end else begin
-      phy_data <= lane_rst_n ? high_half : IDLE_WORD[WORD_WIDTH-1:PHY_WIDTH];
+      phy_data <= word_idle ? IDLE_WORD[WORD_WIDTH-1:PHY_WIDTH] : high_half;
     end
   end
 
