@@ -118,6 +118,7 @@ module lra_rx_collect
   logic change_error;
   logic far_flag;
   logic [LAMBDAS-1:0] added;
+  logic drained;
 
   // join and drain
   logic [LAMBDAS-1:0] join_found;
@@ -246,6 +247,7 @@ module lra_rx_collect
     take_training = reading && any_training && lane_training == mask && (&lane_mask_agrees);
     training_mismatch = reading && any_training && !(lane_training == mask && (&lane_mask_agrees));
     added = candidate & ~mask;
+    drained = added == '0 && candidate != mask;
   end
 
   // A joining lane's marker is found by its sequence number alone, because
@@ -390,7 +392,10 @@ module lra_rx_collect
         end
         read_index_next[l] = write_index - offsets_next[l];
       end else if (take_change) begin
-        if (added == '0) begin
+        // Only a pure drain re-bases, as only a drain sends the idle tail.
+        // After a swap every lane can stand at offset 1, and a change that
+        // only announces must then keep the offsets.
+        if (drained) begin
           offsets_next[l] = offsets[l] - drain_shift;
           read_index_next[l] = write_index - offsets[l] + drain_shift;
         end else if (added[l]) begin
