@@ -140,9 +140,15 @@ mask of its transmitter is
 so a lane follows the far end's wishes, except that a lane this end has newly
 requested joins at once in the marker that announces it. The transmitter
 sends a change whenever its transmit mask differs from the target, or its
-lane request differs from the one it announced, and no change is in its idle
-tail. A change that leaves the mask as it is only announces the request; it
-costs its marker cycle and no idle tail. The target depends on the two
+lane request differs from the one it announced, no change is in its idle
+tail and the far transmitter is not in training. A change that leaves the
+mask as it is only announces the request; it costs its marker cycle and no
+idle tail. The far transmitter counts as training until ``TRAIN_INTERVAL``
+cycles have passed since the receiver last took a training marker. A change
+taken by a training far end would alter the mask of that end's next training
+marker, and this end's aligned receiver would search again and send both
+directions back to training (about 100 idle cycles), so the change waits for
+the far end's data instead. The target depends on the two
 requests, not on the changes received, so a stale answer never starts
 another change.
 
@@ -263,6 +269,9 @@ vote, and a mask carried by more than half of the receive-mask lanes is
 taken. A change that both removes and adds lanes is handled as a join (no
 idle tail, no re-base). At a drain, the read pointers of the remaining lanes
 advance by the smallest of their offsets, skipping that many idle cycles. A
+change that only announces keeps every offset, since no idle tail follows it.
+After a swap in which the removed lane was the only one at offset 0, every
+lane reads at offset 1 or more until the next drain re-bases them. A
 joining lane's marker is looked for by its sequence number in all four ring
 entries. If it is not there, reading stops, and a join error is raised if the
 marker has not arrived after three stall cycles or if another stall would

@@ -42,6 +42,7 @@ module lra_channel_ctrl
   localparam int TIMER_WIDTH = $clog2(TRAIN_INTERVAL);
   localparam int CONFIRM_WIDTH = $clog2(TRAIN_CONFIRM + 1);
   localparam int TAIL_WIDTH = $clog2(DRAIN_IDLE_CYCLES + 1);
+  localparam int FAR_TRAINING_WIDTH = $clog2(TRAIN_INTERVAL + 1);
   localparam logic [7:0] FIRST_SEQUENCE = 8'd1;
 
   logic tx_run;
@@ -53,6 +54,8 @@ module lra_channel_ctrl
   logic [LAMBDAS-1:0] announced;
   logic [7:0] sequence_number;
   logic [TAIL_WIDTH-1:0] tail;
+  logic [FAR_TRAINING_WIDTH-1:0] far_training_count;
+  logic far_training;
 
   logic training_marker;
   logic change;
@@ -67,7 +70,8 @@ module lra_channel_ctrl
   always_comb begin
     target = lane_request & (far_request_q | ~announced);
     training_marker = !tx_run && timer == '0;
-    change = tx_run && (mask != target || lane_request != announced) && tail == '0 && target != '0;
+    change = tx_run && !far_training && (mask != target || lane_request != announced) && tail == '0
+             && target != '0;
     drain_only = (mask & ~target) != '0 && (target & ~mask) == '0;
     send_marker = training_marker || change;
     send_data = tx_run && !change && tail == '0;
@@ -79,6 +83,23 @@ module lra_channel_ctrl
     marker_lanes = tx_run ? (mask | target) : target;
     mask_next = (change || training_marker) ? target : mask;
   end
+
+  // far transmitter in training
+  // A change waits until the far end has sent no training marker for a
+  // whole interval. Taken by a training far end, it would change the mask of
+  // that end's next training marker, and our aligned receiver would search
+  // again and send us back to training.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      far_training_count <= '0;
+    end else if (training_taken) begin
+      far_training_count <= FAR_TRAINING_WIDTH'(TRAIN_INTERVAL);
+    end else if (far_training_count != '0) begin
+      far_training_count <= far_training_count - 1'b1;
+    end
+  end
+
+  assign far_training = far_training_count != '0;
 
   // Training ends in the last idle cycle of the interval after the
   // TRAIN_CONFIRM-th confirmed marker, so data starts in the slot of the next
