@@ -168,10 +168,15 @@ before B's drain answer has arrived. In a loopback an end's own markers set
 its ``far_request``, and the same rules apply.
 
 If both ends drop the same lane and one readmits it first, its join is
-answered by nothing, so it drops the lane again on the far end's next
-announcement, and the lane comes back when the far end readmits it. Both ends
-retuning one wavelength at once can also cost a retrain, because a join marker
-may cross a retune in progress.
+answered by nothing. Its target follows the far end's last request, so it
+drains the lane again at once, and the lane costs one join and one drain
+until the far end readmits it. Both ends retuning one wavelength at once can
+also cost a retrain, because a join marker may cross a retune in progress.
+When the two ends of a two-lane set each drain a different lane, the drain
+markers cross and each receiver takes the other's drain. Each end is left
+with one lane in each direction and a target of no lanes, which no change may
+send, so both sequencers time out and give their lanes back. Nothing is lost,
+since data keeps flowing on one lane each way.
 
 Link training
 -------------
@@ -336,9 +341,10 @@ returns an RX credit as a one-cycle pulse on ``d2d_rx_credit`` for each flit it
 has taken. A credit returned in the cycle in which a flit is sent counts in
 the same cycle, so the count neither under- nor overflows.
 
-The TX credit loop is five core cycles: the credit output register, the
-adapter's turnaround, the D2D input register, the pipeline register at the
-partition and the FIFO write. Eight entries cover it with three to spare, so
+The TX credit loop is seven core cycles: the partition's credit register,
+the top's credit output register, the adapter's turnaround, the D2D input
+register, the pipeline register near the partition, the partition edge
+register and the FIFO write. Eight entries cover it with one to spare, so
 full rate is kept.
 
 Sequencer
