@@ -41,7 +41,8 @@ The testbench's skew sweep later found S7, which stays a limit.
      - bench ``skew`` (delays 0 to 7, odd and even, readmission with a new
        parity)
      - open; the four-entry ring covers a spread of 7 lane cycles only when
-       the earliest lane's delay is odd, otherwise 6
+       the earliest lane needs the slip (an even delay in the bench),
+       otherwise 6
    * - R3
      - Deskew offsets only rise, so latency creeps past the limit after
        repeated changes, and a join past offset 3 is taken silently.

@@ -283,11 +283,16 @@ marker has not arrived after three stall cycles or if another stall would
 push a lane of the mask past offset 3.
 
 The gearbox slip and the four ring entries cover a spread of 6 lane cycles
-between the earliest and the latest lane, and of 7 when the earliest lane's
-words arrive aligned to this end's core cycle (an odd delay in a loopback). A
-spread of 7 the other way is 4 core cycles after the gearbox, one more than
-the search window and the ring hold, and the link does not come up; the
-specification keeps the four-entry ring, so this is a limit of the design.
+between the earliest and the latest lane, and of 7 when the earliest lane
+needs the slip (its low half arrives in the second lane cycle of a core
+cycle, an even delay in the testbench's loopback). That lane's word then
+waits for the next core edge, so the latest lane, which is aligned, is 3 core
+cycles behind it after the gearbox. A spread of 7 the other way, from an
+aligned earliest lane to a slipped latest lane, is 4 core cycles after the
+gearbox, one more than the search window and the ring hold, and the link does
+not come up; the specification keeps the four-entry ring, so this is a limit
+of the design. The skew run links up at a spread of 7 from an even delay and
+not from an odd one.
 
 ``dropped_words`` counts, per cycle, the data words that the receiver drops:
 those on the lanes of the last receive mask while not aligned, and the
