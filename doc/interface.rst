@@ -128,6 +128,13 @@ The sequencer steps in ``SEQ_STATUS[3:1]`` are 0 idle, 1 drain, 2 request,
 3 release, 4 readmit. A channel's lane request is ``LANE_ENABLE`` with the
 lane under retune cleared.
 
+A write of 1 to ``CONTROL[0]`` sends the channel's transmitter into training,
+from running or from training alike. The low PHY word of its first training
+marker is launched on every lane of the marker's mask by the core_clk edge 5
+core cycles (10 lane cycles) after the cfg_clk edge that completes the write's
+address and data handshake. A retrain during training restarts the training
+interval there.
+
 Where requests meet
 -------------------
 
