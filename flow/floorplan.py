@@ -88,6 +88,11 @@ def plan_partition(settings, area, out):
     core = area["cells"] / utilization
     core_width = snap(math.sqrt(core / aspect), MACRO_GRID, math.ceil)
     core_height = snap(core / core_width, ROW_HEIGHT, math.ceil)
+    # A frozen outline replaces the one derived from this netlist's area.
+    if settings.get("die_size"):
+        die_width, die_height = (float(value) for value in settings["die_size"].split())
+        core_width = round(die_width - 2 * margin, 4)
+        core_height = round(die_height - 2 * margin, 4)
     out["die"] = [0.0, 0.0, round(core_width + 2 * margin, 4), round(core_height + 2 * margin, 4)]
     out["core"] = [margin, margin, round(margin + core_width, 4), round(margin + core_height, 4)]
     out["macros"] = []
@@ -116,6 +121,8 @@ def plan_top(settings, area, sizes, instances, out):
     height = snap(core / (width - 2 * margin) + 2 * margin, ROW_HEIGHT, math.ceil)
     least_height = part_height + trunk + sram_height + 2 * trunk
     height = snap(max(height, least_height), ROW_HEIGHT, math.ceil)
+    if settings.get("die_size"):
+        width, height = (float(value) for value in settings["die_size"].split())
     out["die"] = [0.0, 0.0, width, height]
     out["core"] = [margin, margin, round(width - margin, 4), round(height - margin, 4)]
 

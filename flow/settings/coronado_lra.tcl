@@ -12,6 +12,8 @@ set macro_libs [list \
   $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib]
 
 # floorplan
+# Outline fixed at RTL freeze; utilization and shape give the first estimate.
+set die_size {628.128 261.900}
 set utilization 0.54
 set aspect_ratio [expr {1.0 / 2.4}]
 set core_margin 0.0

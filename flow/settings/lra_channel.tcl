@@ -6,6 +6,8 @@ set macro_lefs {}
 set macro_libs {}
 
 # floorplan
+# Outline fixed at RTL freeze; utilization and shape give the first estimate.
+set die_size {142.344 111.240}
 set utilization 0.52
 # Height over width. The top is as wide as the partition row, so this shape
 # brings the top near 2.4:1 at its own 54%.
