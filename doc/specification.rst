@@ -187,8 +187,14 @@ sequence 1 next and is aligned. Otherwise it waits for the next marker.
 A receiver that is aligned records the ``aligned`` flag of every training
 marker it takes (``far_aligned``). A transmitter counts the training markers
 it sends in a row with its own receiver aligned and ``far_aligned`` set; the
-count restarts when the marker's mask changes, because the far receiver
-searches again on the marker that changed it. After the ``TRAIN_CONFIRM``-th
+count restarts at one with a marker whose mask differs from the last one,
+because that marker takes the far receiver out of alignment. The far receiver
+then aligns on the next training marker, one ``TRAIN_INTERVAL`` after the
+change, whatever the lane spread and wherever in the interval the lane request
+changed. It cannot align on the marker that changed the mask, because it reads
+that marker at its read pointers only after every lane has written it, so no
+lane can show it to the search, which starts only once the receiver is no
+longer aligned. After the ``TRAIN_CONFIRM``-th
 confirmed marker it leaves training at the end of that interval, in the cycle
 in which the next marker would go, and starts data with sequence 1 as its
 next change number. Markers are therefore never closer than
@@ -216,7 +222,11 @@ partial flit, loses nothing and repeats nothing.
 A training marker taken by an aligned receiver drops any partial flit
 (counted as dropped words) and restarts the flit at word 0, because the far
 transmitter sends no data while it trains. If the marker's lanes or offsets
-differ from the current alignment, the receiver searches again.
+differ from the current alignment, the receiver searches again and aligns on
+the next training marker at the earliest. A lane that joins with the new mask
+and arrives later than every lane of the receive mask does show the changed
+marker to the search, but the other lanes' copies are then more than four
+entries back, so that search fails and the next marker aligns.
 
 Receive path
 ------------

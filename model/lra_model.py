@@ -290,6 +290,8 @@ class Receiver:
             if votes == len(words) and mask == self.mask:
                 self.take_training(flags, mask, link_up=False)
             else:
+                # Every lane of the old mask has written this marker by now, so
+                # the search aligns on the next training marker, one interval on.
                 self.lose_alignment(error=False)
             return
         if 2 * votes <= len(words) or sequence != self.expected or mask == 0:

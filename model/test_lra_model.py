@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from lra_model import Block, Link, Photonics
 from lra_words import (
-    ALL_LANES, CHANNELS, IDLE_WORD, LAMBDAS, SKIP_WORD, TX_FIFO_DEPTH, classify_word, flit_words,
+    ALL_LANES, CHANNELS, IDLE_WORD, LAMBDAS, SKIP_WORD, TRAIN_INTERVAL, TX_FIFO_DEPTH, classify_word, flit_words,
     key_after, key_next, key_seed, make_marker, marker_check, training_marker, words_flit,
 )
 
@@ -183,6 +183,61 @@ def test_training_with_one_end_late():
     run(link, adapters_a, adapters_b, 400)
     assert a.ends[0].link_up() and b.ends[0].link_up()
     assert adapters_b[0].received == flits
+
+
+def realign_after_training_mask_change(enable_before, enable_after, skews_ab, offset):
+    """Cycles from A's marker with the new mask to B's realignment, and whether B searched in between."""
+    a, b, link = linked_pair(skews_ab, [2] * LAMBDAS)
+    a.ends[0].lane_enable = enable_before
+    a.leave_reset()
+    b.leave_reset()
+    adapters_a = [Adapter(end, []) for end in a.ends]
+    adapters_b = [Adapter(end, []) for end in b.ends]
+    run(link, adapters_a, adapters_b, 400)
+    assert a.ends[0].link_up() and b.ends[0].rx.aligned and b.ends[0].rx.mask == enable_before
+
+    markers = []
+    original = a.ends[0].tx.cycle
+
+    def watch(*arguments):
+        out = original(*arguments)
+        if any(word == training_marker(enable_after, True) for word in out):
+            markers.append(cycle[0])
+        return out
+
+    cycle = [0]
+    a.ends[0].tx.cycle = watch
+    a.ends[0].tx.enter_training()
+    run(link, adapters_a, adapters_b, offset)
+    a.ends[0].lane_enable = enable_after
+    lost = realigned = None
+    searched_early = False
+    for cycle[0] in range(1, 200):
+        run(link, adapters_a, adapters_b, 1)
+        receiver = b.ends[0].rx
+        if lost is None and not receiver.aligned:
+            lost = cycle[0]
+        elif lost is not None and realigned is None:
+            if receiver.aligned:
+                realigned = cycle[0]
+            elif receiver.search is not None and markers and cycle[0] < markers[0] + TRAIN_INTERVAL:
+                searched_early = True
+    assert markers and lost is not None and realigned is not None
+    assert b.ends[0].rx.mask == enable_after
+    return realigned - markers[0], searched_early
+
+
+def test_training_mask_change_aligns_on_next_marker():
+    # a drop, with the LANE_ENABLE write at every point of the interval
+    for offset in range(TRAIN_INTERVAL):
+        cycles, _ = realign_after_training_mask_change(ALL_LANES, 0xF7, [1, 0, 4, 3, 6, 2, 5, 5], offset)
+        assert cycles // TRAIN_INTERVAL == 1, (offset, cycles)
+
+    # A join whose lane is later than every lane of the receive mask: a search
+    # starts on that lane's copy of the marker and fails, so again the next one
+    for offset in (0, 5, 11):
+        cycles, searched_early = realign_after_training_mask_change(0xF7, ALL_LANES, [1, 2, 3, 7, 1, 2, 3, 4], offset)
+        assert cycles // TRAIN_INTERVAL == 1 and searched_early, (offset, cycles, searched_early)
 
 
 if __name__ == "__main__":
