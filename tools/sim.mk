@@ -63,6 +63,11 @@ $(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_BUILD)/files.f
 	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/$*.log 2>&1; \
 	  tail -n 1 $(SIM_BUILD)/$*.log
 
+# One bench run on a copy of the sources, for the checks in tests/: $(1) file
+# list, $(2) run name, $(3) log
+SIM_RUN = poppy sim -f $(1) --top coronado_lra_tb --threads 1 --seed $(SIM_SEED) \
+  +test=$(2) +period_ns=$(SIM_PERIOD_NS) > $(3) 2>&1
+
 # Verilator as sign-off builds and runs the bench, with the run time of each test
 SIM_VERILATOR_DIR := $(SIM_BUILD)/verilator
 SIM_VERILATOR_BIN := $(SIM_VERILATOR_DIR)/coronado_lra_tb
