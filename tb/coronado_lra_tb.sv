@@ -596,6 +596,8 @@ module coronado_lra_tb;
   int line_unaligned_markers [CHANNELS];
   int line_aligned_run [CHANNELS];
   int mask_restarts [CHANNELS] = '{default: 0};
+  longint mask_change_at [CHANNELS] = '{default: -1};
+  int run_before_change [CHANNELS];
   int line_after_far [CHANNELS];
   logic line_far_zero [CHANNELS];
   longint line_transition [CHANNELS];
@@ -1261,6 +1263,10 @@ module coronado_lra_tb;
         // far end announced its own alignment
         if (mask_changed && line_aligned_run[c] > 0) begin
           mask_restarts[c]++;
+        end
+        if (mask_changed) begin
+          mask_change_at[c] = cycle;
+          run_before_change[c] = line_aligned_run[c];
         end
         if (mask_changed || restart) begin
           line_aligned_run[c] = 0;
@@ -3247,12 +3253,103 @@ module coronado_lra_tb;
     retrain_ok[c] = 1'b0;
   endtask
 
+  // LANE_ENABLE of channel c is written while it trains, and the far
+  // receiver's LINK_STATUS is read meanwhile with arvalid and rready held, so
+  // a read completes every three cfg cycles. The marker with the new mask takes the far
+  // receiver out of alignment, and aligning on the marker k intervals later
+  // brings it back 16k - spread + 4 core cycles after that (spread 0 to 3),
+  // one cycle either way at the register. The run of reads with the receiver
+  // clear bounds this time, which must fit k = 1 and no other k.
+  task automatic mask_change_realign(input int c, input logic [7:0] mask);
+    int far;
+    longint read_at [64];
+    int reads;
+    int accepted;
+    int first_clear;
+    int back;
+    bit done;
+    longint shortest;
+    longint longest;
+    int interval;
+    int fits;
+    far = receiver_of(c);
+    reads = 0;
+    accepted = 0;
+    first_clear = -1;
+    back = -1;
+    done = 0;
+    fork
+      set_lane_enable(c, mask);
+      begin
+        while (read_busy) begin
+          wait_cfg_post();
+        end
+        read_busy = 1'b1;
+        wait_cfg_post();
+        axi_araddr = channel_reg(far, LINK_STATUS);
+        axi_arvalid = 1'b1;
+        axi_rready = 1'b1;
+        while (!done || reads < accepted) begin
+          wait_cfg_pre();
+          if (axi_arvalid && axi_arready === 1'b1) begin
+            accepted++;
+          end
+          if (axi_rvalid === 1'b1) begin
+            if (!done) begin
+              read_at[reads] = 2 * (lane_cycle >>> 2);
+              if (!axi_rdata[17] && first_clear < 0) begin
+                first_clear = reads;
+              end else if (axi_rdata[17] && first_clear >= 0) begin
+                back = reads;
+                done = 1;
+              end else if (reads == 63) begin
+                done = 1;
+              end
+            end
+            reads++;
+          end
+          wait_cfg_post();
+          if (done) begin
+            axi_arvalid = 1'b0;
+          end
+        end
+        axi_rready = 1'b0;
+        read_busy = 1'b0;
+      end
+    join
+    if (first_clear <= 0 || back < 0) begin
+      fail($sformatf("channel %0d: receiver cleared at read %0d and aligned at read %0d after the mask change of channel %0d",
+                     far, first_clear, back, c));
+      return;
+    end
+    shortest = read_at[back - 1] - read_at[first_clear] + 1;
+    longest = read_at[back] - read_at[first_clear - 1] - 1;
+    interval = -1;
+    fits = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (shortest <= TRAIN_INTERVAL * k + 5 && longest >= TRAIN_INTERVAL * k) begin
+        interval = k;
+        fits++;
+      end
+    end
+    note($sformatf("linkup: channel %0d realigned %0d to %0d core cycles after the mask change at cycle %0d, %0d interval(s) on",
+                   far, shortest, longest, mask_change_at[c], interval));
+    if (fits != 1 || interval != 1) begin
+      fail($sformatf("channel %0d: realigned %0d to %0d core cycles after the mask change, expected on the next marker",
+                     far, shortest, longest));
+    end
+  endtask
+
   // Both ends of a link retrain, and LANE_ENABLE drops lane 3 of channel c
   // while they confirm, so the monitor's confirmed-marker count restarts at
-  // the marker with the new mask. Note that the far receiver is still
-  // searching at the far end's next marker, which then goes out with aligned
-  // clear and holds back the data too, so this step alone would not catch a
-  // transmitter that kept its count across the change.
+  // the marker with the new mask. In the first round the far end's markers
+  // with aligned clear hold back the data too.
+  //
+  // In the second round the new mask goes out on the marker that would have
+  // been the last confirmed one. The far end again loses its alignment there,
+  // but its markers with aligned clear take a round trip to come back, which
+  // is longer than the interval that follows. Only the restarted count keeps
+  // the data out of that interval's slot.
   task automatic mask_change_in_training(input int c);
     int far;
     int retrains_before [2];
@@ -3261,36 +3358,48 @@ module coronado_lra_tb;
     far = receiver_of(c);
     retrain_ok[c] = 1'b1;
     retrain_ok[far] = 1'b1;
-    retrains_before = '{line_retrains[c], line_retrains[far]};
-    restarts_before = mask_restarts[c];
 
-    // both ends retrain, then the new request inside the confirmation
-    reg_write(channel_reg(c, CONTROL), 32'h1);
-    reg_write(channel_reg(far, CONTROL), 32'h1);
-    start = core_cycle();
-    while ((line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) &&
-           core_cycle() - start < 200) begin
-      wait_core_pre();
-    end
-    if (line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) begin
-      fail($sformatf("channels %0d and %0d: CONTROL retrain sent no training marker", c, far));
-    end
-    set_lane_enable(c, 8'hF7);
-    wait_link(c, 8'hF7, 8'hF7);
-    wait_link(far, 8'hF7, 8'hF7);
-    note($sformatf("linkup: channel %0d confirmed-marker count restarted %0d times on a mask change", c,
-                   mask_restarts[c] - restarts_before));
-    if (mask_restarts[c] == restarts_before) begin
-      fail($sformatf("channel %0d: no training marker changed the mask while the count ran", c));
-    end
-    wait_core(100);
+    for (int round = 0; round < 2; round++) begin
+      retrains_before = '{line_retrains[c], line_retrains[far]};
+      restarts_before = mask_restarts[c];
 
-    // lane 3 back
-    set_lane_enable(c, 8'hFF);
-    wait_line_mask(c, 8'hFF);
-    wait_link(c, 8'hFF, 8'hFF);
-    wait_link(far, 8'hFF, 8'hFF);
-    wait_core(40);
+      // both ends retrain, then the new request inside the confirmation
+      reg_write(channel_reg(c, CONTROL), 32'h1);
+      reg_write(channel_reg(far, CONTROL), 32'h1);
+      start = core_cycle();
+      while ((line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) &&
+             core_cycle() - start < 200) begin
+        wait_core_pre();
+      end
+      if (line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) begin
+        fail($sformatf("channels %0d and %0d: CONTROL retrain sent no training marker", c, far));
+      end
+      if (round == 1) begin
+        while (line_aligned_run[c] < TRAIN_CONFIRM - 1 && core_cycle() - start < 200) begin
+          wait_core_pre();
+        end
+      end
+      mask_change_realign(c, 8'hF7);
+      wait_link(c, 8'hF7, 8'hF7);
+      wait_link(far, 8'hF7, 8'hF7);
+      note($sformatf("linkup: channel %0d confirmed-marker count restarted %0d times on a mask change, after %0d markers",
+                     c, mask_restarts[c] - restarts_before, run_before_change[c]));
+      if (mask_restarts[c] == restarts_before) begin
+        fail($sformatf("channel %0d: no training marker changed the mask while the count ran", c));
+      end
+      if (round == 1 && run_before_change[c] != TRAIN_CONFIRM - 1) begin
+        fail($sformatf("channel %0d: mask changed after %0d confirmed markers, expected %0d", c,
+                       run_before_change[c], TRAIN_CONFIRM - 1));
+      end
+      wait_core(100);
+
+      // lane 3 back
+      set_lane_enable(c, 8'hFF);
+      wait_line_mask(c, 8'hFF);
+      wait_link(c, 8'hFF, 8'hFF);
+      wait_link(far, 8'hFF, 8'hFF);
+      wait_core(40);
+    end
     retrain_ok[c] = 1'b0;
     retrain_ok[far] = 1'b0;
   endtask

@@ -1,0 +1,49 @@
+# Bench cases shown to catch one rule taken out of the RTL. The patch is
+# applied to a copy in the build folder, and the run holding the case must
+# fail on the patched copy and pass on an unpatched copy. The -bad target
+# gives the check a patch that changes only a comment, and passes only when
+# the check fails on it.
+
+PATCH ?= patch
+MUTATION_DIR := $(BUILD)/mutations
+
+# $(1) name, $(2) patch, $(3) bench run; the verdicts go to $(MUTATION_DIR)/$(1)/result.txt
+define mutation_check
+	@rm -rf $(MUTATION_DIR)/$(1); mkdir -p $(MUTATION_DIR)/$(1)
+	@for copy in design patched; do mkdir -p $(MUTATION_DIR)/$(1)/$$copy && cp -r rtl $(MUTATION_DIR)/$(1)/$$copy/rtl; done
+	@$(PATCH) -p1 --batch --forward -d $(MUTATION_DIR)/$(1)/patched < $(2) > $(MUTATION_DIR)/$(1)/patch.log 2>&1 \
+	  || { cat $(MUTATION_DIR)/$(1)/patch.log; echo "$(1): $(2) does not apply" | tee $(MUTATION_DIR)/$(1)/result.txt; exit 1; }
+	@status=0; \
+	for copy in design patched; do \
+	  work=$(MUTATION_DIR)/$(1)/$$copy; \
+	  printf '%s\n' $(addprefix $$work/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) > $$work/files.f; \
+	  $(call SIM_RUN,$$work/files.f,$(3),$$work/$(3).log); \
+	  if grep -q '^BENCH PASS' $$work/$(3).log && ! grep -q 'BENCH FAIL' $$work/$(3).log; \
+	  then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$(1): $(3) run on the $$copy copy: $$verdict" | tee -a $(MUTATION_DIR)/$(1)/result.txt; \
+	  if [ $$copy = design ] && [ $$verdict != pass ]; then status=1; fi; \
+	  if [ $$copy = patched ] && [ $$verdict = pass ]; then status=1; fi; \
+	done; \
+	grep -m 3 '^ERROR' $(MUTATION_DIR)/$(1)/patched/$(3).log | sed 's/^/  patched copy: /'; \
+	if [ $$status = 0 ]; then echo "$(1): passed, the patched copy fails and the design passes"; \
+	else echo "$(1): failed"; fi; \
+	exit $$status
+endef
+
+CONFIRM_RESTART_PATCH ?= tests/mutations/confirm_restart.patch
+
+.PHONY: check-confirm-restart check-confirm-restart-bad
+# a transmitter that keeps its confirmed-marker count across a mask change in training
+check-confirm-restart: $(SIM_MODELS)
+	$(call mutation_check,confirm_restart,$(CONFIRM_RESTART_PATCH),linkup)
+
+check-confirm-restart-bad: $(SIM_MODELS)
+	@if $(MAKE) --no-print-directory check-confirm-restart \
+	    CONFIRM_RESTART_PATCH=tests/cases/confirm_restart_comment.patch MUTATION_DIR=$(MUTATION_DIR)/bad; then \
+	  echo "check-confirm-restart-bad: a patch of a comment was caught"; exit 1; \
+	fi; \
+	if grep -q '^confirm_restart: linkup run on the patched copy: pass$$' $(MUTATION_DIR)/bad/confirm_restart/result.txt; then \
+	  echo "check-confirm-restart-bad: failed as it must, the patched copy passed"; \
+	else \
+	  echo "check-confirm-restart-bad: failed, but not because the patched copy passed"; exit 1; \
+	fi
