@@ -106,14 +106,6 @@ The static IR drop, partition and top added, is 0.23% + 1.09% = 1.32% on VDD and
     first training marker. The bench measures it once (6 core cycles from
     the write's handshake) and holds only the retrains during training to
     it, of which it tries one even offset (0) and four odd ones.
-  - The restart of the confirmed count on a mask change in training is
-    reached in the linkup run, but the data start there is also held back
-    by the far end's markers with `aligned` clear, so a transmitter that
-    kept its count across the change would not be caught.
-- After a mask change in training, the far receiver was seen to align on
-  the following training marker, one interval later, not on the marker
-  that changed the mask. The specification's wording allows either, and the
-  confirmed count waits for the far end's `aligned` flag in both cases.
 - SRAM timing rests on the kit's typical-only SRAM model.
 - The Murphi models run with `make model`, outside CI.
 
@@ -153,4 +145,5 @@ runs each step.
 | `make layout` | both levels to GDS with the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
+| `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
 | `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets) and their bad cases |
