@@ -13,6 +13,15 @@ A second round read the plan again and found six more cases (S1 to S6). All
 six held for the plan as first written and are fixed in the specification.
 The testbench's skew sweep later found S7, which stays a limit.
 
+After the first full pass, a reading of the landed RTL, testbench and
+documents raised nine points (L1 to L9), and a reading of the protocol
+features added after the plan (training, the drain answer, scrambling,
+``d2d_ready``, ``phase_ref``, the sequence wrap) raised five cases (P1 to P5).
+Each protocol case was first written as a bench case and run on the RTL as it
+stood. P1, P2, P3 and P5 failed there and were fixed in the RTL; P4 passed
+and the design was left alone. The RTL changes have their reasons in the
+specification.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 26 7 30 20 12
@@ -196,3 +205,139 @@ The testbench's skew sweep later found S7, which stays a limit.
      - bench ``skew`` (its realign sweep retrains around each jump)
      - open: a limit of the design; two bad flits per channel were seen when
        the bench moved a lane without a retrain
+   * - L1
+     - The interface did not give the delay from a ``CONTROL`` retrain write
+       to the first training marker, and the bench held only retrains during
+       training to a delay it had measured once.
+     - low
+     - The interface gives 5 core cycles from the write's handshake edge,
+       running or training. Every retrain in every run is held to it.
+     - bench ``linkup`` (retrains from running and from training at even and
+       odd offsets), and every other run with a retrain
+     - closed: 5 core cycles on every retrain
+   * - L2
+     - After a lane-mask change in training the specification let the far
+       receiver align on either the changed marker or the next one.
+     - low
+     - The specification and the reference model say the next marker, one
+       interval later, since the receiver reads the changed marker only
+       after every lane has written it and can search only once it has
+       lost alignment.
+     - bench ``linkup`` (alignment timed by back-to-back status reads, one
+       interval), reference model self-test
+     - closed
+   * - L3
+     - A transmitter that kept its confirmed count across a mask change in
+       training would not be caught, because the far end's unaligned markers
+       also held data back.
+     - medium
+     - A case puts the new mask on the marker that would have been the last
+       confirmed one, where only the restarted count keeps data out.
+     - bench ``linkup``; ``make check-confirm-restart`` (fails on a copy
+       without the restart, passes on the design; a comment-only patch is
+       not caught)
+     - closed
+   * - L4
+     - The bench's ``realign`` expected a new search after every change of
+       lane delays.
+     - low
+     - ``realign`` takes a common shift of every lane without a search; the
+       skew run shifts every lane by two lane cycles and back.
+     - bench ``skew``
+     - closed
+   * - L5
+     - The specification listed a reset between the two halves of a lane
+       word as able to deliver one mixed word.
+     - medium
+     - By reading, the word left only at the TX pins, where a far end that is
+       not in reset takes it as data. The TX gearbox now samples the lane
+       reset once a word, so a word leaves whole or as idle.
+     - bench ``resets`` (``rst_n`` asserted and released in each lane phase
+       with traffic, and ``cfg_rst_n`` in each phase; no cut word at the pins,
+       no flit, count or flag affected)
+     - closed
+   * - L6
+     - The saturation of the 32-bit drop counters was the one branch that
+       coverage missed at the top.
+     - low
+     - Excluded in the top's sign-off configuration with its reason: it needs
+       at least 1.4e8 cfg cycles of drops, and the bench cannot preset a
+       count.
+     - coverage (the exclusion must match)
+     - closed
+   * - L7
+     - Three mutants survived, judged equivalent only by reading.
+     - medium
+     - Own proofs of each mutated module against the original under the
+       conditions that the reading states (``make prove-survivors``).
+     - see the README for each proof's result
+     - see the README
+   * - L8
+     - A stale port draft gave 50 scan chains where the layouts have 56.
+     - low
+     - What was still true is in the interface; the draft is removed.
+     - document
+     - closed
+   * - L9
+     - Hold margins are thin where the outside enters, and the record did
+       not say what sets them.
+     - medium
+     - The flat timing writes the five worst hold paths of each outside
+       interface at FF in both modes, tabulated with launch clock, outside
+       delay, delay cells and capture clock.
+     - flat timing of the final layouts; run record
+     - closed when the release layouts are recorded
+   * - P1
+     - A swap that removes the only lane at offset 0 leaves every lane at
+       offset 1; a later announce-only change re-based by one cycle while the
+       transmitter sent no tail, so a cycle of data was skipped and every later
+       flit was corrupted without an error.
+     - high
+     - Only a pure drain re-bases, as only a drain sends the idle tail.
+     - bench ``linkup`` (B at ``FD``, A at ``7F``, lane 0 one core cycle late
+       at B; A writes ``FE`` and then ``FC``): failed with seven corrupt
+       flits, passes with the fix
+     - closed
+   * - P2
+     - ``cfg_rst_n`` in the first cfg cycle of a ``pctl_req`` cut the request
+       before the controller saw it, but the hold captured it and waited for
+       an acknowledge that never came; the lane stayed out and every later
+       drain timed out until ``rst_n``.
+     - high
+     - The hold samples the request after its reset gate, which is what the
+       controller samples, so only a request that the controller saw is held.
+     - bench ``resets`` (``cfg_rst_n`` at lane cycles 0 to 7 and 16 of a
+       request, then retunes of the same and another lane): failed at 0 to 3,
+       passes with the fix
+     - closed
+   * - P3
+     - A training transmitter put its target in the marker mask, so a drain
+       by the far end during this end's training changed the marker's mask,
+       the far end's aligned receiver searched again and its transmitter
+       retrained: 100 idle cycles for one change against the budget of 4.
+     - medium
+     - A running transmitter holds a lane-set change while the far
+       transmitter trains (a training marker taken in the last
+       ``TRAIN_INTERVAL`` cycles).
+     - bench ``linkup`` (B retrains, A drains lane 3 during B's training):
+       failed with 100 idle cycles, passes with 4 and no retrain
+     - closed
+   * - P4
+     - A flit that straddles two core cycles at the full lane spread was
+       thought to reach 10.5 RX cycles.
+     - medium
+     - None needed. At the spreads that link up the worst straddled flit takes
+       10.0 cycles; 10.5 arises only at a spread of 7 from an aligned earliest
+       lane, which does not link up. The same run found the specification's
+       parity for the spread of 7 reversed, which is corrected.
+     - bench ``skew`` (8 lanes after a skip word, 7 and 6 lanes, at the full
+       spread)
+     - closed: not a fault
+   * - P5
+     - ``cfg_rst_n`` reset ``LANE_ENABLE`` to all lanes, so a lane that
+       software had disabled rejoined.
+     - medium
+     - ``LANE_ENABLE`` is set only by ``rst_n``.
+     - bench ``resets`` (lane 5 disabled, ``cfg_rst_n``, lane 5 stays out):
+       failed, passes with the fix
+     - closed

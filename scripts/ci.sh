@@ -56,6 +56,10 @@ step early_top make signoff-early-coronado_lra
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-bad
 
+# a bench case against a copy of the RTL with one rule taken out
+step confirm_restart make check-confirm-restart
+step confirm_restart_check_fails make check-confirm-restart-bad
+
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
