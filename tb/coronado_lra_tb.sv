@@ -2455,7 +2455,9 @@ module coronado_lra_tb;
   // resets
   // R6 (grants low from the first moment, every lane phase of an AXI transfer
   // and of the credit and valid transfers), S4 (d2d_ready and credit restart),
-  // cfg_rst_n during a retune, an access right after each reset
+  // cfg_rst_n during a retune and in the first cycles of a request, a lane
+  // disabled by software through cfg_rst_n, resets in every lane phase with
+  // traffic running, an access right after each reset
 
   task automatic reset_during_access(input bit block, input bit config_only, input int offset);
     logic [31:0] data;
@@ -2532,6 +2534,163 @@ module coronado_lra_tb;
     end
   endtask
 
+  // At rst_n the TX pins can cut a lane word between its halves, so we count
+  // the lanes whose pair is a data half followed by an idle half.
+  int cut_words = 0;
+  longint cut_watch_end = -1;
+
+  always @(negedge lane_clk) begin
+    if (lane_cycle <= cut_watch_end && lane_cycle[0] == 1'b1) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH] === IDLE_WORD[63:32] && low_word[i] !== IDLE_WORD[31:0]) begin
+          cut_words++;
+        end
+      end
+    end
+  end
+
+  task automatic expect_counts_clear(input string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_reg(channel_reg(c, ERROR), 32'h0, 32'h3, $sformatf("ERROR channel %0d %s", c, what));
+      expect_reg(channel_reg(c, DROPPED_FLITS), 32'h0, 32'hFFFF_FFFF, $sformatf("DROPPED_FLITS channel %0d %s", c,
+                 what));
+      expect_reg(channel_reg(c, DROPPED_WORDS), 32'h0, 32'hFFFF_FFFF, $sformatf("DROPPED_WORDS channel %0d %s", c,
+                 what));
+    end
+  endtask
+
+  // rst_n asserted in each lane phase and held for 64 to 67 lane cycles, so
+  // it is also released in each phase. The scoreboard fails on any flit from
+  // before the reset and on a corrupt one after it.
+  task automatic reset_phase_sweep();
+    int assert_phase;
+    int release_phase;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int extra = 0; extra < 4; extra++) begin
+        wait_cfg_post();
+        repeat (phase) @(negedge lane_clk);
+        cut_words = 0;
+        assert_resets(1, 0);
+        assert_phase = int'(lane_cycle[1:0]);
+        cut_watch_end = lane_cycle + 12;
+        repeat (63 + extra) @(posedge lane_clk);
+        release_resets();
+        release_phase = int'(lane_cycle[1:0]);
+        wait_ready();
+        wait_all_links();
+        wait_core(16);
+        expect_counts_clear($sformatf("after rst_n from lane phase %0d to %0d", assert_phase, release_phase));
+        note($sformatf("resets: rst_n from lane phase %0d to %0d, %0d lane words cut between their halves",
+                       assert_phase, release_phase, cut_words));
+      end
+    end
+
+    // cfg_rst_n leaves the datapath running, so nothing may be lost
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cfg_post();
+      repeat (phase) @(negedge lane_clk);
+      ready_hold_check = 1'b1;
+      pulse_resets(0, 1, 64 + phase);
+      ready_hold_check = 1'b0;
+      wait_core(60);
+      for (int c = 0; c < CHANNELS; c++) begin
+        expect_reg(channel_reg(c, LINK_STATUS), LINK_UP | 32'h0000_FFFF, 32'h0007_FFFF,
+                   $sformatf("LINK_STATUS channel %0d after cfg_rst_n", c));
+      end
+      expect_counts_clear($sformatf("after cfg_rst_n of %0d lane cycles", 64 + phase));
+    end
+  endtask
+
+  // A sweep of one lane on channel c, with the steps it went through
+  task automatic retune_steps(input int c, input logic [7:0] lanes, output logic [31:0] status, output int steps);
+    logic [31:0] value;
+    longint start;
+    steps = 0;
+    sequencer_start(c, lanes);
+    start = core_cycle();
+    do begin
+      reg_read(REG_SEQ_STATUS, value);
+      if (value[0]) steps |= 1 << value[3:1];
+      if (core_cycle() - start > 20000) begin
+        fail($sformatf("sequencer still busy after 20000 core cycles (SEQ_STATUS %h)", value));
+        break;
+      end
+    end while (value[0]);
+    status = value;
+    if (status[18:16] != 0) begin
+      reg_write(REG_SEQ_STATUS, {13'd0, status[18:16], 16'd0});
+    end
+  endtask
+
+  // cfg_rst_n a number of lane cycles after pctl_req rises. The controller
+  // samples the request once per cfg cycle, in the lane cycle before the cfg
+  // edge, so a reset in the first cfg cycle cuts a request that it never saw.
+  // The lane must still come back, and the next retunes must work.
+  task automatic reset_in_request(input int c, input int lane, input int other, input int offset);
+    int wavelength;
+    int errors_before;
+    int requests_before;
+    int requests_seen;
+    int steps_same;
+    int steps_other;
+    longint rise;
+    longint waited;
+    logic [31:0] status_same;
+    logic [31:0] status_other;
+    logic [31:0] link;
+    wavelength = c * LAMBDAS + lane;
+    errors_before = error_count;
+    requests_before = photonics_requests;
+
+    sequencer_start(c, 8'(1 << lane));
+    waited = 0;
+    while (pctl_req[wavelength] !== 1'b1) begin
+      @(negedge lane_clk);
+      waited++;
+      if (waited > 8000) begin
+        fail($sformatf("pctl_req[%0d] not raised after %0d lane cycles", wavelength, waited));
+        return;
+      end
+    end
+    rise = lane_cycle;
+
+    // assert in lane cycle rise + offset, before its falling edge
+    ready_hold_check = 1'b1;
+    repeat (offset) @(posedge lane_clk);
+    #0.1;
+    reset_epoch++;
+    cfg_rst_n = 1'b0;
+    #0.01;
+    check_grants();
+    repeat (63) @(posedge lane_clk);
+    release_resets();
+    ready_hold_check = 1'b0;
+    requests_seen = photonics_requests - requests_before;
+
+    // short time-outs, so a retune that cannot finish ends soon
+    reg_write(REG_SEQ_TIMEOUT, 32'd128);
+    wait_line_mask(c, 8'hFF, 200);
+    reg_read(channel_reg(c, LINK_STATUS), link);
+    retune_steps(c, 8'(1 << lane), status_same, steps_same);
+    retune_steps(c, 8'(1 << other), status_other, steps_other);
+    if (status_same[18:16] != 0 || status_other[18:16] != 0) begin
+      fail($sformatf("channel %0d: retunes after cfg_rst_n in request lane cycle %0d: lane %0d SEQ_STATUS %h (steps %b), lane %0d SEQ_STATUS %h (steps %b)",
+                     c, offset, lane, status_same, 5'(steps_same), other, status_other, 5'(steps_other)));
+    end
+    note($sformatf("resets: cfg_rst_n in lane cycle %0d of the request of channel %0d lane %0d (rise in lane phase %0d): the controller saw %0d requests, LINK_STATUS %h after the reset, retune flags %b and %b",
+                   offset, c, lane, rise % 4, requests_seen, link, status_same[18:16], status_other[18:16]));
+
+    // Only rst_n clears a hold that no acknowledge ends.
+    if (error_count != errors_before) begin
+      note($sformatf("resets: pctl_req %h, pctl_ack %h; rst_n to recover", pctl_req, pctl_ack));
+      pulse_resets(1, 0, 64);
+      wait_ready();
+      wait_all_links();
+    end
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    wait_core(20);
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     watchdog_cycles = 300000;
@@ -2602,14 +2761,31 @@ module coronado_lra_tb;
     expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, "sequencer after cfg_rst_n in the drain step");
     ack_delay = 12;
 
-    // a drained lane returns with the lane-enable reset value
-    set_lane_enable(3, 8'hEF);
-    wait_line_mask(3, 8'hEF);
+    // A lane that software disabled stays out through cfg_rst_n, because the
+    // datapath keeps its masks. The wait is long enough for a join.
+    set_lane_enable(3, 8'hDF);
+    wait_line_mask(3, 8'hDF);
     ready_hold_check = 1'b1;
     pulse_resets(0, 1, 64);
     ready_hold_check = 1'b0;
+    wait_core(150);
+    expect_reg(channel_reg(3, LANE_ENABLE), 32'hDF, 32'hFFFF_FFFF, "LANE_ENABLE after cfg_rst_n");
+    expect_reg(channel_reg(3, LINK_STATUS), 32'h0, 32'h0000_2020, "lane 5 of channel 3 in the masks after cfg_rst_n");
+    if (line_mask[3][5]) begin
+      fail($sformatf("channel 3: disabled lane 5 in the transmit mask %h at the pins after cfg_rst_n", line_mask[3]));
+    end
+    set_lane_enable(3, 8'hFF);
     wait_line_mask(3, 8'hFF);
-    expect_reg(channel_reg(3, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE after cfg_rst_n");
+    wait_link(3, 8'hFF, 8'hFF);
+
+    reset_phase_sweep();
+    note("resets: lane phase sweep done");
+
+    for (int offset = 0; offset < 8; offset++) begin
+      reset_in_request(1, 6, 2, offset);
+    end
+    reset_in_request(1, 6, 2, 16);
+    note("resets: cfg_rst_n in the first request cycles done");
 
     // drains readmitted by cfg_rst_n, from a new link-up with even delays
     quiesce();
