@@ -2457,7 +2457,8 @@ module coronado_lra_tb;
   // and of the credit and valid transfers), S4 (d2d_ready and credit restart),
   // cfg_rst_n during a retune and in the first cycles of a request, a lane
   // disabled by software through cfg_rst_n, resets in every lane phase with
-  // traffic running, an access right after each reset
+  // traffic running and no lane word cut, an access right after each reset,
+  // quick rejoins after a drain
 
   task automatic reset_during_access(input bit block, input bit config_only, input int offset);
     logic [31:0] data;
@@ -2496,58 +2497,133 @@ module coronado_lra_tb;
     wait_core(60);
   endtask
 
-  // cfg_rst_n right after a drain readmits its lanes at the end of the idle
-  // tail. The joining lanes are two cycles late, and their rings still hold
-  // the drain marker when the join marker is looked up.
+  // A retune of one lane cut by cfg_rst_n, a number of lane cycles after the
+  // command write, or once the drain shows at the pins when cycles is negative.
+  // Returns the lane cycles from the command write to the reset, and the join
+  // gap (-1 if the reset came before the drain).
+  task automatic retune_cut(input int c, input int lane, input int cycles, output int lead, output longint gap);
+    longint start;
+    line_join_gap[c] = -1;
+    sequencer_start(c, 8'(1 << lane));
+    start = lane_cycle;
+    if (cycles < 0) begin
+      while (line_mask[c][lane] && lane_cycle - start < 4000) begin
+        @(negedge lane_clk);
+      end
+    end else begin
+      repeat (cycles) @(posedge lane_clk);
+    end
+    lead = cycles < 0 ? int'(lane_cycle - start) : cycles;
+    ready_hold_check = 1'b1;
+    pulse_resets(0, 1, 64);
+    ready_hold_check = 1'b0;
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    gap = line_join_gap[c];
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("sequencer after cfg_rst_n %0d lane cycles into a retune",
+               lead));
+  endtask
+
+  // Quick rejoins, with the joining lanes two cycles late. Lanes drained in
+  // LANE_ENABLE are written back at once, which the register port spaces by
+  // five cfg cycles. A lane drained by a retune is readmitted by cfg_rst_n,
+  // moved from the drain at the pins back to the command write one lane cycle
+  // at a time, so the joins reach the end of the idle tail, where the late
+  // lanes' rings still hold the drain marker when the join marker is looked up.
   task automatic quick_rejoins(input int c);
     int lags [LAMBDAS];
     longint norm;
     logic [7:0] lanes;
+    longint drain_accept;
+    longint spacing;
+    longint gap;
+    int lead;
+    int start_lead;
+    int lane;
     int close;
-    close = 0;
     for (int base = 0; base <= 2; base += 2) begin
       for (int group = 0; group < LAMBDAS / 2; group++) begin
         lanes = 8'h11 << group;
         for (int l = 0; l < LAMBDAS; l++) lags[l] = lanes[l] ? base + 4 : base;
         realign(c, 8'hFF, lags, norm);
+
+        // drain and readmit through LANE_ENABLE
         repeat (2) begin
           line_join_gap[c] = -1;
           set_lane_enable(c, ~lanes);
-          ready_hold_check = 1'b1;
-          pulse_resets(0, 1, 64);
-          ready_hold_check = 1'b0;
+          drain_accept = last_write_accept;
+          set_lane_enable(c, 8'hFF);
+          spacing = 2 * (last_write_accept - drain_accept);
           wait_line_mask(c, 8'hFF);
           wait_link(c, 8'hFF, 8'hFF);
-          note($sformatf("resets: channel %0d lanes %h rejoined %0d cycles after their drain", c, lanes,
-                         line_join_gap[c]));
-          if (line_join_gap[c] >= DRAIN_IDLE_CYCLES + 1 && line_join_gap[c] <= DRAIN_IDLE_CYCLES + 2) begin
-            close++;
+          note($sformatf("resets: channel %0d lanes %h rejoined %0d cycles after their drain, written %0d cycles apart",
+                         c, lanes, line_join_gap[c], spacing));
+          if (line_join_gap[c] < DRAIN_IDLE_CYCLES + 1 || line_join_gap[c] > spacing) begin
+            fail($sformatf("channel %0d: lanes %h rejoined %0d cycles after their drain, written %0d cycles apart",
+                           c, lanes, line_join_gap[c], spacing));
           end
           wait_core($urandom_range(20, 27));
+        end
+
+        // drain by a retune, readmit by cfg_rst_n
+        for (int half = 0; half < 2; half++) begin
+          lane = group + 4 * half;
+          close = 0;
+          retune_cut(c, lane, -1, start_lead, gap);
+          note($sformatf("resets: channel %0d lane %0d rejoined %0d cycles after its drain, cfg_rst_n %0d lane cycles after the command",
+                         c, lane, gap, start_lead));
+          for (int cycles = start_lead - 1; cycles >= 0; cycles--) begin
+            retune_cut(c, lane, cycles, lead, gap);
+            note($sformatf("resets: channel %0d lane %0d rejoined %0d cycles after its drain, cfg_rst_n %0d lane cycles after the command",
+                           c, lane, gap, lead));
+            if (gap >= DRAIN_IDLE_CYCLES + 1 && gap <= DRAIN_IDLE_CYCLES + 2) begin
+              close++;
+            end
+            if (gap < 0) break;
+            wait_core($urandom_range(4, 7));
+          end
+          if (close == 0) begin
+            fail($sformatf("channel %0d lane %0d (lane delays %0d and %0d): no join within two cycles of the idle tail after cfg_rst_n",
+                           c, lane, base, base + 4));
+          end
         end
       end
     end
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "joins right after a drain");
-    if (close < LAMBDAS) begin
-      fail($sformatf("channel %0d: %0d joins within two cycles of the idle tail, expected at least %0d", c, close,
-                     LAMBDAS));
-    end
   endtask
 
-  // At rst_n the TX pins can cut a lane word between its halves, so we count
-  // the lanes whose pair is a data half followed by an idle half.
-  int cut_words = 0;
-  longint cut_watch_end = -1;
+  // A reset must never cut a lane word between its halves, so we count the
+  // words at the TX pins with one idle half and one known other half.
+  int cut_words [LANES];
+  bit cut_watch = 1'b0;
 
   always @(negedge lane_clk) begin
-    if (lane_cycle <= cut_watch_end && lane_cycle[0] == 1'b1) begin
+    if (cut_watch && lane_cycle[0] == 1'b1) begin
       for (int i = 0; i < LANES; i++) begin
-        if (phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH] === IDLE_WORD[63:32] && low_word[i] !== IDLE_WORD[31:0]) begin
-          cut_words++;
+        if (!$isunknown({phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH], low_word[i]}) &&
+            ((phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH] == IDLE_WORD[63:32]) != (low_word[i] == IDLE_WORD[31:0]))) begin
+          cut_words[i]++;
         end
       end
     end
   end
+
+  task automatic clear_cut_words();
+    for (int i = 0; i < LANES; i++) cut_words[i] = 0;
+  endtask
+
+  function automatic int expect_no_cut_words(string what);
+    int total;
+    total = 0;
+    for (int i = 0; i < LANES; i++) begin
+      total += cut_words[i];
+      if (cut_words[i] != 0) begin
+        fail($sformatf("channel %0d lane %0d: %0d lane words cut between their halves %s", i / LAMBDAS, i % LAMBDAS,
+                       cut_words[i], what));
+      end
+    end
+    return total;
+  endfunction
 
   task automatic expect_counts_clear(input string what);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2565,23 +2641,28 @@ module coronado_lra_tb;
   task automatic reset_phase_sweep();
     int assert_phase;
     int release_phase;
+    int cuts;
+    string what;
     for (int phase = 0; phase < 4; phase++) begin
       for (int extra = 0; extra < 4; extra++) begin
         wait_cfg_post();
         repeat (phase) @(negedge lane_clk);
-        cut_words = 0;
+        clear_cut_words();
+        cut_watch = 1'b1;
         assert_resets(1, 0);
         assert_phase = int'(lane_cycle[1:0]);
-        cut_watch_end = lane_cycle + 12;
         repeat (63 + extra) @(posedge lane_clk);
         release_resets();
         release_phase = int'(lane_cycle[1:0]);
         wait_ready();
         wait_all_links();
+        cut_watch = 1'b0;
         wait_core(16);
-        expect_counts_clear($sformatf("after rst_n from lane phase %0d to %0d", assert_phase, release_phase));
+        what = $sformatf("at rst_n from lane phase %0d to %0d", assert_phase, release_phase);
+        expect_counts_clear(what);
+        cuts = expect_no_cut_words(what);
         note($sformatf("resets: rst_n from lane phase %0d to %0d, %0d lane words cut between their halves",
-                       assert_phase, release_phase, cut_words));
+                       assert_phase, release_phase, cuts));
       end
     end
 
@@ -2589,15 +2670,20 @@ module coronado_lra_tb;
     for (int phase = 0; phase < 4; phase++) begin
       wait_cfg_post();
       repeat (phase) @(negedge lane_clk);
+      clear_cut_words();
+      cut_watch = 1'b1;
       ready_hold_check = 1'b1;
       pulse_resets(0, 1, 64 + phase);
       ready_hold_check = 1'b0;
       wait_core(60);
+      cut_watch = 1'b0;
       for (int c = 0; c < CHANNELS; c++) begin
         expect_reg(channel_reg(c, LINK_STATUS), LINK_UP | 32'h0000_FFFF, 32'h0007_FFFF,
                    $sformatf("LINK_STATUS channel %0d after cfg_rst_n", c));
       end
-      expect_counts_clear($sformatf("after cfg_rst_n of %0d lane cycles", 64 + phase));
+      what = $sformatf("at cfg_rst_n of %0d lane cycles", 64 + phase);
+      expect_counts_clear(what);
+      void'(expect_no_cut_words(what));
     end
   endtask
 
@@ -2787,7 +2873,7 @@ module coronado_lra_tb;
     reset_in_request(1, 6, 2, 16);
     note("resets: cfg_rst_n in the first request cycles done");
 
-    // drains readmitted by cfg_rst_n, from a new link-up with even delays
+    // quick rejoins, from a new link-up with even delays
     quiesce();
     delay = '0;
     bring_up(0, 0);
