@@ -623,6 +623,11 @@ module coronado_lra_tb;
   longint previous_norm [CHANNELS];
   logic previous_valid [CHANNELS];
 
+  // Cycles without data at the TX pins from a watched change marker until the
+  // step closes the window, returns to training included (1 armed, 2 counting)
+  int gap_watch [CHANNELS] = '{default: 0};
+  int watched_gap [CHANNELS] = '{default: 0};
+
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
       sent_count[c] = 0;
@@ -1322,6 +1327,12 @@ module coronado_lra_tb;
         change_gap_open[c] = 1'b1;
         change_pending[c] = measure_changes;
       end
+      if (gap_watch[c] == 2) begin
+        watched_gap[c]++;
+      end else if (gap_watch[c] == 1 && number != 8'd0) begin
+        gap_watch[c] = 2;
+        watched_gap[c] = 1;
+      end
       return;
     end
 
@@ -1399,6 +1410,9 @@ module coronado_lra_tb;
       end else begin
         change_gap[c]++;
       end
+    end
+    if (gap_watch[c] == 2 && data_words == 0) begin
+      watched_gap[c]++;
     end
     if (retune_measure && line_state[c] == 2 && $countones(line_mask[c]) < LAMBDAS && line_tail[c] == 0 &&
         !change_gap_open[c]) begin
@@ -3295,6 +3309,61 @@ module coronado_lra_tb;
     retrain_ok[far] = 1'b0;
   endtask
 
+  // Channel c drains lane 3 while its far end trains after a CONTROL retrain
+  // with its receiver aligned, so the far end's next training marker carries
+  // the new mask. The drain must cost no more idle cycles at the TX pins of
+  // channel c than any other change, and no flit may be lost.
+  int training_drain_gap = 0;
+
+  task automatic drain_in_far_training(input int c);
+    int far;
+    int retrains_before [2];
+    int changes_before;
+    longint start;
+    far = receiver_of(c);
+    retrain_ok[far] = 1'b1;
+    retrains_before = '{line_retrains[c], line_retrains[far]};
+    changes_before = line_changes[far];
+
+    reg_write(channel_reg(far, CONTROL), 32'h1);
+    start = core_cycle();
+    while (line_retrains[far] == retrains_before[1] && core_cycle() - start < 200) begin
+      wait_core_pre();
+    end
+    if (line_retrains[far] == retrains_before[1]) begin
+      fail($sformatf("channel %0d: CONTROL retrain sent no training marker", far));
+    end
+
+    // drain at the near end inside the far end's training
+    gap_watch[c] = 1;
+    set_lane_enable(c, 8'hF7);
+    wait_link(c, 8'hF7, 8'hF7);
+    wait_link(far, 8'hF7, 8'hF7);
+    wait_core(40);
+    retrain_ok[far] = 1'b0;
+    if (line_changes[far] != changes_before || line_mask[far] != 8'hF7) begin
+      fail($sformatf("channel %0d: mask %h after %0d changes, expected F7 from a training marker", far,
+                     line_mask[far], line_changes[far] - changes_before));
+    end
+    if (gap_watch[c] != 2) begin
+      fail($sformatf("channel %0d TX: no drain marker during the far end's training", c));
+    end
+    gap_watch[c] = 0;
+    training_drain_gap = watched_gap[c];
+    note($sformatf("linkup: channel %0d drain in the far end's training: %0d idle cycles, %0d retrains", c,
+                   watched_gap[c], line_retrains[c] - retrains_before[0]));
+    if (watched_gap[c] > 4) begin
+      fail($sformatf("channel %0d: a drain during the far end's training cost %0d idle cycles, limit 4", c,
+                     watched_gap[c]));
+    end
+
+    // lane 3 back
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_link(far, 8'hFF, 8'hFF);
+  endtask
+
   // Every receiver replays the last training interval of its far end, as if
   // the far end kept training through our resets, and we release the reset
   // at each of the 16 core phases of that interval. A receiver aligns on the
@@ -3451,12 +3520,14 @@ module coronado_lra_tb;
     retrains_in_tail(0);
     retrains_in_training(0);
     mask_change_in_training(0);
+    drain_in_far_training(0);
 
     replay_sweep();
     bring_up(1, 0);
     set_traffic(1);
     wait_core(200);
     final_checks();
+    $display("FIGURE idle_cycles_per_change %0d", training_drain_gap);
   endtask
 
   // ---------------------------------------------------------------------------
