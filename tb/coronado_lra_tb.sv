@@ -3364,6 +3364,40 @@ module coronado_lra_tb;
     wait_link(far, 8'hFF, 8'hFF);
   endtask
 
+  // Channel c swaps lane 0 for lane 7 and then announces a request that keeps
+  // its mask. Lane 0 is the only latest lane at the far receiver, so after the
+  // swap every lane there reads one entry back. The announcement has no idle
+  // tail, and the far receiver must not skip a cycle on it. Traffic stops a
+  // few flits after it, so a receiver that slips corrupts only those.
+  task automatic announce_after_swap(input int c);
+    int far;
+    longint start;
+    far = receiver_of(c);
+    set_lane_enable(far, 8'hFD);
+    set_lane_enable(c, 8'h7F);
+    wait_line_mask(c, 8'h7D);
+    set_lane_enable(c, 8'hFE);
+    wait_line_mask(c, 8'hFC);
+
+    set_lane_enable(c, 8'hFC);
+    start = core_cycle();
+    while (line_request[c] != 8'hFC && core_cycle() - start < 200) begin
+      wait_core_pre();
+    end
+    if (line_request[c] != 8'hFC || line_mask[c] != 8'hFC) begin
+      fail($sformatf("channel %0d: request %h and mask %h at the pins, expected an announcement of FC", c,
+                     line_request[c], line_mask[c]));
+    end
+    tx_budget[c] = 8;
+    quiesce();
+    tx_budget[c] = -1;
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "ERROR after an announcement that follows a swap");
+
+    set_lane_enable(c, 8'hFF);
+    set_lane_enable(far, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+  endtask
+
   // Every receiver replays the last training interval of its far end, as if
   // the far end kept training through our resets, and we release the reset
   // at each of the 16 core phases of that interval. A receiver aligns on the
@@ -3523,9 +3557,14 @@ module coronado_lra_tb;
     drain_in_far_training(0);
 
     replay_sweep();
+    // channel 1 sees lane 0 one core cycle after its other lanes
+    for (int l = 0; l < LAMBDAS; l++) begin
+      set_lane_delay(1, l, l == 0 ? 3 : 1);
+    end
     bring_up(1, 0);
     set_traffic(1);
     wait_core(200);
+    announce_after_swap(0);
     final_checks();
     $display("FIGURE idle_cycles_per_change %0d", training_drain_gap);
   endtask
