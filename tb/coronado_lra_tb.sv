@@ -233,8 +233,23 @@ module coronado_lra_tb;
   endfunction
 
   task automatic end_run();
+    string state [2];
+    string offsets [2];
+    state[0] = "training";
+    state[1] = "running";
+    offsets[0] = "even";
+    offsets[1] = "odd";
     note($sformatf("confirmed-marker count restarted on a mask change %0d, %0d, %0d and %0d times", mask_restarts[0],
                    mask_restarts[1], mask_restarts[2], mask_restarts[3]));
+    for (int running = 0; running < 2; running++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (retrain_seen[running][parity] > 0) begin
+          note($sformatf("CONTROL retrains from %s at %s offsets: %0d, training marker %0d to %0d core cycles after the handshake",
+                         state[running], offsets[parity], retrain_seen[running][parity],
+                         retrain_delay_min[running][parity], retrain_delay_max[running][parity]));
+        end
+      end
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -337,7 +352,7 @@ module coronado_lra_tb;
           accept_cycle = lane_cycle >>> 2;
           for (int c = 0; c < CHANNELS; c++) begin
             if (address[11:2] == channel_reg(c, CONTROL) >> 2 && data[0] && strobe[0]) begin
-              control_accept[c] = core_cycle();
+              control_accept[c] = core_cycle() + 1;
             end
           end
         end
@@ -522,6 +537,7 @@ module coronado_lra_tb;
   longint record_line [CHANNELS][RING];
   longint record_arrival [CHANNELS][RING];
   longint record_last [CHANNELS][RING];
+  int record_first_lane [CHANNELS][RING];
   int unsigned sent_count [CHANNELS];
   int unsigned line_count [CHANNELS];
   int unsigned received_count [CHANNELS];
@@ -561,6 +577,12 @@ module coronado_lra_tb;
   logic latency_window = 1'b0;
   longint rx_window_max2 [CHANNELS];
   longint rx_window_norm [CHANNELS];
+  // flits whose words span two core cycles at the TX pins
+  int straddled_count [CHANNELS];
+  int unstraddled_count [CHANNELS];
+  longint rx_straddle_max2 [CHANNELS];
+  longint rx_unstraddled_max2 [CHANNELS];
+  string rx_straddle_trace [CHANNELS];
   longint rx_latency_max2 = 0;
   longint rx_latency_min2 = 1000;
   longint tx_latency_max = 0;
@@ -607,12 +629,22 @@ module coronado_lra_tb;
   longint line_run_at [CHANNELS];
   logic [PHY_WIDTH-1:0] low_word [LANES];
 
-  // CONTROL retrain timing, checked where retrain_timing is set
-  logic retrain_timing [CHANNELS];
+  // CONTROL retrain to its first training marker, checked on every retrain.
+  // We count core cycles from the cfg_clk edge that completes the write
+  // handshake (awvalid, wvalid, awready and wready high) to the core edge that
+  // launches the low PHY word of the training marker on every lane of its
+  // mask. This is the figure for the CONTROL row of the interface's "Outcome
+  // where requests meet" table.
+  localparam int RETRAIN_MARKER_MIN = 5;
+  localparam int RETRAIN_MARKER_MAX = 5;
+
   longint control_accept [CHANNELS];
-  longint retrain_delay = -1;
   longint restart_marker [CHANNELS];
   int restart_offset [CHANNELS];
+  // retrains seen, by running or training and by the parity of the offset
+  int retrain_seen [2][2];
+  int retrain_delay_min [2][2];
+  int retrain_delay_max [2][2];
 
   // change cost: TX gap at the pins, then the RX stall seen in the normalized latency
   longint change_cycle [CHANNELS];
@@ -624,6 +656,13 @@ module coronado_lra_tb;
   logic previous_valid [CHANNELS];
 
   initial begin
+    for (int running = 0; running < 2; running++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        retrain_seen[running][parity] = 0;
+        retrain_delay_min[running][parity] = 1000;
+        retrain_delay_max[running][parity] = -1;
+      end
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       sent_count[c] = 0;
       line_count[c] = 0;
@@ -650,7 +689,6 @@ module coronado_lra_tb;
       line_unaligned_markers[c] = 0;
       rx_latency_channel2[c] = 0;
       rx_norm_channel[c] = 0;
-      retrain_timing[c] = 1'b0;
       control_accept[c] = -1;
       restart_marker[c] = -1;
       flush_channel(c);
@@ -691,6 +729,7 @@ module coronado_lra_tb;
     line_join_gap[c] = -1;
     line_retrain_gap[c] = -1;
     line_run_at[c] = -1;
+    control_accept[c] = -1;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
     rx_owed[c] = 0;
@@ -1062,6 +1101,19 @@ module coronado_lra_tb;
     if (latency_window && latency2 > rx_window_max2[receiver]) begin
       rx_window_max2[receiver] = latency2;
     end
+    if (latency_window && record_last[source][index] != record_line[source][index] / 2) begin
+      straddled_count[receiver]++;
+      if (latency2 > rx_straddle_max2[receiver]) begin
+        rx_straddle_max2[receiver] = latency2;
+        rx_straddle_trace[receiver] = $sformatf(
+            "flit #%0d: first word on lane %0d (delay %0d) at the TX pins in lane cycle %0d and the RX pins in lane cycle %0d, last word at the TX pins in core cycle %0d, d2d_rx_valid in core cycle %0d",
+            found, record_first_lane[source][index], lane_delay(receiver, record_first_lane[source][index]),
+            record_line[source][index], record_arrival[source][index], record_last[source][index], cycle);
+      end
+    end else if (latency_window) begin
+      unstraddled_count[receiver]++;
+      if (latency2 > rx_unstraddled_max2[receiver]) rx_unstraddled_max2[receiver] = latency2;
+    end
     if (latency_measure) begin
       if (latency2 > rx_latency_max2) rx_latency_max2 = latency2;
       if (latency2 < rx_latency_min2) rx_latency_min2 = latency2;
@@ -1122,6 +1174,7 @@ module coronado_lra_tb;
     record_line[c][index] = 2 * line_first[c];
     record_arrival[c][index] = 2 * line_first[c] + lane_delay(receiver_of(c), line_first_lane[c]);
     record_last[c][index] = cycle;
+    record_first_lane[c][index] = line_first_lane[c];
     if (latency_measure) begin
       longint latency;
       latency = line_first[c] - record_sent[c][index];
@@ -1148,6 +1201,36 @@ module coronado_lra_tb;
   function automatic void seed_keys(int c);
     for (int l = 0; l < LAMBDAS; l++) begin
       line_key[c][l] = key_seed(l);
+    end
+  endfunction
+
+  // Offsets are from the last marker of either kind to the handshake edge, and
+  // the grid parity is that of the last training marker against the cfg edges.
+  function automatic void check_retrain_delay(int c, longint cycle);
+    longint delay;
+    longint last_marker;
+    longint offset;
+    int running;
+    int parity;
+    string state;
+    delay = cycle - control_accept[c];
+    running = line_state[c] == 2;
+    state = "training";
+    if (running) state = "running";
+    last_marker = line_last_training[c] > line_change_at[c] ? line_last_training[c] : line_change_at[c];
+    // a regular marker between the handshake and the retrain's one
+    offset = control_accept[c] - last_marker;
+    if (offset < 0) offset += TRAIN_INTERVAL;
+    parity = int'(offset % 2);
+    retrain_seen[running][parity]++;
+    if (delay < retrain_delay_min[running][parity]) retrain_delay_min[running][parity] = int'(delay);
+    if (delay > retrain_delay_max[running][parity]) retrain_delay_max[running][parity] = int'(delay);
+    note($sformatf("channel %0d: CONTROL retrain from %s, %0d core cycles after the last marker (grid parity %0d, %0d words of a flit sent), training marker %0d core cycles after the handshake",
+                   c, state, offset, (line_last_training[c] % 2 + 2) % 2,
+                   line_words[c], delay));
+    if (delay < RETRAIN_MARKER_MIN || delay > RETRAIN_MARKER_MAX) begin
+      fail($sformatf("channel %0d TX: training marker %0d core cycles after the CONTROL write handshake, expected %0d to %0d",
+                     c, delay, RETRAIN_MARKER_MIN, RETRAIN_MARKER_MAX));
     end
   endfunction
 
@@ -1200,17 +1283,10 @@ module coronado_lra_tb;
 
         // the marker that a CONTROL retrain sends, unless a regular one comes first
         restart = 0;
-        if (retrain_timing[c] && control_accept[c] >= 0 &&
-            !(line_state[c] == 1 && retrain_delay >= 0 && cycle - control_accept[c] < retrain_delay &&
+        if (control_accept[c] >= 0 &&
+            !(line_state[c] == 1 && cycle - control_accept[c] < RETRAIN_MARKER_MIN &&
               cycle - line_last_training[c] == TRAIN_INTERVAL)) begin
-          if (retrain_delay < 0 && line_state[c] == 2) begin
-            retrain_delay = cycle - control_accept[c];
-            note($sformatf("channel %0d: training marker %0d core cycles after the CONTROL write was accepted", c,
-                           retrain_delay));
-          end else if (cycle - control_accept[c] != retrain_delay) begin
-            fail($sformatf("channel %0d TX: training marker %0d core cycles after the CONTROL write, expected %0d", c,
-                           cycle - control_accept[c], retrain_delay));
-          end
+          check_retrain_delay(c, cycle);
           if (line_state[c] == 1) begin
             restart = 1;
             restart_marker[c] = cycle;
@@ -1325,9 +1401,9 @@ module coronado_lra_tb;
       return;
     end
 
-    if (retrain_timing[c] && control_accept[c] >= 0 && retrain_delay >= 0 &&
-        cycle - control_accept[c] >= retrain_delay) begin
-      fail($sformatf("channel %0d TX: no training marker %0d core cycles after the CONTROL write", c, retrain_delay));
+    if (control_accept[c] >= 0 && cycle - control_accept[c] >= RETRAIN_MARKER_MAX) begin
+      fail($sformatf("channel %0d TX: no training marker %0d core cycles after the CONTROL write handshake", c,
+                     cycle - control_accept[c]));
       control_accept[c] = -1;
     end
 
@@ -1693,6 +1769,11 @@ module coronado_lra_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       rx_window_max2[c] = 0;
       rx_window_norm[c] = 0;
+      straddled_count[c] = 0;
+      unstraddled_count[c] = 0;
+      rx_straddle_max2[c] = 0;
+      rx_unstraddled_max2[c] = 0;
+      rx_straddle_trace[c] = "";
     end
     latency_window = 1'b1;
     wait_core(cycles);
@@ -2024,32 +2105,57 @@ module coronado_lra_tb;
   // we retrain: the training marker then no longer lines up, and the receiver
   // must search again. Each lane moves by whole core cycles only, because a
   // lane whose word alignment changes under an aligned receiver splits the
-  // marker into two data words. Returns the RX latency after the new alignment.
+  // marker into two data words. A common shift of every lane of the mask keeps
+  // the relative skew, so the receiver takes the marker without a search and
+  // stays aligned. Returns the RX latency after the new alignment.
   task automatic realign(input int c, input logic [7:0] mask, input int lags [LAMBDAS], output longint norm);
     int unaligned_before;
+    int retrains_before;
+    int shift;
+    bit common;
     longint start;
     drain_traffic(c);
+    common = 1;
+    shift = -100;
     for (int l = 0; l < LAMBDAS; l++) begin
-      if (mask[l] && (lags[l] - lane_delay(c, l)) % 2 != 0) begin
-        fail($sformatf("channel %0d: realign moves lane %0d by an odd delay", c, l));
+      if (mask[l]) begin
+        if ((lags[l] - lane_delay(c, l)) % 2 != 0) begin
+          fail($sformatf("channel %0d: realign moves lane %0d by an odd delay", c, l));
+        end
+        if (shift == -100) begin
+          shift = lags[l] - lane_delay(c, l);
+        end else if (lags[l] - lane_delay(c, l) != shift) begin
+          common = 0;
+        end
       end
+    end
+    for (int l = 0; l < LAMBDAS; l++) begin
       set_lane_delay(c, l, lags[l]);
     end
     wait_core(8);
     retrain_ok[c] = 1'b1;
     unaligned_before = line_unaligned_markers[c];
+    retrains_before = line_retrains[c];
     reg_write(channel_reg(c, CONTROL), 32'h1);
     start = core_cycle();
-    while (line_unaligned_markers[c] == unaligned_before) begin
+    while (common ? line_retrains[c] == retrains_before : line_unaligned_markers[c] == unaligned_before) begin
       wait_core_pre();
       if (core_cycle() - start > 200) begin
-        fail($sformatf("channel %0d: receiver did not search again after a retrain with lane delays %s", c,
-                       delay_text(c)));
+        if (common) begin
+          fail($sformatf("channel %0d: CONTROL retrain sent no training marker", c));
+        end else begin
+          fail($sformatf("channel %0d: receiver did not search again after a retrain with lane delays %s", c,
+                         delay_text(c)));
+        end
         break;
       end
     end
     tx_mode[c] = 1;
     wait_link(c, mask, mask);
+    if (common && line_unaligned_markers[c] != unaligned_before) begin
+      fail($sformatf("channel %0d: receiver searched again after a common shift of %0d lane cycles (delays %s)", c,
+                     shift, delay_text(c)));
+    end
     wait_core(60);
     norm = 0;
     repeat (50) begin
@@ -2083,6 +2189,20 @@ module coronado_lra_tb;
       end
     end
     note($sformatf("skew: channel %0d aligned with each lane the latest, RX latency %0d", c, first_norm));
+
+    // every lane one core cycle later and back, with no new search
+    for (int l = 0; l < LAMBDAS; l++) lags[l] += 2;
+    realign(c, 8'hFF, lags, norm);
+    if (norm != first_norm + 1) begin
+      fail($sformatf("channel %0d: RX latency %0d after a common shift of two lane cycles, %0d before", c, norm,
+                     first_norm));
+    end
+    for (int l = 0; l < LAMBDAS; l++) lags[l] -= 2;
+    realign(c, 8'hFF, lags, norm);
+    if (norm != first_norm) begin
+      fail($sformatf("channel %0d: RX latency %0d after shifting every lane back, %0d before", c, norm, first_norm));
+    end
+    note($sformatf("skew: channel %0d took a common shift of every lane without a search", c));
 
     // joins two and three cycles late stall the reading, and the odd ones
     // change the lane's word alignment
@@ -2144,12 +2264,42 @@ module coronado_lra_tb;
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "drain of the latest lanes");
   endtask
 
+  // A channel at the full spread whose flits straddle two core cycles: on
+  // eight lanes a skip word at the given word of the first flit shifts every
+  // later flit, on seven or six lanes every flit straddles.
+  task automatic straddle_setup(input int c, input logic [7:0] mask, input int skip_word);
+    logic [FLIT_WIDTH-1:0] flit;
+    int skips;
+    if (mask != 8'hFF) begin
+      set_lane_enable(c, mask);
+      wait_line_mask(c, mask);
+      wait_link(c, mask, mask);
+    end else begin
+      wait_tx_idle(c);
+      flit = random_flit();
+      skips = craft_flit(c, flit, skip_word, -1, IDLE_WORD);
+      if (skips != 1) begin
+        fail($sformatf("channel %0d: flit crafted for a skip at word %0d predicts %0d skips", c, skip_word, skips));
+      end
+      crafted_flit[c][crafted_tail[c] % 16] = flit;
+      crafted_tail[c]++;
+    end
+    tx_mode[c] = 1;
+    wait_core(60);
+  endtask
+
   task automatic run_skew();
     int start0 [LAMBDAS];
     int start1 [LAMBDAS];
     int start2 [LAMBDAS];
     int start3 [LAMBDAS];
     int joiner [6];
+    int straddle0 [LAMBDAS];
+    int straddle1 [LAMBDAS];
+    int straddle2 [LAMBDAS];
+    int straddle3 [LAMBDAS];
+    int spread7 [LAMBDAS];
+    string straddle_name [CHANNELS];
     longint base_norm [CHANNELS];
     longint worst2;
     start0 = '{0, 6, 1, 5, 2, 4, 3, 6};
@@ -2157,6 +2307,13 @@ module coronado_lra_tb;
     start2 = '{9, 10, 9, 10, 10, 9, 10, 9};
     start3 = '{0, 0, 0, 0, 0, 0, 0, 0};
     joiner = '{0, 6, 1, 3, 6, 4};
+    straddle0 = '{6, 2, 3, 5, 0, 4, 1, 3};
+    straddle1 = '{6, 2, 3, 4, 5, 1, 0, 3};
+    straddle2 = '{6, 2, 3, 4, 5, 1, 0, 3};
+    straddle3 = '{6, 3, 0, 5, 0, 2, 4, 4};
+    spread7 = '{8, 2, 3, 5, 1, 4, 6, 7};
+    straddle_name = '{"eight lanes after a skip word at lane 4", "eight lanes after a skip word at lane 2",
+                      "seven lanes", "six lanes"};
     watchdog_cycles = 200000;
     for (int l = 0; l < LAMBDAS; l++) begin
       set_lane_delay(0, l, start0[l]);
@@ -2304,6 +2461,60 @@ module coronado_lra_tb;
       lane_sweep(2, 2);
       lane_sweep(3, 3);
     join
+
+    // P4: straddled flits at the full spread of 6 lane cycles from an even
+    // earliest delay, which has the longest path from the first word. The
+    // earliest lane carries their first word and the latest lane (0) a word
+    // of their second cycle.
+    quiesce();
+    for (int l = 0; l < LAMBDAS; l++) begin
+      set_lane_delay(0, l, straddle0[l]);
+      set_lane_delay(1, l, straddle1[l]);
+      set_lane_delay(2, l, straddle2[l]);
+      set_lane_delay(3, l, straddle3[l]);
+    end
+    bring_up(0, 0);
+    fork
+      straddle_setup(0, 8'hFF, 4);
+      straddle_setup(1, 8'hFF, 2);
+      straddle_setup(2, 8'h7F, 0);
+      straddle_setup(3, 8'h3F, 0);
+    join
+    measure_latency(200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("skew: %s, delays %s: %0d straddled flits, RX latency at most %.1f (%0d others, at most %.1f)",
+                     straddle_name[c], delay_text(c), straddled_count[c], rx_straddle_max2[c] / 2.0,
+                     unstraddled_count[c], rx_unstraddled_max2[c] / 2.0));
+      note($sformatf("skew: worst straddled %s", rx_straddle_trace[c]));
+      if (straddled_count[c] < 100) begin
+        fail($sformatf("channel %0d: only %0d straddled flits on %s", c, straddled_count[c], straddle_name[c]));
+      end
+      if (rx_window_max2[c] > worst2) worst2 = rx_window_max2[c];
+      if (rx_window_max2[c] > 20) begin
+        fail($sformatf("channel %0d: RX latency %.1f core cycles for straddled flits on %s, limit 10", c,
+                       rx_window_max2[c] / 2.0, straddle_name[c]));
+      end
+    end
+    expect_reg(channel_reg(2, ERROR), 32'h0, 32'h3, "straddled flits on seven lanes");
+
+    // A spread of 7 lane cycles from an odd earliest delay must come up
+    // (channels 0 and 1). From an even one it need not, and we only log it.
+    quiesce();
+    for (int l = 0; l < LAMBDAS; l++) begin
+      for (int c = 0; c < CHANNELS; c++) set_lane_delay(c, l, spread7[(l + 2 * c) % LAMBDAS] - c / 2);
+    end
+    pulse_resets(1, 1, 128);
+    wait_ready();
+    wait_core(40 * TRAIN_INTERVAL);
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] status;
+      reg_read(channel_reg(c, LINK_STATUS), status);
+      note($sformatf("skew: channel %0d delays %s, LINK_STATUS %h", c, delay_text(c), status));
+      if (c < 2 && status[18:16] != 3'b111) begin
+        fail($sformatf("channel %0d: no link with lane delays %s, a spread of 7 lane cycles from an odd earliest delay",
+                       c, delay_text(c)));
+      end
+    end
 
     // back to the first delays: the same latency as at the start
     quiesce();
@@ -3165,6 +3376,9 @@ module coronado_lra_tb;
     longint effect;
     longint slot;
     longint start;
+    int retrain_delay;
+    // from the cycle in which the bench sees the write accepted
+    retrain_delay = RETRAIN_MARKER_MIN + 1;
     effect = line_last_training[c] + offset;
     while ((effect - retrain_delay) % 2 != 0 || (effect - retrain_delay) / 2 - write_lead <= (lane_cycle >>> 2) + 1)
     begin
@@ -3218,17 +3432,15 @@ module coronado_lra_tb;
     int even_offsets [2] = '{0, 1};
     int odd_offsets [4] = '{1, 15, 7, 3};
     retrain_ok[c] = 1'b1;
-    retrain_timing[c] = 1'b1;
 
-    // delay from running, then the odd points of the interval
+    // from running, then the odd points of the interval
     control_at(c, -1);
     for (int i = 0; i < 2 * TRAIN_INTERVAL && control_accept[c] >= 0; i++) wait_core_pre();
-    if (retrain_delay < 0 || line_state[c] != 1) begin
+    if (control_accept[c] >= 0 || line_state[c] != 1) begin
       fail($sformatf("channel %0d: no training marker after a CONTROL retrain", c));
       return;
     end
-    note($sformatf("linkup: CONTROL write %0d cfg cycles ahead, marker %0d core cycles after acceptance", write_lead,
-                   retrain_delay));
+    note($sformatf("linkup: CONTROL write %0d cfg cycles ahead of its acceptance", write_lead));
     for (int i = 0; i < 4; i++) begin
       retrain_at_offset(c, odd_offsets[i]);
     end
@@ -3243,7 +3455,6 @@ module coronado_lra_tb;
       retrain_at_offset(c, even_offsets[i]);
     end
     check_restarted_link(c);
-    retrain_timing[c] = 1'b0;
     retrain_ok[c] = 1'b0;
   endtask
 
@@ -3457,6 +3668,14 @@ module coronado_lra_tb;
     set_traffic(1);
     wait_core(200);
     final_checks();
+    for (int running = 0; running < 2; running++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (retrain_seen[running][parity] == 0) begin
+          fail($sformatf("no CONTROL retrain from %s at an offset of parity %0d", running ? "running" : "training",
+                         parity));
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
