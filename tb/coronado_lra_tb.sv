@@ -633,8 +633,8 @@ module coronado_lra_tb;
   // We count core cycles from the cfg_clk edge that completes the write
   // handshake (awvalid, wvalid, awready and wready high) to the core edge that
   // launches the low PHY word of the training marker on every lane of its
-  // mask. This is the figure for the CONTROL row of the interface's "Outcome
-  // where requests meet" table.
+  // mask. Coronado-LRA interface, section Registers, gives it as 5 in the
+  // paragraph on a write of 1 to CONTROL[0].
   localparam int RETRAIN_MARKER_MIN = 5;
   localparam int RETRAIN_MARKER_MAX = 5;
 
