@@ -2476,57 +2476,107 @@ module coronado_lra_tb;
       lane_sweep(3, 3);
     join
 
-    // P4: straddled flits at the full spread of 6 lane cycles from an even
-    // earliest delay, which has the longest path from the first word. The
-    // earliest lane carries their first word and the latest lane (0) a word
-    // of their second cycle.
-    quiesce();
-    for (int l = 0; l < LAMBDAS; l++) begin
-      set_lane_delay(0, l, straddle0[l]);
-      set_lane_delay(1, l, straddle1[l]);
-      set_lane_delay(2, l, straddle2[l]);
-      set_lane_delay(3, l, straddle3[l]);
-    end
-    bring_up(0, 0);
-    fork
-      straddle_setup(0, 8'hFF, 4);
-      straddle_setup(1, 8'hFF, 2);
-      straddle_setup(2, 8'h7F, 0);
-      straddle_setup(3, 8'h3F, 0);
-    join
-    measure_latency(200);
-    for (int c = 0; c < CHANNELS; c++) begin
-      note($sformatf("skew: %s, delays %s: %0d straddled flits, RX latency at most %.1f (%0d others, at most %.1f)",
-                     straddle_name[c], delay_text(c), straddled_count[c], rx_straddle_max2[c] / 2.0,
-                     unstraddled_count[c], rx_unstraddled_max2[c] / 2.0));
-      note($sformatf("skew: worst straddled %s", rx_straddle_trace[c]));
-      if (straddled_count[c] < 100) begin
-        fail($sformatf("channel %0d: only %0d straddled flits on %s", c, straddled_count[c], straddle_name[c]));
+    // P4: straddled flits at a spread of 6 and at the full spread of 7 lane
+    // cycles, both from an even earliest delay, which has the longest path
+    // from the first word. The earliest lane carries their first word and the
+    // latest lane (0) a word of their second cycle.
+    for (int spread = 6; spread <= 7; spread++) begin
+      quiesce();
+      for (int l = 0; l < LAMBDAS; l++) begin
+        set_lane_delay(0, l, l == 0 ? spread : straddle0[l]);
+        set_lane_delay(1, l, l == 0 ? spread : straddle1[l]);
+        set_lane_delay(2, l, l == 0 ? spread : straddle2[l]);
+        set_lane_delay(3, l, l == 0 ? spread : straddle3[l]);
       end
-      if (rx_window_max2[c] > worst2) worst2 = rx_window_max2[c];
-      if (rx_window_max2[c] > 20) begin
-        fail($sformatf("channel %0d: RX latency %.1f core cycles for straddled flits on %s, limit 10", c,
-                       rx_window_max2[c] / 2.0, straddle_name[c]));
+      bring_up(0, 0);
+      fork
+        straddle_setup(0, 8'hFF, 4);
+        straddle_setup(1, 8'hFF, 2);
+        straddle_setup(2, 8'h7F, 0);
+        straddle_setup(3, 8'h3F, 0);
+      join
+      measure_latency(200);
+      for (int c = 0; c < CHANNELS; c++) begin
+        note($sformatf("skew: %s at a spread of %0d, delays %s: %0d straddled flits, RX latency at most %.1f (%0d others, at most %.1f)",
+                       straddle_name[c], spread, delay_text(c), straddled_count[c], rx_straddle_max2[c] / 2.0,
+                       unstraddled_count[c], rx_unstraddled_max2[c] / 2.0));
+        note($sformatf("skew: worst straddled %s", rx_straddle_trace[c]));
+        if (straddled_count[c] < 100) begin
+          fail($sformatf("channel %0d: only %0d straddled flits on %s at a spread of %0d", c, straddled_count[c],
+                         straddle_name[c], spread));
+        end
+        if (rx_window_max2[c] > worst2) worst2 = rx_window_max2[c];
+        if (rx_window_max2[c] > 20) begin
+          fail($sformatf("channel %0d: RX latency %.1f core cycles for straddled flits on %s at a spread of %0d, limit 10",
+                         c, rx_window_max2[c] / 2.0, straddle_name[c], spread));
+        end
       end
+      expect_reg(channel_reg(2, ERROR), 32'h0, 32'h3, "straddled flits on seven lanes");
     end
-    expect_reg(channel_reg(2, ERROR), 32'h0, 32'h3, "straddled flits on seven lanes");
 
-    // A spread of 7 lane cycles from an odd earliest delay must come up
-    // (channels 0 and 1). From an even one it need not, and we only log it.
-    quiesce();
-    for (int l = 0; l < LAMBDAS; l++) begin
-      for (int c = 0; c < CHANNELS; c++) set_lane_delay(c, l, spread7[(l + 2 * c) % LAMBDAS] - c / 2);
-    end
-    pulse_resets(1, 1, 128);
-    wait_ready();
-    wait_core(40 * TRAIN_INTERVAL);
-    for (int c = 0; c < CHANNELS; c++) begin
-      logic [31:0] status;
-      reg_read(channel_reg(c, LINK_STATUS), status);
-      note($sformatf("skew: channel %0d delays %s, LINK_STATUS %h", c, delay_text(c), status));
-      if (c < 2 && status[18:16] != 3'b111) begin
-        fail($sformatf("channel %0d: no link with lane delays %s, a spread of 7 lane cycles from an odd earliest delay",
-                       c, delay_text(c)));
+    // A spread of 7 lane cycles comes up from an even earliest delay and not
+    // from an odd one. Each channel gets both, in two rounds. The channels
+    // that cannot align must send nothing but unaligned training markers.
+    for (int round = 0; round < 2; round++) begin
+      int markers_before [CHANNELS];
+      int unaligned_before [CHANNELS];
+      int data_before [CHANNELS];
+      int received_before [CHANNELS];
+      bit odd [CHANNELS];
+      quiesce();
+      for (int c = 0; c < CHANNELS; c++) begin
+        odd[c] = (c / 2) == round;
+        for (int l = 0; l < LAMBDAS; l++) begin
+          set_lane_delay(c, l, spread7[(l + 2 * c) % LAMBDAS] - (odd[c] ? 0 : 1));
+        end
+      end
+      pulse_resets(1, 1, 128);
+      wait_ready();
+      for (int c = 0; c < CHANNELS; c++) begin
+        markers_before[c] = line_training_markers[c];
+        unaligned_before[c] = line_unaligned_markers[c];
+        data_before[c] = line_data_words[c];
+        received_before[c] = received_count[c];
+        tx_mode[c] = odd[c] ? 0 : 1;
+      end
+      wait_core(40 * TRAIN_INTERVAL);
+      measure_latency(100);
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [31:0] status;
+        reg_read(channel_reg(c, LINK_STATUS), status);
+        if (odd[c]) begin
+          note($sformatf("skew: channel %0d delays %s (odd earliest), LINK_STATUS %h, %0d training markers, %0d unaligned",
+                         c, delay_text(c), status, line_training_markers[c] - markers_before[c],
+                         line_unaligned_markers[c] - unaligned_before[c]));
+          if (status[18:16] != 3'b000) begin
+            fail($sformatf("channel %0d: LINK_STATUS %h with lane delays %s, a spread of 7 lane cycles from an odd earliest delay, expected no link",
+                           c, status, delay_text(c)));
+          end
+          if (line_state[c] != 1 || line_data_words[c] != data_before[c] ||
+              line_training_markers[c] - markers_before[c] < 30 ||
+              line_unaligned_markers[c] - unaligned_before[c] != line_training_markers[c] - markers_before[c]) begin
+            fail($sformatf("channel %0d TX: %0d training markers, %0d unaligned, %0d data words with lane delays %s, expected unaligned training only",
+                           c, line_training_markers[c] - markers_before[c],
+                           line_unaligned_markers[c] - unaligned_before[c], line_data_words[c] - data_before[c],
+                           delay_text(c)));
+          end
+        end else begin
+          note($sformatf("skew: channel %0d delays %s (even earliest), LINK_STATUS %h, %0d flits through, RX latency %.1f",
+                         c, delay_text(c), status, received_count[c] - received_before[c], rx_window_max2[c] / 2.0));
+          if (status[18:0] != {3'b111, 16'hFFFF}) begin
+            fail($sformatf("channel %0d: LINK_STATUS %h with lane delays %s, a spread of 7 lane cycles from an even earliest delay, expected running and aligned on all lanes",
+                           c, status, delay_text(c)));
+          end
+          if (received_count[c] - received_before[c] < 100) begin
+            fail($sformatf("channel %0d: %0d flits through with lane delays %s", c,
+                           received_count[c] - received_before[c], delay_text(c)));
+          end
+          if (rx_window_max2[c] > worst2) worst2 = rx_window_max2[c];
+          if (rx_window_max2[c] > 20) begin
+            fail($sformatf("channel %0d: RX latency %.1f core cycles with lane delays %s, limit 10", c,
+                           rx_window_max2[c] / 2.0, delay_text(c)));
+          end
+        end
       end
     end
 
