@@ -660,6 +660,16 @@ module coronado_lra_tb;
   int gap_watch [CHANNELS] = '{default: 0};
   int watched_gap [CHANNELS] = '{default: 0};
 
+  // The last two training markers of each transmitter, newest first, and the
+  // first change marker of a watched channel against the far end's training
+  // (1 armed, 2 seen). The margin is in lane cycles at the pins.
+  longint training_at [CHANNELS][2];
+  logic [7:0] training_lanes [CHANNELS][2];
+  int hold_watch [CHANNELS] = '{default: 0};
+  longint hold_change_at [CHANNELS];
+  longint hold_margin [CHANNELS];
+  logic [7:0] line_mask_before [CHANNELS];
+
   initial begin
     for (int running = 0; running < 2; running++) begin
       for (int parity = 0; parity < 2; parity++) begin
@@ -734,6 +744,8 @@ module coronado_lra_tb;
     line_join_gap[c] = -1;
     line_retrain_gap[c] = -1;
     line_run_at[c] = -1;
+    training_at[c] = '{-1000, -1000};
+    training_lanes[c] = '{8'h00, 8'h00};
     control_accept[c] = -1;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
@@ -1239,6 +1251,38 @@ module coronado_lra_tb;
     end
   endfunction
 
+  // lane cycle in which a training marker sent in the given core cycle has
+  // reached the receiver on the latest of the lanes that carried it
+  function automatic longint marker_arrival(int receiver, longint cycle, logic [7:0] lanes);
+    int latest;
+    latest = 0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (lanes[l] && lane_delay(receiver, l) > latest) latest = lane_delay(receiver, l);
+    end
+    return 2 * cycle + 1 + latest;
+  endfunction
+
+  // A change marker that leaves the pins of channel c must come at least
+  // TRAIN_INTERVAL core cycles after the far end's last training marker
+  // reached its receiver. The receiver's own pipeline adds to the real gap,
+  // so this is a lower bound.
+  function automatic void check_far_hold(int c, longint cycle);
+    int far;
+    longint arrival;
+    far = source_of(c);
+    arrival = marker_arrival(c, training_at[far][0], training_lanes[far][0]);
+    if (arrival > 2 * cycle) begin
+      arrival = marker_arrival(c, training_at[far][1], training_lanes[far][1]);
+    end
+    hold_watch[c] = 2;
+    hold_change_at[c] = cycle;
+    hold_margin[c] = 2 * cycle - arrival;
+    if (hold_margin[c] < 2 * TRAIN_INTERVAL) begin
+      fail($sformatf("channel %0d TX: change marker %.1f core cycles after channel %0d's last training marker reached its receiver, expected at least %0d",
+                     c, hold_margin[c] / 2.0, far, TRAIN_INTERVAL));
+    end
+  endfunction
+
   function automatic void decode_line(int c, longint cycle);
     logic [63:0] word [LAMBDAS];
     word_kind_t kind [LAMBDAS];
@@ -1330,6 +1374,8 @@ module coronado_lra_tb;
         line_words[c] = 0;
         line_tail[c] = 0;
         line_last_training[c] = cycle;
+        training_at[c] = '{cycle, training_at[c][0]};
+        training_lanes[c] = '{marker_lanes, training_lanes[c][0]};
         line_data_since_training[c] = 1'b0;
         line_waiting[c] = sent_count[c] != line_count[c];
         line_far_flag[c] = flags[0];
@@ -1380,6 +1426,10 @@ module coronado_lra_tb;
           line_state[c] = 2;
           check_confirmed(c, cycle);
         end
+        if (hold_watch[c] == 1) begin
+          check_far_hold(c, cycle);
+        end
+        line_mask_before[c] = line_mask[c];
         line_tail[c] = (mask != line_mask[c] && (mask & ~line_mask[c]) == 0) ? DRAIN_IDLE_CYCLES : 0;
         if (line_tail[c] > 0) begin
           line_drain_at[c] = cycle;
@@ -3571,15 +3621,19 @@ module coronado_lra_tb;
   endtask
 
   // Channel c drains lane 3 while its far end trains after a CONTROL retrain
-  // with its receiver aligned, so the far end's next training marker carries
-  // the new mask. The drain must cost no more idle cycles at the TX pins of
-  // channel c than any other change, and no flit may be lost.
+  // with its receiver aligned. Channel c must hold the change until
+  // TRAIN_INTERVAL cycles after the far end's last training marker, so the
+  // far end takes it while running and answers with a change marker of its
+  // own. Neither transmitter trains again, the drain costs no more idle
+  // cycles at the TX pins of channel c than any other change, and no flit is
+  // lost.
   int training_drain_gap = 0;
 
   task automatic drain_in_far_training(input int c);
     int far;
     int retrains_before [2];
     int changes_before;
+    int received_before [2];
     longint start;
     far = receiver_of(c);
     retrain_ok[far] = 1'b1;
@@ -3596,15 +3650,39 @@ module coronado_lra_tb;
     end
 
     // drain at the near end inside the far end's training
+    start = core_cycle();
     gap_watch[c] = 1;
+    hold_watch[c] = 1;
     set_lane_enable(c, 8'hF7);
+    if (line_state[far] != 1) begin
+      fail($sformatf("channel %0d: running again before the drain request of channel %0d was written", far, c));
+    end
     wait_link(c, 8'hF7, 8'hF7);
     wait_link(far, 8'hF7, 8'hF7);
+    received_before = '{received_count[c], received_count[far]};
     wait_core(40);
     retrain_ok[far] = 1'b0;
-    if (line_changes[far] != changes_before || line_mask[far] != 8'hF7) begin
-      fail($sformatf("channel %0d: mask %h after %0d changes, expected F7 from a training marker", far,
-                     line_mask[far], line_changes[far] - changes_before));
+
+    if (hold_watch[c] != 2) begin
+      fail($sformatf("channel %0d TX: no change marker for the drain", c));
+    end else begin
+      note($sformatf("linkup: channel %0d sent its drain %.1f core cycles after the far end's last training marker reached it, channel %0d ran %0d cycles before",
+                     c, hold_margin[c] / 2.0, far, hold_change_at[c] - line_run_at[far]));
+      if (line_last_training[far] >= hold_change_at[c]) begin
+        fail($sformatf("channel %0d TX: training marker in core cycle %0d after the drain of channel %0d in core cycle %0d",
+                       far, line_last_training[far], c, hold_change_at[c]));
+      end
+    end
+    hold_watch[c] = 0;
+    if (line_changes[far] - changes_before != 1 || line_mask_before[far] != 8'hFF || line_mask[far] != 8'hF7 ||
+        line_run_at[far] < start || line_change_at[far] < line_run_at[far]) begin
+      fail($sformatf("channel %0d: %0d changes from mask %h to %h, running from core cycle %0d, last change in %0d, expected one change from FF to F7 while running",
+                     far, line_changes[far] - changes_before, line_mask_before[far], line_mask[far],
+                     line_run_at[far], line_change_at[far]));
+    end
+    if (line_retrains[c] != retrains_before[0] || line_retrains[far] != retrains_before[1] + 1) begin
+      fail($sformatf("channels %0d and %0d: %0d and %0d returns to training, expected 0 and 1", c, far,
+                     line_retrains[c] - retrains_before[0], line_retrains[far] - retrains_before[1]));
     end
     if (gap_watch[c] != 2) begin
       fail($sformatf("channel %0d TX: no drain marker during the far end's training", c));
@@ -3617,6 +3695,12 @@ module coronado_lra_tb;
       fail($sformatf("channel %0d: a drain during the far end's training cost %0d idle cycles, limit 4", c,
                      watched_gap[c]));
     end
+    if (received_count[c] < received_before[0] + 20 || received_count[far] < received_before[1] + 20) begin
+      fail($sformatf("channels %0d and %0d: %0d and %0d flits through after the drain", c, far,
+                     received_count[c] - received_before[0], received_count[far] - received_before[1]));
+    end
+    expect_reg(channel_reg(c, ERROR), 32'h0, 32'h3, "ERROR after a drain in the far end's training");
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "far ERROR after a drain in the far end's training");
 
     // lane 3 back
     set_lane_enable(c, 8'hFF);
