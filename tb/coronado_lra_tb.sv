@@ -233,8 +233,23 @@ module coronado_lra_tb;
   endfunction
 
   task automatic end_run();
+    string state [2];
+    string offsets [2];
+    state[0] = "training";
+    state[1] = "running";
+    offsets[0] = "even";
+    offsets[1] = "odd";
     note($sformatf("confirmed-marker count restarted on a mask change %0d, %0d, %0d and %0d times", mask_restarts[0],
                    mask_restarts[1], mask_restarts[2], mask_restarts[3]));
+    for (int running = 0; running < 2; running++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (retrain_seen[running][parity] > 0) begin
+          note($sformatf("CONTROL retrains from %s at %s offsets: %0d, training marker %0d to %0d core cycles after the handshake",
+                         state[running], offsets[parity], retrain_seen[running][parity],
+                         retrain_delay_min[running][parity], retrain_delay_max[running][parity]));
+        end
+      end
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -337,7 +352,7 @@ module coronado_lra_tb;
           accept_cycle = lane_cycle >>> 2;
           for (int c = 0; c < CHANNELS; c++) begin
             if (address[11:2] == channel_reg(c, CONTROL) >> 2 && data[0] && strobe[0]) begin
-              control_accept[c] = core_cycle();
+              control_accept[c] = core_cycle() + 1;
             end
           end
         end
@@ -522,6 +537,7 @@ module coronado_lra_tb;
   longint record_line [CHANNELS][RING];
   longint record_arrival [CHANNELS][RING];
   longint record_last [CHANNELS][RING];
+  int record_first_lane [CHANNELS][RING];
   int unsigned sent_count [CHANNELS];
   int unsigned line_count [CHANNELS];
   int unsigned received_count [CHANNELS];
@@ -561,6 +577,12 @@ module coronado_lra_tb;
   logic latency_window = 1'b0;
   longint rx_window_max2 [CHANNELS];
   longint rx_window_norm [CHANNELS];
+  // flits whose words span two core cycles at the TX pins
+  int straddled_count [CHANNELS];
+  int unstraddled_count [CHANNELS];
+  longint rx_straddle_max2 [CHANNELS];
+  longint rx_unstraddled_max2 [CHANNELS];
+  string rx_straddle_trace [CHANNELS];
   longint rx_latency_max2 = 0;
   longint rx_latency_min2 = 1000;
   longint tx_latency_max = 0;
@@ -609,12 +631,22 @@ module coronado_lra_tb;
   longint line_run_at [CHANNELS];
   logic [PHY_WIDTH-1:0] low_word [LANES];
 
-  // CONTROL retrain timing, checked where retrain_timing is set
-  logic retrain_timing [CHANNELS];
+  // CONTROL retrain to its first training marker, checked on every retrain.
+  // We count core cycles from the cfg_clk edge that completes the write
+  // handshake (awvalid, wvalid, awready and wready high) to the core edge that
+  // launches the low PHY word of the training marker on every lane of its
+  // mask. Coronado-LRA interface, section Registers, gives it as 5 in the
+  // paragraph on a write of 1 to CONTROL[0].
+  localparam int RETRAIN_MARKER_MIN = 5;
+  localparam int RETRAIN_MARKER_MAX = 5;
+
   longint control_accept [CHANNELS];
-  longint retrain_delay = -1;
   longint restart_marker [CHANNELS];
   int restart_offset [CHANNELS];
+  // retrains seen, by running or training and by the parity of the offset
+  int retrain_seen [2][2];
+  int retrain_delay_min [2][2];
+  int retrain_delay_max [2][2];
 
   // change cost: TX gap at the pins, then the RX stall seen in the normalized latency
   longint change_cycle [CHANNELS];
@@ -625,7 +657,29 @@ module coronado_lra_tb;
   longint previous_norm [CHANNELS];
   logic previous_valid [CHANNELS];
 
+  // Cycles without data at the TX pins from a watched change marker until the
+  // step closes the window, returns to training included (1 armed, 2 counting)
+  int gap_watch [CHANNELS] = '{default: 0};
+  int watched_gap [CHANNELS] = '{default: 0};
+
+  // The last two training markers of each transmitter, newest first, and the
+  // first change marker of a watched channel against the far end's training
+  // (1 armed, 2 seen). The margin is in lane cycles at the pins.
+  longint training_at [CHANNELS][2];
+  logic [7:0] training_lanes [CHANNELS][2];
+  int hold_watch [CHANNELS] = '{default: 0};
+  longint hold_change_at [CHANNELS];
+  longint hold_margin [CHANNELS];
+  logic [7:0] line_mask_before [CHANNELS];
+
   initial begin
+    for (int running = 0; running < 2; running++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        retrain_seen[running][parity] = 0;
+        retrain_delay_min[running][parity] = 1000;
+        retrain_delay_max[running][parity] = -1;
+      end
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       sent_count[c] = 0;
       line_count[c] = 0;
@@ -652,7 +706,6 @@ module coronado_lra_tb;
       line_unaligned_markers[c] = 0;
       rx_latency_channel2[c] = 0;
       rx_norm_channel[c] = 0;
-      retrain_timing[c] = 1'b0;
       control_accept[c] = -1;
       restart_marker[c] = -1;
       flush_channel(c);
@@ -693,6 +746,9 @@ module coronado_lra_tb;
     line_join_gap[c] = -1;
     line_retrain_gap[c] = -1;
     line_run_at[c] = -1;
+    training_at[c] = '{-1000, -1000};
+    training_lanes[c] = '{8'h00, 8'h00};
+    control_accept[c] = -1;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
     rx_owed[c] = 0;
@@ -1064,6 +1120,19 @@ module coronado_lra_tb;
     if (latency_window && latency2 > rx_window_max2[receiver]) begin
       rx_window_max2[receiver] = latency2;
     end
+    if (latency_window && record_last[source][index] != record_line[source][index] / 2) begin
+      straddled_count[receiver]++;
+      if (latency2 > rx_straddle_max2[receiver]) begin
+        rx_straddle_max2[receiver] = latency2;
+        rx_straddle_trace[receiver] = $sformatf(
+            "flit #%0d: first word on lane %0d (delay %0d) at the TX pins in lane cycle %0d and the RX pins in lane cycle %0d, last word at the TX pins in core cycle %0d, d2d_rx_valid in core cycle %0d",
+            found, record_first_lane[source][index], lane_delay(receiver, record_first_lane[source][index]),
+            record_line[source][index], record_arrival[source][index], record_last[source][index], cycle);
+      end
+    end else if (latency_window) begin
+      unstraddled_count[receiver]++;
+      if (latency2 > rx_unstraddled_max2[receiver]) rx_unstraddled_max2[receiver] = latency2;
+    end
     if (latency_measure) begin
       if (latency2 > rx_latency_max2) rx_latency_max2 = latency2;
       if (latency2 < rx_latency_min2) rx_latency_min2 = latency2;
@@ -1124,6 +1193,7 @@ module coronado_lra_tb;
     record_line[c][index] = 2 * line_first[c];
     record_arrival[c][index] = 2 * line_first[c] + lane_delay(receiver_of(c), line_first_lane[c]);
     record_last[c][index] = cycle;
+    record_first_lane[c][index] = line_first_lane[c];
     if (latency_measure) begin
       longint latency;
       latency = line_first[c] - record_sent[c][index];
@@ -1150,6 +1220,68 @@ module coronado_lra_tb;
   function automatic void seed_keys(int c);
     for (int l = 0; l < LAMBDAS; l++) begin
       line_key[c][l] = key_seed(l);
+    end
+  endfunction
+
+  // Offsets are from the last marker of either kind to the handshake edge, and
+  // the grid parity is that of the last training marker against the cfg edges.
+  function automatic void check_retrain_delay(int c, longint cycle);
+    longint delay;
+    longint last_marker;
+    longint offset;
+    int running;
+    int parity;
+    string state;
+    delay = cycle - control_accept[c];
+    running = line_state[c] == 2;
+    state = "training";
+    if (running) state = "running";
+    last_marker = line_last_training[c] > line_change_at[c] ? line_last_training[c] : line_change_at[c];
+    // a regular marker between the handshake and the retrain's one
+    offset = control_accept[c] - last_marker;
+    if (offset < 0) offset += TRAIN_INTERVAL;
+    parity = int'(offset % 2);
+    retrain_seen[running][parity]++;
+    if (delay < retrain_delay_min[running][parity]) retrain_delay_min[running][parity] = int'(delay);
+    if (delay > retrain_delay_max[running][parity]) retrain_delay_max[running][parity] = int'(delay);
+    note($sformatf("channel %0d: CONTROL retrain from %s, %0d core cycles after the last marker (grid parity %0d, %0d words of a flit sent), training marker %0d core cycles after the handshake",
+                   c, state, offset, (line_last_training[c] % 2 + 2) % 2,
+                   line_words[c], delay));
+    if (delay < RETRAIN_MARKER_MIN || delay > RETRAIN_MARKER_MAX) begin
+      fail($sformatf("channel %0d TX: training marker %0d core cycles after the CONTROL write handshake, expected %0d to %0d",
+                     c, delay, RETRAIN_MARKER_MIN, RETRAIN_MARKER_MAX));
+    end
+  endfunction
+
+  // lane cycle in which a training marker sent in the given core cycle has
+  // reached the receiver on the latest of the lanes that carried it
+  function automatic longint marker_arrival(int receiver, longint cycle, logic [7:0] lanes);
+    int latest;
+    latest = 0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (lanes[l] && lane_delay(receiver, l) > latest) latest = lane_delay(receiver, l);
+    end
+    return 2 * cycle + 1 + latest;
+  endfunction
+
+  // A change marker that leaves the pins of channel c must come at least
+  // TRAIN_INTERVAL core cycles after the far end's last training marker
+  // reached its receiver. The receiver's own pipeline adds to the real gap,
+  // so this is a lower bound.
+  function automatic void check_far_hold(int c, longint cycle);
+    int far;
+    longint arrival;
+    far = source_of(c);
+    arrival = marker_arrival(c, training_at[far][0], training_lanes[far][0]);
+    if (arrival > 2 * cycle) begin
+      arrival = marker_arrival(c, training_at[far][1], training_lanes[far][1]);
+    end
+    hold_watch[c] = 2;
+    hold_change_at[c] = cycle;
+    hold_margin[c] = 2 * cycle - arrival;
+    if (hold_margin[c] < 2 * TRAIN_INTERVAL) begin
+      fail($sformatf("channel %0d TX: change marker %.1f core cycles after channel %0d's last training marker reached its receiver, expected at least %0d",
+                     c, hold_margin[c] / 2.0, far, TRAIN_INTERVAL));
     end
   endfunction
 
@@ -1202,17 +1334,10 @@ module coronado_lra_tb;
 
         // the marker that a CONTROL retrain sends, unless a regular one comes first
         restart = 0;
-        if (retrain_timing[c] && control_accept[c] >= 0 &&
-            !(line_state[c] == 1 && retrain_delay >= 0 && cycle - control_accept[c] < retrain_delay &&
+        if (control_accept[c] >= 0 &&
+            !(line_state[c] == 1 && cycle - control_accept[c] < RETRAIN_MARKER_MIN &&
               cycle - line_last_training[c] == TRAIN_INTERVAL)) begin
-          if (retrain_delay < 0 && line_state[c] == 2) begin
-            retrain_delay = cycle - control_accept[c];
-            note($sformatf("channel %0d: training marker %0d core cycles after the CONTROL write was accepted", c,
-                           retrain_delay));
-          end else if (cycle - control_accept[c] != retrain_delay) begin
-            fail($sformatf("channel %0d TX: training marker %0d core cycles after the CONTROL write, expected %0d", c,
-                           cycle - control_accept[c], retrain_delay));
-          end
+          check_retrain_delay(c, cycle);
           if (line_state[c] == 1) begin
             restart = 1;
             restart_marker[c] = cycle;
@@ -1251,6 +1376,8 @@ module coronado_lra_tb;
         line_words[c] = 0;
         line_tail[c] = 0;
         line_last_training[c] = cycle;
+        training_at[c] = '{cycle, training_at[c][0]};
+        training_lanes[c] = '{marker_lanes, training_lanes[c][0]};
         line_data_since_training[c] = 1'b0;
         line_waiting[c] = sent_count[c] != line_count[c];
         line_far_flag[c] = flags[0];
@@ -1305,6 +1432,10 @@ module coronado_lra_tb;
           line_state[c] = 2;
           check_confirmed(c, cycle);
         end
+        if (hold_watch[c] == 1) begin
+          check_far_hold(c, cycle);
+        end
+        line_mask_before[c] = line_mask[c];
         line_tail[c] = (mask != line_mask[c] && (mask & ~line_mask[c]) == 0) ? DRAIN_IDLE_CYCLES : 0;
         if (line_tail[c] > 0) begin
           line_drain_at[c] = cycle;
@@ -1328,12 +1459,18 @@ module coronado_lra_tb;
         change_gap_open[c] = 1'b1;
         change_pending[c] = measure_changes;
       end
+      if (gap_watch[c] == 2) begin
+        watched_gap[c]++;
+      end else if (gap_watch[c] == 1 && number != 8'd0) begin
+        gap_watch[c] = 2;
+        watched_gap[c] = 1;
+      end
       return;
     end
 
-    if (retrain_timing[c] && control_accept[c] >= 0 && retrain_delay >= 0 &&
-        cycle - control_accept[c] >= retrain_delay) begin
-      fail($sformatf("channel %0d TX: no training marker %0d core cycles after the CONTROL write", c, retrain_delay));
+    if (control_accept[c] >= 0 && cycle - control_accept[c] >= RETRAIN_MARKER_MAX) begin
+      fail($sformatf("channel %0d TX: no training marker %0d core cycles after the CONTROL write handshake", c,
+                     cycle - control_accept[c]));
       control_accept[c] = -1;
     end
 
@@ -1405,6 +1542,9 @@ module coronado_lra_tb;
       end else begin
         change_gap[c]++;
       end
+    end
+    if (gap_watch[c] == 2 && data_words == 0) begin
+      watched_gap[c]++;
     end
     if (retune_measure && line_state[c] == 2 && $countones(line_mask[c]) < LAMBDAS && line_tail[c] == 0 &&
         !change_gap_open[c]) begin
@@ -1699,6 +1839,11 @@ module coronado_lra_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       rx_window_max2[c] = 0;
       rx_window_norm[c] = 0;
+      straddled_count[c] = 0;
+      unstraddled_count[c] = 0;
+      rx_straddle_max2[c] = 0;
+      rx_unstraddled_max2[c] = 0;
+      rx_straddle_trace[c] = "";
     end
     latency_window = 1'b1;
     wait_core(cycles);
@@ -2030,32 +2175,57 @@ module coronado_lra_tb;
   // we retrain: the training marker then no longer lines up, and the receiver
   // must search again. Each lane moves by whole core cycles only, because a
   // lane whose word alignment changes under an aligned receiver splits the
-  // marker into two data words. Returns the RX latency after the new alignment.
+  // marker into two data words. A common shift of every lane of the mask keeps
+  // the relative skew, so the receiver takes the marker without a search and
+  // stays aligned. Returns the RX latency after the new alignment.
   task automatic realign(input int c, input logic [7:0] mask, input int lags [LAMBDAS], output longint norm);
     int unaligned_before;
+    int retrains_before;
+    int shift;
+    bit common;
     longint start;
     drain_traffic(c);
+    common = 1;
+    shift = -100;
     for (int l = 0; l < LAMBDAS; l++) begin
-      if (mask[l] && (lags[l] - lane_delay(c, l)) % 2 != 0) begin
-        fail($sformatf("channel %0d: realign moves lane %0d by an odd delay", c, l));
+      if (mask[l]) begin
+        if ((lags[l] - lane_delay(c, l)) % 2 != 0) begin
+          fail($sformatf("channel %0d: realign moves lane %0d by an odd delay", c, l));
+        end
+        if (shift == -100) begin
+          shift = lags[l] - lane_delay(c, l);
+        end else if (lags[l] - lane_delay(c, l) != shift) begin
+          common = 0;
+        end
       end
+    end
+    for (int l = 0; l < LAMBDAS; l++) begin
       set_lane_delay(c, l, lags[l]);
     end
     wait_core(8);
     retrain_ok[c] = 1'b1;
     unaligned_before = line_unaligned_markers[c];
+    retrains_before = line_retrains[c];
     reg_write(channel_reg(c, CONTROL), 32'h1);
     start = core_cycle();
-    while (line_unaligned_markers[c] == unaligned_before) begin
+    while (common ? line_retrains[c] == retrains_before : line_unaligned_markers[c] == unaligned_before) begin
       wait_core_pre();
       if (core_cycle() - start > 200) begin
-        fail($sformatf("channel %0d: receiver did not search again after a retrain with lane delays %s", c,
-                       delay_text(c)));
+        if (common) begin
+          fail($sformatf("channel %0d: CONTROL retrain sent no training marker", c));
+        end else begin
+          fail($sformatf("channel %0d: receiver did not search again after a retrain with lane delays %s", c,
+                         delay_text(c)));
+        end
         break;
       end
     end
     tx_mode[c] = 1;
     wait_link(c, mask, mask);
+    if (common && line_unaligned_markers[c] != unaligned_before) begin
+      fail($sformatf("channel %0d: receiver searched again after a common shift of %0d lane cycles (delays %s)", c,
+                     shift, delay_text(c)));
+    end
     wait_core(60);
     norm = 0;
     repeat (50) begin
@@ -2089,6 +2259,20 @@ module coronado_lra_tb;
       end
     end
     note($sformatf("skew: channel %0d aligned with each lane the latest, RX latency %0d", c, first_norm));
+
+    // every lane one core cycle later and back, with no new search
+    for (int l = 0; l < LAMBDAS; l++) lags[l] += 2;
+    realign(c, 8'hFF, lags, norm);
+    if (norm != first_norm + 1) begin
+      fail($sformatf("channel %0d: RX latency %0d after a common shift of two lane cycles, %0d before", c, norm,
+                     first_norm));
+    end
+    for (int l = 0; l < LAMBDAS; l++) lags[l] -= 2;
+    realign(c, 8'hFF, lags, norm);
+    if (norm != first_norm) begin
+      fail($sformatf("channel %0d: RX latency %0d after shifting every lane back, %0d before", c, norm, first_norm));
+    end
+    note($sformatf("skew: channel %0d took a common shift of every lane without a search", c));
 
     // joins two and three cycles late stall the reading, and the odd ones
     // change the lane's word alignment
@@ -2150,12 +2334,42 @@ module coronado_lra_tb;
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "drain of the latest lanes");
   endtask
 
+  // A channel at the full spread whose flits straddle two core cycles: on
+  // eight lanes a skip word at the given word of the first flit shifts every
+  // later flit, on seven or six lanes every flit straddles.
+  task automatic straddle_setup(input int c, input logic [7:0] mask, input int skip_word);
+    logic [FLIT_WIDTH-1:0] flit;
+    int skips;
+    if (mask != 8'hFF) begin
+      set_lane_enable(c, mask);
+      wait_line_mask(c, mask);
+      wait_link(c, mask, mask);
+    end else begin
+      wait_tx_idle(c);
+      flit = random_flit();
+      skips = craft_flit(c, flit, skip_word, -1, IDLE_WORD);
+      if (skips != 1) begin
+        fail($sformatf("channel %0d: flit crafted for a skip at word %0d predicts %0d skips", c, skip_word, skips));
+      end
+      crafted_flit[c][crafted_tail[c] % 16] = flit;
+      crafted_tail[c]++;
+    end
+    tx_mode[c] = 1;
+    wait_core(60);
+  endtask
+
   task automatic run_skew();
     int start0 [LAMBDAS];
     int start1 [LAMBDAS];
     int start2 [LAMBDAS];
     int start3 [LAMBDAS];
     int joiner [6];
+    int straddle0 [LAMBDAS];
+    int straddle1 [LAMBDAS];
+    int straddle2 [LAMBDAS];
+    int straddle3 [LAMBDAS];
+    int spread7 [LAMBDAS];
+    string straddle_name [CHANNELS];
     longint base_norm [CHANNELS];
     longint worst2;
     start0 = '{0, 6, 1, 5, 2, 4, 3, 6};
@@ -2163,6 +2377,13 @@ module coronado_lra_tb;
     start2 = '{9, 10, 9, 10, 10, 9, 10, 9};
     start3 = '{0, 0, 0, 0, 0, 0, 0, 0};
     joiner = '{0, 6, 1, 3, 6, 4};
+    straddle0 = '{6, 2, 3, 5, 0, 4, 1, 3};
+    straddle1 = '{6, 2, 3, 4, 5, 1, 0, 3};
+    straddle2 = '{6, 2, 3, 4, 5, 1, 0, 3};
+    straddle3 = '{6, 3, 0, 5, 0, 2, 4, 4};
+    spread7 = '{8, 2, 3, 5, 1, 4, 6, 7};
+    straddle_name = '{"eight lanes after a skip word at lane 4", "eight lanes after a skip word at lane 2",
+                      "seven lanes", "six lanes"};
     watchdog_cycles = 200000;
     for (int l = 0; l < LAMBDAS; l++) begin
       set_lane_delay(0, l, start0[l]);
@@ -2310,6 +2531,110 @@ module coronado_lra_tb;
       lane_sweep(2, 2);
       lane_sweep(3, 3);
     join
+
+    // P4: straddled flits at a spread of 6 and at the full spread of 7 lane
+    // cycles, both from an even earliest delay, which has the longest path
+    // from the first word. The earliest lane carries their first word and the
+    // latest lane (0) a word of their second cycle.
+    for (int spread = 6; spread <= 7; spread++) begin
+      quiesce();
+      for (int l = 0; l < LAMBDAS; l++) begin
+        set_lane_delay(0, l, l == 0 ? spread : straddle0[l]);
+        set_lane_delay(1, l, l == 0 ? spread : straddle1[l]);
+        set_lane_delay(2, l, l == 0 ? spread : straddle2[l]);
+        set_lane_delay(3, l, l == 0 ? spread : straddle3[l]);
+      end
+      bring_up(0, 0);
+      fork
+        straddle_setup(0, 8'hFF, 4);
+        straddle_setup(1, 8'hFF, 2);
+        straddle_setup(2, 8'h7F, 0);
+        straddle_setup(3, 8'h3F, 0);
+      join
+      measure_latency(200);
+      for (int c = 0; c < CHANNELS; c++) begin
+        note($sformatf("skew: %s at a spread of %0d, delays %s: %0d straddled flits, RX latency at most %.1f (%0d others, at most %.1f)",
+                       straddle_name[c], spread, delay_text(c), straddled_count[c], rx_straddle_max2[c] / 2.0,
+                       unstraddled_count[c], rx_unstraddled_max2[c] / 2.0));
+        note($sformatf("skew: worst straddled %s", rx_straddle_trace[c]));
+        if (straddled_count[c] < 100) begin
+          fail($sformatf("channel %0d: only %0d straddled flits on %s at a spread of %0d", c, straddled_count[c],
+                         straddle_name[c], spread));
+        end
+        if (rx_window_max2[c] > worst2) worst2 = rx_window_max2[c];
+        if (rx_window_max2[c] > 20) begin
+          fail($sformatf("channel %0d: RX latency %.1f core cycles for straddled flits on %s at a spread of %0d, limit 10",
+                         c, rx_window_max2[c] / 2.0, straddle_name[c], spread));
+        end
+      end
+      expect_reg(channel_reg(2, ERROR), 32'h0, 32'h3, "straddled flits on seven lanes");
+    end
+
+    // A spread of 7 lane cycles comes up from an even earliest delay and not
+    // from an odd one. Each channel gets both, in two rounds. The channels
+    // that cannot align must send nothing but unaligned training markers.
+    for (int round = 0; round < 2; round++) begin
+      int markers_before [CHANNELS];
+      int unaligned_before [CHANNELS];
+      int data_before [CHANNELS];
+      int received_before [CHANNELS];
+      bit odd [CHANNELS];
+      quiesce();
+      for (int c = 0; c < CHANNELS; c++) begin
+        odd[c] = (c / 2) == round;
+        for (int l = 0; l < LAMBDAS; l++) begin
+          set_lane_delay(c, l, spread7[(l + 2 * c) % LAMBDAS] - (odd[c] ? 0 : 1));
+        end
+      end
+      pulse_resets(1, 1, 128);
+      wait_ready();
+      for (int c = 0; c < CHANNELS; c++) begin
+        markers_before[c] = line_training_markers[c];
+        unaligned_before[c] = line_unaligned_markers[c];
+        data_before[c] = line_data_words[c];
+        received_before[c] = received_count[c];
+        tx_mode[c] = odd[c] ? 0 : 1;
+      end
+      wait_core(40 * TRAIN_INTERVAL);
+      measure_latency(100);
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [31:0] status;
+        reg_read(channel_reg(c, LINK_STATUS), status);
+        if (odd[c]) begin
+          note($sformatf("skew: channel %0d delays %s (odd earliest), LINK_STATUS %h, %0d training markers, %0d unaligned",
+                         c, delay_text(c), status, line_training_markers[c] - markers_before[c],
+                         line_unaligned_markers[c] - unaligned_before[c]));
+          if (status[18:16] != 3'b000) begin
+            fail($sformatf("channel %0d: LINK_STATUS %h with lane delays %s, a spread of 7 lane cycles from an odd earliest delay, expected no link",
+                           c, status, delay_text(c)));
+          end
+          if (line_state[c] != 1 || line_data_words[c] != data_before[c] ||
+              line_training_markers[c] - markers_before[c] < 30 ||
+              line_unaligned_markers[c] - unaligned_before[c] != line_training_markers[c] - markers_before[c]) begin
+            fail($sformatf("channel %0d TX: %0d training markers, %0d unaligned, %0d data words with lane delays %s, expected unaligned training only",
+                           c, line_training_markers[c] - markers_before[c],
+                           line_unaligned_markers[c] - unaligned_before[c], line_data_words[c] - data_before[c],
+                           delay_text(c)));
+          end
+        end else begin
+          note($sformatf("skew: channel %0d delays %s (even earliest), LINK_STATUS %h, %0d flits through, RX latency %.1f",
+                         c, delay_text(c), status, received_count[c] - received_before[c], rx_window_max2[c] / 2.0));
+          if (status[18:0] != {3'b111, 16'hFFFF}) begin
+            fail($sformatf("channel %0d: LINK_STATUS %h with lane delays %s, a spread of 7 lane cycles from an even earliest delay, expected running and aligned on all lanes",
+                           c, status, delay_text(c)));
+          end
+          if (received_count[c] - received_before[c] < 100) begin
+            fail($sformatf("channel %0d: %0d flits through with lane delays %s", c,
+                           received_count[c] - received_before[c], delay_text(c)));
+          end
+          if (rx_window_max2[c] > worst2) worst2 = rx_window_max2[c];
+          if (rx_window_max2[c] > 20) begin
+            fail($sformatf("channel %0d: RX latency %.1f core cycles with lane delays %s, limit 10", c,
+                           rx_window_max2[c] / 2.0, delay_text(c)));
+          end
+        end
+      end
+    end
 
     // back to the first delays: the same latency as at the start
     quiesce();
@@ -3433,6 +3758,9 @@ module coronado_lra_tb;
     longint effect;
     longint slot;
     longint start;
+    int retrain_delay;
+    // from the cycle in which the bench sees the write accepted
+    retrain_delay = RETRAIN_MARKER_MIN + 1;
     effect = line_last_training[c] + offset;
     while ((effect - retrain_delay) % 2 != 0 || (effect - retrain_delay) / 2 - write_lead <= (lane_cycle >>> 2) + 1)
     begin
@@ -3486,17 +3814,15 @@ module coronado_lra_tb;
     int even_offsets [2] = '{0, 1};
     int odd_offsets [4] = '{1, 15, 7, 3};
     retrain_ok[c] = 1'b1;
-    retrain_timing[c] = 1'b1;
 
-    // delay from running, then the odd points of the interval
+    // from running, then the odd points of the interval
     control_at(c, -1);
     for (int i = 0; i < 2 * TRAIN_INTERVAL && control_accept[c] >= 0; i++) wait_core_pre();
-    if (retrain_delay < 0 || line_state[c] != 1) begin
+    if (control_accept[c] >= 0 || line_state[c] != 1) begin
       fail($sformatf("channel %0d: no training marker after a CONTROL retrain", c));
       return;
     end
-    note($sformatf("linkup: CONTROL write %0d cfg cycles ahead, marker %0d core cycles after acceptance", write_lead,
-                   retrain_delay));
+    note($sformatf("linkup: CONTROL write %0d cfg cycles ahead of its acceptance", write_lead));
     for (int i = 0; i < 4; i++) begin
       retrain_at_offset(c, odd_offsets[i]);
     end
@@ -3511,7 +3837,6 @@ module coronado_lra_tb;
       retrain_at_offset(c, even_offsets[i]);
     end
     check_restarted_link(c);
-    retrain_timing[c] = 1'b0;
     retrain_ok[c] = 1'b0;
   endtask
 
@@ -3664,6 +3989,129 @@ module coronado_lra_tb;
     end
     retrain_ok[c] = 1'b0;
     retrain_ok[far] = 1'b0;
+  endtask
+
+  // Channel c drains lane 3 while its far end trains after a CONTROL retrain
+  // with its receiver aligned. Channel c must hold the change until
+  // TRAIN_INTERVAL cycles after the far end's last training marker, so the
+  // far end takes it while running and answers with a change marker of its
+  // own. Neither transmitter trains again, the drain costs no more idle
+  // cycles at the TX pins of channel c than any other change, and no flit is
+  // lost.
+  int training_drain_gap = 0;
+
+  task automatic drain_in_far_training(input int c);
+    int far;
+    int retrains_before [2];
+    int changes_before;
+    int received_before [2];
+    longint start;
+    far = receiver_of(c);
+    retrain_ok[far] = 1'b1;
+    retrains_before = '{line_retrains[c], line_retrains[far]};
+    changes_before = line_changes[far];
+
+    reg_write(channel_reg(far, CONTROL), 32'h1);
+    start = core_cycle();
+    while (line_retrains[far] == retrains_before[1] && core_cycle() - start < 200) begin
+      wait_core_pre();
+    end
+    if (line_retrains[far] == retrains_before[1]) begin
+      fail($sformatf("channel %0d: CONTROL retrain sent no training marker", far));
+    end
+
+    // drain at the near end inside the far end's training
+    start = core_cycle();
+    gap_watch[c] = 1;
+    hold_watch[c] = 1;
+    set_lane_enable(c, 8'hF7);
+    if (line_state[far] != 1) begin
+      fail($sformatf("channel %0d: running again before the drain request of channel %0d was written", far, c));
+    end
+    wait_link(c, 8'hF7, 8'hF7);
+    wait_link(far, 8'hF7, 8'hF7);
+    received_before = '{received_count[c], received_count[far]};
+    wait_core(40);
+    retrain_ok[far] = 1'b0;
+
+    if (hold_watch[c] != 2) begin
+      fail($sformatf("channel %0d TX: no change marker for the drain", c));
+    end else begin
+      note($sformatf("linkup: channel %0d sent its drain %.1f core cycles after the far end's last training marker reached it, channel %0d ran %0d cycles before",
+                     c, hold_margin[c] / 2.0, far, hold_change_at[c] - line_run_at[far]));
+      if (line_last_training[far] >= hold_change_at[c]) begin
+        fail($sformatf("channel %0d TX: training marker in core cycle %0d after the drain of channel %0d in core cycle %0d",
+                       far, line_last_training[far], c, hold_change_at[c]));
+      end
+    end
+    hold_watch[c] = 0;
+    if (line_changes[far] - changes_before != 1 || line_mask_before[far] != 8'hFF || line_mask[far] != 8'hF7 ||
+        line_run_at[far] < start || line_change_at[far] < line_run_at[far]) begin
+      fail($sformatf("channel %0d: %0d changes from mask %h to %h, running from core cycle %0d, last change in %0d, expected one change from FF to F7 while running",
+                     far, line_changes[far] - changes_before, line_mask_before[far], line_mask[far],
+                     line_run_at[far], line_change_at[far]));
+    end
+    if (line_retrains[c] != retrains_before[0] || line_retrains[far] != retrains_before[1] + 1) begin
+      fail($sformatf("channels %0d and %0d: %0d and %0d returns to training, expected 0 and 1", c, far,
+                     line_retrains[c] - retrains_before[0], line_retrains[far] - retrains_before[1]));
+    end
+    if (gap_watch[c] != 2) begin
+      fail($sformatf("channel %0d TX: no drain marker during the far end's training", c));
+    end
+    gap_watch[c] = 0;
+    training_drain_gap = watched_gap[c];
+    note($sformatf("linkup: channel %0d drain in the far end's training: %0d idle cycles, %0d retrains", c,
+                   watched_gap[c], line_retrains[c] - retrains_before[0]));
+    if (watched_gap[c] > 4) begin
+      fail($sformatf("channel %0d: a drain during the far end's training cost %0d idle cycles, limit 4", c,
+                     watched_gap[c]));
+    end
+    if (received_count[c] < received_before[0] + 20 || received_count[far] < received_before[1] + 20) begin
+      fail($sformatf("channels %0d and %0d: %0d and %0d flits through after the drain", c, far,
+                     received_count[c] - received_before[0], received_count[far] - received_before[1]));
+    end
+    expect_reg(channel_reg(c, ERROR), 32'h0, 32'h3, "ERROR after a drain in the far end's training");
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "far ERROR after a drain in the far end's training");
+
+    // lane 3 back
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_link(far, 8'hFF, 8'hFF);
+  endtask
+
+  // Channel c swaps lane 0 for lane 7 and then announces a request that keeps
+  // its mask. Lane 0 is the only latest lane at the far receiver, so after the
+  // swap every lane there reads one entry back. The announcement has no idle
+  // tail, and the far receiver must not skip a cycle on it. Traffic stops a
+  // few flits after it, so a receiver that slips corrupts only those.
+  task automatic announce_after_swap(input int c);
+    int far;
+    longint start;
+    far = receiver_of(c);
+    set_lane_enable(far, 8'hFD);
+    set_lane_enable(c, 8'h7F);
+    wait_line_mask(c, 8'h7D);
+    set_lane_enable(c, 8'hFE);
+    wait_line_mask(c, 8'hFC);
+
+    set_lane_enable(c, 8'hFC);
+    start = core_cycle();
+    while (line_request[c] != 8'hFC && core_cycle() - start < 200) begin
+      wait_core_pre();
+    end
+    if (line_request[c] != 8'hFC || line_mask[c] != 8'hFC) begin
+      fail($sformatf("channel %0d: request %h and mask %h at the pins, expected an announcement of FC", c,
+                     line_request[c], line_mask[c]));
+    end
+    tx_budget[c] = 8;
+    quiesce();
+    tx_budget[c] = -1;
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "ERROR after an announcement that follows a swap");
+
+    set_lane_enable(c, 8'hFF);
+    set_lane_enable(far, 8'hFF);
+    wait_line_mask(c, 8'hFF);
   endtask
 
   // Every receiver replays the last training interval of its far end, as if
@@ -3822,12 +4270,27 @@ module coronado_lra_tb;
     retrains_in_tail(0);
     retrains_in_training(0);
     mask_change_in_training(0);
+    drain_in_far_training(0);
 
     replay_sweep();
+    // channel 1 sees lane 0 one core cycle after its other lanes
+    for (int l = 0; l < LAMBDAS; l++) begin
+      set_lane_delay(1, l, l == 0 ? 3 : 1);
+    end
     bring_up(1, 0);
     set_traffic(1);
     wait_core(200);
+    announce_after_swap(0);
     final_checks();
+    for (int running = 0; running < 2; running++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (retrain_seen[running][parity] == 0) begin
+          fail($sformatf("no CONTROL retrain from %s at an offset of parity %0d", running ? "running" : "training",
+                         parity));
+        end
+      end
+    end
+    $display("FIGURE idle_cycles_per_change %0d", training_drain_gap);
   endtask
 
   // ---------------------------------------------------------------------------
