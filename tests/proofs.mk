@@ -109,7 +109,7 @@ define proof_sby
 	start=$$(date +%s); \
 	timeout $(PROOF_WALL) sby -f $(1)/$(2).sby > $(1)/$(2).out 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	if test $$status -eq 0 && grep -q 'DONE (PASS' $(1)/$(2).out; then \
-	  echo "$(3): PROVED ($$(grep -o 'engine_0 ([^)]*)' $(1)/$(2).out | head -n 1), $$seconds s)"; \
+	  echo "$(3): PROVED ($$(grep -o 'engine_0 ([^)]*)' $(1)/$(2).out | head -n 1 | sed 's/^engine_0 (//; s/)$$//')$$(grep -o 'successful proof by [a-z-]*' $(1)/$(2).out | head -n 1 | sed 's/successful proof by /, /'), $$seconds s)"; \
 	elif grep -q 'DONE (FAIL' $(1)/$(2).out; then \
 	  echo "$(3): FAILED, counterexample in $(1)/$(2)/engine_0 ($$seconds s)"; \
 	  grep -E 'Assert failed|failed assertion' $(1)/$(2).out | head -n 3; exit 1; \

@@ -1,13 +1,13 @@
 // Miter of the partition against a copy with the mutated core divider. The
 // proof flow turns every register on a gated clock into a lane_clk register
-// enabled by its gate's enable, so one step is one lane cycle. We assume what the top guarantees:
-// the first lane cycle of every divider hold either has scan_en high, or
-// comes after RESET_BEFORE lane cycles of core reset, and that reset then
-// lasts until RESET_AFTER lane cycles after the hold ends.
+// enabled by its gate's enable, so one step is one lane cycle. We assume what
+// the top guarantees: the first lane cycle of every divider hold either has
+// scan_en high, or comes after the core domain has seen two core edges of
+// its reset, and that reset then lasts until RESET_AFTER lane cycles after
+// the hold ends.
 module channel_miter
   import lra_pkg::*;
 #(
-  parameter int RESET_BEFORE = 8,
   parameter int RESET_AFTER = 8
 ) (
   input  logic lane_clk,
@@ -88,18 +88,29 @@ module channel_miter
     .dropped_words(mutant_dropped_words)
   );
 
-  // hold and reset history, counted in lane cycles
+  // The divider as the ports see it: its hold is div_hold one lane cycle
+  // late, and a core edge ends every second lane cycle out of the hold.
+  logic hold_seen = 1'b0;
+  logic phase = 1'b0;
+  logic core_edge;
   logic [1:0] hold_history = '0;
-  logic [7:0] reset_low = '0;
+  logic [1:0] reset_edges = '0;
   logic [7:0] since_release = '0;
   logic reset_hold = 1'b0;
   logic first_hold_cycle;
 
+  assign core_edge = (!hold_seen && phase) || scan_en;
   assign first_hold_cycle = hold_history == 2'b01;
 
   always_ff @(posedge lane_clk) begin
+    hold_seen <= div_hold;
+    phase <= hold_seen ? 1'b0 : !phase;
     hold_history <= {hold_history[0], div_hold};
-    reset_low <= core_rst_n ? 8'd0 : (reset_low == 8'hFF ? reset_low : reset_low + 8'd1);
+    if (core_rst_n) begin
+      reset_edges <= '0;
+    end else if (core_edge && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
     if (first_hold_cycle && !scan_en) begin
       reset_hold <= 1'b1;
       since_release <= '0;
@@ -113,7 +124,7 @@ module channel_miter
 
   always_comb begin
     if (first_hold_cycle && !scan_en) begin
-      assume (reset_low >= 8'(RESET_BEFORE));
+      assume (reset_edges >= 2'd2);
     end
     if (reset_hold || (first_hold_cycle && !scan_en)) begin
       assume (!core_rst_n);
