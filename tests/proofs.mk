@@ -114,6 +114,7 @@ define proof_sby
 	  echo "$(3): FAILED, counterexample in $(1)/$(2)/engine_0 ($$seconds s)"; \
 	  grep -E 'Assert failed|failed assertion' $(1)/$(2).out | head -n 3; exit 1; \
 	else \
-	  echo "$(3): UNDECIDED, no answer within $(PROOF_WALL) s ($$(grep -o 'DONE ([A-Z]*' $(1)/$(2).out | head -n 1 || echo 'stopped'))"; exit 1; \
+	  done=$$(grep -o 'DONE ([A-Z]*' $(1)/$(2).out | head -n 1 | sed 's/DONE (//'); \
+	  echo "$(3): UNDECIDED, no answer within $(PROOF_WALL) s ($${done:-stopped at the time limit})"; exit 1; \
 	fi
 endef

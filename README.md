@@ -87,15 +87,33 @@ The static IR drop, partition and top added, is 0.23% + 1.09% = 1.32% on VDD and
   word can deliver one mixed word; a lane delay that jumps by an odd number
   of lane cycles under an aligned receiver delivers the next marker as data
   (design review S7), so a PHY relock must be bracketed by a retrain.
-- Three mutants survive. Each was judged equivalent at the ports by
-  reading the specification, and the first and last also by comparing the
-  bench's logs with and without them. None of this is a proof, and
-  sign-off's own proof did not finish on them. In the
-  partition, the divider ignoring its hold input shows only while the core
-  domain is in reset or the clock gates are in test; one lane's copy of the
-  drain shift is redundant, since a drain has at least two voting lanes
-  whose copies are combined. At the top, the reset value of the deskew
-  offsets is never used, since alignment sets every offset before any read.
+- Three mutants survive the sign-off's mutant check, whose own proof did
+  not finish on them. `make prove-survivors` tries a proof of each against
+  a copy of the RTL with the mutant applied (`tests/proofs.mk`) and fails
+  unless all three are proved. The copies start in the same state and see
+  the same inputs.
+
+  | Mutant | Change | Assumed | Method | Result |
+  |---|---|---|---|---|
+  | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every drain has at least two majority lanes | induction over all 11,532 matched signals of the receive core | proved (206 s) |
+  | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (1,812 s) |
+  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided (no answer in 2,700 s) |
+
+  Without its assumption the drain shift is not proved
+  (`make prove-survivors-bad`). A one-lane set reached by a marker that
+  joins one lane and drops the other could drain with a single majority
+  lane and an offset of 3, and the mutant would then differ. We have not
+  traced that case. For the divider, a first attempt assumed only 8 lane
+  cycles of `core_rst_n` low before the hold, and PDR found a difference at
+  the partition ports within 11 lane cycles: `div_hold` and `scan_en` high,
+  then `scan_en` low and `core_rst_n` low while the hold stops the core
+  clock, so the core domain never sees its reset, then `div_hold` low for one
+  lane cycle and high again. The mutant makes one core edge there that the
+  original does not, and `tx_mask` takes the lane request sampled before.
+  At the top, a first hold cycle with `scan_en` low and the core domain
+  running would need a `scan_en` pulse shorter than the hold pipeline
+  (about five lane cycles), which the interface rules out, since it holds
+  `scan_en` in each mode. This has not been simulated.
 - Coverage at the top leaves out one branch, the saturation of the 32-bit
   `DROPPED_WORDS` counter, which no simulation of bench length reaches.
 - Weaknesses of the testbench, known and not yet mended:
@@ -154,3 +172,4 @@ runs each step.
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
 | `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets) and their bad cases |
+| `make prove-survivors` | proofs of the three surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which must not pass) |
