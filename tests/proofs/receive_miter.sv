@@ -69,7 +69,7 @@ module receive_core
       for (int l = 0; l < LAMBDAS; l++) begin
         majority_lanes = majority_lanes + 4'(g_collect.u_rx_collect.lane_majority[l]);
       end
-      if (g_collect.u_rx_collect.take_change && g_collect.u_rx_collect.added == '0) begin
+      if (g_collect.u_rx_collect.take_change && g_collect.u_rx_collect.drained) begin
         assume (majority_lanes >= 4'd2);
       end
     end
