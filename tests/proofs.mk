@@ -1,7 +1,7 @@
-# Proofs that the three mutants which survive the sign-off's mutant check
-# leave the ports alone, each under the condition that its reasoning names.
-# Each proof prints one result line: PROVED, FAILED (with a counterexample)
-# or UNDECIDED. prove-survivors fails unless all three are PROVED.
+# Proofs that the mutants which survive the sign-off's mutant check leave
+# the ports alone, each under the condition that its reasoning names. Each
+# proof prints one result line: PROVED, FAILED (with a counterexample) or
+# UNDECIDED. prove-survivors fails unless all of them are PROVED.
 
 PYTHON ?= python3
 PROOFS_DIR := $(BUILD)/proofs
@@ -9,11 +9,11 @@ PROOF_WALL ?= 2700
 PROOF_CHANNEL_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lra_channel.json"))["files"]))')
 PROOF_RECEIVE_RTL := rtl/lra_pkg.sv rtl/lra_deskew.sv rtl/lra_rx_collect.sv
 
-.PHONY: prove-survivors prove-survivors-bad prove-drain-shift prove-offset-reset prove-divider-hold
+.PHONY: prove-survivors prove-survivors-bad prove-drain-shift prove-offset-reset prove-divider-hold prove-word-idle
 
 prove-survivors:
 	@failed=; \
-	for proof in prove-drain-shift prove-offset-reset prove-divider-hold; do \
+	for proof in prove-drain-shift prove-offset-reset prove-divider-hold prove-word-idle; do \
 	  $(MAKE) --no-print-directory $$proof || failed="$$failed $$proof"; \
 	done; \
 	echo "prove-survivors: not proved:$${failed:- none}"; \
@@ -38,6 +38,12 @@ $(PROOFS_DIR)/offset_reset/lra_rx_collect_mutant.sv: rtl/lra_rx_collect.sv tests
 $(PROOFS_DIR)/divider_hold/lra_clock_divider_mutant.sv: rtl/lra_clock_divider.sv tests/proofs.mk
 	$(call proof_mutate,$<,-e 's/^module lra_clock_divider /module lra_clock_divider_mutant /' \
 	  -e "s/^  assign last_phase = !hold && (count == LAST);/  assign last_phase = !1'b0 \&\& (count == LAST);/",$@,2)
+
+# the sampling condition of word_idle only, which the lines up to it hold first
+PROOF_COMMA := ,
+$(PROOFS_DIR)/word_idle/lra_tx_gearbox_mutant.sv: rtl/lra_tx_gearbox.sv tests/proofs.mk
+	$(call proof_mutate,$<,-e 's/^module lra_tx_gearbox$$/module lra_tx_gearbox_mutant/' \
+	  -e "0$(PROOF_COMMA)/word_idle <= /s/^    if (phase) begin/    if (1'b1) begin/",$@,2)
 
 $(PROOFS_DIR)/divider_hold/lra_channel_mutant.sv: rtl/lra_channel.sv tests/proofs.mk
 	$(call proof_mutate,$<,-e 's/^module lra_channel$$/module lra_channel_mutant/' \
@@ -103,6 +109,19 @@ prove-divider-hold: $(PROOFS_DIR)/divider_hold/lra_clock_divider_mutant.sv $(PRO
 	  printf 'hierarchy -top channel_miter\nprep -top channel_miter\nsetundef -zero -init\n\n[files]\n'; \
 	  printf '%s\n' $(abspath $(PROOFS_DIR))/divider_hold/channel_enabled.il; } > $$dir/divider_hold.sby; \
 	$(call proof_sby,$$dir,divider_hold,prove-divider-hold)
+
+# Partition mutant 93, one lane's word_idle sampled in every lane cycle.
+# k-induction over both copies of the gearbox, which power up alike, assuming
+# idle high halves while the divider is held; the invariant asserted with the
+# output lets word_idle differ only where the next cycle does not read it or
+# the held high half is idle.
+prove-word-idle: $(PROOFS_DIR)/word_idle/lra_tx_gearbox_mutant.sv
+	@dir=$(PROOFS_DIR)/word_idle; \
+	{ printf '[options]\nmode prove\ndepth 2\n\n[engines]\nsmtbmc yices\n\n[script]\n'; \
+	  printf 'read_slang --top word_idle_miter lra_pkg.sv lra_tx_gearbox.sv lra_tx_gearbox_mutant.sv word_idle_miter.sv\n'; \
+	  printf 'prep -top word_idle_miter\n\n[files]\n'; \
+	  printf '%s\n' $(abspath rtl/lra_pkg.sv rtl/lra_tx_gearbox.sv tests/proofs/word_idle_miter.sv) $(abspath $<); } > $$dir/word_idle.sby; \
+	$(call proof_sby,$$dir,word_idle,prove-word-idle)
 
 # one SymbiYosys run and its result line
 define proof_sby
