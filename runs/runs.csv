@@ -17,3 +17,6 @@ T1,2026-12-25,2339afd,coronado_lra,sign-off,setup +0.066 at SS,0,+0.005,0,0,,who
 T2,2026-12-25,0a57341,coronado_lra,sign-off,setup +0.065 at SS,0,+0.005,0,0,5120,whole run with --record to its end: SIGNOFF OPEN (28 pass); only parasitics open on 2048 abutted PHY nets (tool); routing 0 violations; levels pass
 CI-6,2026-12-25,dcb56a6,both,landing check,,,,,,,clean checkout 8 of 8 steps in 24 min; coverage 100/100 and 100/99.7; mutants 28/30 20/20 and 30/30 19/20; gatesim of this bench on the S2/T2 netlists 24/24 at each level
 CI-7,2026-12-25,002f357,both,landing check,,,,,,,clean checkout 8 of 8 steps in 20 min; coverage 100/100 and 100/99.7; mutants 28/30 20/20 and 30/30 19/20; gatesim of this bench on the S2/T2 netlists 24/24 at each level
+route-5,2026-12-25,3e67f95,lra_channel,gds,lane +0.168 core +0.204,0,+0.007,0,0,9721,RTL with the review fixes at the frozen outline; hold 7.9 lane 7.3 core at FF
+route-5,2026-12-25,3e67f95,coronado_lra,gds,lane +0.107 core +0.085 cfg +0.371,0,+0.013,0,0,5433,own clock targets 32/32 flat timing 12/12 scan 68/68; flat hold +5.5 shift +7.9 func; hold paths per interface in route-5.rst
+S3,2026-12-26,e92f422,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record on the route-5 layouts (fixed RTL): SIGNOFF PASS (27 checks); IR 0.23% VDD 0.23% VSS

@@ -24,15 +24,15 @@ lra_channel,bench_idle_cycles_per_change,4
 lra_channel,bench_retune_bits_per_lane_cycle,64
 lra_channel,bench_rx_latency_cycles,7
 lra_channel,bench_tx_latency_cycles,6
-lra_channel,cell_area_um2,9645.46
+lra_channel,cell_area_um2,9646.23
 lra_channel,core_area_um2,15561.6
 lra_channel,die_area_um2,15834.3
 lra_channel,excepted_endpoints,0
 lra_channel,exceptions,2
-lra_channel,hold_slack_ns,0.008993
+lra_channel,hold_slack_ns,0.008393
 lra_channel,period_ns,0.888889
-lra_channel,power_mw,24.1312
-lra_channel,setup_slack_ns,0.170165
-lra_channel,synth_cells,55685
-lra_channel,timed_endpoints,47776
-lra_channel,wire_length_um,452160
+lra_channel,power_mw,24.1956
+lra_channel,setup_slack_ns,0.172366
+lra_channel,synth_cells,55840
+lra_channel,timed_endpoints,47828
+lra_channel,wire_length_um,453794

@@ -9,23 +9,28 @@ for a retune and back without losing or reordering a flit. The top
 register file. lane_clk runs at 1.125 GHz, core_clk at half and cfg_clk at a
 quarter of it.
 
-**Status.** The partition `lra_channel` is signed off: its whole sign-off
-run S2 ended in SIGNOFF PASS. The top `coronado_lra` is not: its whole run
-T2 ended in SIGNOFF OPEN, with 28 checks passed and one open. That one is
-parasitics, which fails on the 2,048 PHY nets that abut the partitions with
-no wire. It is listed in `signoff/pending` as a limit of the sign-off
-command, and an own check stands in for it (see *Open*). S2 comes from
-`make signoff` on a clean checkout of commit 82f941a. T2 ran with `--record`
-on the layouts of that same build at commit 0a57341, whose changes since
-82f941a touch no input of the layout. `runs/signoff-2.rst` and
-`runs/signoff-3.rst` record them. The testbench has since been extended
-(commits up to 002f357, RTL unchanged), and the sign-off checks that read
-it were run again at both levels: bench, coverage and mutants in a
-clean-checkout landing check at 002f357, and gatesim on the signed-off
-netlists, all passing.
+**Status.** A reading of the landed design and of its protocol found five
+faults, which the bench confirmed before they were fixed in the RTL (design
+review P1, P2, P3, P5 and L5). The receiver re-based its deskew after an
+announce-only change and could corrupt flits silently, a retune request
+that `cfg_rst_n` cut before the controller saw it kept its lane out until
+`rst_n`, a drain during the far end's training sent both directions back
+to training, `cfg_rst_n` readmitted a lane that software had disabled, and a
+reset between the two halves of a lane word sent half a data word. Both
+levels were rebuilt on the fixed RTL at the frozen outlines (run route-5,
+`runs/route-5.rst`), where every flow check and every own layout check that
+can run passed. The partition's whole sign-off on those layouts, S3, ended
+in SIGNOFF PASS. The top has not had a whole sign-off on the fixed RTL. Its
+last one, T2 on the RTL before the fixes, ended in SIGNOFF OPEN with only
+the parasitics of the 2,048 abutted PHY nets open, a limit of the sign-off
+command (see *Open*). One `make signoff` of both levels on a clean checkout
+is the next step, and it has not run yet.
 
-**RTL freeze.** The RTL is frozen at commit a353a1c, the last change to
-`rtl/`. The outlines are fixed with it:
+**RTL freeze.** The RTL was frozen at commit a353a1c. It changed after
+that only for the five faults above, at commits 9529631, 744594f and
+e8b5716, each with its reason in the specification and the design review.
+The outlines are those fixed at the freeze, now set in each level's layout
+settings, since the floorplan had derived them from each synthesis:
 
 | Level | Die (um) | Core (um) | Utilization at the floorplan |
 |---|---|---|---|
@@ -36,94 +41,113 @@ netlists, all passing.
 
 ## Targets and results
 
-Sign-off figures are from runs S2 and T2 (`runs/signoff-2.rst`, `runs/signoff-3.rst`). The own
-checks (`make checks` and `make checks-targets`: clock trees, flat timing,
-scan shift, floorplan and Vt targets, abutted PHY nets, divider phase,
-unknowns after reset) ran on the same layouts and all passed. The layouts
-are identical to run route-4b (`runs/route-4.rst`).
-SRAM timing rests on the kit's typical-only SRAM model and is an estimate.
+The partition's sign-off figures are from run S3 (`runs/signoff-4.rst`) on
+the route-5 layouts of commit 3e67f95 (sign-off configuration of commit
+e92f422). The top's layout figures are from the flow's reports and the
+own checks (`make checks-targets`: clock trees, flat timing, scan shift,
+floorplan and Vt targets) on route-5, which all passed but the abutted-net
+check, which needs the top's sign-off parasitics. The top's sign-off
+figures (IR drop, power, verdict) are still those of T2 on the RTL before
+the fixes, and say so. Bench, coverage and mutant figures are from the
+clean-checkout landing check CI-8 in `runs/runs.csv`. SRAM timing rests on
+the kit's typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
 | Throughput, all lanes up | 1 flit per core cycle | 1.0 (bench) | 1.0 (bench) | met |
 | Throughput during a retune | 64 bits per lane per cycle | 64 | 64 | met |
-| Idle cycles per lane-set change | at most 4 | 4 | 4 | met |
-| RX latency | at most 10 core cycles | 7 (10 at full skew) | | met |
+| Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
+| RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +170 ps (S2) | +65.5 ps (T2); flat +66 ps lane_clk (own check) | met |
-| Hold slack at FF | at least 0 | +9.0 ps (S2) | +4.8 ps (shift), +10.0 ps (func) (T2); flat +2.4 ps (own check) | met |
-| Insertion, lane_clk | at most 590 ps | 220 ps (S2) | 477 ps at SS, flat (own check) | met |
-| Insertion, core_clk / cfg_clk | at most 700 ps | 218 ps | 506 / 467 ps at SS, flat | met |
-| Skew within a partition | at most 80 ps | 10 ps | 10 ps in each copy, flat | met |
-| Skew per domain across the block | at most 100 ps | | lane 90, core 69, cfg 5 ps at SS, flat | met |
-| Skew at lane/core and core/cfg crossings | at most 100 ps | | 85 ps at SS, flat | met |
-| Vt mix | SLVT at most 35% | 0.1% | 1.4% (flow report) | met |
-| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.22% VSS (S2) | 1.09% VDD, 1.35% VSS (7.65 and 9.48 mV, T2) | met |
+| Setup slack at SS | at least 0 | +172.4 ps (S3) | +84.9 ps core_clk, +107.2 ps lane_clk (route-5 flow report); flat +107 ps lane_clk (own check) | met on the layouts; top sign-off not run |
+| Hold slack at FF | at least 0 | +8.4 ps (S3) | +12.6 ps (route-5 flow report); flat +7.9 ps func, +5.5 ps shift (own check) | met on the layouts; top sign-off not run |
+| Insertion, lane_clk | at most 590 ps | 212 ps at SS (port registers, mean) | 472 ps at SS, flat (own check) | met |
+| Insertion, core_clk / cfg_clk | at most 700 ps | | 494 / 457 ps at SS, flat | met |
+| Skew within a partition | at most 80 ps | | 11 ps in each copy, flat | met |
+| Skew per domain across the block | at most 100 ps | | lane 81, core 61, cfg 7 ps at SS, flat | met |
+| Skew at lane/core and core/cfg crossings | at most 100 ps | | 70 ps at SS, flat | met |
+| Vt mix | SLVT at most 35% | 0.1% | 1.5%; 0.3% flat | met |
+| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (S3) | 1.09% VDD, 1.35% VSS (T2, RTL before the fixes) | partition met; top to be rerun |
+| Die area (goal at each level) | the frozen outline | 15,834.35 um2 | 164,506.7 um2 (route-5) | met at the floorplan |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
 | No unknown control output after reset | none | | none | met (own check) |
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
-| Coverage, lines and branches | at least 90% | 100% and 100% (CI at 002f357; 99.5% and 99.5% in S2) | 100% and 99.7% (CI at 002f357; 99.7% and 99.4% in T2) | met |
-| Mutants caught | 85% and 70% | 93% and 100% (CI at 002f357) | 100% and 95% (CI at 002f357) | met |
-| Planned size | 25,000 and 18,000 cells | 55,685 synthesized (S2) | 18,967 synthesized of its own (T2) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.1 mW | 232 mW, partitions and SRAMs included (T2) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S2) | OPEN (T2): parasitics, a limit of the sign-off command | partition met; top open |
-
-The static IR drop, partition and top added, is 0.23% + 1.09% = 1.32% on VDD and 0.22% + 1.35% = 1.57% on VSS, within the 3% budget.
+| Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
+| Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
+| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (S3) | 18,967 synthesized of its own (T2) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.2 mW (S3) | 232 mW, partitions and SRAMs included (T2, RTL before the fixes) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S3) | OPEN (T2, RTL before the fixes): parasitics, a limit of the sign-off command | partition met; top not run on the fixed RTL |
 
 ## Open
 
-- The top's parasitics check fails on the 2,048 PHY nets. Each joins a top
-  port to its partition's pin by abutment at the die's edge, with no wire,
-  and the extraction writes no net for them. This is listed in
+- The top has had no whole sign-off on the fixed RTL, and one `make
+  signoff` of both levels on a clean checkout of one commit has not run.
+- The top's parasitics check failed in T2 on the 2,048 PHY nets. Each joins
+  a top port to its partition's pin by abutment at the die's edge, with no
+  wire, and the extraction writes no net for them. This is listed in
   `signoff/pending` as a limit of the sign-off command (`tool:`), and
-  `make check-abutted-nets` stands in for it: it finds 2,048 of 2,048 such
-  nets abutted with no wire and no other net without parasitics.
-- Limits of the design, given in the specification: the four-entry
-  deskew ring covers a lane spread of 7 lane cycles only when the earliest
-  lane's delay is odd, otherwise 6; a corrupted marker with no intact copy
-  (one-lane set) reads as data; a reset between the two halves of a lane
-  word can deliver one mixed word; a lane delay that jumps by an odd number
-  of lane cycles under an aligned receiver delivers the next marker as data
-  (design review S7), so a PHY relock must be bracketed by a retrain.
-- Three mutants survive the sign-off's mutant check, whose own proof did
-  not finish on them. `make prove-survivors` tries a proof of each against
-  a copy of the RTL with the mutant applied (`tests/proofs.mk`) and fails
-  unless all three are proved. The copies start in the same state and see
-  the same inputs.
+  `make check-abutted-nets` stands in for it: on T2's parasitics it found
+  2,048 of 2,048 such nets abutted with no wire and no other net without
+  parasitics. It reads the top's sign-off parasitics, so on route-5 it has
+  not run.
+- Limits of the design, given in the specification: the four-entry deskew
+  ring covers a lane spread of 7 lane cycles only when the earliest lane
+  needs the slip (an even delay in the bench), otherwise 6; a corrupted
+  marker with no intact copy (one-lane set) reads as data; a lane delay that
+  jumps by an odd number of lane cycles under an aligned receiver delivers
+  the next marker as data (design review S7), so a PHY relock must be
+  bracketed by a retrain. The bench found the parity of the first reversed
+  in the specification before; the text is corrected.
+- Survivors of the sign-off's mutant check, whose own proof did not finish
+  on them: partition 8, 13 and 93 and top 91. `make prove-survivors` tries a
+  proof of each against a copy of the RTL with the mutant applied
+  (`tests/proofs.mk`) and fails unless all are proved. The copies start in
+  the same state and see the same inputs. Results on the fixed RTL:
 
   | Mutant | Change | Assumed | Method | Result |
   |---|---|---|---|---|
-  | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every drain has at least two majority lanes | induction over all 11,532 matched signals of the receive core | proved (206 s) |
-  | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (1,812 s) |
-  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided (no answer in 2,700 s) |
+  | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every pure drain has at least two majority lanes | induction over all 11,533 matched signals of the receive core | proved (167 s) |
+  | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (1,283 s) |
+  | partition 93 | one lane's TX gearbox samples the lane reset in every lane cycle | high halves of the lane word are idle while the divider is held (the core domain is then in reset) | 2-induction over both copies of the gearbox | proved (under a second) |
+  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided on the RTL before the fixes (no answer in 2,700 s); the run on the fixed RTL had not ended at this commit |
 
   Without its assumption the drain shift is not proved
-  (`make prove-survivors-bad`). A one-lane set reached by a marker that
-  joins one lane and drops the other could drain with a single majority
-  lane and an offset of 3, and the mutant would then differ. We have not
-  traced that case. For the divider, a first attempt assumed only 8 lane
-  cycles of `core_rst_n` low before the hold, and PDR found a difference at
-  the partition ports within 11 lane cycles: `div_hold` and `scan_en` high,
-  then `scan_en` low and `core_rst_n` low while the hold stops the core
-  clock, so the core domain never sees its reset, then `div_hold` low for one
-  lane cycle and high again. The mutant makes one core edge there that the
-  original does not, and `tx_mask` takes the lane request sampled before.
-  At the top, a first hold cycle with `scan_en` low and the core domain
-  running would need a `scan_en` pulse shorter than the hold pipeline
-  (about five lane cycles), which the interface rules out, since it holds
-  `scan_en` in each mode. This has not been simulated.
-- Coverage at the top leaves out one branch, the saturation of the 32-bit
-  `DROPPED_WORDS` counter, which no simulation of bench length reaches.
+  (`make prove-survivors-bad`), and the gearbox proof fails in its base case
+  (run by hand with the assumption taken out). A one-lane set reached by a
+  marker that joins one lane and drops the other could drain with a single
+  majority lane and an offset of 3, and mutant 13 would then differ. We have
+  not traced that case. For the divider, a first attempt assumed only 8
+  lane cycles of `core_rst_n` low before the hold, and PDR found a
+  difference at the partition ports within 11 lane cycles: `div_hold` and
+  `scan_en` high, then `scan_en` low and `core_rst_n` low while the hold
+  stops the core clock, so the core domain never sees its reset, then
+  `div_hold` low for one lane cycle and high again. The mutant makes one
+  core edge there that the original does not, and `tx_mask` takes the lane
+  request sampled before. At the top, a first hold cycle with `scan_en` low
+  and the core domain running would need a `scan_en` pulse shorter than the
+  hold pipeline (about five lane cycles), which the interface rules out,
+  since it holds `scan_en` in each mode. This has not been simulated. The
+  proofs take up to 45 minutes each and run outside CI.
+- Coverage at the top excludes one branch, the saturation of the 32-bit
+  drop counters, with its reason in the top's sign-off configuration.
 - Weaknesses of the testbench, known and not yet mended:
-  - The `realign` task expects a new search after every change of the lane
-    delays, so it must be given a new skew pattern each time (a common
-    shift of every lane needs none).
-  - The interface does not give the delay from a `CONTROL` write to the
-    first training marker. The bench measures it once (6 core cycles from
-    the write's handshake) and holds only the retrains during training to
-    it, of which it tries one even offset (0) and four odd ones.
+  - The quick rejoins were written to catch a fault that no longer exists
+    in the RTL; reworked for the corrected reset rule, they have not been
+    shown to catch it again.
+  - In the `cfg_rst_n` sweep of the quick rejoins, even a reset at the
+    command write lands after the drain, so no round resets before it.
+  - A rejoin through `LANE_ENABLE` is held only to a window (after the idle
+    tail, before the next register write), not to an exact cycle.
+  - The hold of a change while the far end trains is checked only on the
+    design that holds; no copy without the hold was run.
+  - The late-joining-lane path of a mask change in training is exercised
+    only in the reference model, since the bench would need a lane delay of
+    8.
+  - The reference model builds a training marker from its own lane request,
+    the RTL from its target mask, so after a drain the model's far end
+    keeps the lane in its training markers.
 - SRAM timing rests on the kit's typical-only SRAM model.
 - The Murphi models run with `make model`, outside CI.
 
@@ -155,7 +179,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, and the floorplan and scan targets |
+| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan and scan targets, and the confirmed-count case against a copy of the RTL without the restart |
 | `make sim` | all bench runs in the simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make synth` | synthesis of both levels |
@@ -165,4 +189,4 @@ runs each step.
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
 | `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
 | `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets) and their bad cases |
-| `make prove-survivors` | proofs of the three surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which must not pass) |
+| `make prove-survivors` | proofs of the surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which must not pass) |
