@@ -44,11 +44,11 @@ signoff-lra_channel:
 signoff-coronado_lra:
 	$(call whole_signoff,coronado_lra)
 
-# Both levels rebuilt to GDS and views, sign-off of each, then the own
-# checks. Every step runs to its end, and the steps that failed are listed.
+# Both levels rebuilt to GDS and views, their hand-off, sign-off of each,
+# then the own checks. Every step runs to its end, and the steps that failed are listed.
 signoff:
 	@failed=; \
-	for step in layout signoff-lra_channel signoff-coronado_lra checks checks-targets; do \
+	for step in layout handoff signoff-lra_channel signoff-coronado_lra checks checks-targets; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \

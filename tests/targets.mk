@@ -152,3 +152,74 @@ check-abutted-nets-bad:
 	else \
 	  cat $(TARGETS_DIR)/abutted_nets_bad.txt; echo "check-abutted-nets-bad: not failed on both nets"; exit 1; \
 	fi
+
+# The hand-off's standalone SDC against the committed constraints: a session
+# of each at SS and FF in both modes, on the hand-off netlist and SPEF
+HANDOFF_CHECK_CORNERS := ss ff
+define handoff_check_rules
+$(HANDOFF_DIR)/$(1)/check/committed_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).$(2).sdc \
+    scripts/handoff_timing.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) KIND=committed MODE=$(2) VIEW_CORNER=$(3) SDC=constraints/$(1).$(2).sdc SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	  REPORT=$$@ $(HANDOFF_TIMER) scripts/handoff_timing.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/check/standalone_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+    $(HANDOFF_DIR)/$(1)/$(1).spef scripts/handoff_timing.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) KIND=standalone MODE=$(2) VIEW_CORNER=$(3) SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+	  SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  REPORT=$$@ $(HANDOFF_TIMER) scripts/handoff_timing.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+endef
+$(foreach level,lra_channel coronado_lra,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+  $(eval $(call handoff_check_rules,$(level),$(mode),$(corner))))))
+
+handoff_check_reports = $(foreach kind,committed standalone,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/$(1)/check/$(kind)_$(mode)_$(corner).txt)))
+
+# A session that fails leaves no report, which the comparison fails on.
+$(HANDOFF_DIR)/%/timing_check.txt: scripts/handoff_timing.py FORCE
+	@$(MAKE) --no-print-directory -k $(call handoff_check_reports,$*) || true
+	$(PYTHON) scripts/handoff_timing.py --level $* --work $(HANDOFF_DIR)/$*/check --out $@.part \
+	  || { mv $@.part $@.failed; exit 1; }
+	@mv $@.part $@
+
+.PHONY: check-handoff-timing check-handoff-timing-bad
+check-handoff-timing: $(HANDOFF_DIR)/lra_channel/timing_check.txt $(HANDOFF_DIR)/coronado_lra/timing_check.txt
+
+# The partition's standalone SDC with lane_clk's period cut from 888.889 to
+# 880 ps, and with one PHY input's budget cut from 310 to 250 ps: the first
+# must fail on slack, the second at least on the constraints.
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+check-handoff-timing-bad: $(call handoff_check_reports,lra_channel)
+	@mkdir -p $(HANDOFF_BAD)/check
+	@cp $(HANDOFF_DIR)/lra_channel/check/committed_func_*.txt* $(HANDOFF_BAD)/check/
+	@sed 's/^\(create_clock -name lane_clk -period \)888\.889000/\1880.000000/' \
+	  $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc > $(HANDOFF_BAD)/period.sdc
+	@sed 's/^\(set_input_delay \)310\.000000\( .* -max .*\[get_ports {phy_rx_data\[0\]}\]\)$$/\1250.000000\2/' \
+	  $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc > $(HANDOFF_BAD)/input.sdc
+	@test $$(diff $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc $(HANDOFF_BAD)/period.sdc | grep -c '^>') -eq 1 \
+	  && test $$(diff $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc $(HANDOFF_BAD)/input.sdc | grep -c '^>') -eq 1 \
+	  || { echo "check-handoff-timing-bad: the edits did not change exactly one line each"; exit 1; }
+	@for edit in period input; do \
+	  for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    LEVEL=lra_channel KIND=standalone MODE=func VIEW_CORNER=$$corner SDC=$(HANDOFF_BAD)/$$edit.sdc \
+	      SPEF=$(HANDOFF_DIR)/lra_channel/lra_channel.spef NETLIST=$(HANDOFF_DIR)/lra_channel/lra_channel.v \
+	      REPORT=$(HANDOFF_BAD)/check/$${edit}_func_$$corner.txt $(HANDOFF_TIMER) scripts/handoff_timing.tcl \
+	      > $(HANDOFF_BAD)/check/$${edit}_func_$$corner.log 2>&1; \
+	  done; \
+	done
+	@status=0; \
+	for edit in period input; do \
+	  if $(PYTHON) scripts/handoff_timing.py --level lra_channel --work $(HANDOFF_BAD)/check --modes func \
+	      --standalone $$edit --out $(HANDOFF_BAD)/$$edit.txt > /dev/null; then \
+	    echo "check-handoff-timing-bad: the $$edit edit passed"; status=1; \
+	  elif grep -q '^session ' $(HANDOFF_BAD)/$$edit.txt; then \
+	    cat $(HANDOFF_BAD)/$$edit.txt; echo "check-handoff-timing-bad: a session of the $$edit edit did not run"; status=1; \
+	  fi; \
+	done; \
+	grep -q '^slack .* lane_clk .* FAIL$$' $(HANDOFF_BAD)/period.txt \
+	  || { echo "check-handoff-timing-bad: the period edit moved no lane_clk slack"; status=1; }; \
+	grep -q '^sdc .* FAIL ' $(HANDOFF_BAD)/input.txt \
+	  || { echo "check-handoff-timing-bad: the input delay edit left the constraints equal"; status=1; }; \
+	test $$status -eq 0 && { grep FAIL $(HANDOFF_BAD)/period.txt $(HANDOFF_BAD)/input.txt; \
+	  echo "check-handoff-timing-bad: both edits failed as they must"; }; exit $$status
