@@ -1,9 +1,14 @@
 # Tools behind the target checks of tests/targets.mk: the timer of the flat
-# block, the simulator of the scan shift and its cell models
+# block and of the timing models, the simulator of the scan shift and its cell
+# models
 
 # laypnr times the flat block (1.2 million instances with the fill) in about
 # half a minute a session, where sta takes several.
 FLAT_TIMER = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# The same timer reads each level alone, with the partition as its model, to
+# compare the Liberty models with the layouts.
+MODEL_TIMER = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # {files} is the file list that scripts/scan_shift.py writes for each level.
 SCAN_SHIFT_SIMULATOR = poppy sim -f {files} --top scan_shift_tb --threads $(THREADS)
