@@ -50,6 +50,8 @@ if {[llength $libraries] != 10} {
   stop "expected 10 cell libraries for $tag in $platform, found [llength $libraries]"
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
+# timing models of boxes in the netlist, such as a partition read as a cell
+lappend libraries {*}[setting LIBERTY ""]
 foreach library $libraries {
   read_liberty $library
 }

@@ -9,6 +9,7 @@ TARGETS_DIR := $(BUILD)/checks
 FLAT_ARGS ?=
 SCAN_SHIFT_ARGS ?=
 VT_MIX_ARGS ?=
+MODELS_ARGS ?=
 FLAT_BAD := tests/cases/flat_bad
 FLAT_BAD_ARGS := --top bad_top --partition bad_channel --sdc $(FLAT_BAD)/func.sdc --modes func \
   --top-netlist $(FLAT_BAD)/top.v --top-spef $(FLAT_BAD)/top.spef \
@@ -16,12 +17,13 @@ FLAT_BAD_ARGS := --top bad_top --partition bad_channel --sdc $(FLAT_BAD)/func.sd
 
 .PHONY: check-abutted-nets check-abutted-nets-bad
 .PHONY: checks-targets check-scan-shift check-scan-shift-bad check-clock-targets check-clock-targets-bad \
-  check-flat-timing check-flat-timing-bad check-vt-mix check-vt-mix-bad check-floorplan-targets
+  check-flat-timing check-flat-timing-bad check-vt-mix check-vt-mix-bad check-floorplan-targets \
+  check-models check-models-bad
 
 # every check and every bad case, each run to its end
 TARGET_CHECKS := check-floorplan-targets check-vt-mix check-scan-shift check-clock-targets check-flat-timing \
-  check-abutted-nets check-vt-mix-bad check-scan-shift-bad check-clock-targets-bad check-flat-timing-bad \
-  check-abutted-nets-bad
+  check-abutted-nets check-models check-vt-mix-bad check-scan-shift-bad check-clock-targets-bad \
+  check-flat-timing-bad check-abutted-nets-bad check-models-bad
 checks-targets:
 	@failed=; \
 	for check in $(TARGET_CHECKS); do \
@@ -151,4 +153,29 @@ check-abutted-nets-bad:
 	  echo "check-abutted-nets-bad: both bad nets failed as they must"; \
 	else \
 	  cat $(TARGETS_DIR)/abutted_nets_bad.txt; echo "check-abutted-nets-bad: not failed on both nets"; exit 1; \
+	fi
+
+# Each level's Liberty models at SS, TT and FF against the timer on its final
+# netlist and parasitics, port arc by port arc
+check-models:
+	$(PYTHON) scripts/check_models.py --runner "$(MODEL_TIMER)" --build $(BUILD) \
+	  --work $(TARGETS_DIR)/models --out $(TARGETS_DIR)/models.txt $(MODELS_ARGS)
+
+# the partition's TT model with the setup of lane_rst_n 25 ps too large: that
+# group must fail, and its difference must be the edit
+MODELS_BAD := $(TARGETS_DIR)/models_bad
+check-models-bad:
+	@mkdir -p $(MODELS_BAD)
+	@$(PYTHON) tests/cases/models_bad/shift_arc.py $(BUILD)/lra_channel/views/lra_channel_tt.lib \
+	  $(MODELS_BAD)/lra_channel_tt.lib --pin lane_rst_n --type setup_rising --ps 25
+	@if $(PYTHON) scripts/check_models.py --runner "$(MODEL_TIMER)" --build $(BUILD) --levels lra_channel \
+	    --corners tt --model $(MODELS_BAD)/lra_channel_tt.lib --work $(MODELS_BAD) \
+	    --out $(MODELS_BAD)/models.txt > /dev/null; then \
+	  echo "check-models-bad: the edited model passed"; exit 1; \
+	fi; \
+	if grep -Eq '^lra_channel +tt +func +lane_rst_n +setup +lane_clk rise +1 +\S+ +\S+ +\+2[45]\.[0-9] +FAIL ' \
+	    $(MODELS_BAD)/models.txt && ! grep -Eq '^lra_channel +tt +func +(run|inputs) ' $(MODELS_BAD)/models.txt; then \
+	  echo "check-models-bad: the edited setup of lane_rst_n failed as it must"; \
+	else \
+	  cat $(MODELS_BAD)/models.txt; echo "check-models-bad: not failed on the edited arc"; exit 1; \
 	fi
