@@ -149,6 +149,18 @@ the kit's typical-only SRAM model and is an estimate.
     the RTL from its target mask, so after a drain the model's far end
     keeps the lane in its training markers.
 - SRAM timing rests on the kit's typical-only SRAM model.
+- The timing models of the route-5 layouts disagree with the timer on the
+  same layouts in a few arcs (`make check-models`, 315 groups pass and 15
+  fail over both levels and three corners). All other arcs agree within
+  7.6 ps. In the partition's models the late clock-to-output of `rx_valid`
+  and eight `rx_flit` bits (8, 63, 195, 255, 311, 388, 448 and 501) is 204
+  to 265 ps too large at SS (92 to 111 ps at FF), although each of these
+  outputs has a single register behind it. In the top's models the same
+  holds for `axi_wready` (229 to 277 ps at SS). Both errors are pessimistic.
+  The top's setup arcs of `rst_n` and `cfg_rst_n` count the latency of the
+  synchronizers' clock (about 410 ps at SS), which the constraints' max
+  delay ignores, so they are optimistic by that much. A level that reads
+  the top's model must time these two resets as the constraints do.
 - The Murphi models run with `make model`, outside CI.
 
 ## Layout of the repository
@@ -188,5 +200,6 @@ runs each step.
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
 | `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
-| `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets) and their bad cases |
+| `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets, timing models) and their bad cases |
+| `make check-models` | each level's Liberty models at SS, TT and FF against the timer on the level's final netlist and parasitics, port arc by port arc, within 5 ps or 3% (`-bad`: the partition's TT model with the setup of `lane_rst_n` moved by 25 ps, which the check must fail on) |
 | `make prove-survivors` | proofs of the surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which must not pass) |
