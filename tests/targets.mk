@@ -152,3 +152,21 @@ check-abutted-nets-bad:
 	else \
 	  cat $(TARGETS_DIR)/abutted_nets_bad.txt; echo "check-abutted-nets-bad: not failed on both nets"; exit 1; \
 	fi
+
+# Figures of the integration notes: pins, supply straps and the longest nets
+# of each final DEF, then the clock arrival at every outside interface and the
+# slew of those nets in the flat block at SS, TT and FF. Not a check.
+INTEGRATION_DIR := $(TARGETS_DIR)/integration
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p $(INTEGRATION_DIR)
+	$(PYTHON) scripts/def_figures.py $(BUILD)/lra_channel/final/final.def > $(INTEGRATION_DIR)/lra_channel_def.csv
+	$(PYTHON) scripts/def_figures.py $(BUILD)/coronado_lra/final/final.def --nets 60 \
+	  --net-list $(INTEGRATION_DIR)/long_nets.txt > $(INTEGRATION_DIR)/coronado_lra_def.csv
+	@for corner in ss tt ff; do \
+	  echo "interface clocks, func $$corner"; \
+	  BUILD=$(BUILD) MODE=func CORNER=$$corner REPORT=$(INTEGRATION_DIR)/interface_clocks_func_$$corner.rpt \
+	    NET_LIST=$(INTEGRATION_DIR)/long_nets.txt $(FLAT_TIMER) scripts/interface_clocks.tcl \
+	    > $(INTEGRATION_DIR)/interface_clocks_func_$$corner.log 2>&1 \
+	    || { tail -n 5 $(INTEGRATION_DIR)/interface_clocks_func_$$corner.log; exit 1; }; \
+	done
