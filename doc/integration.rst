@@ -1,0 +1,461 @@
+Coronado-LRA integration notes
+==============================
+
+Coronado-LRA sits between the optical PHY and the die-to-die (D2D) adapter of
+the chiplet. It is one hard macro, ``coronado_lra``, 628.128 x 261.900 um,
+with four channel partitions (``u_channel0`` to ``u_channel3``) in a row
+along its south edge and sixteen RX buffer SRAMs above them. Each partition
+talks to one fiber's PHY macro through the south edge, and the D2D adapter
+meets the block at the north edge. The chiplet carries two of these blocks.
+
+These notes are for the engineer who builds the chiplet top. The ports and
+registers are defined in the interface description, and the function in the
+specification. Every figure below names the run that made it: route-5 is the
+latest layout of both levels (RTL with the design review fixes), S3 the
+partition's sign-off on it, and T2 the top's last whole sign-off, which ran on
+the RTL before the review fixes. Figures that we measured for these notes
+come from ``make integration-figures`` on the route-5 layouts.
+
+Placement
+---------
+
+The block is placed unrotated (orientation N). Rotating it would move the
+PHY edge, and mirroring it would reverse the lane order along that edge, so
+neither is supported. Inside the block everything is fixed:
+
+=====================  ========================================  ===============================================
+Instance               Lower left corner (um), orientation       Notes
+=====================  ========================================  ===============================================
+``u_channel0``         (22.896, 0), N                            fiber 0, westmost
+``u_channel1``         (177.120, 0), N                           fiber 1
+``u_channel2``         (331.344, 0), N                           fiber 2
+``u_channel3``         (485.568, 0), N                           fiber 3, 0.216 um from the east edge
+SRAM row               y = 123.12, four per channel above it     16.72 x 84 um each, in mirrored pairs
+=====================  ========================================  ===============================================
+
+Each partition is 142.344 x 111.240 um, and the channels between partitions
+are 11.88 um wide. The 22.9 um band at the west end holds the AXI slave,
+the sequencer and the reset logic, and the D2D registers lie in the north
+band above the SRAMs (y from 207 um up).
+
+Each partition's south edge is the block's south edge. The PHY macro of
+fiber ``c`` abuts the block directly under ``u_channel<c>``, with its pins on
+the partition's PHY pins, so there is no wire between them. The D2D adapter
+abuts or faces the north edge, where the flit pins lie above their partitions'
+flit pins. The AXI master, the photonics controller, the test controller and
+the clock and reset sources connect at the west edge.
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry only power. The
+abstract obstructs M1 to M9 over the whole outline, so nothing may be placed
+over the block and no chiplet net may cross it on any metal up to M9. The
+chiplet reaches the block only at its pins and from above onto the M9 supply
+straps.
+
+Pins
+----
+
+Signal pins are 0.024 x 0.096 um on the kit's pin tracks (0.048 um pitch),
+at least two tracks (0.096 um) apart. North and south pins are on M5 and west
+pins on M4. There are no pins on the east edge. The table gives each
+interface's place along its edge, read from the route-5 DEF with
+``scripts/def_figures.py``.
+
+======================  =====  =====  =====  ===================  ==========================================
+Interface               Pins   Edge   Layer  Span (um)            Order
+======================  =====  =====  =====  ===================  ==========================================
+``phy_rx_data``         1024   South  M5     x 23.916 to 618.876  on the partitions' pins, see below
+``phy_tx_data``         1024   South  M5     x 31.932 to 626.892  on the partitions' pins, see below
+``d2d_tx_flit``         2048   North  M5     x 33.948 to 617.532  above each partition's ``tx_flit`` pins
+``d2d_rx_flit``         2048   North  M5     x 34.044 to 617.628  interleaved with ``d2d_tx_flit``
+D2D valid, credit,      20     North  M5     x 93.564 to 556.620  five per channel, over the partition's centre
+ready
+``core_phase``          1      North  M5     x 11.436
+``scan_in``             56     West   M4     y 1.020 to 61.020    ascending bit from the south
+``scan_out``            56     West   M4     y 62.124 to 122.556  ascending bit from the south
+``axi_*``               106    West   M4     y 123.372 to         port declaration order, from the south
+                                             175.260
+``lane_clk``            1      West   M4     y 130.956            mid height
+clock, reset, test,     6      West   M4     y 130.572 to         next to ``lane_clk``: ``phase_ref``,
+phase                                        131.244              ``cfg_rst_n``, ``scan_clk``, ``rst_n``,
+                                                                  ``scan_en``, ``cfg_phase``
+``pctl_req``            32     West   M4     y 175.740 to         ascending bit from the south
+                                             191.052
+``pctl_ack``            32     West   M4     y 191.532 to         ascending bit from the south
+                                             206.892
+======================  =====  =====  =====  ===================  ==========================================
+
+On the PHY edge each lane has a column of 142.344 / 8 = 17.793 um in its
+partition, lane 0 at the west. The 32 received bits fill the west half of the
+column and the 32 sent bits the east half, in ascending bit order, each pin
+aimed at the centre of its 1/64 of the column and moved to the nearest free
+track. For example, lane 0 of channel 0 starts with ``phy_rx_data[0]`` at
+x = 23.916 um and ``phy_tx_data[0]`` at x = 31.932 um. The PHY macro's pins
+must sit exactly on these, so its designer should take them from the block's
+LEF rather than from the rule.
+
+On the D2D edge each partition's 512-bit flit is split into two groups of
+256 bits, centred at one quarter and three quarters of the partition's width.
+Within a group, the TX and RX bits of one index are neighbours (TX to the
+west), and pairs step by 0.192 um in ascending bit order.
+
+Clocks
+------
+
+``lane_clk`` (1.125 GHz) enters at the middle of the west edge and is the only
+functional clock pin. core_clk and cfg_clk are divided from it inside the
+block by clock gates, so every core and cfg edge is a lane_clk edge. The trunk
+runs east along the band between the partitions and the SRAMs.
+
+The chiplet's clock tree has no trims, so the PHY macros, the D2D adapter and
+the west-edge logic must have the insertion delay of the block's registers at
+their interface, at every corner. The port budgets below count from the mean
+arrival at the block's registers, so any difference comes straight out of
+them. These are the arrivals from the ``lane_clk`` pin on route-5, midway
+between early and late, measured flat with the partitions' own netlists and
+parasitics (``make integration-figures``). SS, TT and FF are the kit's
+corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
+
+===================================  ===========  =========  =================  =================  =================
+Registers at                         Clock        Registers  SS mean (range)    TT mean (range)    FF mean (range)
+===================================  ===========  =========  =================  =================  =================
+``phy_rx_data``                      lane_clk     1024       458 (451 to 464)   350 (344 to 356)   290 (283 to 296)
+``phy_tx_data``                      lane_clk     1024       458 (452 to 463)   350 (344 to 354)   290 (283 to 294)
+D2D inputs                           core_clk     2056       446 (434 to 456)   345 (335 to 350)   288 (278 to 294)
+D2D outputs                          core_clk     2061       444 (433 to 454)   344 (336 to 351)   288 (280 to 294)
+AXI inputs                           cfg_clk      482        452 (451 to 457)   347 (346 to 351)   287 (286 to 291)
+AXI outputs                          cfg_clk      40         453 (451 to 457)   347 (346 to 351)   288 (287 to 290)
+``pctl_ack``, ``pctl_req``           cfg_clk      66         452                347                288
+``phase_ref``                        lane_clk     1          453                346                285
+``core_phase``, ``cfg_phase``        lane_clk     2          456 (452 to 459)   347 (346 to 349)   286 (285 to 287)
+every lane_clk register              lane_clk     4226       458 (390 to 472)   350 (299 to 357)   289 (246 to 296)
+every core_clk register              core_clk     48488      460 (433 to 494)   352 (335 to 381)   291 (278 to 318)
+every cfg_clk register               cfg_clk      675        452 (451 to 457)   347 (346 to 351)   288 (286 to 291)
+===================================  ===========  =========  =================  =================  =================
+
+Times are in ps. The SS and FF maxima agree with the project's clock check on
+route-5 (``make checks-targets``: insertion 472, 494 and 457 ps at SS, and
+296, 318 and 291 ps at FF, against limits of 590 and 700 ps). The TT column
+was measured only for these notes. The PHY registers of the four partitions
+spread over 13 ps at SS, so a PHY macro that matches the block's mean is
+within about 7 ps of every partition.
+
+``phase_ref`` marks the chiplet's cfg_clk phase. It is high in one lane cycle
+out of four, the one that ends on a cfg_clk rising edge of the chiplet. Both
+blocks on the chiplet, and any outside divider that must share their edges,
+take ``phase_ref`` from one source, because each block releases its dividers
+only on a ``phase_ref`` mark. After every reset and every return from scan
+shift both blocks then have their core and cfg edges on the same lane edge. A
+pulse in any other lane cycle while the dividers run sets
+``STATUS.phase_error``.
+
+``core_phase`` (north edge) and ``cfg_phase`` (west edge) are registered
+lane_clk outputs that are high in the lane cycle before each core_clk or
+cfg_clk rising edge of this block. The D2D adapter can use ``core_phase`` to
+find the core edge on which the block samples its flits, and the AXI master
+and the photonics controller can use ``cfg_phase`` in the same way. Both stay
+low while the dividers are held.
+
+``scan_clk`` (100 MHz) is used in shift mode only. The block muxes it into the
+lane_clk root when ``scan_en`` is high.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. They are released
+through synchronizers inside the block, so neither edge needs timing from the
+chiplet.
+
+=============  ============================================  ==========================  ==================================================
+Reset          Scope                                         Minimum length              Ports while it is low
+=============  ============================================  ==========================  ==================================================
+``rst_n``      whole block, ``LANE_ENABLE`` set to all       64 lane_clk cycles with     ``d2d_ready``, ``d2d_tx_credit``,
+               lanes                                         lane_clk running            ``d2d_rx_valid``, the AXI ready and valid outputs
+                                                                                         and ``pctl_req`` low at once, PHY outputs carry
+                                                                                         idle words, phase outputs stop
+``cfg_rst_n``  AXI slave, sequencer, registers other than    16 cfg_clk cycles           AXI ready and valid outputs and ``pctl_req`` low
+               ``LANE_ENABLE``                               (64 lane_clk cycles)        at once; the PHY, D2D and phase ports run on
+=============  ============================================  ==========================  ==================================================
+
+At power-up we expect this order:
+
+1. The supply comes up with ``rst_n`` low, ``scan_en`` low and ``lane_clk``
+   running.
+2. ``phase_ref`` runs. Without it the dividers stay held after ``rst_n``
+   rises, so the core and cfg domains stay in reset and ``d2d_ready`` stays
+   low.
+3. ``rst_n`` stays low for at least 64 lane cycles, then rises.
+   ``cfg_rst_n`` may rise with it or later. It needs no pulse of its own,
+   because the cfg domain's reset is the AND of both.
+4. ``d2d_ready`` rises 20 to 23 lane cycles after ``rst_n``, when the core
+   domain has left reset. The link then trains by itself, whichever end
+   leaves reset first.
+
+``d2d_ready`` is one output per channel. While it is low, the adapter sends
+nothing, ignores ``d2d_tx_credit`` and clears its own credit state. When it
+rises, the adapter holds 8 TX credits and the block holds 8 RX credits. It
+falls at once when ``rst_n`` falls, and a flit or credit that the adapter
+offers while it is low is not taken.
+
+``cfg_rst_n`` alone leaves the datapath running with its current lane masks.
+A lane that software disabled in ``LANE_ENABLE`` stays out. A retune in
+progress is abandoned: ``pctl_req`` falls at once, and the lane returns when
+``pctl_ack`` has fallen, or at once if no cfg_clk edge of the photonics
+controller saw the request. The controller must therefore finish its four
+phases even when ``pctl_req`` falls before ``pctl_ack``.
+
+Test
+----
+
+The block has 56 scan chains, all shifted on ``scan_clk`` with ``scan_en``
+high. The chain lengths are those that the project's scan shift check measured on
+route-5 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
+the complement of the bit shifted in, because the kit's scan flop has an
+inverting output.
+
+======================  ===================  ======================================================  =======================================================
+Chains                  Ports                Length (flops)                                          Polarity
+======================  ===================  ======================================================  =======================================================
+top, 8                  0 to 7               891 (chains 0 to 6), 892 (chain 7), 7,129 in all        inverted on chains 0 to 6, true on chain 7
+channel ``c``, 12 each  8 + 12c to 19 + 12c  962 (local chains 0, 4, 8) and 963, 11,553 per channel  true on local chains 0, 4 and 8, inverted on the others
+======================  ===================  ======================================================  =======================================================
+
+The divider counters, the divider hold pipeline and the first stage of each
+synchronizer are left off the chains (24 flops at the top, 2 per partition).
+
+A shift runs as follows:
+
+1. With ``lane_clk`` and ``scan_clk`` both low, ``scan_en`` rises. The root
+   clock mux is a plain AND-OR gate, so switching it while either clock is
+   high makes a short pulse.
+2. ``scan_en`` stays high for the whole shift. The root mux then feeds
+   ``scan_clk`` into the lane_clk tree, every flop takes its scan input, and
+   the divider clock gates pass ``scan_clk`` to the core and cfg registers
+   and to the partitions, while the dividers themselves are held.
+   ``rst_n`` and ``cfg_rst_n`` stay high.
+3. Load and unload take 963 ``scan_clk`` cycles, the longest chain. The
+   shift-mode constraints give the tester 3 ns of the 10 ns period at every
+   port.
+4. ``scan_en`` falls, again with both clocks low. The dividers restart on the
+   next ``phase_ref`` mark. The registers then hold the shifted pattern, so
+   ``rst_n`` is asserted before functional use.
+
+``scan_en`` is static in each mode and must not pulse for less than the hold
+pipeline, about five lane cycles.
+
+Power
+-----
+
+The block has one supply (VDD, 0.7 V nominal) and one ground (VSS). Its
+supply pins are the M9 straps, which run the full height of the block. The
+straps below are those of the route-5 abstracts.
+
+=============  =====  ==============  ===========  ==========  ================================================
+Level          Layer  Straps per net  Width (um)   Pitch (um)  Place
+=============  =====  ==============  ===========  ==========  ================================================
+``coronado``   M9     29              1.600        21.6        VDD left edges at x = 6.72 + 21.6k,
+``_lra``                                                       VSS at x = 3.52 + 21.6k
+partition      M6     26              0.288        4.32        full width, joined by the top's M7 straps
+=============  =====  ==============  ===========  ==========  ================================================
+
+The static IR runs of sign-off feed each net over its block pins on their
+highest layer, and neither sign-off configuration names other feed points.
+T2 therefore held every M9 strap at the supply along its whole length, and S3
+every M6 strap of the partition. No bump pitch was assumed. The chiplet must
+connect every M9 strap, and the drop of its own grid and bumps down to the
+straps comes on top of the figures below.
+
+The 3% static drop per rail is shared as 1% in a partition and 2% at the top.
+
+========================  ==========================  ==========================  =================================
+Level                     VDD                         VSS                         Run
+========================  ==========================  ==========================  =================================
+partition (limit 1%)      0.23% (1.59 mV)             0.23% (1.58 mV)             S3, fixed RTL
+top (limit 2%)            1.09% (7.65 mV)             1.35% (9.48 mV)             T2, RTL before the review fixes
+sum (limit 3%)            1.32%                       1.58%
+========================  ==========================  ==========================  =================================
+
+The top has not been through IR analysis on the fixed RTL. The fixes change
+little logic (13 flops in each partition), but the top's figures remain those
+of T2 until its next whole sign-off.
+
+The IR runs take the workload power of the bench's workload run at TT, with
+lane_clk at its full rate. Each SRAM counts at 4 mW, its full load.
+
+=====================  ============  ==================================================================
+Level                  Power (mW)    Run
+=====================  ============  ==================================================================
+partition              24.2          S3
+``coronado_lra``       231.6         T2 (RTL before the review fixes), with 213.6 mW in the four
+                                     partitions and the sixteen SRAMs
+=====================  ============  ==================================================================
+
+Timing views
+------------
+
+Every level is timed in two modes at three corners. The kit's standard cells
+have views at each corner. The SRAM has a typical view only, so it is used at
+every corner with 10% derates on its own delays (0.90 early, 1.10 late).
+
+=======  ========================  ========================================================================
+Mode     Constraints               What they time
+=======  ========================  ========================================================================
+func     ``<level>.func.sdc``      lane_clk at 888.889 ps with core_clk and cfg_clk generated on the divider
+                                   gates, ``scan_en`` held at 0
+shift    ``<level>.shift.sdc``     ``scan_clk`` at 10 ns on every register, ``scan_en`` held at 1, every
+                                   port at 3 ns outside
+=======  ========================  ========================================================================
+
+The port budgets of the functional mode are the outside share of each period,
+counted from the mean clock arrival at the block's registers (the table under
+*Clocks*). Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 4 fF.
+
+============================================  ========  ===============================  ===========
+Ports                                         Clock     Outside share (ps)               Period (ps)
+============================================  ========  ===============================  ===========
+``phy_rx_data``, ``phy_tx_data``              lane_clk  310                              888.9
+``phase_ref``, ``core_phase``, ``cfg_phase``  lane_clk  444.4                            888.9
+``d2d_*``                                     core_clk  800                              1,777.8
+``axi_*``                                     cfg_clk   1,950                            3,555.6
+``pctl_req``, ``pctl_ack``                    cfg_clk   1,750                            3,555.6
+``scan_in``, ``scan_out``                     lane_clk  100 (idle in this mode)          888.9
+``rst_n``, ``cfg_rst_n``                      none      assertion within 888.9, no hold
+============================================  ========  ===============================  ===========
+
+The minimum delay at every port is 0. For an input this means that the
+outside holds its data until the clock edge has reached the block's mean
+arrival, and for an output that the outside's capture register needs no hold
+time beyond that arrival. The route-5 record (section "Hold at the outside
+interfaces") gives the margin that the block leaves at FF:
+
+===========  =====================  ======================  ====================================================
+Interface    Hold slack, func (ps)  Hold slack, shift (ps)  Where it comes from
+===========  =====================  ======================  ====================================================
+PHY inputs   42.1                   41.1                    three delay cells at each PHY input of the partition
+PHY outputs  8.0                    5.5                     clock-to-output and a short wire, no delay cell
+D2D inputs   20.9                   19.6                    two or three delay cells
+D2D outputs  9.8                    5.7                     clock-to-output and a short wire, no delay cell
+AXI inputs   15.9                   17.4                    two delay cells
+AXI outputs  41.0                   20.2                    clock-to-output
+===========  =====================  ======================  ====================================================
+
+The PHY and the D2D adapter must supply their own hold time after their
+clock pin. Their capture register's hold requirement, plus any lateness of
+their clock against the block's mean arrival, must stay within 8.0 ps at the
+PHY and 9.8 ps at the adapter (5.5 and 5.7 ps in shift), or they add delay on
+their side. The photonics ports were not part of that table.
+
+The hand-off package (``make handoff``, in ``build/handoff/<level>``) holds,
+for each level:
+
+======================================  ===============================================================
+File                                    Contents
+======================================  ===============================================================
+``<level>.gds``                         the final layout
+``<level>.lef``                         the abstract, with M1 to M9 obstructed over the outline
+``<level>.v``, ``<level>_physical.v``   the netlist without and with fill, tap and decap cells
+``<level>.spef``                        the extracted parasitics
+``<level>_func.sdc``,                   standalone constraints per mode, with the port budgets fixed to
+``<level>_shift.sdc``                   this layout's clock arrivals
+``<level>_<mode>_<corner>.lib``         six Liberty models, one per mode (func, shift) and corner
+                                        (ss, tt, ff)
+``manifest.txt``                        every file with the commit it was made from
+======================================  ===============================================================
+
+Each Liberty model is written in a session of its own from the mode's
+constraints with the port driver taken out, because a ``set_driving_cell``
+would otherwise enter every arc of the model. Its arcs refer to the
+``lane_clk`` pin (``scan_clk`` in shift) and contain the clock tree as built.
+The models of the partition in the current flow are functional mode only,
+one per corner, and the top's sign-off uses them in both modes.
+
+What was not analyzed
+---------------------
+
+**Crosstalk.** The router's crosstalk repair is off, because it added about
+20,000 buffers at the top without a limit asking for it, and sign-off has no
+noise analysis. Neither level has been checked for crosstalk delay or
+glitches. The longest top-level nets are the scan outputs from the partitions
+to the west edge. Their values matter only in shift, at 100 MHz, but they
+switch in functional mode with the flops that drive them. These are the
+longest of them and the longest functional nets on route-5 (lengths and
+layers from the DEF, slews at SS from the flat timing, both by ``make
+integration-figures``):
+
+====================  ===========  ===============================  ==========  ==========================================
+Net                   Length (um)  Layers (um)                      Slew (ps)   Connects
+====================  ===========  ===============================  ==========  ==========================================
+``scan_out[29]``      333.8        M6 290, M7 42                    352         channel 1 chain end to the west edge
+``scan_out[28]``      322.8        M6 185, M4 88, M7 41             361         channel 1 chain end
+``scan_out[27]``      316.1        M6 128, M4 107, M7 42, M2 31     422         channel 1 chain end
+``scan_out[26]``      300.1        M6 194, M4 60, M7 43             344         channel 1 chain end
+``net8386``           181.7        M7 61, M2 54, M4 46              103         receive error status of channel 1
+``net7869``           165.0        M2 162                           138         AXI read data multiplexer
+``_15865_``           157.8        M6 142                           62          cfg reset synchronizer fan-out
+``net8626``           153.1        M7 86, M4 30, M3 25              59          TX flit bit into channel 1
+``_03929_``           143.4        M7 92, M5 49                     109         TX flit bit into channel 3
+``_02617_``           137.0        M5 64, M6 35, M7 23              126         TX flit bit into channel 0
+``net3988``           130.0        M4 127                           116         lane request into channel 3
+``net8580``           124.5        M2 111, M4 11                    156         ``tx_run`` from channel 2
+``net5766``           124.1        M6 103, M7 15                    122         SRAM address, RX buffer 1
+====================  ===========  ===============================  ==========  ==========================================
+
+The slews of the scan outputs are taken at the ports with the 4 fF load of
+the constraints. Up to 422 ps, they are above the kit's 320 ps limit for a
+cell input, which no check applies at a port, so the chiplet should buffer
+these nets close to the west edge. Sign-off's electrical check has not
+judged the route-5 top, and it passed in T2 (RTL before the fixes). The nets
+from ``scan_en`` to the root clock mux and to the scan enables (up to 178 um)
+are static in each mode.
+
+**SRAM timing.** The kit's SRAM model is typical only, so every SRAM path at
+SS and FF rests on the 10% derates and is an estimate. This covers the RX
+buffer writes from the partitions and the reads into the D2D output
+registers.
+
+**Abutted PHY nets.** The parasitics check of sign-off fails on the 2,048
+PHY nets of the top, which join a top port to its partition's pin by
+abutment and carry no wire, so the extraction writes no net for them. It
+stands in the open-item list as a limit of the sign-off command, and ``make
+check-abutted-nets`` stands in for it. In T2 that check found all 2,048 nets
+abutted with no wire and no other net without parasitics. It reads the top's
+sign-off parasitics, so on route-5 it has not run.
+
+**The top on the fixed RTL.** The top has had no whole sign-off on the
+fixed RTL. Its IR drop, power and electrical figures are from T2, and its
+route-5 timing figures are from the flow's reports and the project's layout
+checks.
+
+**Other gaps.** Only the static IR drop was analyzed, with no dynamic drop
+and no current density limit. The kit has no antenna rules. All flat figures
+in these notes, like those of the project's layout checks, use the flow's one
+extraction at every corner.
+
+Limits of the design
+--------------------
+
+These come from the specification and the run records, and the chiplet must
+respect them:
+
+* The deskew ring covers a spread of 6 lane cycles between a channel's
+  earliest and latest lane, and 7 only when the earliest lane needs the
+  gearbox slip (its low half arrives in the second lane cycle of a core
+  cycle). The PHYs and fibers must stay within that.
+* A lane delay that jumps by an odd number of lane cycles while the receiver
+  is aligned pairs its 32-bit halves the wrong way. The block delivers a few
+  wrong flits before it searches again and cannot detect them, since flits
+  carry no check word. A PHY relock that can move a lane's delay must
+  therefore be bracketed by a retrain through ``CONTROL``.
+* On a one-lane set, a corrupted marker with no intact copy is read as data.
+* Both ends of a link must never retune one wavelength at overlapping times,
+  and a ``LANE_ENABLE`` bit must not rise at one end while the far end
+  retunes that lane. Either case is outside the lossless guarantee and costs
+  a retrain.
+* The photonics controller must complete its four-phase handshake even when
+  ``pctl_req`` falls early.
+* The RX buffer has no back-pressure to the far end. A flit that arrives at
+  a full buffer is dropped and counted, so the adapter must return its RX
+  credits at the flit rate to avoid drops.
+* ``phase_ref`` must come from the chiplet's own cfg divider phase and be
+  shared by both blocks, and ``scan_en`` must change only with both clocks
+  low.

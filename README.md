@@ -155,7 +155,7 @@ the kit's typical-only SRAM model and is an estimate.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (ports and registers), design review |
+| `doc/` | specification, interface (ports and registers), design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench and the SRAM simulation model |
 | `model/` | Murphi protocol models (`make model`) and the Python reference model |
@@ -189,4 +189,5 @@ runs each step.
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
 | `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
 | `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets) and their bad cases |
+| `make integration-figures` | the figures of the integration notes from the final layouts: pins, supply straps and longest nets of each DEF, and the clock arrival at every outside interface at SS, TT and FF |
 | `make prove-survivors` | proofs of the surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which must not pass) |
