@@ -167,7 +167,7 @@ the kit's typical-only SRAM model and is an estimate.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (ports and registers), design review |
+| `doc/` | specification, interface (ports and registers), design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench and the SRAM simulation model |
 | `model/` | Murphi protocol models (`make model`) and the Python reference model |
@@ -204,4 +204,5 @@ runs each step.
 | `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
 | `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets, timing models) and their bad cases |
 | `make check-models` | each level's Liberty models at SS, TT and FF against the timer on the level's final netlist and parasitics, port arc by port arc, within 5 ps or 3% (`-bad`: the partition's TT model with the setup of `lane_rst_n` moved by 25 ps, which the check must fail on) |
+| `make integration-figures` | the figures of the integration notes from the final layouts: pins, supply straps and longest nets of each DEF, and the clock arrival at every outside interface at SS, TT and FF |
 | `make prove-survivors` | proofs of the surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which must not pass) |
