@@ -149,6 +149,16 @@ the kit's typical-only SRAM model and is an estimate.
     the RTL from its target mask, so after a drain the model's far end
     keeps the lane in its training markers.
 - SRAM timing rests on the kit's typical-only SRAM model.
+- The top's standalone SDC (`make handoff`) times 6.8 ps worse in setup at
+  FF on lane_clk and cfg_clk than the committed constraints do
+  (`make check-handoff-timing` fails there; the partition and every other
+  row agree within 0.5 ps). The committed constraints take each port
+  budget's reference register as the one nearest the mean clock arrival,
+  and with FF alone loaded that is another register (6.8 ps apart) than
+  with SS, or with SS and FF, loaded. One SDC per mode therefore matches
+  the sign-off's single-corner timing at only one corner. A reference
+  register named in the constraints would remove the difference; that
+  changes the sign-off's constraints and waits for the next sign-off.
 - The timing models of the route-5 layouts disagree with the timer on the
   same layouts in a few arcs (`make check-models`, 315 groups pass and 15
   fail over both levels and three corners). All other arcs agree within
