@@ -9,7 +9,7 @@ set corner $::env(VIEW_CORNER)
 set report $::env(REPORT)
 
 # The layout as the flow times it: one corner, the committed constraints with
-# their helper, the clocks propagated.
+# the procedures they source, the clocks propagated.
 if {$kind eq "committed"} {
   source $::env(FLOW_DIR)/load.tcl
   load_stage final
@@ -19,7 +19,7 @@ if {$kind eq "committed"} {
   set_propagated_clock [all_clocks]
 } else {
   # What an integrator reads: Liberty, the netlist, its parasitics and the
-  # standalone SDC, with no layout database and no helper.
+  # standalone SDC, with no layout database and nothing sourced.
   source $::env(FLOW_DIR)/settings/$level.tcl
   set platform $::env(PLATFORM_DIR)
   define_corners $corner
