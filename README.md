@@ -49,7 +49,7 @@ floorplan and Vt targets) on route-5, which all passed but the abutted-net
 check, which needs the top's sign-off parasitics. The top's sign-off
 figures (IR drop, power, verdict) are still those of T2 on the RTL before
 the fixes, and say so. Bench, coverage and mutant figures are from the
-clean-checkout landing check CI-8 in `runs/runs.csv`. SRAM timing rests on
+clean-checkout landing check CI-8 in `runs/runs.csv` (commit cb060a6, 10 of 10 steps in 21 minutes). SRAM timing rests on
 the kit's typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
@@ -111,7 +111,7 @@ the kit's typical-only SRAM model and is an estimate.
   | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every pure drain has at least two majority lanes | induction over all 11,533 matched signals of the receive core | proved (167 s) |
   | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (1,283 s) |
   | partition 93 | one lane's TX gearbox samples the lane reset in every lane cycle | high halves of the lane word are idle while the divider is held (the core domain is then in reset) | 2-induction over both copies of the gearbox | proved (under a second) |
-  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided on the RTL before the fixes (no answer in 2,700 s); the run on the fixed RTL had not ended at this commit |
+  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided (no answer in 2,700 s, on the RTL before the fixes and on the fixed RTL) |
 
   Without its assumption the drain shift is not proved
   (`make prove-survivors-bad`), and the gearbox proof fails in its base case
