@@ -21,3 +21,4 @@ route-5,2026-12-25,3e67f95,lra_channel,gds,lane +0.168 core +0.204,0,+0.007,0,0,
 route-5,2026-12-25,3e67f95,coronado_lra,gds,lane +0.107 core +0.085 cfg +0.371,0,+0.013,0,0,5433,own clock targets 32/32 flat timing 12/12 scan 68/68; flat hold +5.5 shift +7.9 func; hold paths per interface in route-5.rst
 S3,2026-12-26,e92f422,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record on the route-5 layouts (fixed RTL): SIGNOFF PASS (27 checks); IR 0.23% VDD 0.23% VSS
 CI-8,2026-12-26,cb060a6,both,landing check,,,,,,,clean checkout 10 of 10 steps in 21 min; coverage 100/100 and 100/100 (one top branch excluded with its reason); mutants 28/30 19/20 and 30/30 19/20; bench goals met at both levels
+CI-9,2026-12-26,dc8a58e,both,landing check,,,,,,,clean checkout 10 of 10 steps in 20 min with the hand-off, model check and integration notes merged

@@ -24,7 +24,9 @@ in SIGNOFF PASS. The top has not had a whole sign-off on the fixed RTL. Its
 last one, T2 on the RTL before the fixes, ended in SIGNOFF OPEN with only
 the parasitics of the 2,048 abutted PHY nets open, a limit of the sign-off
 command (see *Open*). One `make signoff` of both levels on a clean checkout
-is the next step, and it has not run yet.
+is the next step, and it has not run yet. The hand-off package (`make
+handoff`) and the integration notes (`doc/integration.rst`) are built from
+the route-5 layouts; their two timing-view misses are listed under *Open*.
 
 **RTL freeze.** The RTL was frozen at commit a353a1c. It changed after
 that only for the five faults above, at commits 9529631, 744594f and
