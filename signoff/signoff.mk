@@ -27,12 +27,15 @@ signoff-early-coronado_lra: $(BUILD)/coronado_lra/synth/synth.v
 
 # Whole sign-off of each level on its routed layout; the partition runs
 # first, since the top's levels check reads its report in build/signoff.
+# SIGNOFF_ARGS passes options to each run: --release for the release bars
+# (an open item then fails), --record to write the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff
 
 define whole_signoff
 	@mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF_TOOL) run -j $(SIGNOFF_JOBS) signoff/$(1).toml 2>&1 | tee $(SIGNOFF_DIR)/$(1).log; \
+	$(SIGNOFF_TOOL) run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(1).toml 2>&1 | tee $(SIGNOFF_DIR)/$(1).log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	@tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 endef
