@@ -46,13 +46,13 @@ $(BUILD)/$(1)/global_place/global_place.odb: $(BUILD)/$(1)/pdn/pdn.odb flow/glob
 $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/global_place/global_place.odb flow/place.tcl flow/checks.tcl
 	$$(call run_stage,$(1),place,place.tcl)
 
-runs/$(1)_place.png: $(BUILD)/$(1)/place/place.odb flow/picture.tcl
+$(BUILD)/$(1)/place/place.png: $(BUILD)/$(1)/place/place.odb flow/picture.tcl
 	LEVEL=$(1) STAGE=place IMAGE=$$@ $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1
 
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
 global-place-$(1): $(BUILD)/$(1)/global_place/global_place.odb
-place-$(1): $(BUILD)/$(1)/place/place.odb runs/$(1)_place.png
+place-$(1): $(BUILD)/$(1)/place/place.odb $(BUILD)/$(1)/place/place.png
 endef
 
 PARTITION_VIEWS := $(BUILD)/lra_channel/views/lra_channel.lef \

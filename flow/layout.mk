@@ -22,7 +22,7 @@ $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def flow/gds.py $(2)
 	  -rd def_file=$(BUILD)/$(1)/final/final.def -rd blocks="$(2)" -rd out=$$@ \
 	  -rd lefs="$(4)" > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final/gds.log; exit 1; }
 
-runs/$(1)_route.png: $(BUILD)/$(1)/final/final.def flow/picture.tcl
+$(BUILD)/$(1)/final/route.png: $(BUILD)/$(1)/final/final.def flow/picture.tcl
 	LEVEL=$(1) STAGE=final IMAGE=$$@ $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) gds-$(1)
@@ -30,7 +30,7 @@ cts-$(1): $(BUILD)/$(1)/cts/cts.odb
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 route-$(1): $(BUILD)/$(1)/route/route.odb
 finish-$(1): $(BUILD)/$(1)/final/final.def
-gds-$(1): $(BUILD)/$(1)/final/final.gds runs/$(1)_route.png
+gds-$(1): $(BUILD)/$(1)/final/final.gds $(BUILD)/$(1)/final/route.png
 endef
 
 $(eval $(call layout_rules,lra_channel,,cts_channel.tcl,))
@@ -63,4 +63,11 @@ $(foreach level,lra_channel coronado_lra,$(eval $(call view_rules,$(level))))
 
 # Both levels in order: the partition's views before the top's floorplan.
 .PHONY: layout
-layout: views-lra_channel views-coronado_lra runs/lra_channel_route.png runs/coronado_lra_route.png
+layout: views-lra_channel views-coronado_lra $(BUILD)/lra_channel/final/route.png $(BUILD)/coronado_lra/final/route.png
+
+# The pictures are drawn into the build and copied into runs/ only on request,
+# so that a build leaves the checkout as committed.
+.PHONY: pictures
+pictures: $(BUILD)/lra_channel/final/route.png $(BUILD)/coronado_lra/final/route.png
+	cp $(BUILD)/lra_channel/final/route.png runs/lra_channel_route.png
+	cp $(BUILD)/coronado_lra/final/route.png runs/coronado_lra_route.png

@@ -209,6 +209,7 @@ runs each step.
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, grid, scan and placement of both levels |
 | `make layout` | both levels to GDS with the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make pictures` | copies the layout pictures that `make layout` draws into the build (`build/LEVEL/final/route.png`) into `runs/`, the only step that writes to the checkout |
 | `make handoff` | the hand-off of both levels to chip integration in `build/handoff/LEVEL/`, made from the finished layouts as they stand: GDS, LEF abstract, netlist with and without fill and taps, SPEF, a standalone SDC and a Liberty model at SS, TT and FF for each mode, the timing check of the standalone SDC and a manifest |
 | `make check-handoff-timing` | each level's hand-off netlist, SPEF and standalone SDC timed in fresh sessions at SS and FF in both modes, against the final layout with the committed constraints: worst setup and hold of every clock within 1 ps, and the same constraints once read (`-bad`: the partition's SDC with lane_clk's period or one input delay edited, which must fail) |
 | `make signoff` | both levels rebuilt to GDS, their hand-off, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
