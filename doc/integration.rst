@@ -319,7 +319,7 @@ Ports                                         Clock     Outside share (ps)      
 ``axi_*``                                     cfg_clk   1,950                            3,555.6
 ``pctl_req``, ``pctl_ack``                    cfg_clk   1,750                            3,555.6
 ``scan_in``, ``scan_out``                     lane_clk  100 (idle in this mode)          888.9
-``rst_n``, ``cfg_rst_n``                      none      assertion within 888.9, no hold
+``rst_n``, ``cfg_rst_n``                      none      release within 888.9, no hold
 ============================================  ========  ===============================  ===========
 
 The minimum delay at every port is 0. For an input this means that the
@@ -368,6 +368,46 @@ would otherwise enter every arc of the model. Its arcs refer to the
 ``lane_clk`` pin (``scan_clk`` in shift) and contain the clock tree as built.
 The models of the partition in the current flow are functional mode only,
 one per corner, and the top's sign-off uses them in both modes.
+
+Two kinds of arc in the top's functional models differ from the timer on the
+same layout (``make check-models``). Both come from what a Liberty arc can
+express.
+
+``axi_wready`` is driven by a buffer on the net of ``axi_awready``, so its
+delay grows with the load on ``axi_awready``. An arc can only follow the load
+on its own pin, so the models take the other port at its driver's limit
+(184.32 fF) for the late arc and unloaded for the early one. With 4 fF on
+both ports, the late clock-to-output of ``axi_wready`` is 277 ps too large at
+SS, 168 ps at TT and 115 ps at FF, and the early one up to 7.6 ps too small.
+The late error is pessimistic and shrinks as the real load on
+``axi_awready`` grows. Where it matters, time ``axi_wready`` on the hand-off
+netlist and parasitics, which give the exact figure.
+
+The setup arcs of ``rst_n`` and ``cfg_rst_n`` are the release, the rising
+edge, at the recovery checks of the first synchronizer stages. The models
+measure them against ``lane_clk`` at the pin with the block's clock tree
+folded in, as for any register:
+
+=============  ===============  ===============  ===============
+Reset          SS (ps)          TT (ps)          FF (ps)
+=============  ===============  ===============  ===============
+``rst_n``      -384.3 (27.2)    -297.3 (18.7)    -243.3 (19.0)
+``cfg_rst_n``  -398.7 (7.7)     -308.2 (5.2)     -255.3 (5.4)
+=============  ===============  ===============  ===============
+
+The block's constraints time the same paths as a max delay of one lane
+period (888.9 ps) from the pin with the clock latency ignored. The figure in
+parentheses is the block's own part of it, the path and the recovery time. A
+Liberty model cannot carry that exception, because each of its check arcs is
+read against the clock's arrival at the model's clock pin. Read at the
+chiplet, the models' arcs are therefore about 410 ps easier than the block's
+constraints at SS. The chiplet must not close these two pins on the models'
+arcs. Because the synchronizers take the release at any time (see
+*Resets*), a false path to both pins is the usual choice. A chiplet that
+times the release as the block does needs a max delay that ignores the clock
+latency, with its own part of the path kept within 888.9 ps less the block's
+part (861.7 ps for ``rst_n`` and 881.2 ps for ``cfg_rst_n``, at SS, the
+tightest corner).
 
 What was not analyzed
 ---------------------
