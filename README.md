@@ -163,23 +163,24 @@ the kit's typical-only SRAM model and is an estimate.
   changes the sign-off's constraints and waits for the next sign-off.
 - The timing models of the route-5 layouts disagree with the timer on the
   same layouts in a few arcs (`make check-models`, 315 groups pass and 15
-  fail over both levels and three corners). All other arcs agree within
-  7.6 ps. The late clock-to-output of `rx_valid` and eight `rx_flit` bits
-  (8, 63, 195, 255, 311, 388, 448 and 501) in the partition's models is 204
-  to 265 ps too large at SS (92 to 111 ps at FF), and that of `axi_wready`
-  in the top's models 229 to 277 ps at SS. Each of these outputs is driven from
+  fail over both levels and three corners). All other arcs agree within 7.6
+  ps. The late clock-to-output of `rx_valid` and eight `rx_flit` bits (8,
+  63, 195, 255, 311, 388, 448 and 501) in the partition's models is 204 to
+  265 ps too large at SS (92 to 111 ps at FF), and that of `axi_wready` in
+  the top's models 229 to 277 ps at SS. Each of these outputs is driven from
   the net of another output port (a chain's `scan_out`, and `axi_awready`),
   and the models take that port at its driver's load limit of 184.32 fF. The
   timer with that load gives the models' figures within 4.2 ps at every
-  corner (`runs/models-1.rst`). The error is pessimistic. No setting of the
-  model-writing session removes it without giving every output a load limit
-  that the route-5 top exceeds, so the models stay as written. A new layout
-  that drives each of these outputs from a branch of its own would remove
-  them. The top's setup arcs of `rst_n` and `cfg_rst_n` count the latency
-  of the synchronizers' clock (about 410 ps at SS), which the constraints'
-  max delay ignores, so they are optimistic by that much. A Liberty model
-  cannot hold that exception, and the integration notes give the chiplet
-  the figures to time these two resets with.
+  corner (run record *Timing-model misses on route-5*). The error is
+  pessimistic. No setting of the model-writing session removes it without
+  giving every output a load limit that the route-5 top exceeds, so the
+  models stay as written. A new layout that drives each of these outputs
+  from a branch of its own would remove them. The top's setup arcs of
+  `rst_n` and `cfg_rst_n` count the latency of the synchronizers' clock
+  (about 410 ps at SS), which the constraints' max delay ignores, so they
+  are optimistic by that much. A Liberty model cannot hold that exception,
+  and the integration notes give the chiplet the figures to time these two
+  resets with.
 - The Murphi models run with `make model`, outside CI.
 
 ## Layout of the repository
