@@ -36,16 +36,16 @@ $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/work/layout.txt
 	cp $(BUILD)/$(1)/final/final.gds $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).%.sdc flow/handoff.tcl
-	$$(call run_handoff,$(1),sdc,MODE=$$* SDC=constraints/$(1).$$*.sdc,sdc_$$*)
-
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).$(mode).sdc flow/handoff.tcl
+	$$(call run_handoff,$(1),sdc,MODE=$(mode) VIEW_CORNER=$(corner) SDC=constraints/$(1).$(mode).sdc,sdc_$(mode)_$(corner))
+
 $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib: $(HANDOFF_DIR)/$(1)/work/layout.txt constraints/$(1).$(mode).sdc flow/handoff.tcl
 	$$(call run_handoff,$(1),model,MODE=$(mode) VIEW_CORNER=$(corner) SDC=constraints/$(1).$(mode).sdc,model_$(mode)_$(corner))
 ))
 
 HANDOFF_FILES_$(1) := $(foreach file,.gds .lef .v _physical.v .spef \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)),\
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc _$(mode)_$(corner).lib)),\
   $(HANDOFF_DIR)/$(1)/$(1)$(file))
 
 .PHONY: handoff-$(1)

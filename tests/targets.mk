@@ -155,8 +155,8 @@ check-abutted-nets-bad:
 	  cat $(TARGETS_DIR)/abutted_nets_bad.txt; echo "check-abutted-nets-bad: not failed on both nets"; exit 1; \
 	fi
 
-# The hand-off's standalone SDC against the committed constraints: a session
-# of each at SS and FF in both modes, on the hand-off netlist and SPEF
+# The hand-off's standalone SDC of each mode and corner against the committed
+# constraints: a session of each at SS and FF, on the hand-off netlist and SPEF
 HANDOFF_CHECK_CORNERS := ss ff
 define handoff_check_rules
 $(HANDOFF_DIR)/$(1)/check/committed_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$(1).$(2).sdc \
@@ -165,10 +165,10 @@ $(HANDOFF_DIR)/$(1)/check/committed_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1).spef
 	LEVEL=$(1) KIND=committed MODE=$(2) VIEW_CORNER=$(3) SDC=constraints/$(1).$(2).sdc SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  REPORT=$$@ $(HANDOFF_TIMER) scripts/handoff_timing.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
 
-$(HANDOFF_DIR)/$(1)/check/standalone_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+$(HANDOFF_DIR)/$(1)/check/standalone_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
     $(HANDOFF_DIR)/$(1)/$(1).spef scripts/handoff_timing.tcl
 	@mkdir -p $$(@D)
-	LEVEL=$(1) KIND=standalone MODE=$(2) VIEW_CORNER=$(3) SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+	LEVEL=$(1) KIND=standalone MODE=$(2) VIEW_CORNER=$(3) SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
 	  SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	  REPORT=$$@ $(HANDOFF_TIMER) scripts/handoff_timing.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
 endef
@@ -188,23 +188,25 @@ $(HANDOFF_DIR)/%/timing_check.txt: scripts/handoff_timing.py FORCE
 .PHONY: check-handoff-timing check-handoff-timing-bad
 check-handoff-timing: $(HANDOFF_DIR)/lra_channel/timing_check.txt $(HANDOFF_DIR)/coronado_lra/timing_check.txt
 
-# The partition's standalone SDC with lane_clk's period cut from 888.889 to
+# The partition's standalone SDCs with lane_clk's period cut from 888.889 to
 # 880 ps, and with one PHY input's budget cut from 310 to 250 ps: the first
 # must fail on slack, the second at least on the constraints.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 check-handoff-timing-bad: $(call handoff_check_reports,lra_channel)
 	@mkdir -p $(HANDOFF_BAD)/check
 	@cp $(HANDOFF_DIR)/lra_channel/check/committed_func_*.txt* $(HANDOFF_BAD)/check/
-	@sed 's/^\(create_clock -name lane_clk -period \)888\.889000/\1880.000000/' \
-	  $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc > $(HANDOFF_BAD)/period.sdc
-	@sed 's/^\(set_input_delay \)310\.000000\( .* -max .*\[get_ports {phy_rx_data\[0\]}\]\)$$/\1250.000000\2/' \
-	  $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc > $(HANDOFF_BAD)/input.sdc
-	@test $$(diff $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc $(HANDOFF_BAD)/period.sdc | grep -c '^>') -eq 1 \
-	  && test $$(diff $(HANDOFF_DIR)/lra_channel/lra_channel_func.sdc $(HANDOFF_BAD)/input.sdc | grep -c '^>') -eq 1 \
-	  || { echo "check-handoff-timing-bad: the edits did not change exactly one line each"; exit 1; }
+	@for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  original=$(HANDOFF_DIR)/lra_channel/lra_channel_func_$$corner.sdc; \
+	  sed 's/^\(create_clock -name lane_clk -period \)888\.889000/\1880.000000/' $$original > $(HANDOFF_BAD)/period_$$corner.sdc; \
+	  sed 's/^\(set_input_delay \)310\.000000\( .* -max .*\[get_ports {phy_rx_data\[0\]}\]\)$$/\1250.000000\2/' \
+	    $$original > $(HANDOFF_BAD)/input_$$corner.sdc; \
+	  test $$(diff $$original $(HANDOFF_BAD)/period_$$corner.sdc | grep -c '^>') -eq 1 \
+	    && test $$(diff $$original $(HANDOFF_BAD)/input_$$corner.sdc | grep -c '^>') -eq 1 \
+	    || { echo "check-handoff-timing-bad: the edits did not change exactly one line each"; exit 1; }; \
+	done
 	@for edit in period input; do \
 	  for corner in $(HANDOFF_CHECK_CORNERS); do \
-	    LEVEL=lra_channel KIND=standalone MODE=func VIEW_CORNER=$$corner SDC=$(HANDOFF_BAD)/$$edit.sdc \
+	    LEVEL=lra_channel KIND=standalone MODE=func VIEW_CORNER=$$corner SDC=$(HANDOFF_BAD)/$${edit}_$$corner.sdc \
 	      SPEF=$(HANDOFF_DIR)/lra_channel/lra_channel.spef NETLIST=$(HANDOFF_DIR)/lra_channel/lra_channel.v \
 	      REPORT=$(HANDOFF_BAD)/check/$${edit}_func_$$corner.txt $(HANDOFF_TIMER) scripts/handoff_timing.tcl \
 	      > $(HANDOFF_BAD)/check/$${edit}_func_$$corner.log 2>&1; \
