@@ -355,12 +355,23 @@ File                                    Contents
 ``<level>.lef``                         the abstract, with M1 to M9 obstructed over the outline
 ``<level>.v``, ``<level>_physical.v``   the netlist without and with fill, tap and decap cells
 ``<level>.spef``                        the extracted parasitics
-``<level>_func.sdc``,                   standalone constraints per mode, with the port budgets fixed to
-``<level>_shift.sdc``                   this layout's clock arrivals
+``<level>_<mode>_<corner>.sdc``         six standalone constraint files, one per mode and corner, with
+                                        the port budgets fixed to this layout's clock arrivals at that
+                                        corner
 ``<level>_<mode>_<corner>.lib``         six Liberty models, one per mode (func, shift) and corner
                                         (ss, tt, ff)
 ``manifest.txt``                        every file with the commit it was made from
 ======================================  ===============================================================
+
+The committed constraints count each port budget from the register whose
+clock arrives nearest the mean arrival, and the timer picks that register
+at the corner it has loaded. The register can differ from corner to corner
+(on the top, the scan_clk budgets at FF count from another register than at
+SS, 2.4 ps apart in hold), so a single standalone file per mode would match
+the block's own timing at one corner only. Each standalone SDC is therefore
+written in a session with its corner alone loaded, and must be read with the
+views of that corner. `make check-handoff-timing` times each against the
+committed constraints on the same netlist and SPEF at SS and FF.
 
 Each Liberty model is written in a session of its own from the mode's
 constraints with the port driver taken out, because a ``set_driving_cell``

@@ -151,16 +151,6 @@ the kit's typical-only SRAM model and is an estimate.
     the RTL from its target mask, so after a drain the model's far end
     keeps the lane in its training markers.
 - SRAM timing rests on the kit's typical-only SRAM model.
-- The top's standalone SDC (`make handoff`) times 6.8 ps worse in setup at
-  FF on lane_clk and cfg_clk than the committed constraints do
-  (`make check-handoff-timing` fails there; the partition and every other
-  row agree within 0.5 ps). The committed constraints take each port
-  budget's reference register as the one nearest the mean clock arrival,
-  and with FF alone loaded that is another register (6.8 ps apart) than
-  with SS, or with SS and FF, loaded. One SDC per mode therefore matches
-  the sign-off's single-corner timing at only one corner. A reference
-  register named in the constraints would remove the difference; that
-  changes the sign-off's constraints and waits for the next sign-off.
 - The timing models of the route-5 layouts disagree with the timer on the
   same layouts in a few arcs (`make check-models`, 315 groups pass and 15
   fail over both levels and three corners). All other arcs agree within 7.6
@@ -216,10 +206,10 @@ runs each step.
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, grid, scan and placement of both levels |
-| `make layout` | both levels to GDS with the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make layout` | both levels to GDS with the views that the top reads (LEF, Liberty per corner, netlist, SPEF) |
 | `make pictures` | copies the layout pictures that `make layout` draws into the build (`build/LEVEL/final/route.png`) into `runs/`, the only step that writes to the checkout |
-| `make handoff` | the hand-off of both levels to chip integration in `build/handoff/LEVEL/`, made from the finished layouts as they stand: GDS, LEF abstract, netlist with and without fill and taps, SPEF, a standalone SDC and a Liberty model at SS, TT and FF for each mode, the timing check of the standalone SDC and a manifest |
-| `make check-handoff-timing` | each level's hand-off netlist, SPEF and standalone SDC timed in fresh sessions at SS and FF in both modes, against the final layout with the committed constraints: worst setup and hold of every clock within 1 ps, and the same constraints once read (`-bad`: the partition's SDC with lane_clk's period or one input delay edited, which must fail) |
+| `make handoff` | the hand-off of both levels to chip integration in `build/handoff/LEVEL/`, made from the finished layouts as they stand: GDS, LEF abstract, netlist with and without fill and taps, SPEF, a standalone SDC and a Liberty model for each mode at SS, TT and FF, the timing check of the standalone SDCs and a manifest |
+| `make check-handoff-timing` | each level's hand-off netlist, SPEF and standalone SDC of the corner timed in fresh sessions at SS and FF in both modes, against the final layout with the committed constraints: worst setup and hold of every clock within 1 ps, and the same constraints once read (`-bad`: the partition's SDCs with lane_clk's period or one input delay edited, which must fail) |
 | `make signoff` | both levels rebuilt to GDS, their hand-off, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
 | `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
