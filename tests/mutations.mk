@@ -30,6 +30,19 @@ define mutation_check
 	exit $$status
 endef
 
+# $(1) name, $(2) check target, $(3) its patch variable, $(4) comment-only
+# patch, $(5) bench run
+define mutation_check_bad
+	@if $(MAKE) --no-print-directory $(2) $(3)=$(4) MUTATION_DIR=$(MUTATION_DIR)/bad; then \
+	  echo "$(2)-bad: a patch of a comment was caught"; exit 1; \
+	fi; \
+	if grep -q '^$(1): $(5) run on the patched copy: pass$$' $(MUTATION_DIR)/bad/$(1)/result.txt; then \
+	  echo "$(2)-bad: failed as it must, the patched copy passed"; \
+	else \
+	  echo "$(2)-bad: failed, but not because the patched copy passed"; exit 1; \
+	fi
+endef
+
 CONFIRM_RESTART_PATCH ?= tests/mutations/confirm_restart.patch
 
 .PHONY: check-confirm-restart check-confirm-restart-bad
@@ -38,12 +51,4 @@ check-confirm-restart: $(SIM_MODELS)
 	$(call mutation_check,confirm_restart,$(CONFIRM_RESTART_PATCH),linkup)
 
 check-confirm-restart-bad: $(SIM_MODELS)
-	@if $(MAKE) --no-print-directory check-confirm-restart \
-	    CONFIRM_RESTART_PATCH=tests/cases/confirm_restart_comment.patch MUTATION_DIR=$(MUTATION_DIR)/bad; then \
-	  echo "check-confirm-restart-bad: a patch of a comment was caught"; exit 1; \
-	fi; \
-	if grep -q '^confirm_restart: linkup run on the patched copy: pass$$' $(MUTATION_DIR)/bad/confirm_restart/result.txt; then \
-	  echo "check-confirm-restart-bad: failed as it must, the patched copy passed"; \
-	else \
-	  echo "check-confirm-restart-bad: failed, but not because the patched copy passed"; exit 1; \
-	fi
+	$(call mutation_check_bad,confirm_restart,check-confirm-restart,CONFIRM_RESTART_PATCH,tests/cases/confirm_restart_comment.patch,linkup)
