@@ -52,3 +52,13 @@ check-confirm-restart: $(SIM_MODELS)
 
 check-confirm-restart-bad: $(SIM_MODELS)
 	$(call mutation_check_bad,confirm_restart,check-confirm-restart,CONFIRM_RESTART_PATCH,tests/cases/confirm_restart_comment.patch,linkup)
+
+FAR_TRAINING_HOLD_PATCH ?= tests/mutations/far_training_hold.patch
+
+.PHONY: check-far-training-hold check-far-training-hold-bad
+# a lane-set change that no longer waits while the far transmitter trains
+check-far-training-hold: $(SIM_MODELS)
+	$(call mutation_check,far_training_hold,$(FAR_TRAINING_HOLD_PATCH),linkup)
+
+check-far-training-hold-bad: $(SIM_MODELS)
+	$(call mutation_check_bad,far_training_hold,check-far-training-hold,FAR_TRAINING_HOLD_PATCH,tests/cases/far_training_hold_comment.patch,linkup)
