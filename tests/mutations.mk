@@ -62,3 +62,13 @@ check-far-training-hold: $(SIM_MODELS)
 
 check-far-training-hold-bad: $(SIM_MODELS)
 	$(call mutation_check_bad,far_training_hold,check-far-training-hold,FAR_TRAINING_HOLD_PATCH,tests/cases/far_training_hold_comment.patch,linkup)
+
+JOIN_SEQUENCE_PATCH ?= tests/mutations/join_sequence.patch
+
+.PHONY: check-join-sequence check-join-sequence-bad
+# a join lookup that takes any marker in the ring, whatever its sequence number
+check-join-sequence: $(SIM_MODELS)
+	$(call mutation_check,join_sequence,$(JOIN_SEQUENCE_PATCH),resets)
+
+check-join-sequence-bad: $(SIM_MODELS)
+	$(call mutation_check_bad,join_sequence,check-join-sequence,JOIN_SEQUENCE_PATCH,tests/cases/join_sequence_comment.patch,resets)
