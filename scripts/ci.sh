@@ -56,9 +56,13 @@ step early_top make signoff-early-coronado_lra
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-bad
 
-# a bench case against a copy of the RTL with one rule taken out
+# bench cases against a copy of the RTL with one rule taken out
 step confirm_restart make check-confirm-restart
 step confirm_restart_check_fails make check-confirm-restart-bad
+step far_training_hold make check-far-training-hold
+step far_training_hold_check_fails make check-far-training-hold-bad
+step join_sequence make check-join-sequence
+step join_sequence_check_fails make check-join-sequence-bad
 
 echo "failed steps: ${failed_steps[*]:-none}"
 echo "${passed} passed, ${failed} failed"
