@@ -135,21 +135,32 @@ the kit's typical-only SRAM model and is an estimate.
 - Coverage at the top excludes one branch, the saturation of the 32-bit
   drop counters, with its reason in the top's sign-off configuration.
 - Weaknesses of the testbench, known and not yet mended:
-  - The quick rejoins were written to catch a fault that no longer exists
-    in the RTL; reworked for the corrected reset rule, they have not been
-    shown to catch it again.
+  - The quick rejoins no longer catch the join lookup that ignores the
+    sequence number, the fault they were written for. `make
+    check-join-sequence` passes, but only because the resets run fails
+    earlier on that copy of the RTL: after `cfg_rst_n` in the drain step of
+    a retune on channel 2, the flits from channel 2 are corrupted one after
+    another from lane cycle 12,669 until the bench stops at 40 errors,
+    before the quick rejoins start. With the earlier steps of the run taken
+    out of a copy of the bench (run by hand), the resets run passes on that
+    RTL, and its 192 rejoins come 4, 6 or 7 cycles after their drains, the
+    same as on the design.
   - In the `cfg_rst_n` sweep of the quick rejoins, even a reset at the
     command write lands after the drain, so no round resets before it.
   - A rejoin through `LANE_ENABLE` is held only to a window (after the idle
     tail, before the next register write), not to an exact cycle.
-  - The hold of a change while the far end trains is checked only on the
-    design that holds; no copy without the hold was run.
   - The late-joining-lane path of a mask change in training is exercised
     only in the reference model, since the bench would need a lane delay of
     8.
   - The reference model builds a training marker from its own lane request,
     the RTL from its target mask, so after a drain the model's far end
     keeps the lane in its training markers.
+
+  The drain in the far end's training does catch the fault it was written
+  for. On a copy of the RTL without the hold of a change while the far end
+  trains, the drain cost 84 idle cycles and sent the near end back to
+  training, against the limit of 4 (`make check-far-training-hold`, which
+  passes).
 - SRAM timing rests on the kit's typical-only SRAM model.
 - The top's standalone SDC (`make handoff`) times 6.8 ps worse in setup at
   FF on lane_clk and cfg_clk than the committed constraints do
@@ -203,7 +214,7 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan and scan targets, and the confirmed-count case against a copy of the RTL without the restart |
+| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan and scan targets, and three bench cases (confirmed-count restart, far-training hold, join sequence), each against a copy of the RTL with its rule taken out |
 | `make sim` | all bench runs in the simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make synth` | synthesis of both levels |
@@ -214,6 +225,8 @@ runs each step.
 | `make signoff` | both levels rebuilt to GDS, their hand-off, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
 | `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
+| `make check-far-training-hold` | the linkup run on a copy of the RTL whose lane-set change no longer waits while the far transmitter trains, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
+| `make check-join-sequence` | the resets run on a copy of the RTL whose join lookup takes any marker in a joining lane's ring, whatever its sequence number, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
 | `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets, timing models) and their bad cases |
 | `make check-models` | each level's Liberty models at SS, TT and FF against the timer on the level's final netlist and parasitics, port arc by port arc, within 5 ps or 3% (`-bad`: the partition's TT model with the setup of `lane_rst_n` moved by 25 ps, which the check must fail on) |
 | `make integration-figures` | the figures of the integration notes from the final layouts: pins, supply straps and longest nets of each DEF, and the clock arrival at every outside interface at SS, TT and FF |
