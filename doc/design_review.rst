@@ -320,7 +320,9 @@ specification.
        transmitter trains (a training marker taken in the last
        ``TRAIN_INTERVAL`` cycles).
      - bench ``linkup`` (B retrains, A drains lane 3 during B's training):
-       failed with 100 idle cycles, passes with 4 and no retrain
+       failed with 100 idle cycles, passes with 4 and no retrain;
+       ``make check-far-training-hold`` (a copy without the hold fails with
+       84 idle cycles and a retrain, the design passes)
      - closed
    * - P4
      - A flit that straddles two core cycles at the full lane spread was
