@@ -30,6 +30,19 @@ define mutation_check
 	exit $$status
 endef
 
+# $(1) name, $(2) check target, $(3) its patch variable, $(4) comment-only
+# patch, $(5) bench run
+define mutation_check_bad
+	@if $(MAKE) --no-print-directory $(2) $(3)=$(4) MUTATION_DIR=$(MUTATION_DIR)/bad; then \
+	  echo "$(2)-bad: a patch of a comment was caught"; exit 1; \
+	fi; \
+	if grep -q '^$(1): $(5) run on the patched copy: pass$$' $(MUTATION_DIR)/bad/$(1)/result.txt; then \
+	  echo "$(2)-bad: failed as it must, the patched copy passed"; \
+	else \
+	  echo "$(2)-bad: failed, but not because the patched copy passed"; exit 1; \
+	fi
+endef
+
 CONFIRM_RESTART_PATCH ?= tests/mutations/confirm_restart.patch
 
 .PHONY: check-confirm-restart check-confirm-restart-bad
@@ -38,12 +51,24 @@ check-confirm-restart: $(SIM_MODELS)
 	$(call mutation_check,confirm_restart,$(CONFIRM_RESTART_PATCH),linkup)
 
 check-confirm-restart-bad: $(SIM_MODELS)
-	@if $(MAKE) --no-print-directory check-confirm-restart \
-	    CONFIRM_RESTART_PATCH=tests/cases/confirm_restart_comment.patch MUTATION_DIR=$(MUTATION_DIR)/bad; then \
-	  echo "check-confirm-restart-bad: a patch of a comment was caught"; exit 1; \
-	fi; \
-	if grep -q '^confirm_restart: linkup run on the patched copy: pass$$' $(MUTATION_DIR)/bad/confirm_restart/result.txt; then \
-	  echo "check-confirm-restart-bad: failed as it must, the patched copy passed"; \
-	else \
-	  echo "check-confirm-restart-bad: failed, but not because the patched copy passed"; exit 1; \
-	fi
+	$(call mutation_check_bad,confirm_restart,check-confirm-restart,CONFIRM_RESTART_PATCH,tests/cases/confirm_restart_comment.patch,linkup)
+
+FAR_TRAINING_HOLD_PATCH ?= tests/mutations/far_training_hold.patch
+
+.PHONY: check-far-training-hold check-far-training-hold-bad
+# a lane-set change that no longer waits while the far transmitter trains
+check-far-training-hold: $(SIM_MODELS)
+	$(call mutation_check,far_training_hold,$(FAR_TRAINING_HOLD_PATCH),linkup)
+
+check-far-training-hold-bad: $(SIM_MODELS)
+	$(call mutation_check_bad,far_training_hold,check-far-training-hold,FAR_TRAINING_HOLD_PATCH,tests/cases/far_training_hold_comment.patch,linkup)
+
+JOIN_SEQUENCE_PATCH ?= tests/mutations/join_sequence.patch
+
+.PHONY: check-join-sequence check-join-sequence-bad
+# a join lookup that takes any marker in the ring, whatever its sequence number
+check-join-sequence: $(SIM_MODELS)
+	$(call mutation_check,join_sequence,$(JOIN_SEQUENCE_PATCH),resets)
+
+check-join-sequence-bad: $(SIM_MODELS)
+	$(call mutation_check_bad,join_sequence,check-join-sequence,JOIN_SEQUENCE_PATCH,tests/cases/join_sequence_comment.patch,resets)
