@@ -10,11 +10,13 @@ meets the block at the north edge. The chiplet carries two of these blocks.
 
 These notes are for the engineer who builds the chiplet top. The ports and
 registers are defined in the interface description, and the function in the
-specification. Every figure below names the run that made it: route-5 is the
-latest layout of both levels (RTL with the design review fixes), S3 the
-partition's sign-off on it, and T2 the top's last whole sign-off, which ran on
-the RTL before the review fixes. Figures that we measured for these notes
-come from ``make integration-figures`` on the route-5 layouts.
+specification. Every figure below names the run that made it: route-6
+(clean build of commit 484cd9e) is the latest layout of both levels, on the
+RTL with the design review fixes. Its partition is the layout of route-5, the
+run before it (the final DEF is identical), and S3 is the partition's
+sign-off on route-5. T2 is the top's last whole sign-off, which ran on the
+RTL before the review fixes. Figures that we measured for these notes come
+from ``make integration-figures`` on the route-6 layouts.
 
 Placement
 ---------
@@ -35,8 +37,9 @@ SRAM row               y = 123.12, four per channel above it     16.72 x 84 um e
 
 Each partition is 142.344 x 111.240 um, and the channels between partitions
 are 11.88 um wide. The 22.9 um band at the west end holds the AXI slave,
-the sequencer and the reset logic, and the D2D registers lie in the north
-band above the SRAMs (y from 207 um up).
+the sequencer and the reset logic. The D2D registers lie in the north band
+above the SRAMs (y from 207 um up) and in the gaps between the SRAMs, down to
+y = 180 um.
 
 Each partition's south edge is the block's south edge. The PHY macro of
 fiber ``c`` abuts the block directly under ``u_channel<c>``, with its pins on
@@ -57,7 +60,7 @@ Pins
 Signal pins are 0.024 x 0.096 um on the kit's pin tracks (0.048 um pitch),
 at least two tracks (0.096 um) apart. North and south pins are on M5 and west
 pins on M4. There are no pins on the east edge. The table gives each
-interface's place along its edge, read from the route-5 DEF with
+interface's place along its edge, read from the route-6 DEF with
 ``scripts/def_figures.py``.
 
 ======================  =====  =====  =====  ===================  ==========================================
@@ -110,7 +113,7 @@ The chiplet's clock tree has no trims, so the PHY macros, the D2D adapter and
 the west-edge logic must have the insertion delay of the block's registers at
 their interface, at every corner. The port budgets below count from the mean
 arrival at the block's registers, so any difference comes straight out of
-them. These are the arrivals from the ``lane_clk`` pin on route-5, midway
+them. These are the arrivals from the ``lane_clk`` pin on route-6, midway
 between early and late, measured flat with the partitions' own netlists and
 parasitics (``make integration-figures``). SS, TT and FF are the kit's
 corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
@@ -118,26 +121,26 @@ corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
 ===================================  ===========  =========  =================  =================  =================
 Registers at                         Clock        Registers  SS mean (range)    TT mean (range)    FF mean (range)
 ===================================  ===========  =========  =================  =================  =================
-``phy_rx_data``                      lane_clk     1024       458 (451 to 464)   350 (344 to 356)   290 (283 to 296)
-``phy_tx_data``                      lane_clk     1024       458 (452 to 463)   350 (344 to 354)   290 (283 to 294)
-D2D inputs                           core_clk     2056       446 (434 to 456)   345 (335 to 350)   288 (278 to 294)
-D2D outputs                          core_clk     2061       444 (433 to 454)   344 (336 to 351)   288 (280 to 294)
-AXI inputs                           cfg_clk      482        452 (451 to 457)   347 (346 to 351)   287 (286 to 291)
-AXI outputs                          cfg_clk      40         453 (451 to 457)   347 (346 to 351)   288 (287 to 290)
-``pctl_ack``, ``pctl_req``           cfg_clk      66         452                347                288
-``phase_ref``                        lane_clk     1          453                346                285
-``core_phase``, ``cfg_phase``        lane_clk     2          456 (452 to 459)   347 (346 to 349)   286 (285 to 287)
-every lane_clk register              lane_clk     4226       458 (390 to 472)   350 (299 to 357)   289 (246 to 296)
-every core_clk register              core_clk     48488      460 (433 to 494)   352 (335 to 381)   291 (278 to 318)
-every cfg_clk register               cfg_clk      675        452 (451 to 457)   347 (346 to 351)   288 (286 to 291)
+``phy_rx_data``                      lane_clk     1024       471 (467 to 477)   359 (354 to 366)   295 (289 to 302)
+``phy_tx_data``                      lane_clk     1024       471 (467 to 476)   359 (354 to 363)   295 (289 to 300)
+D2D inputs                           core_clk     2056       453 (442 to 461)   345 (334 to 351)   284 (271 to 290)
+D2D outputs                          core_clk     2061       452 (444 to 461)   343 (337 to 351)   283 (274 to 291)
+AXI inputs                           cfg_clk      482        472 (471 to 474)   358 (357 to 360)   294 (292 to 295)
+AXI outputs                          cfg_clk      40         472 (471 to 473)   358 (357 to 359)   293 (292 to 294)
+``pctl_ack``, ``pctl_req``           cfg_clk      66         472 (471 to 474)   358 (357 to 360)   294 (292 to 295)
+``phase_ref``                        lane_clk     1          469                356                292
+``core_phase``, ``cfg_phase``        lane_clk     2          467 (464 to 469)   355 (354 to 356)   291
+every lane_clk register              lane_clk     4226       471 (413 to 482)   359 (311 to 366)   295 (251 to 302)
+every core_clk register              core_clk     48488      473 (442 to 533)   359 (334 to 397)   296 (271 to 320)
+every cfg_clk register               cfg_clk      675        472 (471 to 474)   358 (357 to 360)   293 (292 to 295)
 ===================================  ===========  =========  =================  =================  =================
 
 Times are in ps. The SS and FF maxima agree with the project's clock check on
-route-5 (``make checks-targets``: insertion 472, 494 and 457 ps at SS, and
-296, 318 and 291 ps at FF, against limits of 590 and 700 ps). The TT column
+route-6 (``make checks-targets``: insertion 482, 533 and 474 ps at SS, and
+302, 320 and 295 ps at FF, against limits of 590 and 700 ps). The TT column
 was measured only for these notes. The PHY registers of the four partitions
-spread over 13 ps at SS, so a PHY macro that matches the block's mean is
-within about 7 ps of every partition.
+spread over 10 ps at SS, so a PHY macro that matches the block's mean is
+within about 6 ps of every partition.
 
 ``phase_ref`` marks the chiplet's cfg_clk phase. It is high in one lane cycle
 out of four, the one that ends on a cfg_clk rising edge of the chiplet. Both
@@ -208,7 +211,7 @@ Test
 
 The block has 56 scan chains, all shifted on ``scan_clk`` with ``scan_en``
 high. The chain lengths are those that the project's scan shift check measured on
-route-5 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
+route-6 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
 the complement of the bit shifted in, because the kit's scan flop has an
 inverting output.
 
@@ -247,7 +250,7 @@ Power
 
 The block has one supply (VDD, 0.7 V nominal) and one ground (VSS). Its
 supply pins are the M9 straps, which run the full height of the block. The
-straps below are those of the route-5 abstracts.
+straps below are those of the route-6 abstracts.
 
 =============  =====  ==============  ===========  ==========  ================================================
 Level          Layer  Straps per net  Width (um)   Pitch (um)  Place
