@@ -328,24 +328,25 @@ Ports                                         Clock     Outside share (ps)      
 The minimum delay at every port is 0. For an input this means that the
 outside holds its data until the clock edge has reached the block's mean
 arrival, and for an output that the outside's capture register needs no hold
-time beyond that arrival. The route-5 record (section "Hold at the outside
-interfaces") gives the margin that the block leaves at FF:
+time beyond that arrival. The run record "Outside interfaces on route-6"
+(section "Hold at the outside interfaces") gives the margin that the block
+leaves at FF:
 
 ===========  =====================  ======================  ====================================================
 Interface    Hold slack, func (ps)  Hold slack, shift (ps)  Where it comes from
 ===========  =====================  ======================  ====================================================
-PHY inputs   42.1                   41.1                    three delay cells at each PHY input of the partition
-PHY outputs  8.0                    5.5                     clock-to-output and a short wire, no delay cell
-D2D inputs   20.9                   19.6                    two or three delay cells
-D2D outputs  9.8                    5.7                     clock-to-output and a short wire, no delay cell
-AXI inputs   15.9                   17.4                    two delay cells
-AXI outputs  41.0                   20.2                    clock-to-output
+PHY inputs   41.2                   38.2                    three delay cells at each PHY input of the partition
+PHY outputs  8.3                    9.9                     clock-to-output and a short wire, no delay cell
+D2D inputs   19.4                   17.1                    one to three delay cells
+D2D outputs  6.7                    6.8                     clock-to-output and a short wire, no delay cell
+AXI inputs   14.8                   13.8                    two delay cells
+AXI outputs  39.2                   11.7                    clock-to-output
 ===========  =====================  ======================  ====================================================
 
 The PHY and the D2D adapter must supply their own hold time after their
 clock pin. Their capture register's hold requirement, plus any lateness of
-their clock against the block's mean arrival, must stay within 8.0 ps at the
-PHY and 9.8 ps at the adapter (5.5 and 5.7 ps in shift), or they add delay on
+their clock against the block's mean arrival, must stay within 8.3 ps at the
+PHY and 6.7 ps at the adapter (9.9 and 6.8 ps in shift), or they add delay on
 their side. The photonics ports were not part of that table.
 
 The hand-off package (``make handoff``, in ``build/handoff/<level>``) holds,
