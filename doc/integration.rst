@@ -384,19 +384,9 @@ would otherwise enter every arc of the model. Its arcs refer to the
 The models of the partition in the current flow are functional mode only,
 one per corner, and the top's sign-off uses them in both modes.
 
-Two kinds of arc in the top's functional models differ from the timer on the
-same layout (``make check-models``). Both come from what a Liberty arc can
-express.
-
-``axi_wready`` is driven by a buffer on the net of ``axi_awready``, so its
-delay grows with the load on ``axi_awready``. An arc can only follow the load
-on its own pin, so the models take the other port at its driver's limit
-(184.32 fF) for the late arc and unloaded for the early one. With 4 fF on
-both ports, the late clock-to-output of ``axi_wready`` is 277 ps too large at
-SS, 168 ps at TT and 115 ps at FF, and the early one up to 7.6 ps too small.
-The late error is pessimistic and shrinks as the real load on
-``axi_awready`` grows. Where it matters, time ``axi_wready`` on the hand-off
-netlist and parasitics, which give the exact figure.
+On route-6 the top's functional models match the timer on the same layout
+(``make check-models``) in every port group but the setup arcs of the two
+resets, whose difference comes from what a Liberty arc can express.
 
 The setup arcs of ``rst_n`` and ``cfg_rst_n`` are the release, the rising
 edge, at the recovery checks of the first synchronizer stages. The models
@@ -406,8 +396,8 @@ folded in, as for any register:
 =============  ===============  ===============  ===============
 Reset          SS (ps)          TT (ps)          FF (ps)
 =============  ===============  ===============  ===============
-``rst_n``      -384.3 (27.2)    -297.3 (18.7)    -243.3 (19.0)
-``cfg_rst_n``  -398.7 (7.7)     -308.2 (5.2)     -255.3 (5.4)
+``rst_n``      -398.4 (22.3)    -306.0 (15.5)    -250.8 (14.3)
+``cfg_rst_n``  -413.6 (7.3)     -317.0 (4.8)     -260.4 (5.1)
 =============  ===============  ===============  ===============
 
 The block's constraints time the same paths as a max delay of one lane
@@ -415,14 +405,23 @@ period (888.9 ps) from the pin with the clock latency ignored. The figure in
 parentheses is the block's own part of it, the path and the recovery time. A
 Liberty model cannot carry that exception, because each of its check arcs is
 read against the clock's arrival at the model's clock pin. Read at the
-chiplet, the models' arcs are therefore about 410 ps easier than the block's
+chiplet, the models' arcs are therefore about 420 ps easier than the block's
 constraints at SS. The chiplet must not close these two pins on the models'
 arcs. Because the synchronizers take the release at any time (see
 *Resets*), a false path to both pins is the usual choice. A chiplet that
 times the release as the block does needs a max delay that ignores the clock
 latency, with its own part of the path kept within 888.9 ps less the block's
-part (861.7 ps for ``rst_n`` and 881.2 ps for ``cfg_rst_n``, at SS, the
+part (866.6 ps for ``rst_n`` and 881.6 ps for ``cfg_rst_n``, at SS, the
 tightest corner).
+
+On route-5 the models also missed at ``axi_wready``, which was driven by a
+buffer on the net of ``axi_awready``, so its delay grew with the load on
+``axi_awready``. An arc can only follow the load on its own pin, so the
+models took the other port at its driver's limit (184.32 fF), and the late
+clock-to-output of ``axi_wready`` came out 277 ps too large at SS. On route-6
+each of the two ports has its own buffer on the ready net, and both agree
+with the timer within 1 ps at every corner. A layout that joins them again
+brings the error back, and the model check shows it.
 
 What was not analyzed
 ---------------------
