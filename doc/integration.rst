@@ -432,34 +432,34 @@ noise analysis. Neither level has been checked for crosstalk delay or
 glitches. The longest top-level nets are the scan outputs from the partitions
 to the west edge. Their values matter only in shift, at 100 MHz, but they
 switch in functional mode with the flops that drive them. These are the
-longest of them and the longest functional nets on route-5 (lengths and
+longest of them and the longest functional nets on route-6 (lengths and
 layers from the DEF, slews at SS from the flat timing, both by ``make
 integration-figures``):
 
 ====================  ===========  ===============================  ==========  ==========================================
 Net                   Length (um)  Layers (um)                      Slew (ps)   Connects
 ====================  ===========  ===============================  ==========  ==========================================
-``scan_out[29]``      333.8        M6 290, M7 42                    352         channel 1 chain end to the west edge
-``scan_out[28]``      322.8        M6 185, M4 88, M7 41             361         channel 1 chain end
-``scan_out[27]``      316.1        M6 128, M4 107, M7 42, M2 31     422         channel 1 chain end
-``scan_out[26]``      300.1        M6 194, M4 60, M7 43             344         channel 1 chain end
-``net8386``           181.7        M7 61, M2 54, M4 46              103         receive error status of channel 1
-``net7869``           165.0        M2 162                           138         AXI read data multiplexer
-``_15865_``           157.8        M6 142                           62          cfg reset synchronizer fan-out
-``net8626``           153.1        M7 86, M4 30, M3 25              59          TX flit bit into channel 1
-``_03929_``           143.4        M7 92, M5 49                     109         TX flit bit into channel 3
-``_02617_``           137.0        M5 64, M6 35, M7 23              126         TX flit bit into channel 0
-``net3988``           130.0        M4 127                           116         lane request into channel 3
-``net8580``           124.5        M2 111, M4 11                    156         ``tx_run`` from channel 2
-``net5766``           124.1        M6 103, M7 15                    122         SRAM address, RX buffer 1
+``scan_out[30]``      350.4        M6 300, M7 47                    328         channel 1 chain end to the west edge
+``scan_out[29]``      336.1        M6 282, M7 32, M5 13             333         channel 1 chain end
+``scan_out[31]``      334.0        M6 276, M4 38, M5 15             462         channel 1 chain end
+``scan_out[28]``      332.7        M6 270, M5 29, M7 24             343         channel 1 chain end
+``net8554``           143.9        M6 82, M5 59                     70          TX flit bit into channel 2
+``_02732_``           136.3        M7 88, M5 47                     98          TX flit bit into channel 1
+``_02961_``           136.1        M5 78, M7 43, M3 13              131         TX flit bit into channel 1
+``_11362_``           134.4        M6 65, M7 49, M4 10              137         SRAM write enable, RX buffer 0
+``_02789_``           134.4        M7 92, M5 25, M3 17              69          TX flit bit into channel 1
+``net1031``           133.0        M6 62, M4 57                     94          cfg divider count to the drop counters
+``net1049``           130.3        M6 71, M4 38, M7 15              106         SRAM write enable, RX buffer 3
+``net8556``           126.4        M5 70, M6 40, M3 16              71          TX flit bit into channel 3
+``net7871``           126.3        M6 116                           51          write phase of RX buffers 2 and 3
 ====================  ===========  ===============================  ==========  ==========================================
 
 The slews of the scan outputs are taken at the ports with the 4 fF load of
-the constraints. Up to 422 ps, they are above the kit's 320 ps limit for a
+the constraints. Up to 462 ps, they are above the kit's 320 ps limit for a
 cell input, which no check applies at a port, so the chiplet should buffer
-these nets close to the west edge. Sign-off's electrical check has not
-judged the route-5 top, and it passed in T2 (RTL before the fixes). The nets
-from ``scan_en`` to the root clock mux and to the scan enables (up to 178 um)
+these nets close to the west edge. Sign-off's electrical check has not yet
+judged the route-6 top, and it passed in T2 (RTL before the fixes). The nets
+from ``scan_en`` to the root clock mux and to the scan enables (up to 170 um)
 are static in each mode.
 
 **SRAM timing.** The kit's SRAM model is typical only, so every SRAM path at
@@ -473,11 +473,11 @@ abutment and carry no wire, so the extraction writes no net for them. It
 stands in the open-item list as a limit of the sign-off command, and ``make
 check-abutted-nets`` stands in for it. In T2 that check found all 2,048 nets
 abutted with no wire and no other net without parasitics. It reads the top's
-sign-off parasitics, so on route-5 it has not run.
+sign-off parasitics, so on route-6 it has not run yet.
 
 **The top on the fixed RTL.** The top has had no whole sign-off on the
 fixed RTL. Its IR drop, power and electrical figures are from T2, and its
-route-5 timing figures are from the flow's reports and the project's layout
+route-6 timing figures are from the flow's reports and the project's layout
 checks.
 
 **Other gaps.** Only the static IR drop was analyzed, with no dynamic drop
