@@ -10,11 +10,13 @@ meets the block at the north edge. The chiplet carries two of these blocks.
 
 These notes are for the engineer who builds the chiplet top. The ports and
 registers are defined in the interface description, and the function in the
-specification. Every figure below names the run that made it: route-5 is the
-latest layout of both levels (RTL with the design review fixes), S3 the
-partition's sign-off on it, and T2 the top's last whole sign-off, which ran on
-the RTL before the review fixes. Figures that we measured for these notes
-come from ``make integration-figures`` on the route-5 layouts.
+specification. Every figure below names the run that made it: route-6
+(clean build of commit 484cd9e) is the latest layout of both levels, on the
+RTL with the design review fixes. Its partition is the layout of route-5, the
+run before it (the final DEF is identical), and S3 is the partition's
+sign-off on route-5. T2 is the top's last whole sign-off, which ran on the
+RTL before the review fixes. Figures that we measured for these notes come
+from ``make integration-figures`` on the route-6 layouts.
 
 Placement
 ---------
@@ -35,8 +37,9 @@ SRAM row               y = 123.12, four per channel above it     16.72 x 84 um e
 
 Each partition is 142.344 x 111.240 um, and the channels between partitions
 are 11.88 um wide. The 22.9 um band at the west end holds the AXI slave,
-the sequencer and the reset logic, and the D2D registers lie in the north
-band above the SRAMs (y from 207 um up).
+the sequencer and the reset logic. The D2D registers lie in the north band
+above the SRAMs (y from 207 um up) and in the gaps between the SRAMs, down to
+y = 180 um.
 
 Each partition's south edge is the block's south edge. The PHY macro of
 fiber ``c`` abuts the block directly under ``u_channel<c>``, with its pins on
@@ -57,7 +60,7 @@ Pins
 Signal pins are 0.024 x 0.096 um on the kit's pin tracks (0.048 um pitch),
 at least two tracks (0.096 um) apart. North and south pins are on M5 and west
 pins on M4. There are no pins on the east edge. The table gives each
-interface's place along its edge, read from the route-5 DEF with
+interface's place along its edge, read from the route-6 DEF with
 ``scripts/def_figures.py``.
 
 ======================  =====  =====  =====  ===================  ==========================================
@@ -110,7 +113,7 @@ The chiplet's clock tree has no trims, so the PHY macros, the D2D adapter and
 the west-edge logic must have the insertion delay of the block's registers at
 their interface, at every corner. The port budgets below count from the mean
 arrival at the block's registers, so any difference comes straight out of
-them. These are the arrivals from the ``lane_clk`` pin on route-5, midway
+them. These are the arrivals from the ``lane_clk`` pin on route-6, midway
 between early and late, measured flat with the partitions' own netlists and
 parasitics (``make integration-figures``). SS, TT and FF are the kit's
 corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
@@ -118,26 +121,26 @@ corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
 ===================================  ===========  =========  =================  =================  =================
 Registers at                         Clock        Registers  SS mean (range)    TT mean (range)    FF mean (range)
 ===================================  ===========  =========  =================  =================  =================
-``phy_rx_data``                      lane_clk     1024       458 (451 to 464)   350 (344 to 356)   290 (283 to 296)
-``phy_tx_data``                      lane_clk     1024       458 (452 to 463)   350 (344 to 354)   290 (283 to 294)
-D2D inputs                           core_clk     2056       446 (434 to 456)   345 (335 to 350)   288 (278 to 294)
-D2D outputs                          core_clk     2061       444 (433 to 454)   344 (336 to 351)   288 (280 to 294)
-AXI inputs                           cfg_clk      482        452 (451 to 457)   347 (346 to 351)   287 (286 to 291)
-AXI outputs                          cfg_clk      40         453 (451 to 457)   347 (346 to 351)   288 (287 to 290)
-``pctl_ack``, ``pctl_req``           cfg_clk      66         452                347                288
-``phase_ref``                        lane_clk     1          453                346                285
-``core_phase``, ``cfg_phase``        lane_clk     2          456 (452 to 459)   347 (346 to 349)   286 (285 to 287)
-every lane_clk register              lane_clk     4226       458 (390 to 472)   350 (299 to 357)   289 (246 to 296)
-every core_clk register              core_clk     48488      460 (433 to 494)   352 (335 to 381)   291 (278 to 318)
-every cfg_clk register               cfg_clk      675        452 (451 to 457)   347 (346 to 351)   288 (286 to 291)
+``phy_rx_data``                      lane_clk     1024       471 (467 to 477)   359 (354 to 366)   295 (289 to 302)
+``phy_tx_data``                      lane_clk     1024       471 (467 to 476)   359 (354 to 363)   295 (289 to 300)
+D2D inputs                           core_clk     2056       453 (442 to 461)   345 (334 to 351)   284 (271 to 290)
+D2D outputs                          core_clk     2061       452 (444 to 461)   343 (337 to 351)   283 (274 to 291)
+AXI inputs                           cfg_clk      482        472 (471 to 474)   358 (357 to 360)   294 (292 to 295)
+AXI outputs                          cfg_clk      40         472 (471 to 473)   358 (357 to 359)   293 (292 to 294)
+``pctl_ack``, ``pctl_req``           cfg_clk      66         472 (471 to 474)   358 (357 to 360)   294 (292 to 295)
+``phase_ref``                        lane_clk     1          469                356                292
+``core_phase``, ``cfg_phase``        lane_clk     2          467 (464 to 469)   355 (354 to 356)   291
+every lane_clk register              lane_clk     4226       471 (413 to 482)   359 (311 to 366)   295 (251 to 302)
+every core_clk register              core_clk     48488      473 (442 to 533)   359 (334 to 397)   296 (271 to 320)
+every cfg_clk register               cfg_clk      675        472 (471 to 474)   358 (357 to 360)   293 (292 to 295)
 ===================================  ===========  =========  =================  =================  =================
 
 Times are in ps. The SS and FF maxima agree with the project's clock check on
-route-5 (``make checks-targets``: insertion 472, 494 and 457 ps at SS, and
-296, 318 and 291 ps at FF, against limits of 590 and 700 ps). The TT column
+route-6 (``make checks-targets``: insertion 482, 533 and 474 ps at SS, and
+302, 320 and 295 ps at FF, against limits of 590 and 700 ps). The TT column
 was measured only for these notes. The PHY registers of the four partitions
-spread over 13 ps at SS, so a PHY macro that matches the block's mean is
-within about 7 ps of every partition.
+spread over 10 ps at SS, so a PHY macro that matches the block's mean is
+within about 6 ps of every partition.
 
 ``phase_ref`` marks the chiplet's cfg_clk phase. It is high in one lane cycle
 out of four, the one that ends on a cfg_clk rising edge of the chiplet. Both
@@ -208,7 +211,7 @@ Test
 
 The block has 56 scan chains, all shifted on ``scan_clk`` with ``scan_en``
 high. The chain lengths are those that the project's scan shift check measured on
-route-5 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
+route-6 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
 the complement of the bit shifted in, because the kit's scan flop has an
 inverting output.
 
@@ -247,7 +250,7 @@ Power
 
 The block has one supply (VDD, 0.7 V nominal) and one ground (VSS). Its
 supply pins are the M9 straps, which run the full height of the block. The
-straps below are those of the route-5 abstracts.
+straps below are those of the route-6 abstracts.
 
 =============  =====  ==============  ===========  ==========  ================================================
 Level          Layer  Straps per net  Width (um)   Pitch (um)  Place
@@ -325,24 +328,25 @@ Ports                                         Clock     Outside share (ps)      
 The minimum delay at every port is 0. For an input this means that the
 outside holds its data until the clock edge has reached the block's mean
 arrival, and for an output that the outside's capture register needs no hold
-time beyond that arrival. The route-5 record (section "Hold at the outside
-interfaces") gives the margin that the block leaves at FF:
+time beyond that arrival. The run record "Outside interfaces on route-6"
+(section "Hold at the outside interfaces") gives the margin that the block
+leaves at FF:
 
 ===========  =====================  ======================  ====================================================
 Interface    Hold slack, func (ps)  Hold slack, shift (ps)  Where it comes from
 ===========  =====================  ======================  ====================================================
-PHY inputs   42.1                   41.1                    three delay cells at each PHY input of the partition
-PHY outputs  8.0                    5.5                     clock-to-output and a short wire, no delay cell
-D2D inputs   20.9                   19.6                    two or three delay cells
-D2D outputs  9.8                    5.7                     clock-to-output and a short wire, no delay cell
-AXI inputs   15.9                   17.4                    two delay cells
-AXI outputs  41.0                   20.2                    clock-to-output
+PHY inputs   41.2                   38.2                    three delay cells at each PHY input of the partition
+PHY outputs  8.3                    9.9                     clock-to-output and a short wire, no delay cell
+D2D inputs   19.4                   17.1                    one to three delay cells
+D2D outputs  6.7                    6.8                     clock-to-output and a short wire, no delay cell
+AXI inputs   14.8                   13.8                    two delay cells
+AXI outputs  39.2                   11.7                    clock-to-output
 ===========  =====================  ======================  ====================================================
 
 The PHY and the D2D adapter must supply their own hold time after their
 clock pin. Their capture register's hold requirement, plus any lateness of
-their clock against the block's mean arrival, must stay within 8.0 ps at the
-PHY and 9.8 ps at the adapter (5.5 and 5.7 ps in shift), or they add delay on
+their clock against the block's mean arrival, must stay within 8.3 ps at the
+PHY and 6.7 ps at the adapter (9.9 and 6.8 ps in shift), or they add delay on
 their side. The photonics ports were not part of that table.
 
 The hand-off package (``make handoff``, in ``build/handoff/<level>``) holds,
@@ -380,19 +384,9 @@ would otherwise enter every arc of the model. Its arcs refer to the
 The models of the partition in the current flow are functional mode only,
 one per corner, and the top's sign-off uses them in both modes.
 
-Two kinds of arc in the top's functional models differ from the timer on the
-same layout (``make check-models``). Both come from what a Liberty arc can
-express.
-
-``axi_wready`` is driven by a buffer on the net of ``axi_awready``, so its
-delay grows with the load on ``axi_awready``. An arc can only follow the load
-on its own pin, so the models take the other port at its driver's limit
-(184.32 fF) for the late arc and unloaded for the early one. With 4 fF on
-both ports, the late clock-to-output of ``axi_wready`` is 277 ps too large at
-SS, 168 ps at TT and 115 ps at FF, and the early one up to 7.6 ps too small.
-The late error is pessimistic and shrinks as the real load on
-``axi_awready`` grows. Where it matters, time ``axi_wready`` on the hand-off
-netlist and parasitics, which give the exact figure.
+On route-6 the top's functional models match the timer on the same layout
+(``make check-models``) in every port group but the setup arcs of the two
+resets, whose difference comes from what a Liberty arc can express.
 
 The setup arcs of ``rst_n`` and ``cfg_rst_n`` are the release, the rising
 edge, at the recovery checks of the first synchronizer stages. The models
@@ -402,8 +396,8 @@ folded in, as for any register:
 =============  ===============  ===============  ===============
 Reset          SS (ps)          TT (ps)          FF (ps)
 =============  ===============  ===============  ===============
-``rst_n``      -384.3 (27.2)    -297.3 (18.7)    -243.3 (19.0)
-``cfg_rst_n``  -398.7 (7.7)     -308.2 (5.2)     -255.3 (5.4)
+``rst_n``      -398.4 (22.3)    -306.0 (15.5)    -250.8 (14.3)
+``cfg_rst_n``  -413.6 (7.3)     -317.0 (4.8)     -260.4 (5.1)
 =============  ===============  ===============  ===============
 
 The block's constraints time the same paths as a max delay of one lane
@@ -411,14 +405,23 @@ period (888.9 ps) from the pin with the clock latency ignored. The figure in
 parentheses is the block's own part of it, the path and the recovery time. A
 Liberty model cannot carry that exception, because each of its check arcs is
 read against the clock's arrival at the model's clock pin. Read at the
-chiplet, the models' arcs are therefore about 410 ps easier than the block's
+chiplet, the models' arcs are therefore about 420 ps easier than the block's
 constraints at SS. The chiplet must not close these two pins on the models'
 arcs. Because the synchronizers take the release at any time (see
 *Resets*), a false path to both pins is the usual choice. A chiplet that
 times the release as the block does needs a max delay that ignores the clock
 latency, with its own part of the path kept within 888.9 ps less the block's
-part (861.7 ps for ``rst_n`` and 881.2 ps for ``cfg_rst_n``, at SS, the
+part (866.6 ps for ``rst_n`` and 881.6 ps for ``cfg_rst_n``, at SS, the
 tightest corner).
+
+On route-5 the models also missed at ``axi_wready``, which was driven by a
+buffer on the net of ``axi_awready``, so its delay grew with the load on
+``axi_awready``. An arc can only follow the load on its own pin, so the
+models took the other port at its driver's limit (184.32 fF), and the late
+clock-to-output of ``axi_wready`` came out 277 ps too large at SS. On route-6
+each of the two ports has its own buffer on the ready net, and both agree
+with the timer within 1 ps at every corner. A layout that joins them again
+brings the error back, and the model check shows it.
 
 What was not analyzed
 ---------------------
@@ -429,34 +432,34 @@ noise analysis. Neither level has been checked for crosstalk delay or
 glitches. The longest top-level nets are the scan outputs from the partitions
 to the west edge. Their values matter only in shift, at 100 MHz, but they
 switch in functional mode with the flops that drive them. These are the
-longest of them and the longest functional nets on route-5 (lengths and
+longest of them and the longest functional nets on route-6 (lengths and
 layers from the DEF, slews at SS from the flat timing, both by ``make
 integration-figures``):
 
 ====================  ===========  ===============================  ==========  ==========================================
 Net                   Length (um)  Layers (um)                      Slew (ps)   Connects
 ====================  ===========  ===============================  ==========  ==========================================
-``scan_out[29]``      333.8        M6 290, M7 42                    352         channel 1 chain end to the west edge
-``scan_out[28]``      322.8        M6 185, M4 88, M7 41             361         channel 1 chain end
-``scan_out[27]``      316.1        M6 128, M4 107, M7 42, M2 31     422         channel 1 chain end
-``scan_out[26]``      300.1        M6 194, M4 60, M7 43             344         channel 1 chain end
-``net8386``           181.7        M7 61, M2 54, M4 46              103         receive error status of channel 1
-``net7869``           165.0        M2 162                           138         AXI read data multiplexer
-``_15865_``           157.8        M6 142                           62          cfg reset synchronizer fan-out
-``net8626``           153.1        M7 86, M4 30, M3 25              59          TX flit bit into channel 1
-``_03929_``           143.4        M7 92, M5 49                     109         TX flit bit into channel 3
-``_02617_``           137.0        M5 64, M6 35, M7 23              126         TX flit bit into channel 0
-``net3988``           130.0        M4 127                           116         lane request into channel 3
-``net8580``           124.5        M2 111, M4 11                    156         ``tx_run`` from channel 2
-``net5766``           124.1        M6 103, M7 15                    122         SRAM address, RX buffer 1
+``scan_out[30]``      350.4        M6 300, M7 47                    328         channel 1 chain end to the west edge
+``scan_out[29]``      336.1        M6 282, M7 32, M5 13             333         channel 1 chain end
+``scan_out[31]``      334.0        M6 276, M4 38, M5 15             462         channel 1 chain end
+``scan_out[28]``      332.7        M6 270, M5 29, M7 24             343         channel 1 chain end
+``net8554``           143.9        M6 82, M5 59                     70          TX flit bit into channel 2
+``_02732_``           136.3        M7 88, M5 47                     98          TX flit bit into channel 1
+``_02961_``           136.1        M5 78, M7 43, M3 13              131         TX flit bit into channel 1
+``_11362_``           134.4        M6 65, M7 49, M4 10              137         SRAM write enable, RX buffer 0
+``_02789_``           134.4        M7 92, M5 25, M3 17              69          TX flit bit into channel 1
+``net1031``           133.0        M6 62, M4 57                     94          cfg divider count to the drop counters
+``net1049``           130.3        M6 71, M4 38, M7 15              106         SRAM write enable, RX buffer 3
+``net8556``           126.4        M5 70, M6 40, M3 16              71          TX flit bit into channel 3
+``net7871``           126.3        M6 116                           51          write phase of RX buffers 2 and 3
 ====================  ===========  ===============================  ==========  ==========================================
 
 The slews of the scan outputs are taken at the ports with the 4 fF load of
-the constraints. Up to 422 ps, they are above the kit's 320 ps limit for a
+the constraints. Up to 462 ps, they are above the kit's 320 ps limit for a
 cell input, which no check applies at a port, so the chiplet should buffer
-these nets close to the west edge. Sign-off's electrical check has not
-judged the route-5 top, and it passed in T2 (RTL before the fixes). The nets
-from ``scan_en`` to the root clock mux and to the scan enables (up to 178 um)
+these nets close to the west edge. Sign-off's electrical check has not yet
+judged the route-6 top, and it passed in T2 (RTL before the fixes). The nets
+from ``scan_en`` to the root clock mux and to the scan enables (up to 170 um)
 are static in each mode.
 
 **SRAM timing.** The kit's SRAM model is typical only, so every SRAM path at
@@ -470,11 +473,11 @@ abutment and carry no wire, so the extraction writes no net for them. It
 stands in the open-item list as a limit of the sign-off command, and ``make
 check-abutted-nets`` stands in for it. In T2 that check found all 2,048 nets
 abutted with no wire and no other net without parasitics. It reads the top's
-sign-off parasitics, so on route-5 it has not run.
+sign-off parasitics, so on route-6 it has not run yet.
 
 **The top on the fixed RTL.** The top has had no whole sign-off on the
 fixed RTL. Its IR drop, power and electrical figures are from T2, and its
-route-5 timing figures are from the flow's reports and the project's layout
+route-6 timing figures are from the flow's reports and the project's layout
 checks.
 
 **Other gaps.** Only the static IR drop was analyzed, with no dynamic drop
