@@ -135,6 +135,18 @@ core cycles (10 lane cycles) after the cfg_clk edge that completes the write's
 address and data handshake. A retrain during training restarts the training
 interval there.
 
+A write to ``LANE_ENABLE`` that changes the channel's lane request is one core
+cycle faster. While the transmitter runs, with no idle tail in progress and
+the far end not in training, the low PHY word of the change marker that the
+write starts is launched on every lane of the marker by the core_clk edge 4
+core cycles (8 lane cycles) after the cfg_clk edge that completes the write's
+address and data handshake. The lane request passes the top's register at the
+partition and the partition's edge register, and the marker then takes the
+lane word register and the TX gearbox, one core cycle each. A retrain spends
+one more cycle leaving running before its training marker. Lanes that the
+write adds join in that marker, and lanes that it removes drain in it. In any
+other state the change waits until the transmitter may send one.
+
 Where requests meet
 -------------------
 
