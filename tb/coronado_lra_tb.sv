@@ -354,6 +354,9 @@ module coronado_lra_tb;
             if (address[11:2] == channel_reg(c, CONTROL) >> 2 && data[0] && strobe[0]) begin
               control_accept[c] = core_cycle() + 1;
             end
+            if (address[11:2] == channel_reg(c, LANE_ENABLE) >> 2 && strobe[0]) begin
+              enable_accept[c] = core_cycle() + 1;
+            end
           end
         end
       end else if (axi_bvalid === 1'b1) begin
@@ -641,6 +644,19 @@ module coronado_lra_tb;
   localparam int RETRAIN_MARKER_MAX = 5;
 
   longint control_accept [CHANNELS];
+
+  // LANE_ENABLE write to its change marker, in core cycles from the same
+  // handshake edge to the core edge that launches the marker's low PHY word.
+  // Coronado-LRA interface, section Registers, gives it as 4 for a running
+  // transmitter with no idle tail and a far end out of training, in the
+  // paragraph on LANE_ENABLE writes. We record the first change marker after
+  // each such write, up to four in a row.
+  localparam int ENABLE_MARKER_DELAY = 4;
+
+  longint enable_accept [CHANNELS];
+  longint enable_delay [CHANNELS][4];
+  logic [7:0] enable_mask [CHANNELS][4];
+  int enable_markers [CHANNELS];
   longint restart_marker [CHANNELS];
   int restart_offset [CHANNELS];
   // retrains seen, by running or training and by the parity of the offset
@@ -707,6 +723,8 @@ module coronado_lra_tb;
       rx_latency_channel2[c] = 0;
       rx_norm_channel[c] = 0;
       control_accept[c] = -1;
+      enable_accept[c] = -1;
+      enable_markers[c] = 0;
       restart_marker[c] = -1;
       flush_channel(c);
     end
@@ -749,6 +767,7 @@ module coronado_lra_tb;
     training_at[c] = '{-1000, -1000};
     training_lanes[c] = '{8'h00, 8'h00};
     control_accept[c] = -1;
+    enable_accept[c] = -1;
     tx_credits[c] = 0;
     rx_credits[c] = 0;
     rx_owed[c] = 0;
@@ -1442,6 +1461,14 @@ module coronado_lra_tb;
         end
         if ((mask & ~line_mask[c]) != 0) begin
           line_join_gap[c] = cycle - line_change_at[c];
+        end
+        if (enable_accept[c] >= 0) begin
+          if (enable_markers[c] < 4) begin
+            enable_delay[c][enable_markers[c]] = cycle - enable_accept[c];
+            enable_mask[c][enable_markers[c]] = mask;
+          end
+          enable_markers[c]++;
+          enable_accept[c] = -1;
         end
         line_change_at[c] = cycle;
         for (int l = 0; l < LAMBDAS; l++) begin
@@ -2878,17 +2905,29 @@ module coronado_lra_tb;
         for (int l = 0; l < LAMBDAS; l++) lags[l] = lanes[l] ? base + 4 : base;
         realign(c, 8'hFF, lags, norm);
 
-        // drain and readmit through LANE_ENABLE
+        // Drain and readmit through LANE_ENABLE. Each write's change marker
+        // must leave exactly ENABLE_MARKER_DELAY core cycles after its
+        // handshake, the drain's with the lanes out and the join's with them
+        // back in. The join is answered by nothing until the loopback brings
+        // it back, so the lanes drain once more and the last join follows
+        // the idle tail of that drain.
         repeat (2) begin
           line_join_gap[c] = -1;
+          enable_markers[c] = 0;
           set_lane_enable(c, ~lanes);
           drain_accept = last_write_accept;
           set_lane_enable(c, 8'hFF);
           spacing = 2 * (last_write_accept - drain_accept);
           wait_line_mask(c, 8'hFF);
           wait_link(c, 8'hFF, 8'hFF);
-          note($sformatf("resets: channel %0d lanes %h rejoined %0d cycles after their drain, written %0d cycles apart",
-                         c, lanes, line_join_gap[c], spacing));
+          note($sformatf("resets: channel %0d lanes %h drain and join markers %0d and %0d core cycles after their LANE_ENABLE writes, last join %0d cycles after the drain before it, written %0d cycles apart",
+                         c, lanes, enable_delay[c][0], enable_delay[c][1], line_join_gap[c], spacing));
+          if (enable_markers[c] < 2 || enable_delay[c][0] != ENABLE_MARKER_DELAY || enable_mask[c][0] != ~lanes ||
+              enable_delay[c][1] != ENABLE_MARKER_DELAY || enable_mask[c][1] != 8'hFF) begin
+            fail($sformatf("channel %0d: %0d change markers after the LANE_ENABLE writes of %h and ff, to %h after %0d and to %h after %0d core cycles, expected %h and ff after %0d each",
+                           c, enable_markers[c], ~lanes, enable_mask[c][0], enable_delay[c][0], enable_mask[c][1],
+                           enable_delay[c][1], ~lanes, ENABLE_MARKER_DELAY));
+          end
           if (line_join_gap[c] < DRAIN_IDLE_CYCLES + 1 || line_join_gap[c] > spacing) begin
             fail($sformatf("channel %0d: lanes %h rejoined %0d cycles after their drain, written %0d cycles apart",
                            c, lanes, line_join_gap[c], spacing));
