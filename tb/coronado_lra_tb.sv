@@ -2855,31 +2855,46 @@ module coronado_lra_tb;
     wait_core(60);
   endtask
 
-  // A retune of one lane cut by cfg_rst_n, a number of lane cycles after the
-  // command write, or once the drain shows at the pins when cycles is negative.
-  // Returns the lane cycles from the command write to the reset, and the join
-  // gap (-1 if the reset came before the drain).
-  task automatic retune_cut(input int c, input int lane, input int cycles, output int lead, output longint gap);
-    longint start;
+  // A retune of one lane cut by cfg_rst_n. The reset falls just after the lane
+  // edge that comes offset lane cycles after the cfg edge that takes the
+  // command write, or, with at_drain set, one lane cycle after the drain shows
+  // at the pins. The slave takes a write two cfg cycles after it has
+  // registered address and data, so we know that edge in advance and can cut
+  // the write itself. Returns the offset used, whether the slave took the
+  // write, the lane-set changes at the pins and the join gap (-1 if none).
+  task automatic retune_cut(input int c, input int lane, input int offset, input bit at_drain, output int cut_offset,
+                            output bit accepted, output int changes, output longint gap);
+    logic [1:0] response;
+    longint accept;
+    int changes_before;
     line_join_gap[c] = -1;
-    sequencer_start(c, 8'(1 << lane));
-    start = lane_cycle;
-    if (cycles < 0) begin
-      while (line_mask[c][lane] && lane_cycle - start < 4000) begin
-        @(negedge lane_clk);
+    changes_before = line_changes[c];
+    accepted = 0;
+    fork
+      axi_write(REG_SEQ_COMMAND, {1'b1, 21'd0, 2'(c), 8'(1 << lane)}, 4'hF, response);
+      begin
+        wait (axi_awvalid === 1'b1 && axi_wvalid === 1'b1);
+        accept = lane_cycle + 12;
+        while (at_drain ? (line_mask[c][lane] && lane_cycle - accept < 4000) : (lane_cycle < accept + offset - 1)) begin
+          @(negedge lane_clk);
+          if (lane_cycle == accept - 1 && axi_awready === 1'b1) accepted = 1;
+        end
+        cut_offset = int'(lane_cycle + 1 - accept);
+        ready_hold_check = 1'b1;
+        pulse_resets(0, 1, 64);
+        ready_hold_check = 1'b0;
       end
-    end else begin
-      repeat (cycles) @(posedge lane_clk);
+    join
+    if (!accepted && cut_offset >= 0) begin
+      fail($sformatf("channel %0d: command write not taken two cfg cycles after address and data were registered",
+                     c));
     end
-    lead = cycles < 0 ? int'(lane_cycle - start) : cycles;
-    ready_hold_check = 1'b1;
-    pulse_resets(0, 1, 64);
-    ready_hold_check = 1'b0;
     wait_line_mask(c, 8'hFF);
     wait_link(c, 8'hFF, 8'hFF);
+    changes = line_changes[c] - changes_before;
     gap = line_join_gap[c];
-    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("sequencer after cfg_rst_n %0d lane cycles into a retune",
-               lead));
+    expect_reg(REG_SEQ_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("sequencer after cfg_rst_n %0d lane cycles from the command write's acceptance",
+               cut_offset));
   endtask
 
   // Quick rejoins, with the joining lanes two cycles late. Lanes drained in
@@ -2888,6 +2903,8 @@ module coronado_lra_tb;
   // moved from the drain at the pins back to the command write one lane cycle
   // at a time, so the joins reach the end of the idle tail, where the late
   // lanes' rings still hold the drain marker when the join marker is looked up.
+  // The sweep goes on past the command's acceptance into the write itself, so
+  // its last rounds cut the retune before any drain.
   task automatic quick_rejoins(input int c);
     int lags [LAMBDAS];
     longint norm;
@@ -2895,10 +2912,17 @@ module coronado_lra_tb;
     longint drain_accept;
     longint spacing;
     longint gap;
-    int lead;
-    int start_lead;
+    int start_offset;
+    int cut_offset;
+    int changes;
+    bit accepted;
     int lane;
+    int other;
     int close;
+    int early_cuts;
+    logic [31:0] status;
+    int steps;
+    int requests;
     for (int base = 0; base <= 2; base += 2) begin
       for (int group = 0; group < LAMBDAS / 2; group++) begin
         lanes = 8'h11 << group;
@@ -2935,27 +2959,69 @@ module coronado_lra_tb;
           wait_core($urandom_range(20, 27));
         end
 
-        // drain by a retune, readmit by cfg_rst_n
+        // Drain by a retune, readmit by cfg_rst_n, with the reset moved from
+        // the drain at the pins to four lane cycles before the cfg edge that
+        // takes the command write. The rounds fall into three kinds:
+        //   drain at the pins: the lane rejoins, and at least once per lane
+        //     within two cycles of the idle tail;
+        //   command taken but cut before its drain reached the pins: the lane
+        //     never leaves, and every lane needs at least one such round;
+        //   reset before the write's acceptance: the slave must not take the
+        //     write, and nothing may change at the pins.
+        // Every round ends with the lane in both masks, the sequencer idle
+        // and no flit lost or corrupted. After each lane's sweep, a retune of
+        // that lane and one of another must finish without a flag, each with
+        // one request seen by the controller.
         for (int half = 0; half < 2; half++) begin
           lane = group + 4 * half;
+          other = lane ^ 1;
           close = 0;
-          retune_cut(c, lane, -1, start_lead, gap);
-          note($sformatf("resets: channel %0d lane %0d rejoined %0d cycles after its drain, cfg_rst_n %0d lane cycles after the command",
-                         c, lane, gap, start_lead));
-          for (int cycles = start_lead - 1; cycles >= 0; cycles--) begin
-            retune_cut(c, lane, cycles, lead, gap);
-            note($sformatf("resets: channel %0d lane %0d rejoined %0d cycles after its drain, cfg_rst_n %0d lane cycles after the command",
-                           c, lane, gap, lead));
-            if (gap >= DRAIN_IDLE_CYCLES + 1 && gap <= DRAIN_IDLE_CYCLES + 2) begin
-              close++;
+          early_cuts = 0;
+          retune_cut(c, lane, 0, 1, start_offset, accepted, changes, gap);
+          note($sformatf("resets: channel %0d lane %0d rejoined %0d cycles after its drain, cfg_rst_n %0d lane cycles after the command write's acceptance",
+                         c, lane, gap, start_offset));
+          for (int offset = start_offset - 1; offset >= -4; offset--) begin
+            retune_cut(c, lane, offset, 0, cut_offset, accepted, changes, gap);
+            note($sformatf("resets: channel %0d lane %0d, cfg_rst_n %0d lane cycles after the command write's acceptance: write taken %0d, %0d changes at the pins, join %0d cycles after the drain",
+                           c, lane, cut_offset, accepted, changes, gap));
+            if (changes > 0) begin
+              if (gap < 0) begin
+                fail($sformatf("channel %0d lane %0d: %0d changes at the pins after cfg_rst_n %0d lane cycles from the command write's acceptance, but no join",
+                               c, lane, changes, cut_offset));
+              end else if (gap >= DRAIN_IDLE_CYCLES + 1 && gap <= DRAIN_IDLE_CYCLES + 2) begin
+                close++;
+              end
+            end else if (accepted) begin
+              early_cuts++;
             end
-            if (gap < 0) break;
+            if (cut_offset < 0 && (accepted || changes > 0)) begin
+              fail($sformatf("channel %0d lane %0d: cfg_rst_n %0d lane cycles before the command write's acceptance, write taken %0d, %0d changes at the pins",
+                             c, lane, -cut_offset, accepted, changes));
+            end
             wait_core($urandom_range(4, 7));
           end
           if (close == 0) begin
             fail($sformatf("channel %0d lane %0d (lane delays %0d and %0d): no join within two cycles of the idle tail after cfg_rst_n",
                            c, lane, base, base + 4));
           end
+          if (early_cuts == 0) begin
+            fail($sformatf("channel %0d lane %0d (lane delays %0d and %0d): no round in which cfg_rst_n cut a taken command before its drain",
+                           c, lane, base, base + 4));
+          end
+
+          // short time-outs, so a retune that cannot finish ends soon
+          reg_write(REG_SEQ_TIMEOUT, 32'd128);
+          for (int retune = 0; retune < 2; retune++) begin
+            requests = photonics_requests;
+            retune_steps(c, 8'(1 << (retune == 0 ? lane : other)), status, steps);
+            if (status[18:16] != 0 || photonics_requests != requests + 1) begin
+              fail($sformatf("channel %0d: retune of lane %0d after the cfg_rst_n sweep of lane %0d: SEQ_STATUS %h, steps %b, %0d requests seen by the controller",
+                             c, retune == 0 ? lane : other, lane, status, 5'(steps), photonics_requests - requests));
+            end
+          end
+          reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+          wait_line_mask(c, 8'hFF);
+          wait_link(c, 8'hFF, 8'hFF);
         end
       end
     end
