@@ -138,10 +138,6 @@ the kit's typical-only SRAM model and is an estimate.
   - The quick rejoins were written to catch a fault that no longer exists
     in the RTL; reworked for the corrected reset rule, they have not been
     shown to catch it again.
-  - In the `cfg_rst_n` sweep of the quick rejoins, even a reset at the
-    command write lands after the drain, so no round resets before it.
-  - A rejoin through `LANE_ENABLE` is held only to a window (after the idle
-    tail, before the next register write), not to an exact cycle.
   - The hold of a change while the far end trains is checked only on the
     design that holds; no copy without the hold was run.
   - The late-joining-lane path of a mask change in training is exercised
@@ -150,6 +146,17 @@ the kit's typical-only SRAM model and is an estimate.
   - The reference model builds a training marker from its own lane request,
     the RTL from its target mask, so after a drain the model's far end
     keeps the lane in its training markers.
+- Two weaknesses of the quick rejoins are mended:
+  - The `cfg_rst_n` sweep, where even a reset at the command write landed
+    after the drain, now runs on to four lane cycles before the cfg edge that
+    takes the command write. Its last rounds cut a taken command before its
+    drain, where the lane must never leave, or the write itself, which the
+    slave must not take and which must change nothing at the pins. Each
+    lane's sweep ends with a retune of that lane and one of another, which
+    must finish without a flag.
+  - A drain or rejoin through `LANE_ENABLE`, once held only to a window, must
+    send its change marker exactly 4 core cycles after the write's handshake,
+    the figure that the interface now gives.
 - SRAM timing rests on the kit's typical-only SRAM model.
 - The top's standalone SDC (`make handoff`) times 6.8 ps worse in setup at
   FF on lane_clk and cfg_clk than the committed constraints do
