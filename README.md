@@ -145,10 +145,6 @@ the kit's typical-only SRAM model and is an estimate.
     out of a copy of the bench (run by hand), the resets run passes on that
     RTL, and its 192 rejoins come 4, 6 or 7 cycles after their drains, the
     same as on the design.
-  - In the `cfg_rst_n` sweep of the quick rejoins, even a reset at the
-    command write lands after the drain, so no round resets before it.
-  - A rejoin through `LANE_ENABLE` is held only to a window (after the idle
-    tail, before the next register write), not to an exact cycle.
   - The late-joining-lane path of a mask change in training is exercised
     only in the reference model, since the bench would need a lane delay of
     8.
@@ -161,6 +157,17 @@ the kit's typical-only SRAM model and is an estimate.
   trains, the drain cost 84 idle cycles and sent the near end back to
   training, against the limit of 4 (`make check-far-training-hold`, which
   passes).
+- Two weaknesses of the quick rejoins are mended:
+  - The `cfg_rst_n` sweep, where even a reset at the command write landed
+    after the drain, now runs on to four lane cycles before the cfg edge that
+    takes the command write. Its last rounds cut a taken command before its
+    drain, where the lane must never leave, or the write itself, which the
+    slave must not take and which must change nothing at the pins. Each
+    lane's sweep ends with a retune of that lane and one of another, which
+    must finish without a flag.
+  - A drain or rejoin through `LANE_ENABLE`, once held only to a window, must
+    send its change marker exactly 4 core cycles after the write's handshake,
+    the figure that the interface now gives.
 - SRAM timing rests on the kit's typical-only SRAM model.
 - The timing models of the route-5 layouts disagree with the timer on the
   same layouts in a few arcs (`make check-models`, 315 groups pass and 15
