@@ -2897,14 +2897,16 @@ module coronado_lra_tb;
                cut_offset));
   endtask
 
-  // Quick rejoins, with the joining lanes two cycles late. Lanes drained in
-  // LANE_ENABLE are written back at once, which the register port spaces by
+  localparam int LONE_LAG = 3;
+
+  // Quick rejoins, first with a pair of lanes two cycles late. Lanes drained
+  // in LANE_ENABLE are written back at once, which the register port spaces by
   // five cfg cycles. A lane drained by a retune is readmitted by cfg_rst_n,
   // moved from the drain at the pins back to the command write one lane cycle
-  // at a time, so the joins reach the end of the idle tail, where the late
-  // lanes' rings still hold the drain marker when the join marker is looked up.
-  // The sweep goes on past the command's acceptance into the write itself, so
-  // its last rounds cut the retune before any drain.
+  // at a time, so the joins reach the end of the idle tail. The sweep goes on
+  // past the command's acceptance into the write itself, so its last rounds
+  // cut the retune before any drain. The last rounds make each lane the only
+  // late one, which is what leaves a drain marker in its ring at the join.
   task automatic quick_rejoins(input int c);
     int lags [LAMBDAS];
     longint norm;
@@ -2923,6 +2925,7 @@ module coronado_lra_tb;
     logic [31:0] status;
     int steps;
     int requests;
+    int stale;
     for (int base = 0; base <= 2; base += 2) begin
       for (int group = 0; group < LAMBDAS / 2; group++) begin
         lanes = 8'h11 << group;
@@ -3023,6 +3026,50 @@ module coronado_lra_tb;
           wait_line_mask(c, 8'hFF);
           wait_link(c, 8'hFF, 8'hFF);
         end
+      end
+    end
+
+    // Each lane again, now the only late one, by LONE_LAG core cycles. Its
+    // drain re-bases the others to offset 0, so at its join it is that much
+    // behind them, and its ring still holds the drain marker for a join up to
+    // LONE_LAG + 3 cycles after the drain. Only the sequence number then tells
+    // the join marker from the stale one. Above, a retuned lane's partner of
+    // the same delay stays in, so the join finds its marker at once, and the
+    // pairs drained through LANE_ENABLE rejoin 6 or 7 cycles after the drain,
+    // beyond the reach of a two-cycle lag.
+    for (lane = 0; lane < LAMBDAS; lane++) begin
+      for (int l = 0; l < LAMBDAS; l++) lags[l] = l == lane ? 2 * LONE_LAG : 0;
+      realign(c, 8'hFF, lags, norm);
+      stale = 0;
+
+      line_join_gap[c] = -1;
+      set_lane_enable(c, ~(8'd1 << lane));
+      set_lane_enable(c, 8'hFF);
+      wait_line_mask(c, 8'hFF);
+      wait_link(c, 8'hFF, 8'hFF);
+      gap = line_join_gap[c];
+      note($sformatf("resets: channel %0d lane %0d, %0d cycles late, rejoined through LANE_ENABLE %0d cycles after its drain",
+                     c, lane, LONE_LAG, gap));
+      if (gap >= DRAIN_IDLE_CYCLES + 1 && gap <= LONE_LAG + DESKEW_DEPTH - 1) stale++;
+      wait_core($urandom_range(20, 27));
+
+      retune_cut(c, lane, 0, 1, start_offset, accepted, changes, gap);
+      for (int offset = start_offset; offset >= 0; offset--) begin
+        if (offset < start_offset) retune_cut(c, lane, offset, 0, cut_offset, accepted, changes, gap);
+        note($sformatf("resets: channel %0d lane %0d, %0d cycles late, cfg_rst_n %0d lane cycles after the command write's acceptance: %0d changes at the pins, join %0d cycles after the drain",
+                       c, lane, LONE_LAG, offset, changes, gap));
+        if (changes == 0) break;
+        if (gap < 0) begin
+          fail($sformatf("channel %0d lane %0d: %0d changes at the pins after cfg_rst_n %0d lane cycles from the command write's acceptance, but no join",
+                         c, lane, changes, offset));
+        end else if (gap <= LONE_LAG + DESKEW_DEPTH - 1) begin
+          stale++;
+        end
+        wait_core($urandom_range(4, 7));
+      end
+      if (stale == 0) begin
+        fail($sformatf("channel %0d lane %0d (%0d cycles late): no join within %0d cycles of its drain",
+                       c, lane, LONE_LAG, LONE_LAG + DESKEW_DEPTH - 1));
       end
     end
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "joins right after a drain");
