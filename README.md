@@ -135,16 +135,6 @@ the kit's typical-only SRAM model and is an estimate.
 - Coverage at the top excludes one branch, the saturation of the 32-bit
   drop counters, with its reason in the top's sign-off configuration.
 - Weaknesses of the testbench, known and not yet mended:
-  - The quick rejoins no longer catch the join lookup that ignores the
-    sequence number, the fault they were written for. `make
-    check-join-sequence` passes, but only because the resets run fails
-    earlier on that copy of the RTL: after `cfg_rst_n` in the drain step of
-    a retune on channel 2, the flits from channel 2 are corrupted one after
-    another from lane cycle 12,669 until the bench stops at 40 errors,
-    before the quick rejoins start. With the earlier steps of the run taken
-    out of a copy of the bench (run by hand), the resets run passes on that
-    RTL, and its 192 rejoins come 4, 6 or 7 cycles after their drains, the
-    same as on the design.
   - The late-joining-lane path of a mask change in training is exercised
     only in the reference model, since the bench would need a lane delay of
     8.
@@ -157,7 +147,27 @@ the kit's typical-only SRAM model and is an estimate.
   trains, the drain cost 84 idle cycles and sent the near end back to
   training, against the limit of 4 (`make check-far-training-hold`, which
   passes).
-- Two weaknesses of the quick rejoins are mended:
+- Three weaknesses of the quick rejoins are mended:
+  - The quick rejoins now catch, on their own, the join lookup that ignores
+    the sequence number, the fault they were written for. Before, no join
+    came while the drain marker was still in the joining lane's ring. A
+    retuned lane's partner of the same delay stayed in the mask, so the join
+    was looked up when the joining lane's ring already held the join marker
+    and the drain marker 4 cycles before it had left. The pairs drained
+    through `LANE_ENABLE` rejoined 6 or 7 cycles after their drain, while a
+    lane 2 cycles behind the others keeps the drain marker in its four-entry
+    ring only for joins up to 5 cycles after it. The last rounds now make
+    each lane of channel 0 the only late one, by 3 core cycles, and drain
+    and rejoin it once through `LANE_ENABLE` and then by the `cfg_rst_n`
+    sweep. Each lane needs at least one join within 6 cycles of its drain,
+    and all 104 come within that (6 cycles through `LANE_ENABLE`, 4 in the
+    sweep). On a copy of the bench whose resets run does only link-up and
+    the quick rejoins (run by hand), the RTL with that lookup corrupts the
+    flits of channel 0 from the first of these joins and returns to training
+    (41 errors), and the design passes. The sweep alone, without the
+    `LANE_ENABLE` round, fails that RTL as well. In the whole resets run,
+    `make check-join-sequence` still stops first at `cfg_rst_n` in the drain
+    step of a retune on channel 2.
   - The `cfg_rst_n` sweep, where even a reset at the command write landed
     after the drain, now runs on to four lane cycles before the cfg edge that
     takes the command write. Its last rounds cut a taken command before its
