@@ -43,6 +43,11 @@ if {[info exists sender_final_lag]} {
     # The later senders capture later too, so hold is mended on their inputs,
     # on the extracted wires with the new short nets as they stand.
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+    # A delay cell stands beside its driver and can lie far from its load,
+    # past the cell's slew limit (two of them drove SRAM pins 83 um away at
+    # 424 ps against 320 at SS), so the design is repaired after it.
+    repair_design_unheld $held_ports
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/$stage/route_drc.rpt \
