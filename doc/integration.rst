@@ -10,13 +10,17 @@ meets the block at the north edge. The chiplet carries two of these blocks.
 
 These notes are for the engineer who builds the chiplet top. The ports and
 registers are defined in the interface description, and the function in the
-specification. Every figure below names the run that made it: route-6
-(clean build of commit 484cd9e) is the latest layout of both levels, on the
-RTL with the design review fixes. Its partition is the layout of route-5, the
-run before it (the final DEF is identical), and S3 is the partition's
-sign-off on route-5. T2 is the top's last whole sign-off, which ran on the
-RTL before the review fixes. Figures that we measured for these notes come
-from ``make integration-figures`` on the route-6 layouts.
+specification. Every figure below names the run that made it: route-7
+(clean build of commit ffc0e51) is the latest layout of both levels, on the
+RTL with the design review fixes. Its partition is the layout of route-5
+(the final DEF is identical), and S3 is the partition's sign-off on route-5.
+Route-7 differs from route-6 (commit 484cd9e) only in the top's route stage,
+where two delay cells that drove SRAM pins were resized. None of the figures
+that we measured again on route-7 moved, and the scan chain lengths and the
+model check below are still those of route-6. T2 is the top's last whole
+sign-off, which ran on the RTL before the review fixes. Figures that we
+measured for these notes come from ``make integration-figures`` on the
+route-7 layouts.
 
 Placement
 ---------
@@ -60,7 +64,7 @@ Pins
 Signal pins are 0.024 x 0.096 um on the kit's pin tracks (0.048 um pitch),
 at least two tracks (0.096 um) apart. North and south pins are on M5 and west
 pins on M4. There are no pins on the east edge. The table gives each
-interface's place along its edge, read from the route-6 DEF with
+interface's place along its edge, read from the route-7 DEF with
 ``scripts/def_figures.py``.
 
 ======================  =====  =====  =====  ===================  ==========================================
@@ -113,7 +117,7 @@ The chiplet's clock tree has no trims, so the PHY macros, the D2D adapter and
 the west-edge logic must have the insertion delay of the block's registers at
 their interface, at every corner. The port budgets below count from the mean
 arrival at the block's registers, so any difference comes straight out of
-them. These are the arrivals from the ``lane_clk`` pin on route-6, midway
+them. These are the arrivals from the ``lane_clk`` pin on route-7, midway
 between early and late, measured flat with the partitions' own netlists and
 parasitics (``make integration-figures``). SS, TT and FF are the kit's
 corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
@@ -135,12 +139,12 @@ every core_clk register              core_clk     48488      473 (442 to 533)   
 every cfg_clk register               cfg_clk      675        472 (471 to 474)   358 (357 to 360)   293 (292 to 295)
 ===================================  ===========  =========  =================  =================  =================
 
-Times are in ps. The SS and FF maxima agree with the project's clock check on
-route-6 (``make checks-targets``: insertion 482, 533 and 474 ps at SS, and
-302, 320 and 295 ps at FF, against limits of 590 and 700 ps). The TT column
-was measured only for these notes. The PHY registers of the four partitions
-spread over 10 ps at SS, so a PHY macro that matches the block's mean is
-within about 6 ps of every partition.
+Times are in ps. The SS and FF maxima agree with the project's clock check
+on route-7 (``make check-clock-targets``: insertion 482, 533 and 474 ps at
+SS, and 302, 320 and 295 ps at FF, against limits of 590 and 700 ps). The TT
+column was measured only for these notes. The PHY registers of the four
+partitions spread over 10 ps at SS, so a PHY macro that matches the block's
+mean is within about 6 ps of every partition.
 
 ``phase_ref`` marks the chiplet's cfg_clk phase. It is high in one lane cycle
 out of four, the one that ends on a cfg_clk rising edge of the chiplet. Both
@@ -250,7 +254,7 @@ Power
 
 The block has one supply (VDD, 0.7 V nominal) and one ground (VSS). Its
 supply pins are the M9 straps, which run the full height of the block. The
-straps below are those of the route-6 abstracts.
+straps below are those of the route-7 abstracts.
 
 =============  =====  ==============  ===========  ==========  ================================================
 Level          Layer  Straps per net  Width (um)   Pitch (um)  Place
@@ -328,7 +332,7 @@ Ports                                         Clock     Outside share (ps)      
 The minimum delay at every port is 0. For an input this means that the
 outside holds its data until the clock edge has reached the block's mean
 arrival, and for an output that the outside's capture register needs no hold
-time beyond that arrival. The run record "Outside interfaces on route-6"
+time beyond that arrival. The run record "Outside interfaces on route-7"
 (section "Hold at the outside interfaces") gives the margin that the block
 leaves at FF:
 
@@ -418,9 +422,10 @@ On route-5 the models also missed at ``axi_wready``, which was driven by a
 buffer on the net of ``axi_awready``, so its delay grew with the load on
 ``axi_awready``. An arc can only follow the load on its own pin, so the
 models took the other port at its driver's limit (184.32 fF), and the late
-clock-to-output of ``axi_wready`` came out 277 ps too large at SS. On route-6
-each of the two ports has its own buffer on the ready net, and both agree
-with the timer within 1 ps at every corner. A layout that joins them again
+clock-to-output of ``axi_wready`` came out 277 ps too large at SS. On route-7
+each of the two ports has its own buffer on the ready net, and on route-6,
+where they had the same, both agreed with the timer within 1 ps at every
+corner. A layout that joins them again
 brings the error back, and the model check shows it.
 
 What was not analyzed
@@ -432,7 +437,7 @@ noise analysis. Neither level has been checked for crosstalk delay or
 glitches. The longest top-level nets are the scan outputs from the partitions
 to the west edge. Their values matter only in shift, at 100 MHz, but they
 switch in functional mode with the flops that drive them. These are the
-longest of them and the longest functional nets on route-6 (lengths and
+longest of them and the longest functional nets on route-7 (lengths and
 layers from the DEF, slews at SS from the flat timing, both by ``make
 integration-figures``):
 
@@ -458,7 +463,7 @@ The slews of the scan outputs are taken at the ports with the 4 fF load of
 the constraints. Up to 462 ps, they are above the kit's 320 ps limit for a
 cell input, which no check applies at a port, so the chiplet should buffer
 these nets close to the west edge. Sign-off's electrical check has not yet
-judged the route-6 top, and it passed in T2 (RTL before the fixes). The nets
+judged the route-7 top, and it passed in T2 (RTL before the fixes). The nets
 from ``scan_en`` to the root clock mux and to the scan enables (up to 170 um)
 are static in each mode.
 
@@ -473,11 +478,11 @@ abutment and carry no wire, so the extraction writes no net for them. It
 stands in the open-item list as a limit of the sign-off command, and ``make
 check-abutted-nets`` stands in for it. In T2 that check found all 2,048 nets
 abutted with no wire and no other net without parasitics. It reads the top's
-sign-off parasitics, so on route-6 it has not run yet.
+sign-off parasitics, so on route-7 it has not run yet.
 
 **The top on the fixed RTL.** The top has had no whole sign-off on the
 fixed RTL. Its IR drop, power and electrical figures are from T2, and its
-route-6 timing figures are from the flow's reports and the project's layout
+route-7 timing figures are from the flow's reports and the project's layout
 checks.
 
 **Other gaps.** Only the static IR drop was analyzed, with no dynamic drop
