@@ -22,3 +22,10 @@ route-5,2026-12-25,3e67f95,coronado_lra,gds,lane +0.107 core +0.085 cfg +0.371,0
 S3,2026-12-26,e92f422,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record on the route-5 layouts (fixed RTL): SIGNOFF PASS (27 checks); IR 0.23% VDD 0.23% VSS
 CI-8,2026-12-26,cb060a6,both,landing check,,,,,,,clean checkout 10 of 10 steps in 21 min; coverage 100/100 and 100/100 (one top branch excluded with its reason); mutants 28/30 19/20 and 30/30 19/20; bench goals met at both levels
 CI-9,2026-12-26,dc8a58e,both,landing check,,,,,,,clean checkout 10 of 10 steps in 20 min with the hand-off, model check and integration notes merged
+CI-10,2026-12-26,0baf6a8,both,landing check,,,,,,,clean checkout 14 of 14 steps in 28 min at 3 sign-off cores beside a running sign-off; the far-training-hold and join-sequence mutation checks and their bad cases pass
+route-6,2026-12-26,484cd9e,lra_channel,gds,lane +0.168 core +0.204,0,+0.008,0,0,9721,clean make signoff; final.def equal to route-5's
+route-6,2026-12-26,484cd9e,coronado_lra,gds,lane +0.097 core +0.070 cfg +0.324,0,+0.011,0,0,5787,clean make signoff; top synthesized against the partition's final model (route-5's read an earlier one): 44563 cells; two delay cells at 424 ps of slew
+S4,2026-12-26,484cd9e,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record inside the clean make signoff: SIGNOFF PASS (27 checks); record unchanged from S3
+T3,2026-12-26,484cd9e,coronado_lra,sign-off,,,,,,,whole run with --record inside the clean make signoff: electrical failed (2 delay cells over the 320 ps slew limit at SS); 19 checks passed to drc; stopped after drc by a full disk on the machine; no report
+CI-11,2026-12-26,fe5a424,both,landing check,,,,,,,stopped by a full disk on the machine; repeated as CI-12
+CI-12,2026-12-26,ffc0e51,both,landing check,,,,,,,clean checkout 14 of 14 steps in 29 min at 3 sign-off cores beside a running sign-off; coverage 100/100 and 100/100; mutants 28/30 19/20 and 30/30 19/20

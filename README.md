@@ -16,17 +16,19 @@ announce-only change and could corrupt flits silently, a retune request
 that `cfg_rst_n` cut before the controller saw it kept its lane out until
 `rst_n`, a drain during the far end's training sent both directions back
 to training, `cfg_rst_n` readmitted a lane that software had disabled, and a
-reset between the two halves of a lane word sent half a data word. Both
-levels were rebuilt on the fixed RTL at the frozen outlines (run route-5,
-`runs/route-5.rst`), where every flow check and every own layout check that
-can run passed. The partition's whole sign-off on those layouts, S3, ended
-in SIGNOFF PASS. The top has not had a whole sign-off on the fixed RTL. Its
-last one, T2 on the RTL before the fixes, ended in SIGNOFF OPEN with only
-the parasitics of the 2,048 abutted PHY nets open, a limit of the sign-off
-command (see *Open*). One `make signoff` of both levels on a clean checkout
-is the next step, and it has not run yet. The hand-off package (`make
-handoff`) and the integration notes (`doc/integration.rst`) are built from
-the route-5 layouts; their two timing-view misses are listed under *Open*.
+reset between the two halves of a lane word sent half a data word.
+
+Both levels were then rebuilt and signed off by one `make signoff` on a
+clean checkout (run record *Clean sign-off of both levels*). The first such run, on commit 484cd9e, signed off
+the partition (S4, SIGNOFF PASS) and failed the top's electrical check on
+two delay cells over the slew limit (T3). The route stage now repairs the
+design after each hold round, and the second run, on commit ffc0e51,
+rebuilt both levels (route-7): the partition's sign-off S5 ended in
+SIGNOFF PASS. The top's sign-off T4 of that run had not ended when these
+figures were written. The top's last complete sign-off is still T2, on the
+RTL before the fixes, which ended in SIGNOFF OPEN with only the parasitics
+of the 2,048 abutted PHY nets open, a limit of the sign-off command (see
+*Open*). Release 1.0 has not been made.
 
 **RTL freeze.** The RTL was frozen at commit a353a1c. It changed after
 that only for the five faults above, at commits 9529631, 744594f and
@@ -43,16 +45,17 @@ settings, since the floorplan had derived them from each synthesis:
 
 ## Targets and results
 
-The partition's sign-off figures are from run S3 (`runs/signoff-4.rst`) on
-the route-5 layouts of commit 3e67f95 (sign-off configuration of commit
-e92f422). The top's layout figures are from the flow's reports and the
-own checks (`make checks-targets`: clock trees, flat timing, scan shift,
-floorplan and Vt targets) on route-5, which all passed but the abutted-net
-check, which needs the top's sign-off parasitics. The top's sign-off
-figures (IR drop, power, verdict) are still those of T2 on the RTL before
-the fixes, and say so. Bench, coverage and mutant figures are from the
-clean-checkout landing check CI-8 in `runs/runs.csv` (commit cb060a6, 10 of 10 steps in 21 minutes). SRAM timing rests on
-the kit's typical-only SRAM model and is an estimate.
+The partition's sign-off figures are from S5, the whole run inside the
+clean `make signoff` of commit ffc0e51 on the route-7 layouts; they equal
+S3's and S4's to the last digit. The top's layout figures are from the
+flow's reports and the own checks (`make checks-targets`: clock trees, flat
+timing, scan shift, floorplan and Vt targets) on route-7, measured on a copy
+of that run's layouts (run record *Outside interfaces on route-7*). The
+top's sign-off figures (IR drop, power, verdict) are still those of T2 on
+the RTL before the fixes, and say so. Bench, coverage and mutant figures
+are from the clean-checkout landing check CI-12 in `runs/runs.csv` (commit
+ffc0e51, 14 of 14 steps in 29 minutes). SRAM timing rests on the kit's
+typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
@@ -61,16 +64,16 @@ the kit's typical-only SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
 | RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +172.4 ps (S3) | +84.9 ps core_clk, +107.2 ps lane_clk (route-5 flow report); flat +107 ps lane_clk (own check) | met on the layouts; top sign-off not run |
-| Hold slack at FF | at least 0 | +8.4 ps (S3) | +12.6 ps (route-5 flow report); flat +7.9 ps func, +5.5 ps shift (own check) | met on the layouts; top sign-off not run |
-| Insertion, lane_clk | at most 590 ps | 212 ps at SS (port registers, mean) | 472 ps at SS, flat (own check) | met |
-| Insertion, core_clk / cfg_clk | at most 700 ps | | 494 / 457 ps at SS, flat | met |
-| Skew within a partition | at most 80 ps | | 11 ps in each copy, flat | met |
-| Skew per domain across the block | at most 100 ps | | lane 81, core 61, cfg 7 ps at SS, flat | met |
-| Skew at lane/core and core/cfg crossings | at most 100 ps | | 70 ps at SS, flat | met |
-| Vt mix | SLVT at most 35% | 0.1% | 1.5%; 0.3% flat | met |
-| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (S3) | 1.09% VDD, 1.35% VSS (T2, RTL before the fixes) | partition met; top to be rerun |
-| Die area (goal at each level) | the frozen outline | 15,834.35 um2 | 164,506.7 um2 (route-5) | met at the floorplan |
+| Setup slack at SS | at least 0 | +172.4 ps (S5) | +69.7 ps core_clk, +96.7 ps lane_clk, +323.7 ps cfg_clk (route-7 flow report); flat +87.6 ps lane_clk (own check) | partition signed off; top met on the layout |
+| Hold slack at FF | at least 0 | +8.4 ps (S5) | +10.9 ps (route-7 flow report); flat +6.6 ps func, +6.8 ps shift (own check) | partition signed off; top met on the layout |
+| Insertion, lane_clk | at most 590 ps | 212 ps at SS (port registers, mean) | 482 ps at SS, flat (own check) | met |
+| Insertion, core_clk / cfg_clk | at most 700 ps | | 533 / 474 ps at SS, flat | met |
+| Skew within a partition | at most 80 ps | | 11.3 ps in each copy, flat | met |
+| Skew per domain across the block | at most 100 ps | | lane 69, core 91, cfg 3 ps at SS, flat | met |
+| Skew at lane/core and core/cfg crossings | at most 100 ps | | 66 ps at SS, flat | met |
+| Vt mix | SLVT at most 35% | 0.1% | 0.6%; 0.2% flat (route-6) | met |
+| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (S5) | 1.09% VDD, 1.35% VSS (T2, RTL before the fixes) | partition met; top to be rerun |
+| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S5) | 164,506.7 um2 (route-7) | met at the floorplan |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
@@ -78,22 +81,52 @@ the kit's typical-only SRAM model and is an estimate.
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
 | Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
-| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (S3) | 18,967 synthesized of its own (T2) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.2 mW (S3) | 232 mW, partitions and SRAMs included (T2, RTL before the fixes) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S3) | OPEN (T2, RTL before the fixes): parasitics, a limit of the sign-off command | partition met; top not run on the fixed RTL |
+| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (S5) | 18,952 synthesized of its own (route-7) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.2 mW (S5) | 232 mW, partitions and SRAMs included (T2, RTL before the fixes) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S5, clean `make signoff`) | T4 not ended; T3 failed electrical (fixed in the flow); T2 OPEN on the RTL before the fixes | partition met; top open |
+
+## Hand-off
+
+`make handoff` builds, for each level, the package that chip integration
+reads, in `build/handoff/LEVEL/`. The integration notes
+(`doc/integration.rst`) say how to place, clock, power, test and time the
+block with it.
+
+| File | Contents |
+|---|---|
+| `LEVEL.gds` | final merged layout |
+| `LEVEL.lef` | abstract with supply pins (partition M6, top M8 and M9) and obstructions on M1 to M9 |
+| `LEVEL.v`, `LEVEL_physical.v` | final netlist without and with fill, tap and decap cells |
+| `LEVEL.spef` | extracted parasitics (ASAP7 has one RC set for every corner) |
+| `LEVEL_MODE_CORNER.sdc` | standalone constraints for `func` and `shift` at SS, TT and FF |
+| `LEVEL_MODE_CORNER.lib` | Liberty timing model for `func` and `shift` at SS, TT and FF |
+| `manifest.txt` | every file with its size, checksum and the commit it was made from |
+
+On route-7 the standalone SDCs time as the committed constraints do in every
+row at SS and FF in both modes at both levels (`make check-handoff-timing`,
+0.000 ps of difference at the top on the same layouts). The timing models
+are judged against the layouts by `make check-models` (see *Open*).
 
 ## Open
 
-- The top has had no whole sign-off on the fixed RTL, and one `make
-  signoff` of both levels on a clean checkout of one commit has not run.
-- The top's parasitics check failed in T2 on the 2,048 PHY nets. Each joins
-  a top port to its partition's pin by abutment at the die's edge, with no
-  wire, and the extraction writes no net for them. This is listed in
+- The top's whole sign-off on the fixed RTL (T4, in the clean `make
+  signoff` of commit ffc0e51) had not ended when these figures were
+  written. Its previous attempt, T3 on commit 484cd9e, failed the electrical
+  check on two delay cells at 432 and 416 ps of slew against 320 ps, and
+  stopped after drc with a full disk on the machine.
+- Release 1.0 (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+  the release commit) has not run. Sign-off refuses to record in a release
+  run, and its record check holds a release to the figures of
+  `runs/signoff.csv`, so the release follows a recorded run of both levels.
+- The top's parasitics check fails on the 2,048 PHY nets. Each joins a top
+  port to its partition's pin by abutment at the die's edge, with no wire,
+  and the extraction writes no net for them. This is listed in
   `signoff/pending` as a limit of the sign-off command (`tool:`), and
-  `make check-abutted-nets` stands in for it: on T2's parasitics it found
-  2,048 of 2,048 such nets abutted with no wire and no other net without
-  parasitics. It reads the top's sign-off parasitics, so on route-5 it has
-  not run.
+  `make check-abutted-nets` stands in for it. Tried again with sign-off
+  1.6d on the route-5 layouts (`--only parasitics`), the check still counts
+  those 2,048 nets (2,048 of 47,486 loaded nets), and the own check on that
+  run's parasitics found 2,048 of 2,048 abutted with no wire and no other
+  net without parasitics.
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
   needs the slip (an even delay in the bench), otherwise 6; a corrupted
