@@ -29,3 +29,6 @@ S4,2026-12-26,484cd9e,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,
 T3,2026-12-26,484cd9e,coronado_lra,sign-off,,,,,,,whole run with --record inside the clean make signoff: electrical failed (2 delay cells over the 320 ps slew limit at SS); 19 checks passed to drc; stopped after drc by a full disk on the machine; no report
 CI-11,2026-12-26,fe5a424,both,landing check,,,,,,,stopped by a full disk on the machine; repeated as CI-12
 CI-12,2026-12-26,ffc0e51,both,landing check,,,,,,,clean checkout 14 of 14 steps in 29 min at 3 sign-off cores beside a running sign-off; coverage 100/100 and 100/100; mutants 28/30 19/20 and 30/30 19/20
+route-7,2026-12-26,ffc0e51,lra_channel,gds,lane +0.168 core +0.204,0,+0.008,0,0,9721,clean make signoff; final.def equal to route-5's and route-6's
+route-7,2026-12-26,ffc0e51,coronado_lra,gds,lane +0.097 core +0.070 cfg +0.324,0,+0.011,0,0,5787,clean make signoff; design repair after each hold round resized the two delay cells (424 to 129 ps of slew); all else as route-6
+S5,2026-12-26,ffc0e51,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record inside the clean make signoff: SIGNOFF PASS (27 checks) in 30 min at 12 cores; record unchanged

@@ -57,3 +57,27 @@ round (commit ffc0e51). Only the top runs these rounds. In the second run
 it found exactly these two slew violations in round 0 and resized both
 cells to ``BUFx2_ASAP7_75t_SL``. Their nets now reach 129 ps at SS, and
 every other figure of the flow report is unchanged to 0.1 ps.
+
+Second run: commit ffc0e51 (route-7, S5, T4)
+--------------------------------------------
+
+The layouts took 13 minutes and the hand-off 12. The partition's layout is
+again byte for byte route-5's, and the top's differs from route-6 only in
+the two resized cells and their wires. The hand-off built at both levels,
+its manifests name commit ffc0e5119e5e with no local change, and its timing
+check agreed in every row (0.000 ps) at both levels. The whole sign-offs
+ran at twelve cores.
+
+==============================  ==========================  ==========================
+Figure                          S4 (484cd9e, route-6)       S5 (ffc0e51, route-7)
+==============================  ==========================  ==========================
+Verdict                         SIGNOFF PASS, 27 checks     SIGNOFF PASS, 27 checks
+Setup slack at SS               +172.4 ps                   +172.4 ps
+Hold slack at FF                +8.4 ps                     +8.4 ps
+IR drop                         0.23%                       0.23%
+Power, workload at TT           24.2 mW                     24.2 mW
+Coverage, lines and branches    100% and 100%               100% and 100%
+Mutants, all and control        28/30, 19/20                28/30, 19/20
+==============================  ==========================  ==========================
+
+The partition's report excerpt is ``reports/lra_channel-signoff-4.txt``.
