@@ -81,3 +81,13 @@ Mutants, all and control        28/30, 19/20                28/30, 19/20
 ==============================  ==========================  ==========================
 
 The partition's report excerpt is ``reports/lra_channel-signoff-4.txt``.
+
+The top's whole sign-off T4 had not ended when this record was written.
+By then it had passed lock, size, structure, design, equiv, rtl, crossings,
+bench, coverage, placement, gatesim, mutants, grid, lvs, electrical (13 of
+13, the two slews now in the limit), slack (48 of 48), corners, macros,
+power and drc, and left parasitics open on its pending row, with the same
+2,048 abutted PHY nets (of 53,094 loaded nets). Its ir, clocks, sdc,
+constrained, exceptions, routing, levels, goals and record checks, and the
+own checks that follow it in ``make signoff``, had not ended, and T4 wrote
+no figures to ``runs/signoff.csv``.

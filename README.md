@@ -25,7 +25,10 @@ two delay cells over the slew limit (T3). The route stage now repairs the
 design after each hold round, and the second run, on commit ffc0e51,
 rebuilt both levels (route-7): the partition's sign-off S5 ended in
 SIGNOFF PASS. The top's sign-off T4 of that run had not ended when these
-figures were written. The top's last complete sign-off is still T2, on the
+figures were written. It had passed every check that had ended, the
+electrical check included, with only the parasitics of the abutted PHY
+nets open on their pending row, and its IR drop, clock, constraint,
+routing and record checks were still running. The top's last complete sign-off is still T2, on the
 RTL before the fixes, which ended in SIGNOFF OPEN with only the parasitics
 of the 2,048 abutted PHY nets open, a limit of the sign-off command (see
 *Open*). Release 1.0 has not been made.
@@ -111,7 +114,9 @@ are judged against the layouts by `make check-models` (see *Open*).
 
 - The top's whole sign-off on the fixed RTL (T4, in the clean `make
   signoff` of commit ffc0e51) had not ended when these figures were
-  written. Its previous attempt, T3 on commit 484cd9e, failed the electrical
+  written: 20 checks passed and parasitics open on its pending row, with
+  ir, clocks, sdc, constrained, exceptions, routing, levels, goals and
+  record still to come, and no verdict. Its previous attempt, T3 on commit 484cd9e, failed the electrical
   check on two delay cells at 432 and 416 ps of slew against 320 ps, and
   stopped after drc with a full disk on the machine.
 - Release 1.0 (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of
