@@ -32,3 +32,4 @@ CI-12,2026-12-26,ffc0e51,both,landing check,,,,,,,clean checkout 14 of 14 steps 
 route-7,2026-12-26,ffc0e51,lra_channel,gds,lane +0.168 core +0.204,0,+0.008,0,0,9721,clean make signoff; final.def equal to route-5's and route-6's
 route-7,2026-12-26,ffc0e51,coronado_lra,gds,lane +0.097 core +0.070 cfg +0.324,0,+0.011,0,0,5787,clean make signoff; design repair after each hold round resized the two delay cells (424 to 129 ps of slew); all else as route-6
 S5,2026-12-26,ffc0e51,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record inside the clean make signoff: SIGNOFF PASS (27 checks) in 30 min at 12 cores; record unchanged
+T4,2026-12-26,ffc0e51,coronado_lra,sign-off,,,,,,,whole run with --record inside the clean make signoff: not ended at the stop; 20 checks passed (electrical 13/13 slack 48/48 drc lvs power); parasitics open on its pending row (2048 of 53094 nets); ir clocks sdc constrained exceptions routing levels goals record not ended; no figures recorded
