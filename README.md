@@ -236,7 +236,11 @@ are judged against the layouts by `make check-models` (see *Open*).
   (about 410 ps at SS), which the constraints' max delay ignores, so they
   are optimistic by that much. A Liberty model cannot hold that exception,
   and the integration notes give the chiplet the figures to time these two
-  resets with.
+  resets with. On route-6, whose layouts differ from route-7's only in two
+  resized cells, the check passes 318 groups and fails 12: the partition's
+  `rx_valid` and `rx_flit` late arcs and the top's two reset arcs, at each
+  corner. There `axi_wready` has a buffer of its own and agrees within
+  1 ps. The clean run's own model check follows T4 and had not run.
 - The Murphi models run with `make model`, outside CI.
 
 ## Layout of the repository
