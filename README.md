@@ -280,7 +280,7 @@ runs each step.
 | `make pictures` | copies the layout pictures that `make layout` draws into the build (`build/LEVEL/final/route.png`) into `runs/`, the only step that writes to the checkout |
 | `make handoff` | the hand-off of both levels to chip integration in `build/handoff/LEVEL/`, made from the finished layouts as they stand: GDS, LEF abstract, netlist with and without fill and taps, SPEF, a standalone SDC and a Liberty model for each mode at SS, TT and FF, the timing check of the standalone SDCs and a manifest |
 | `make check-handoff-timing` | each level's hand-off netlist, SPEF and standalone SDC of the corner timed in fresh sessions at SS and FF in both modes, against the final layout with the committed constraints: worst setup and hold of every clock within 1 ps, and the same constraints once read (`-bad`: the partition's SDCs with lane_clk's period or one input delay edited, which must fail) |
-| `make signoff` | both levels rebuilt to GDS, their hand-off, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed |
+| `make signoff` | both levels rebuilt to GDS, their hand-off, the whole sign-off of each, then `make checks` and `make checks-targets`; it lists the steps that failed. `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars (sign-off refuses both in one run) |
 | `make checks` | the own four-state checks (divider phase, unknowns after reset) and their bad cases |
 | `make check-confirm-restart` | the linkup run on a copy of the RTL whose transmitter keeps its confirmed-marker count across a mask change in training, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
 | `make check-far-training-hold` | the linkup run on a copy of the RTL whose lane-set change no longer waits while the far transmitter trains, which must fail, and on the design, which must pass (`-bad`: a patch of a comment only, which the check must fail on) |
