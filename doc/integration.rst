@@ -17,10 +17,11 @@ RTL with the design review fixes. Its partition is the layout of route-5
 Route-7 differs from route-6 (commit 484cd9e) only in the top's route stage,
 where two delay cells that drove SRAM pins were resized. None of the figures
 that we measured again on route-7 moved, and the scan chain lengths and the
-model check below are still those of route-6. T2 is the top's last whole
-sign-off, which ran on the RTL before the review fixes. Figures that we
-measured for these notes come from ``make integration-figures`` on the
-route-7 layouts.
+model check below are still those of route-6. S6 and T5 are the whole
+sign-offs of the partition and the top in the clean ``make signoff`` of
+commit c620a2f, whose layouts (route-8) came out byte for byte equal to
+route-7's, on the RTL with the review fixes. Figures that we measured for
+these notes come from ``make integration-figures`` on the route-7 layouts.
 
 Placement
 ---------
@@ -266,7 +267,7 @@ partition      M6     26              0.288        4.32        full width, joine
 
 The static IR runs of sign-off feed each net over its block pins on their
 highest layer, and neither sign-off configuration names other feed points.
-T2 therefore held every M9 strap at the supply along its whole length, and S3
+T5 therefore held every M9 strap at the supply along its whole length, and S6
 every M6 strap of the partition. No bump pitch was assumed. The chiplet must
 connect every M9 strap, and the drop of its own grid and bumps down to the
 straps comes on top of the figures below.
@@ -276,14 +277,13 @@ The 3% static drop per rail is shared as 1% in a partition and 2% at the top.
 ========================  ==========================  ==========================  =================================
 Level                     VDD                         VSS                         Run
 ========================  ==========================  ==========================  =================================
-partition (limit 1%)      0.23% (1.59 mV)             0.23% (1.58 mV)             S3, fixed RTL
-top (limit 2%)            1.09% (7.65 mV)             1.35% (9.48 mV)             T2, RTL before the review fixes
+partition (limit 1%)      0.23% (1.59 mV)             0.23% (1.58 mV)             S6
+top (limit 2%)            1.09% (7.65 mV)             1.35% (9.41 mV)             T5
 sum (limit 3%)            1.32%                       1.58%
 ========================  ==========================  ==========================  =================================
 
-The top has not been through IR analysis on the fixed RTL. The fixes change
-little logic (13 flops in each partition), but the top's figures remain those
-of T2 until its next whole sign-off.
+The top's worst VDD drop is at an SRAM (``u_rx_buffer3.u_sram3``), its worst
+VSS drop at a delay cell on the north edge (T5).
 
 The IR runs take the workload power of the bench's workload run at TT, with
 lane_clk at its full rate. Each SRAM counts at 4 mW, its full load.
@@ -291,9 +291,9 @@ lane_clk at its full rate. Each SRAM counts at 4 mW, its full load.
 =====================  ============  ==================================================================
 Level                  Power (mW)    Run
 =====================  ============  ==================================================================
-partition              24.2          S3
-``coronado_lra``       231.6         T2 (RTL before the review fixes), with 213.6 mW in the four
-                                     partitions and the sixteen SRAMs
+partition              24.2          S6
+``coronado_lra``       232.6         T5, with 213.9 mW in the four partitions and the sixteen
+                                     SRAMs
 =====================  ============  ==================================================================
 
 Timing views
@@ -462,8 +462,9 @@ Net                   Length (um)  Layers (um)                      Slew (ps)   
 The slews of the scan outputs are taken at the ports with the 4 fF load of
 the constraints. Up to 462 ps, they are above the kit's 320 ps limit for a
 cell input, which no check applies at a port, so the chiplet should buffer
-these nets close to the west edge. Sign-off's electrical check has not yet
-judged the route-7 top, and it passed in T2 (RTL before the fixes). The nets
+these nets close to the west edge. Sign-off's electrical check passed the
+top in T5 (worst slew 273 ps at SS, worst load 14.8 fF, both at a delay
+cell). The nets
 from ``scan_en`` to the root clock mux and to the scan enables (up to 170 um)
 are static in each mode.
 
@@ -476,14 +477,10 @@ registers.
 PHY nets of the top, which join a top port to its partition's pin by
 abutment and carry no wire, so the extraction writes no net for them. It
 stands in the open-item list as a limit of the sign-off command, and ``make
-check-abutted-nets`` stands in for it. In T2 that check found all 2,048 nets
-abutted with no wire and no other net without parasitics. It reads the top's
-sign-off parasitics, so on route-7 it has not run yet.
-
-**The top on the fixed RTL.** The top has had no whole sign-off on the
-fixed RTL. Its IR drop, power and electrical figures are from T2, and its
-route-7 timing figures are from the flow's reports and the project's layout
-checks.
+check-abutted-nets`` stands in for it. On T5's parasitics that check found
+all 2,048 nets abutted with no wire and no other net without parasitics. T5
+therefore ended in SIGNOFF OPEN, and the top is not signed off; the
+partition signed off (S6, SIGNOFF PASS).
 
 **Other gaps.** Only the static IR drop was analyzed, with no dynamic drop
 and no current density limit. The kit has no antenna rules. All flat figures

@@ -33,3 +33,7 @@ route-7,2026-12-26,ffc0e51,lra_channel,gds,lane +0.168 core +0.204,0,+0.008,0,0,
 route-7,2026-12-26,ffc0e51,coronado_lra,gds,lane +0.097 core +0.070 cfg +0.324,0,+0.011,0,0,5787,clean make signoff; design repair after each hold round resized the two delay cells (424 to 129 ps of slew); all else as route-6
 S5,2026-12-26,ffc0e51,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record inside the clean make signoff: SIGNOFF PASS (27 checks) in 30 min at 12 cores; record unchanged
 T4,2026-12-26,ffc0e51,coronado_lra,sign-off,,,,,,,whole run with --record inside the clean make signoff: not ended at the stop; 20 checks passed (electrical 13/13 slack 48/48 drc lvs power); parasitics open on its pending row (2048 of 53094 nets); ir clocks sdc constrained exceptions routing levels goals record not ended; no figures recorded
+route-8,2026-12-26,c620a2f,lra_channel,gds,lane +0.168 core +0.204,0,+0.008,0,0,9721,clean make signoff with --record; final.def equal to route-7's
+route-8,2026-12-26,c620a2f,coronado_lra,gds,lane +0.097 core +0.070 cfg +0.324,0,+0.011,0,0,5787,clean make signoff with --record; final.def equal to route-7's; layouts 11 min and hand-off 10 min for both levels
+S6,2026-12-26,c620a2f,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record inside the clean make signoff: SIGNOFF PASS (27 checks) in 25 min at 12 cores; record unchanged
+T5,2026-12-26,c620a2f,coronado_lra,sign-off,setup +0.064 at SS,0,+0.005,0,0,5310,whole run with --record inside the clean make signoff: SIGNOFF OPEN (28 pass) in 136 min at 12 cores; only parasitics open on its pending row (2048 of 53094 nets); IR 1.09% VDD 1.35% VSS; 232.6 mW; record written

@@ -5,8 +5,11 @@ Both levels were rebuilt and signed off by one ``make signoff`` on a fresh
 clone of one commit, with ``build/`` starting empty, four threads for the
 layout and ``SIGNOFF_ARGS=--record``. The first such run, on commit 484cd9e,
 found an electrical miss at the top. The flow was corrected at its cause
-(commit ffc0e51), and the second run, on that commit, is the one whose
-figures the README and ``runs/signoff.csv`` carry.
+(commit ffc0e51), and a second run on that commit signed off the partition
+but had to stop before the top's verdict. The third run, on commit c620a2f
+(documents and run records only after ffc0e51), gave the verdict at both
+levels, and its figures are the ones that the README and
+``runs/signoff.csv`` carry.
 
 First run: commit 484cd9e (route-6, S4, T3)
 -------------------------------------------
@@ -91,3 +94,77 @@ power and drc, and left parasitics open on its pending row, with the same
 constrained, exceptions, routing, levels, goals and record checks, and the
 own checks that follow it in ``make signoff``, had not ended, and T4 wrote
 no figures to ``runs/signoff.csv``.
+
+Third run: commit c620a2f (route-8, S6, T5)
+-------------------------------------------
+
+A fresh clone of commit c620a2f, ``build/`` empty, ``make signoff THREADS=4
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``, from 08:03 to 11:11 UTC (3 h 8 min):
+layouts 11 minutes, hand-off 10, the partition's sign-off 25, the top's 136,
+the own checks 6. Both levels' ``final.def`` came out byte for byte equal to
+route-7's, so route-8 is route-7 rebuilt. The hand-off's manifests name
+commit c620a2f24b00 with no local change.
+
+======================================  ==========================  ===============================
+Figure                                  S6 (lra_channel)            T5 (coronado_lra)
+======================================  ==========================  ===============================
+Verdict                                 SIGNOFF PASS, 27 checks     SIGNOFF OPEN, 28 checks passed,
+                                                                    parasitics open on its pending
+                                                                    row
+Setup slack at SS                       +172.4 ps                   +64.3 ps (func, u_channel3/rx_valid
+                                                                    to the receive buffer's write
+                                                                    pointer)
+Hold slack at FF                        +8.4 ps                     +4.7 ps (shift, pctl_ack[27]);
+                                                                    +10.4 ps in func
+IR drop                                 0.23%                       1.09% VDD, 1.35% VSS
+Power, workload at TT                   24.2 mW                     232.6 mW, partitions and SRAMs
+                                                                    included
+Coverage, lines and branches            100% and 100%               100% and 100%
+Wire length                             453,794 um                  935,068 um
+======================================  ==========================  ===============================
+
+The partition's figures equal S5's to the last digit (only the RTL
+simulation's seconds differ), so its record in ``runs/signoff.csv`` is
+unchanged. The top's record now holds T5's figures in place of T2's, which
+were on the RTL before the fixes: setup slack +65.5 to +64.3 ps, hold +4.8
+to +4.7 ps, power 231.6 to 232.6 mW, synthesized cells 18,967 to 18,932,
+cell area 5,120.0 to 5,309.9 um2 and wire length 931,564 to 935,068 um.
+
+The top's parasitics check still counts the 2,048 PHY nets (of 53,094 loaded
+nets) that join a top port to its partition's pin by abutment, with sign-off
+1.6d, at SS, TT and FF; it stays on its ``tool:`` row. The own check that
+stands in, ``make check-abutted-nets`` on this run's SS parasitics, found
+53,098 nets, 51,046 with parasitics and 2,048 without, all 2,048 abutted
+with no wire, and none failed.
+
+The top's worst setup path at SS starts at a partition's ``rx_valid``, which
+the top times through the partition's Liberty model. That model's late
+clock-to-output of ``rx_valid`` is 265 ps larger than the timer's on the
+partition's own layout (``make check-models`` below), so this slack is
+pessimistic by up to that much. The flat timing of the same layouts, with
+the partitions' netlists and parasitics in place of their models, gives
++87.6 ps on lane_clk and +173.2 ps on core_clk at SS.
+
+The own checks that follow in ``make signoff``:
+
+- ``make checks``: divider phase 24 releases, 0 mismatches; no unknown
+  control output after reset (3,060 samples from an unknown start and 3,060
+  from a random two-state start); both bad cases
+  failed as they must.
+- ``make checks-targets``: floorplan 18 and 78 items passed; scan shift 68
+  of 68 chains with 0 wrong bits; Vt mix 0.2% SLVT flat; clock targets
+  (insertion 482 / 533 / 474 ps for lane / core / cfg at SS, skew 69 / 91 /
+  3 ps, 11.3 ps within each partition) all passed; flat timing 12 of 12
+  groups passed (hold +6.6 ps func, +6.8 ps shift at FF); abutted nets as
+  above; ``make check-models`` 318 groups passed and 12 failed, the same 12
+  as on route-6: the partition's ``rx_valid`` and ``rx_flit`` late arcs
+  (+109 to +265 ps) and the top's ``rst_n`` and ``cfg_rst_n`` setup arcs
+  (-265 to -421 ps), at SS, TT and FF (see *Timing-model misses on
+  route-5*). Each bad case failed as it must.
+
+``make signoff`` therefore listed two failed steps, ``signoff-coronado_lra``
+(its verdict is OPEN, not PASS) and ``checks-targets`` (the model check), and
+exited with status 2.
+
+The report excerpts are ``reports/lra_channel-signoff-5.txt`` and
+``reports/coronado_lra-signoff-3.txt``.

@@ -5,19 +5,19 @@ coronado_lra,bench_idle_cycles_per_change,4
 coronado_lra,bench_retune_bits_per_lane_cycle,64
 coronado_lra,bench_rx_latency_cycles,7
 coronado_lra,bench_tx_latency_cycles,6
-coronado_lra,cell_area_um2,5119.99
+coronado_lra,cell_area_um2,5309.89
 coronado_lra,core_area_um2,164507
 coronado_lra,die_area_um2,164507
 coronado_lra,excepted_endpoints,28
 coronado_lra,exceptions,6
-coronado_lra,hold_slack_ns,0.00477
+coronado_lra,hold_slack_ns,0.004657
 coronado_lra,max_delays_ns,0.888889
 coronado_lra,period_ns,0.888889
-coronado_lra,power_mw,231.622
-coronado_lra,setup_slack_ns,0.065493
-coronado_lra,synth_cells,18967
+coronado_lra,power_mw,232.577
+coronado_lra,setup_slack_ns,0.064276
+coronado_lra,synth_cells,18932
 coronado_lra,timed_endpoints,45770
-coronado_lra,wire_length_um,931564
+coronado_lra,wire_length_um,935068
 lra_channel,bench_cycles,4012
 lra_channel,bench_flits_per_cycle,1
 lra_channel,bench_idle_cycles_per_change,4

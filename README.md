@@ -19,19 +19,25 @@ to training, `cfg_rst_n` readmitted a lane that software had disabled, and a
 reset between the two halves of a lane word sent half a data word.
 
 Both levels were then rebuilt and signed off by one `make signoff` on a
-clean checkout (run record *Clean sign-off of both levels*). The first such run, on commit 484cd9e, signed off
-the partition (S4, SIGNOFF PASS) and failed the top's electrical check on
-two delay cells over the slew limit (T3). The route stage now repairs the
-design after each hold round, and the second run, on commit ffc0e51,
-rebuilt both levels (route-7): the partition's sign-off S5 ended in
-SIGNOFF PASS. The top's sign-off T4 of that run had not ended when these
-figures were written. It had passed every check that had ended, the
-electrical check included, with only the parasitics of the abutted PHY
-nets open on their pending row, and its IR drop, clock, constraint,
-routing and record checks were still running. The top's last complete sign-off is still T2, on the
-RTL before the fixes, which ended in SIGNOFF OPEN with only the parasitics
-of the 2,048 abutted PHY nets open, a limit of the sign-off command (see
-*Open*). Release 1.0 has not been made.
+clean checkout (run record *Clean sign-off of both levels*). The first such
+run, on commit 484cd9e, failed the top's electrical check on two delay
+cells over the slew limit (T3). The route stage now repairs the design
+after each hold round (commit ffc0e51). The run that gave the verdict at
+both levels is the third, on commit c620a2f (route-8, whose layouts equal
+route-7's byte for byte), with `SIGNOFF_ARGS=--record`:
+
+- `lra_channel`: **SIGNOFF PASS** (S6, 27 checks).
+- `coronado_lra`: **SIGNOFF OPEN** (T5, 28 checks passed). The one open
+  check is the parasitics of the 2,048 PHY nets that join the top's ports
+  to the partitions by abutment, with no wire. It stands on its `tool:` row
+  in `signoff/pending` as a limit of the sign-off command, and the own
+  check `make check-abutted-nets` stands in for it (2,048 of 2,048 abutted,
+  none failed). The top is therefore not signed off.
+
+`make signoff` in that run listed two failed steps: the top's sign-off
+(OPEN, not PASS) and `make checks-targets`, whose timing-model check fails
+12 of 330 groups (see *Open*). Release 1.0 has not been made yet (see
+*Open*).
 
 **RTL freeze.** The RTL was frozen at commit a353a1c. It changed after
 that only for the five faults above, at commits 9529631, 744594f and
@@ -48,17 +54,15 @@ settings, since the floorplan had derived them from each synthesis:
 
 ## Targets and results
 
-The partition's sign-off figures are from S5, the whole run inside the
-clean `make signoff` of commit ffc0e51 on the route-7 layouts; they equal
-S3's and S4's to the last digit. The top's layout figures are from the
-flow's reports and the own checks (`make checks-targets`: clock trees, flat
-timing, scan shift, floorplan and Vt targets) on route-7, measured on a copy
-of that run's layouts (run record *Outside interfaces on route-7*). The
-top's sign-off figures (IR drop, power, verdict) are still those of T2 on
-the RTL before the fixes, and say so. Bench, coverage and mutant figures
-are from the clean-checkout landing check CI-12 in `runs/runs.csv` (commit
-ffc0e51, 14 of 14 steps in 29 minutes). SRAM timing rests on the kit's
-typical-only SRAM model and is an estimate.
+The sign-off figures are from S6 and T5, the whole runs of each level
+inside the clean `make signoff` of commit c620a2f on the route-8 layouts
+(equal to route-7's); the partition's equal S3's to S5's to the last digit.
+The top's layout figures (flow report, clock trees, flat timing, scan shift,
+floorplan, Vt mix) are from the same run's `make checks-targets`. Bench,
+coverage and mutant figures are from the clean-checkout landing check CI-12
+in `runs/runs.csv` (commit ffc0e51, 14 of 14 steps in 29 minutes), whose
+RTL and bench are those of c620a2f; coverage is also T5's and S6's. SRAM
+timing rests on the kit's typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
@@ -67,16 +71,16 @@ typical-only SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
 | RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +172.4 ps (S5) | +69.7 ps core_clk, +96.7 ps lane_clk, +323.7 ps cfg_clk (route-7 flow report); flat +87.6 ps lane_clk (own check) | partition signed off; top met on the layout |
-| Hold slack at FF | at least 0 | +8.4 ps (S5) | +10.9 ps (route-7 flow report); flat +6.6 ps func, +6.8 ps shift (own check) | partition signed off; top met on the layout |
+| Setup slack at SS | at least 0 | +172.4 ps (S6) | +64.3 ps (T5, through the partition's model of `rx_valid`, which is pessimistic, see *Open*); flat +87.6 ps lane_clk, +173.2 ps core_clk (own check, route-8) | partition signed off; top met, open only on its `tool:` row |
+| Hold slack at FF | at least 0 | +8.4 ps (S6) | +4.7 ps shift, +10.4 ps func (T5); flat +6.6 ps func, +6.8 ps shift (own check, route-8) | partition signed off; top met, open only on its `tool:` row |
 | Insertion, lane_clk | at most 590 ps | 212 ps at SS (port registers, mean) | 482 ps at SS, flat (own check) | met |
 | Insertion, core_clk / cfg_clk | at most 700 ps | | 533 / 474 ps at SS, flat | met |
 | Skew within a partition | at most 80 ps | | 11.3 ps in each copy, flat | met |
 | Skew per domain across the block | at most 100 ps | | lane 69, core 91, cfg 3 ps at SS, flat | met |
 | Skew at lane/core and core/cfg crossings | at most 100 ps | | 66 ps at SS, flat | met |
-| Vt mix | SLVT at most 35% | 0.1% | 0.6%; 0.2% flat (route-6) | met |
-| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (S5) | 1.09% VDD, 1.35% VSS (T2, RTL before the fixes) | partition met; top to be rerun |
-| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S5) | 164,506.7 um2 (route-7) | met at the floorplan |
+| Vt mix | SLVT at most 35% | 0.1% | 0.6%; 0.2% flat (route-8) | met |
+| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (S6) | 1.09% VDD, 1.35% VSS (T5) | met |
+| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S6) | 164,506.7 um2 (T5) | met (goals check) |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
@@ -84,9 +88,9 @@ typical-only SRAM model and is an estimate.
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
 | Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
-| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (S5) | 18,952 synthesized of its own (route-7) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.2 mW (S5) | 232 mW, partitions and SRAMs included (T2, RTL before the fixes) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S5, clean `make signoff`) | T4 not ended; T3 failed electrical (fixed in the flow); T2 OPEN on the RTL before the fixes | partition met; top open |
+| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (S6) | 18,932 synthesized of its own (T5) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.2 mW (S6) | 232.6 mW, partitions and SRAMs included (T5) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S6, clean `make signoff` of c620a2f) | OPEN (T5, same run): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top open on a limit of the sign-off command |
 
 ## Hand-off
 
@@ -107,31 +111,30 @@ block with it.
 
 On route-7 the standalone SDCs time as the committed constraints do in every
 row at SS and FF in both modes at both levels (`make check-handoff-timing`,
-0.000 ps of difference at the top on the same layouts). The timing models
+0.000 ps of difference at the top on the same layouts); route-8's layouts
+are the same. The hand-off of the clean run of c620a2f built at both levels
+with manifests that name that commit with no local change. The timing models
 are judged against the layouts by `make check-models` (see *Open*).
 
 ## Open
 
-- The top's whole sign-off on the fixed RTL (T4, in the clean `make
-  signoff` of commit ffc0e51) had not ended when these figures were
-  written: 20 checks passed and parasitics open on its pending row, with
-  ir, clocks, sdc, constrained, exceptions, routing, levels, goals and
-  record still to come, and no verdict. Its previous attempt, T3 on commit 484cd9e, failed the electrical
-  check on two delay cells at 432 and 416 ps of slew against 320 ps, and
-  stopped after drc with a full disk on the machine.
 - Release 1.0 (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of
   the release commit) has not run. Sign-off refuses to record in a release
   run, and its record check holds a release to the figures of
-  `runs/signoff.csv`, so the release follows a recorded run of both levels.
-- The top's parasitics check fails on the 2,048 PHY nets. Each joins a top
-  port to its partition's pin by abutment at the die's edge, with no wire,
-  and the extraction writes no net for them. This is listed in
-  `signoff/pending` as a limit of the sign-off command (`tool:`), and
-  `make check-abutted-nets` stands in for it. Tried again with sign-off
-  1.6d on the route-5 layouts (`--only parasitics`), the check still counts
-  those 2,048 nets (2,048 of 47,486 loaded nets), and the own check on that
-  run's parasitics found 2,048 of 2,048 abutted with no wire and no other
-  net without parasitics.
+  `runs/signoff.csv`, so the release follows the recorded run of both
+  levels (S6 and T5, whose figures `runs/signoff.csv` now holds). One clean
+  `make signoff` takes a little over three hours on this machine (3 h 8 min
+  for the recorded run, 2 h 16 min of it the top's sign-off).
+- The top is not signed off: its parasitics check fails on the 2,048 PHY
+  nets. Each joins a top port to its partition's pin by abutment at the
+  die's edge, with no wire, and the extraction writes no net for them. This
+  is listed in `signoff/pending` as a limit of the sign-off command
+  (`tool:`), and `make check-abutted-nets` stands in for it. In T5, with
+  sign-off 1.6d, the check still counts those 2,048 nets (of 53,094 loaded
+  nets) at SS, TT and FF, and the own check on that run's parasitics found
+  2,048 of 2,048 abutted with no wire and no other net without parasitics.
+  The release bars allow no open item, so the top cannot pass them while
+  this row stands.
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
   needs the slip (an even delay in the bench), otherwise 6; a corrupted
@@ -231,7 +234,12 @@ are judged against the layouts by `make check-models` (see *Open*).
   pessimistic. No setting of the model-writing session removes it without
   giving every output a load limit that the route-5 top exceeds, so the
   models stay as written. A new layout that drives each of these outputs
-  from a branch of its own would remove them. The top's setup arcs of
+  from a branch of its own would remove them. The same arc sets the top's
+  worst setup path in T5 (+64.3 ps at SS, from `u_channel3/rx_valid`), so
+  that figure is pessimistic by up to 265 ps. Flat, with the partitions'
+  netlists and parasitics in place of their models, the worst setup slack
+  of the same layouts is +87.6 ps on lane_clk (at `phase_ref`) and +173.2
+  ps on core_clk. The top's setup arcs of
   `rst_n` and `cfg_rst_n` count the latency of the synchronizers' clock
   (about 410 ps at SS), which the constraints' max delay ignores, so they
   are optimistic by that much. A Liberty model cannot hold that exception,
@@ -240,7 +248,10 @@ are judged against the layouts by `make check-models` (see *Open*).
   resized cells, the check passes 318 groups and fails 12: the partition's
   `rx_valid` and `rx_flit` late arcs and the top's two reset arcs, at each
   corner. There `axi_wready` has a buffer of its own and agrees within
-  1 ps. The clean run's own model check follows T4 and had not run.
+  1 ps. In the clean run of c620a2f (route-8, equal to route-7) the check
+  passes the same 318 groups and fails the same 12 (worst: the top's
+  `cfg_rst_n` setup, -421.0 ps at SS; the partition's `rx_valid` late
+  arc, +265.3 ps at SS).
 - The Murphi models run with `make model`, outside CI.
 
 ## Layout of the repository
