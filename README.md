@@ -57,11 +57,12 @@ settings, since the floorplan had derived them from each synthesis:
 The sign-off figures are from S6 and T5, the whole runs of each level
 inside the clean `make signoff` of commit c620a2f on the route-8 layouts
 (equal to route-7's); the partition's equal S3's to S5's to the last digit.
-The top's layout figures (flow report, clock trees, flat timing, scan shift,
-floorplan, Vt mix) are from the same run's `make checks-targets`. Bench,
-coverage and mutant figures are from the clean-checkout landing check CI-12
-in `runs/runs.csv` (commit ffc0e51, 14 of 14 steps in 29 minutes), whose
-RTL and bench are those of c620a2f; coverage is also T5's and S6's. SRAM
+The top's layout figures (clock trees, flat timing, scan shift, floorplan,
+Vt mix) are from the same run's `make checks-targets`. Bench, coverage and
+mutant figures are from the clean-checkout landing check CI-13 in
+`runs/runs.csv` (commit 20db745, 14 of 14 steps in 21 minutes), whose RTL
+and bench are those of c620a2f; the bench and coverage figures equal S6's
+and T5's. SRAM
 timing rests on the kit's typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
