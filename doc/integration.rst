@@ -16,8 +16,9 @@ RTL with the design review fixes. Its partition is the layout of route-5
 (the final DEF is identical), and S3 is the partition's sign-off on route-5.
 Route-7 differs from route-6 (commit 484cd9e) only in the top's route stage,
 where two delay cells that drove SRAM pins were resized. None of the figures
-that we measured again on route-7 moved, and the scan chain lengths and the
-model check below are still those of route-6. S6 and T5 are the whole
+that we measured again on route-7 moved. The scan chain lengths and the
+model check below were measured on route-6 and again, with the same
+results, on route-8 in the clean run of c620a2f. S6 and T5 are the whole
 sign-offs of the partition and the top in the clean ``make signoff`` of
 commit c620a2f, whose layouts (route-8) came out byte for byte equal to
 route-7's, on the RTL with the review fixes. Figures that we measured for
@@ -216,7 +217,7 @@ Test
 
 The block has 56 scan chains, all shifted on ``scan_clk`` with ``scan_en``
 high. The chain lengths are those that the project's scan shift check measured on
-route-6 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
+route-6 and again on route-8 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
 the complement of the bit shifted in, because the kit's scan flop has an
 inverting output.
 
@@ -388,7 +389,7 @@ would otherwise enter every arc of the model. Its arcs refer to the
 The models of the partition in the current flow are functional mode only,
 one per corner, and the top's sign-off uses them in both modes.
 
-On route-6 the top's functional models match the timer on the same layout
+On route-6 and route-8 the top's functional models match the timer on the same layout
 (``make check-models``) in every port group but the setup arcs of the two
 resets, whose difference comes from what a Liberty arc can express.
 

@@ -168,3 +168,16 @@ exited with status 2.
 
 The report excerpts are ``reports/lra_channel-signoff-5.txt`` and
 ``reports/coronado_lra-signoff-3.txt``.
+
+A probe of the release bars (S7)
+--------------------------------
+
+After this run, the partition's whole sign-off ran once more with
+``--release`` on the same route-8 build (``signoff run -j 12 --release
+signoff/lra_channel.toml`` with its own output folder), the checkout
+advanced to commit 20db745, whose changes after c620a2f are documents and
+run records only. It ended in SIGNOFF PASS with 28 checks in 32 minutes,
+its record check passing 20 of 20 figures against ``runs/signoff.csv``.
+This probe is not the release: release 1.0 is a ``make signoff`` with the
+release bars on a clean checkout of its commit, and the top's whole
+sign-off has not yet run under those bars.

@@ -125,7 +125,10 @@ are judged against the layouts by `make check-models` (see *Open*).
   `runs/signoff.csv`, so the release follows the recorded run of both
   levels (S6 and T5, whose figures `runs/signoff.csv` now holds). One clean
   `make signoff` takes a little over three hours on this machine (3 h 8 min
-  for the recorded run, 2 h 16 min of it the top's sign-off).
+  for the recorded run, 2 h 16 min of it the top's sign-off). A probe of
+  the release bars on the partition alone, on the same build (S7, not the
+  release), ended in SIGNOFF PASS with its record check passing 20 of 20
+  figures.
 - The top is not signed off: its parasitics check fails on the 2,048 PHY
   nets. Each joins a top port to its partition's pin by abutment at the
   die's edge, with no wire, and the extraction writes no net for them. This
