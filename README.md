@@ -18,7 +18,7 @@ that `cfg_rst_n` cut before the controller saw it kept its lane out until
 to training, `cfg_rst_n` readmitted a lane that software had disabled, and a
 reset between the two halves of a lane word sent half a data word.
 
-Both levels were then rebuilt and signed off by one `make signoff` on a
+Both levels were then rebuilt and judged by one `make signoff` on a
 clean checkout (run record *Clean sign-off of both levels*). The first such
 run, on commit 484cd9e, failed the top's electrical check on two delay
 cells over the slew limit (T3). The route stage now repairs the design
