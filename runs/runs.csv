@@ -39,3 +39,4 @@ S6,2026-12-26,c620a2f,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,
 T5,2026-12-26,c620a2f,coronado_lra,sign-off,setup +0.064 at SS,0,+0.005,0,0,5310,whole run with --record inside the clean make signoff: SIGNOFF OPEN (28 pass) in 136 min at 12 cores; only parasitics open on its pending row (2048 of 53094 nets); IR 1.09% VDD 1.35% VSS; 232.6 mW; record written
 CI-13,2026-12-26,20db745,both,landing check,,,,,,,clean checkout 14 of 14 steps in 21 min at 7 sign-off cores per level; coverage 100/100 and 100/100 with one branch excluded at the top; mutants 28/30 19/20 and 30/30 19/20 (survivors 8 13 93 and 91 as before)
 S7,2026-12-26,20db745,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,probe of the release bars (signoff run --release) on the route-8 build of the clean run of c620a2f with the checkout at 20db745 (documents and records only since): SIGNOFF PASS (28 checks; record 20 of 20 within 2% of runs/signoff.csv) in 32 min at 12 cores; not the release run
+CI-14,2026-12-26,287eda4,both,landing check,,,,,,,clean checkout 14 of 14 steps in 22 min at 7 sign-off cores per level; documents and run records only since CI-13
