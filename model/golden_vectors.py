@@ -33,13 +33,15 @@ def lines():
         "",
         "[marker_check] body -> check",
     ]
-    for body in (0, (1 << 48) - 1, 0xB47D2E_00_01_FF, 0xB47D2E_01_00_7F):
+    for body in (0, (1 << 48) - 1, 0xB47D_FF_00_01_FF, 0xB47D_7F_01_00_7F):
         out.append(f"{body:012x} {marker_check(body):04x}")
 
-    out += ["", "[marker] flags sequence mask -> word"]
-    for flags, sequence, mask in ((0, 1, 0xFF), (0, 2, 0xF7), (0, 255, 0x7F), (0, 1, 0x01), (1, 0, 0xFF),
-                                  (0, 0, 0xFF), (1, 0, 0x7F)):
-        out.append(f"{flags:02x} {sequence:02x} {mask:02x} {make_marker(flags, sequence, mask):016x}")
+    out += ["", "[marker] request flags sequence mask -> word"]
+    for request, flags, sequence, mask in ((0xFF, 0, 1, 0xFF), (0xF7, 0, 2, 0xF7), (0xFF, 0, 2, 0xF7),
+                                           (0x7F, 0, 255, 0x7F), (0x01, 0, 1, 0x01), (0xFF, 1, 0, 0xFF),
+                                           (0xFF, 0, 0, 0xFF), (0x7F, 1, 0, 0x7F)):
+        word = make_marker(flags, sequence, mask, request)
+        out.append(f"{request:02x} {flags:02x} {sequence:02x} {mask:02x} {word:016x}")
 
     out += ["", "[key] lane steps -> key (steps counts data and skip words since the seed)"]
     for lane in range(LAMBDAS):

@@ -155,7 +155,7 @@ class LaneDeskew:
 
 
 def is_training(word):
-    return classify_word(word) == MARKER and marker_fields(word)[1] == 0
+    return classify_word(word) == MARKER and marker_fields(word)[2] == 0
 
 
 class Receiver:
@@ -225,7 +225,7 @@ class Receiver:
         word = self.search["word"]
         arrival = self.search["arrival"]
         self.search = None
-        flags, _, mask = marker_fields(word)
+        _, flags, _, mask = marker_fields(word)
         if mask == 0 or any(lane not in arrival for lane in lanes_of(mask)):
             return
 
@@ -285,7 +285,7 @@ class Receiver:
     def marker_cycle(self, words, markers):
         best = max(set(markers), key=markers.count)
         votes = markers.count(best)
-        flags, sequence, mask = marker_fields(best)
+        _, flags, sequence, mask = marker_fields(best)
         if sequence == 0:
             if votes == len(words) and mask == self.mask:
                 self.take_training(flags, mask, link_up=False)

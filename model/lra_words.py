@@ -20,7 +20,7 @@ SEQUENCE_MAX = 255
 # lane word codes
 IDLE_WORD = 0x9C3B_5A17_9C3B_5A17
 SKIP_WORD = 0x5E81_C6A3_0B7F_D249
-MARKER_CODE = 0xB47D2E
+MARKER_CODE = 0xB47D
 KEY_BASE = 0x243F_6A88_85A3_08D3
 MARKER_FLAG_ALIGNED = 0
 
@@ -41,18 +41,20 @@ def marker_check(body):
     return crc
 
 
-def make_marker(flags, sequence, mask):
-    body = (MARKER_CODE << 24) | ((flags & 0xFF) << 16) | ((sequence & 0xFF) << 8) | (mask & 0xFF)
+def make_marker(flags, sequence, mask, request=ALL_LANES):
+    """Marker word: code, the sender's lane request, flags, sequence, mask and check, as in lra_pkg."""
+    body = ((MARKER_CODE << 32) | ((request & 0xFF) << 24) | ((flags & 0xFF) << 16) | ((sequence & 0xFF) << 8)
+            | (mask & 0xFF))
     return (body << 16) | marker_check(body)
 
 
-def training_marker(mask, aligned):
-    return make_marker(1 << MARKER_FLAG_ALIGNED if aligned else 0, 0, mask)
+def training_marker(mask, aligned, request=ALL_LANES):
+    return make_marker(1 << MARKER_FLAG_ALIGNED if aligned else 0, 0, mask, request)
 
 
 def marker_fields(word):
-    """(flags, sequence, mask) of a marker word."""
-    return (word >> 32) & 0xFF, (word >> 24) & 0xFF, (word >> 16) & 0xFF
+    """(request, flags, sequence, mask) of a marker word."""
+    return (word >> 40) & 0xFF, (word >> 32) & 0xFF, (word >> 24) & 0xFF, (word >> 16) & 0xFF
 
 
 def classify_word(word):
@@ -60,7 +62,7 @@ def classify_word(word):
         return IDLE
     if word == SKIP_WORD:
         return SKIP
-    if (word >> 40) == MARKER_CODE and (word & 0xFFFF) == marker_check(word >> 16):
+    if (word >> 48) == MARKER_CODE and (word & 0xFFFF) == marker_check(word >> 16):
         return MARKER
     return DATA
 
