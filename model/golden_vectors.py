@@ -19,7 +19,7 @@ def striping_example():
     """Lane words of three cycles with lanes 0 to 6 up and flits A and B queued, keys fresh from a marker."""
     transmitter = Transmitter(None)
     transmitter.mode = "run"
-    transmitter.mask = transmitter.target = 0x7F
+    transmitter.mask = transmitter.announced = 0x7F
     flit_a = words_flit([0xA000_0000_0000_0000 | w for w in range(8)])
     flit_b = words_flit([0xB000_0000_0000_0000 | w for w in range(8)])
     transmitter.fifo.extend([flit_a, flit_b])

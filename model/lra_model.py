@@ -30,6 +30,9 @@ class Transmitter:
         self.keys = [key_seed(lane) for lane in range(LAMBDAS)]
         self.mask = 0
         self.target = 0
+        self.announced = ALL_LANES
+        self.far_request = ALL_LANES
+        self.far_training = 0
         self.sequence = 1
         self.tail = 0
         self.timer = 0
@@ -39,12 +42,10 @@ class Transmitter:
     def reset(self):
         self.__init__(self.end)
 
-    def leave_reset(self, request):
+    def leave_reset(self):
         self.mode = "train"
         self.timer = 0
         self.confirm = 0
-        self.target = request
-        self.mask = request
 
     def enter_training(self):
         if self.mode != "run":
@@ -59,12 +60,23 @@ class Transmitter:
     def reseed(self):
         self.keys = [key_seed(lane) for lane in range(LAMBDAS)]
 
+    def took_marker(self, far_request, training):
+        """The receiver took a marker: keep the far end's request, and hold changes while it trains."""
+        self.far_request = far_request
+        if training:
+            self.far_training = TRAIN_INTERVAL
+
     def cycle(self, request, rx_aligned, far_aligned):
         """One core cycle; returns the eight lane words."""
         out = [IDLE_WORD] * LAMBDAS
         self.credit = 0
         if self.mode == "reset":
             return out
+
+        # a lane follows the far end's request, except one we newly request, which joins at once
+        self.target = request & (self.far_request | ~self.announced)
+        far_training = self.far_training > 0
+        self.far_training = max(self.far_training - 1, 0)
 
         # training marker every TRAIN_INTERVAL cycles; data starts where the next one would be
         if self.mode == "train":
@@ -75,9 +87,10 @@ class Transmitter:
             else:
                 if self.timer == 0:
                     previous = self.mask
-                    self.mask = request
-                    for lane in lanes_of(request):
-                        out[lane] = training_marker(request, rx_aligned)
+                    self.mask = self.target
+                    self.announced = request
+                    for lane in lanes_of(self.target):
+                        out[lane] = training_marker(self.target, rx_aligned, request)
                     self.reseed()
                     if not (rx_aligned and far_aligned):
                         self.confirm = 0
@@ -93,13 +106,14 @@ class Transmitter:
             self.tail -= 1
             return out
 
-        # change marker on the old lanes and on the joining lanes
-        if self.mask != self.target and self.target:
-            marker = make_marker(0, self.sequence, self.target)
+        # change marker on the old lanes and on the joining lanes; one that keeps the mask only announces
+        if (self.mask != self.target or request != self.announced) and self.target and not far_training:
+            marker = make_marker(0, self.sequence, self.target, request)
             for lane in lanes_of(self.mask | self.target):
                 out[lane] = marker
-            drain = (self.target & ~self.mask) == 0
+            drain = (self.mask & ~self.target) != 0 and (self.target & ~self.mask) == 0
             self.mask = self.target
+            self.announced = request
             self.sequence = next_sequence(self.sequence)
             self.reseed()
             if drain:
@@ -225,7 +239,7 @@ class Receiver:
         word = self.search["word"]
         arrival = self.search["arrival"]
         self.search = None
-        _, flags, _, mask = marker_fields(word)
+        request, flags, _, mask = marker_fields(word)
         if mask == 0 or any(lane not in arrival for lane in lanes_of(mask)):
             return
 
@@ -235,16 +249,15 @@ class Receiver:
             self.lanes[lane].offset = latest - arrival[lane]
         self.mode = "aligned"
         self.mask = mask
-        self.take_training(flags, mask, link_up=True)
+        self.take_training(request, flags)
 
-    def take_training(self, flags, mask, link_up):
+    def take_training(self, request, flags):
         aligned = bool(flags >> MARKER_FLAG_ALIGNED & 1)
         self.far_aligned = aligned
         self.drop_partial()
         self.expected = 1
         self.reseed()
-        if link_up:
-            self.end.tx.target = self.end.request() & mask
+        self.end.tx.took_marker(request, training=True)
         if not aligned:
             self.end.tx.enter_training()
 
@@ -285,10 +298,10 @@ class Receiver:
     def marker_cycle(self, words, markers):
         best = max(set(markers), key=markers.count)
         votes = markers.count(best)
-        _, flags, sequence, mask = marker_fields(best)
+        request, flags, sequence, mask = marker_fields(best)
         if sequence == 0:
             if votes == len(words) and mask == self.mask:
-                self.take_training(flags, mask, link_up=False)
+                self.take_training(request, flags)
             else:
                 # Every lane of the old mask has written this marker by now, so
                 # the search aligns on the next training marker, one interval on.
@@ -297,19 +310,12 @@ class Receiver:
         if 2 * votes <= len(words) or sequence != self.expected or mask == 0:
             self.lose_alignment(error=True)
             return
-        self.take_change(best, mask)
+        self.take_change(best, mask, request)
 
-    def take_change(self, marker, mask):
-        request = self.end.request()
+    def take_change(self, marker, mask, request):
         joining = mask & ~self.mask
         removing = self.mask & ~mask
-
-        # tx_target events
-        target = self.end.tx.target
-        target &= ~removing
-        target = (target & ~joining) | (request & joining)
-        self.end.tx.target = target
-
+        self.end.tx.took_marker(request, training=False)
         self.mask = mask
         self.expected = next_sequence(self.expected)
         self.reseed()
@@ -386,10 +392,6 @@ class ChannelEnd:
         request = self.lane_enable & ~self.block.sequencer.held(self.channel)
         return request & ~self.block.photonics_held(self.channel)
 
-    def follow_request(self, before):
-        after = self.request()
-        self.tx.target = (self.tx.target & ~(before & ~after)) | (after & ~before)
-
     def reset(self):
         self.tx.reset()
         self.rx.reset()
@@ -401,7 +403,7 @@ class ChannelEnd:
         self.in_reset = False
         self.ready = True
         self.buffer = RxBuffer()
-        self.tx.leave_reset(self.request())
+        self.tx.leave_reset()
         self.rx.mode = "search"
 
     def link_up(self):
@@ -416,9 +418,7 @@ class ChannelEnd:
         self.tx.fifo.append(flit)
 
     def cycle_tx(self):
-        before = self.request()
-        words = self.tx.cycle(before, self.rx.aligned, self.rx.far_aligned)
-        return words
+        return self.tx.cycle(self.request(), self.rx.aligned, self.rx.far_aligned)
 
     def cycle_rx(self, halves, credit_returned=0):
         self.rx.cycle(halves)
@@ -509,16 +509,11 @@ class Sequencer:
             self.refused = True
             self.step, self.lane, self.lanes = "idle", None, []
             return
-        before = end.request()
         self.lane, self.step, self.wait, self.settle = lane, "drain", 0, 0
-        end.follow_request(before)
 
     def stop(self):
-        end = self.block.ends[self.channel]
-        before = end.request()
         self.pctl_req = {}
         self.step, self.lane, self.lanes = "idle", None, []
-        end.follow_request(before)
 
     def cycle(self, acks):
         """One cfg_clk cycle."""
@@ -544,9 +539,7 @@ class Sequencer:
                 self.pctl_req = {}
         elif self.step == "release":
             if not acks.get(key) and not self.block.photonics_held(self.channel) & bit:
-                before = end.request()
                 self.step, self.wait = "readmit", 0
-                end.follow_request(before)
         elif self.step == "readmit":
             if end.tx.mask & end.rx.mask & bit:
                 self.next_lane()
@@ -582,11 +575,9 @@ class Block:
 
     def cfg_reset(self):
         """cfg_rst_n: pctl_req falls at once, LANE_ENABLE returns to all lanes, the sequencer idles."""
-        befores = [end.request() for end in self.ends]
         self.sequencer.reset()
-        for end, before in zip(self.ends, befores):
+        for end in self.ends:
             end.lane_enable = ALL_LANES
-            end.follow_request(before)
 
     def cycle_tx(self):
         return [end.cycle_tx() for end in self.ends]
@@ -604,9 +595,7 @@ class Block:
             if self.acks.get(key):
                 self.open[key] = "acknowledged"
             elif self.open[key] == "acknowledged" or key not in self.photonics.state:
-                before = self.ends[key[0]].request()
                 del self.open[key]
-                self.ends[key[0]].follow_request(before)
         if self.cycle_count % 2 == 0:
             self.sequencer.cycle(self.acks)
         self.cycle_count += 1

@@ -171,6 +171,57 @@ def test_retune_exchange():
     assert a.ends[0].buffer.credits == b.ends[0].buffer.credits == 8
 
 
+def test_far_training_after_drain():
+    # B retrains while lane 3 is out for A's retune. B's target has lost lane 3
+    # with A's drain, so its training markers must leave lane 3 out, and A's
+    # receiver, aligned on seven lanes, must take them without searching again.
+    photonics = Photonics(retune_cycles=600, release_cycles=6)
+    a, b, link = linked_pair([0, 1, 2, 5, 0, 1, 2, 3], [3, 2, 1, 6, 3, 2, 1, 0], photonics=photonics)
+    a.leave_reset()
+    b.leave_reset()
+    flits_ab = random_flits(900, 41)
+    flits_ba = random_flits(900, 42)
+    adapters_a = [Adapter(a.ends[0], flits_ab)] + [Adapter(end, []) for end in a.ends[1:]]
+    adapters_b = [Adapter(b.ends[0], flits_ba)] + [Adapter(end, []) for end in b.ends[1:]]
+    run(link, adapters_a, adapters_b, 300)
+    assert a.ends[0].link_up() and b.ends[0].link_up()
+
+    lane = 1 << 3
+    a.sequencer.command(0, lane)
+    for _ in range(400):
+        if a.sequencer.step == "request":
+            break
+        run(link, adapters_a, adapters_b, 1)
+    assert a.sequencer.step == "request"
+
+    markers = []
+    original = b.ends[0].tx.cycle
+
+    def watch(*arguments):
+        out = original(*arguments)
+        lanes = sum(1 << k for k, word in enumerate(out) if classify_word(word) == "marker")
+        if lanes and b.ends[0].tx.mode == "train":
+            markers.append((lanes, b.ends[0].tx.mask))
+        return out
+
+    b.ends[0].tx.cycle = watch
+    b.ends[0].tx.enter_training()
+    relinked = False
+    for _ in range(2000):
+        run(link, adapters_a, adapters_b, 1)
+        if a.sequencer.step == "request" and b.ends[0].tx.mode == "run" and a.ends[0].rx.aligned:
+            relinked = True
+        if a.sequencer.step == "idle":
+            break
+    assert markers and all(marker == (ALL_LANES & ~lane, ALL_LANES & ~lane) for marker in markers), markers[:3]
+    assert relinked and a.ends[0].rx.mode == "aligned"
+    assert a.sequencer.step == "idle" and not a.sequencer.timeout and not a.sequencer.refused
+    assert a.ends[0].tx.mask == a.ends[0].rx.mask == b.ends[0].tx.mask == b.ends[0].rx.mask == ALL_LANES
+    run(link, adapters_a, adapters_b, 300)
+    assert adapters_b[0].received == flits_ab and adapters_a[0].received == flits_ba
+    assert not a.ends[0].rx.error and not b.ends[0].rx.error
+
+
 def test_training_with_one_end_late():
     a, b, link = linked_pair([1, 1, 3, 2, 5, 4, 7, 6], [0, 0, 0, 0, 6, 6, 6, 6])
     flits = random_flits(40, 31)
@@ -201,7 +252,7 @@ def realign_after_training_mask_change(enable_before, enable_after, skews_ab, of
 
     def watch(*arguments):
         out = original(*arguments)
-        if any(word == training_marker(enable_after, True) for word in out):
+        if any(word == training_marker(enable_after, True, enable_after) for word in out):
             markers.append(cycle[0])
         return out
 
