@@ -4266,6 +4266,58 @@ module coronado_lra_tb;
     wait_line_mask(c, 8'hFF);
   endtask
 
+  // Channel c readmits lane 3 while both ends train, and the far receiver sees
+  // lane 3 one core cycle after the latest lane of its mask. Its search then
+  // starts on lane 3's copy of the marker that changed the mask, when the
+  // other lanes' copies are already more than four entries back, so that
+  // search must fail and the next marker align, one interval on.
+  task automatic late_join_in_training(input int c);
+    int far;
+    int earliest;
+    int latest;
+    int retrains_before [2];
+    longint start;
+    far = receiver_of(c);
+
+    // lane 3 out, then later than every lane of the mask
+    set_lane_enable(c, 8'hF7);
+    wait_link(c, 8'hF7, 8'hF7);
+    wait_link(far, 8'hF7, 8'hF7);
+    earliest = 15;
+    latest = 0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      if (l == 3) continue;
+      if (lane_delay(far, l) < earliest) earliest = lane_delay(far, l);
+      if (lane_delay(far, l) > latest) latest = lane_delay(far, l);
+    end
+    if (latest + 2 - earliest > 6) begin
+      fail($sformatf("channel %0d: lane delays %s leave no room for a late joining lane", far, delay_text(far)));
+    end
+    set_lane_delay(far, 3, latest + 2);
+    note($sformatf("linkup: channel %0d lane delays %s for a late join in training", far, delay_text(far)));
+
+    retrain_ok[c] = 1'b1;
+    retrain_ok[far] = 1'b1;
+    retrains_before = '{line_retrains[c], line_retrains[far]};
+    reg_write(channel_reg(c, CONTROL), 32'h1);
+    reg_write(channel_reg(far, CONTROL), 32'h1);
+    start = core_cycle();
+    while ((line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) &&
+           core_cycle() - start < 200) begin
+      wait_core_pre();
+    end
+    if (line_retrains[c] == retrains_before[0] || line_retrains[far] == retrains_before[1]) begin
+      fail($sformatf("channels %0d and %0d: CONTROL retrain sent no training marker", c, far));
+    end
+    mask_change_realign(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_link(far, 8'hFF, 8'hFF);
+    wait_core(40);
+    retrain_ok[c] = 1'b0;
+    retrain_ok[far] = 1'b0;
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "ERROR after a late join in training");
+  endtask
+
   // Every receiver replays the last training interval of its far end, as if
   // the far end kept training through our resets, and we release the reset
   // at each of the 16 core phases of that interval. A receiver aligns on the
@@ -4433,6 +4485,7 @@ module coronado_lra_tb;
     set_traffic(1);
     wait_core(200);
     announce_after_swap(0);
+    late_join_in_training(0);
     final_checks();
     for (int running = 0; running < 2; running++) begin
       for (int parity = 0; parity < 2; parity++) begin
