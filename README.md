@@ -179,13 +179,29 @@ are judged against the layouts by `make check-models` (see *Open*).
   proofs take up to 45 minutes each and run outside CI.
 - Coverage at the top excludes one branch, the saturation of the 32-bit
   drop counters, with its reason in the top's sign-off configuration.
-- Weaknesses of the testbench, known and not yet mended:
-  - The late-joining-lane path of a mask change in training is exercised
-    only in the reference model, since the bench would need a lane delay of
-    8.
-  - The reference model builds a training marker from its own lane request,
-    the RTL from its target mask, so after a drain the model's far end
-    keeps the lane in its training markers.
+- Two weaknesses of the bench and the reference model are mended:
+  - The late-joining-lane path of a mask change in training is now
+    exercised in the bench. It needs no lane delay of 8, only a joining lane
+    one core cycle later than the latest lane of the receive mask, because
+    the search starts on the newest ring entry in the cycle after the
+    receiver loses its alignment. The linkup run ends by readmitting lane 3
+    of channel 0 in training with channel 1's lane delays at 3, 1, 1, 5, 1,
+    1, 1, 1 (lane 0 to lane 7), and channel 1 must realign one interval
+    after the change. The bench cannot see the failed search itself, and no
+    simple RTL mutation of this path alone was found. Search ages that stop
+    at four entries back instead of expiring corrupt flits from the first
+    link-up of the run, with or without this case.
+  - The reference model's transmitter now takes its target from the two
+    requests (`lane_request & (far_request | ~announced)`), puts it in the
+    mask of each training marker and on its lanes, and carries the lane
+    request in every marker, as the RTL does. The model also announces a
+    changed request with a change that keeps its mask and holds a change
+    while the far end trains. The self-test case
+    `test_far_training_after_drain` retrains the far end during a retune of
+    lane 3. The old model sent its training markers on all eight lanes with
+    mask FF, and the near receiver searched until the retune had ended. The
+    model now sends them on seven lanes with mask F7, the near receiver
+    takes them while it stays aligned, and every flit arrives.
 
   The drain in the far end's training does catch the fault it was written
   for. On a copy of the RTL without the hold of a change while the far end
