@@ -187,10 +187,12 @@ are judged against the layouts by `make check-models` (see *Open*).
     receiver loses its alignment. The linkup run ends by readmitting lane 3
     of channel 0 in training with channel 1's lane delays at 3, 1, 1, 5, 1,
     1, 1, 1 (lane 0 to lane 7), and channel 1 must realign one interval
-    after the change. The bench cannot see the failed search itself, and no
-    simple RTL mutation of this path alone was found. Search ages that stop
-    at four entries back instead of expiring corrupt flits from the first
-    link-up of the run, with or without this case.
+    after the change. The bench cannot see the failed search itself, but
+    on a copy of the RTL whose search window takes markers up to six entries
+    back (`AGE_NONE` at `DESKEW_DEPTH + 3`), channel 1 aligns on the changed
+    marker, 1 to 11 core cycles after the change, and the linkup run fails
+    only in this case (run by hand). That copy fails the skew and resets
+    runs as well.
   - The reference model's transmitter now takes its target from the two
     requests (`lane_request & (far_request | ~announced)`), puts it in the
     mask of each training marker and on its lanes, and carries the lane
