@@ -1,4 +1,4 @@
-# Murphi models of the lane-set change protocol and the RX collect pipeline (outside CI)
+# Murphi models of the lane-set change protocol and the RX collect pipeline (outside CI), and the reference model's self-test
 BUILD ?= build
 THREADS ?= 4
 RUMUR ?= rumur
@@ -57,3 +57,25 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.bin)
 	  fi; \
 	done; \
 	exit $$status
+
+# Self-test of the Python reference model, and the same test on a copy whose
+# training markers take the lane request for their mask and lanes, which must fail
+.PHONY: model-test model-test-bad
+PYTHON ?= python3
+MODEL_TEST_BAD := $(BUILD)/model-test-bad
+
+model-test:
+	$(PYTHON) model/test_lra_model.py
+
+model-test-bad:
+	rm -rf $(MODEL_TEST_BAD) && mkdir -p $(MODEL_TEST_BAD)
+	cp model/lra_model.py model/lra_words.py model/test_lra_model.py $(MODEL_TEST_BAD)/
+	sed -i -e 's/^\(                    self.mask = \)self.target$$/\1request/' \
+	  -e 's/^\(                    for lane in lanes_of(\)self.target\():\)$$/\1request\2/' \
+	  -e 's/training_marker(self.target, rx_aligned, request)/training_marker(request, rx_aligned, request)/' \
+	  $(MODEL_TEST_BAD)/lra_model.py
+	@test $$(diff model/lra_model.py $(MODEL_TEST_BAD)/lra_model.py | grep -c '^>') -eq 3 \
+	  || { echo "model-test-bad: the patch did not apply"; exit 1; }
+	@if $(PYTHON) $(MODEL_TEST_BAD)/test_lra_model.py > $(MODEL_TEST_BAD)/test.log 2>&1; then \
+	  echo "model-test-bad: the self-test passed a model whose training markers ignore the target"; exit 1; \
+	else grep '^FAIL' $(MODEL_TEST_BAD)/test.log; echo "model-test-bad: failed as it must"; fi

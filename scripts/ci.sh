@@ -56,6 +56,10 @@ step early_top make signoff-early-coronado_lra
 step floorplan_targets make check-floorplan
 step floorplan_check_fails make check-floorplan-bad
 
+# the reference model's self-test, and the check seen failing on a bad input
+step model_selftest make model-test
+step model_selftest_check_fails make model-test-bad
+
 # bench cases against a copy of the RTL with one rule taken out
 step confirm_restart make check-confirm-restart
 step confirm_restart_check_fails make check-confirm-restart-bad

@@ -274,7 +274,8 @@ are judged against the layouts by `make check-models` (see *Open*).
   passes the same 318 groups and fails the same 12 (worst: the top's
   `cfg_rst_n` setup, -421.0 ps at SS; the partition's `rx_valid` late
   arc, +265.3 ps at SS).
-- The Murphi models run with `make model`, outside CI.
+- The Murphi models run with `make model`, outside CI. The reference model's
+  self-test (`make model-test`) runs in CI.
 
 ## Layout of the repository
 
@@ -304,9 +305,10 @@ runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan and scan targets, and three bench cases (confirmed-count restart, far-training hold, join sequence), each against a copy of the RTL with its rule taken out |
+| `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan and scan targets, the reference model's self-test, and three bench cases (confirmed-count restart, far-training hold, join sequence), each against a copy of the RTL with its rule taken out |
 | `make sim` | all bench runs in the simulator |
 | `make model` | the Murphi models (needs the Debian package rumur) |
+| `make model-test` | the reference model's self-test (`-bad`: a copy of the model whose training markers take the lane request for their mask and lanes, which the self-test must fail) |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, grid, scan and placement of both levels |
 | `make layout` | both levels to GDS with the views that the top reads (LEF, Liberty per corner, netlist, SPEF) |
