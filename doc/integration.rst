@@ -23,6 +23,9 @@ sign-offs of the partition and the top in the clean ``make signoff`` of
 commit c620a2f, whose layouts (route-8) came out byte for byte equal to
 route-7's, on the RTL with the review fixes. Figures that we measured for
 these notes come from ``make integration-figures`` on the route-7 layouts.
+Release 1.0 is commit 9619b52. Its clean run under the release bars (R1)
+rebuilt the same layouts, and every sign-off figure that these notes cite
+from S6 and T5 came out the same in R1.
 
 Placement
 ---------
@@ -480,8 +483,10 @@ abutment and carry no wire, so the extraction writes no net for them. It
 stands in the open-item list as a limit of the sign-off command, and ``make
 check-abutted-nets`` stands in for it. On T5's parasitics that check found
 all 2,048 nets abutted with no wire and no other net without parasitics. T5
-therefore ended in SIGNOFF OPEN, and the top is not signed off; the
-partition signed off (S6, SIGNOFF PASS).
+therefore ended in SIGNOFF OPEN. Under the release bars an open item
+fails, so R1 ended in SIGNOFF FAIL with the other 29 checks passed. The top
+of release 1.0 is not signed off. The partition is signed off (S6 and R1,
+SIGNOFF PASS).
 
 **Other gaps.** Only the static IR drop was analyzed, with no dynamic drop
 and no current density limit. The kit has no antenna rules. All flat figures

@@ -21,7 +21,7 @@ route-5,2026-12-25,3e67f95,lra_channel,gds,lane +0.168 core +0.204,0,+0.007,0,0,
 route-5,2026-12-25,3e67f95,coronado_lra,gds,lane +0.107 core +0.085 cfg +0.371,0,+0.013,0,0,5433,own clock targets 32/32 flat timing 12/12 scan 68/68; flat hold +5.5 shift +7.9 func; hold paths per interface in route-5.rst
 S3,2026-12-26,e92f422,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,whole run with --record on the route-5 layouts (fixed RTL): SIGNOFF PASS (27 checks); IR 0.23% VDD 0.23% VSS
 CI-8,2026-12-26,cb060a6,both,landing check,,,,,,,clean checkout 10 of 10 steps in 21 min; coverage 100/100 and 100/100 (one top branch excluded with its reason); mutants 28/30 19/20 and 30/30 19/20; bench goals met at both levels
-CI-9,2026-12-26,dc8a58e,both,landing check,,,,,,,clean checkout 10 of 10 steps in 20 min with the hand-off, model check and integration notes merged
+CI-9,2026-12-26,dc8a58e,both,landing check,,,,,,,clean checkout 10 of 10 steps in 20 min with the hand-off and model check and integration notes merged
 CI-10,2026-12-26,0baf6a8,both,landing check,,,,,,,clean checkout 14 of 14 steps in 28 min at 3 sign-off cores beside a running sign-off; the far-training-hold and join-sequence mutation checks and their bad cases pass
 route-6,2026-12-26,484cd9e,lra_channel,gds,lane +0.168 core +0.204,0,+0.008,0,0,9721,clean make signoff; final.def equal to route-5's
 route-6,2026-12-26,484cd9e,coronado_lra,gds,lane +0.097 core +0.070 cfg +0.324,0,+0.011,0,0,5787,clean make signoff; top synthesized against the partition's final model (route-5's read an earlier one): 44563 cells; two delay cells at 424 ps of slew
@@ -40,3 +40,6 @@ T5,2026-12-26,c620a2f,coronado_lra,sign-off,setup +0.064 at SS,0,+0.005,0,0,5310
 CI-13,2026-12-26,20db745,both,landing check,,,,,,,clean checkout 14 of 14 steps in 21 min at 7 sign-off cores per level; coverage 100/100 and 100/100 with one branch excluded at the top; mutants 28/30 19/20 and 30/30 19/20 (survivors 8 13 93 and 91 as before)
 S7,2026-12-26,20db745,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,probe of the release bars (signoff run --release) on the route-8 build of the clean run of c620a2f with the checkout at 20db745 (documents and records only since): SIGNOFF PASS (28 checks; record 20 of 20 within 2% of runs/signoff.csv) in 32 min at 12 cores; not the release run
 CI-14,2026-12-26,287eda4,both,landing check,,,,,,,clean checkout 14 of 14 steps in 22 min at 7 sign-off cores per level; documents and run records only since CI-13
+R1,2026-12-26,9619b52,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,release 1.0: signoff run --release inside the clean make signoff of 9619b52 (layouts equal to route-8 by every logged sha256; hand-off built with 0.000 ps timing difference): SIGNOFF PASS (28 checks; record 20 of 20) in 27 min at 12 cores; figures equal S6's
+R1,2026-12-26,9619b52,coronado_lra,sign-off,setup +0.064 at SS,0,+0.005,0,0,5310,release 1.0: signoff run --release inside the same make signoff: SIGNOFF FAIL (29 pass; failed: parasitics on its tool: pending row; 2048 of 53094 nets; record 21 of 21) in 164 min at 12 cores; figures equal T5's; own checks as in T5 (check-models 318 pass 12 fail); make signoff rc 2
+CI-15,2026-12-26,01410f1,both,landing check,,,,,,,clean checkout 16 of 16 steps in 35 min at 3 sign-off cores per level (beside R1's top); new reference-model self-test step and its bad case; coverage 100/100 and 100/100; mutants 28/30 19/20 and 30/30 19/20 (survivors 8 13 93 and 91 as before)

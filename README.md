@@ -18,26 +18,32 @@ that `cfg_rst_n` cut before the controller saw it kept its lane out until
 to training, `cfg_rst_n` readmitted a lane that software had disabled, and a
 reset between the two halves of a lane word sent half a data word.
 
-Both levels were then rebuilt and judged by one `make signoff` on a
-clean checkout (run record *Clean sign-off of both levels*). The first such
-run, on commit 484cd9e, failed the top's electrical check on two delay
-cells over the slew limit (T3). The route stage now repairs the design
-after each hold round (commit ffc0e51). The run that gave the verdict at
-both levels is the third, on commit c620a2f (route-8, whose layouts equal
-route-7's byte for byte), with `SIGNOFF_ARGS=--record`:
+**Release 1.0** is commit 9619b52. One `make signoff THREADS=4
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` on a clean checkout of it (R1, run record *Release
+1.0*) rebuilt both levels to GDS, built the hand-off, and ran the whole
+sign-off of each level under the release bars:
 
-- `lra_channel`: **SIGNOFF PASS** (S6, 27 checks).
-- `coronado_lra`: **SIGNOFF OPEN** (T5, 28 checks passed). The one open
-  check is the parasitics of the 2,048 PHY nets that join the top's ports
-  to the partitions by abutment, with no wire. It stands on its `tool:` row
-  in `signoff/pending` as a limit of the sign-off command, and the own
-  check `make check-abutted-nets` stands in for it (2,048 of 2,048 abutted,
-  none failed). The top is therefore not signed off.
+- `lra_channel`: **SIGNOFF PASS** (28 checks, record 20 of 20). The partition
+  is signed off.
+- `coronado_lra`: **SIGNOFF FAIL** (29 checks passed, failed: parasitics).
+  The one failed check is the parasitics of the 2,048 PHY nets that join the
+  top's ports to the partitions by abutment, with no wire. It stands on its
+  `tool:` row in `signoff/pending` as a limit of the sign-off command, and
+  the release bars count an open item as failed. The own check
+  `make check-abutted-nets` stands in for it (2,048 of 2,048 abutted, none
+  failed). The top is not signed off, and release 1.0 goes ahead on that
+  basis.
 
-`make signoff` in that run listed two failed steps: the top's sign-off
-(OPEN, not PASS) and `make checks-targets`, whose timing-model check fails
-12 of 330 groups (see *Open*). Release 1.0 has not been made yet (see
-*Open*).
+The release layouts are route-8's: every file whose checksum the layout
+tools log came out the same. Apart from the RTL simulation's seconds,
+every sign-off figure equals that of the
+recorded clean run of commit c620a2f (S6 and T5), whose figures
+`runs/signoff.csv` holds. `make signoff` listed two failed steps. One is the
+top's sign-off. The other is `make checks-targets`, because its timing-model
+check fails 12 of 330 groups (see *Open*). After 9619b52 the repository
+adds the release's records, a mended reference model with its self-test in
+the landing test, and a new bench case (see *Open*). The RTL, constraints,
+flow and sign-off configuration are unchanged since the release.
 
 **RTL freeze.** The RTL was frozen at commit a353a1c. It changed after
 that only for the five faults above, at commits 9529631, 744594f and
@@ -54,16 +60,14 @@ settings, since the floorplan had derived them from each synthesis:
 
 ## Targets and results
 
-The sign-off figures are from S6 and T5, the whole runs of each level
-inside the clean `make signoff` of commit c620a2f on the route-8 layouts
-(equal to route-7's); the partition's equal S3's to S5's to the last digit.
+The sign-off figures are from R1, the release run of commit 9619b52 on
+route-8's layouts. They equal S6's and T5's, the recorded run of c620a2f.
 The top's layout figures (clock trees, flat timing, scan shift, floorplan,
-Vt mix) are from the same run's `make checks-targets`. Bench, coverage and
-mutant figures are from the clean-checkout landing check CI-13 in
-`runs/runs.csv` (commit 20db745, 14 of 14 steps in 21 minutes), whose RTL
-and bench are those of c620a2f; the bench and coverage figures equal S6's
-and T5's. SRAM
-timing rests on the kit's typical-only SRAM model and is an estimate.
+Vt mix) come from the same run's `make checks-targets`. The bench, coverage
+and mutant figures are R1's. The landing check CI-15 in `runs/runs.csv`
+(commit 01410f1, 16 of 16 steps) gave the same figures on the same RTL,
+with the bench's new case in the linkup run. SRAM timing rests on the kit's
+typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
@@ -72,16 +76,16 @@ timing rests on the kit's typical-only SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
 | RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +172.4 ps (S6) | +64.3 ps (T5, through the partition's model of `rx_valid`, which is pessimistic, see *Open*); flat +87.6 ps lane_clk, +173.2 ps core_clk (own check, route-8) | partition signed off; top met, open only on its `tool:` row |
-| Hold slack at FF | at least 0 | +8.4 ps (S6) | +4.7 ps shift, +10.4 ps func (T5); flat +6.6 ps func, +6.8 ps shift (own check, route-8) | partition signed off; top met, open only on its `tool:` row |
+| Setup slack at SS | at least 0 | +172.4 ps (R1) | +64.3 ps (R1, through the partition's model of `rx_valid`, which is pessimistic, see *Open*); flat +87.6 ps lane_clk, +173.2 ps core_clk (own check, R1) | partition signed off; top met, not signed off on its `tool:` row |
+| Hold slack at FF | at least 0 | +8.4 ps (R1) | +4.7 ps shift, +10.4 ps func (R1); flat +6.6 ps func, +6.8 ps shift (own check, R1) | partition signed off; top met, not signed off on its `tool:` row |
 | Insertion, lane_clk | at most 590 ps | 212 ps at SS (port registers, mean) | 482 ps at SS, flat (own check) | met |
 | Insertion, core_clk / cfg_clk | at most 700 ps | | 533 / 474 ps at SS, flat | met |
 | Skew within a partition | at most 80 ps | | 11.3 ps in each copy, flat | met |
 | Skew per domain across the block | at most 100 ps | | lane 69, core 91, cfg 3 ps at SS, flat | met |
 | Skew at lane/core and core/cfg crossings | at most 100 ps | | 66 ps at SS, flat | met |
-| Vt mix | SLVT at most 35% | 0.1% | 0.6%; 0.2% flat (route-8) | met |
-| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (S6) | 1.09% VDD, 1.35% VSS (T5) | met |
-| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S6) | 164,506.7 um2 (T5) | met (goals check) |
+| Vt mix | SLVT at most 35% | 0.1% | 0.6%; 0.2% flat (R1) | met |
+| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (R1) | 1.09% VDD, 1.35% VSS (R1) | met |
+| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (R1) | 164,506.7 um2 (R1) | met (goals check) |
 | Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
@@ -89,9 +93,9 @@ timing rests on the kit's typical-only SRAM model and is an estimate.
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
 | Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
-| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (S6) | 18,932 synthesized of its own (T5) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.2 mW (S6) | 232.6 mW, partitions and SRAMs included (T5) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S6, clean `make signoff` of c620a2f) | OPEN (T5, same run): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top open on a limit of the sign-off command |
+| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (R1) | 18,932 synthesized of its own (R1) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.2 mW (R1) | 232.6 mW, partitions and SRAMs included (R1) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (R1, release 1.0) | FAIL under the release bars (R1): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row; OPEN without the release bars (T5) | partition signed off; top not signed off, on a limit of the sign-off command |
 
 ## Hand-off
 
@@ -110,35 +114,25 @@ block with it.
 | `LEVEL_MODE_CORNER.lib` | Liberty timing model for `func` and `shift` at SS, TT and FF |
 | `manifest.txt` | every file with its size, checksum and the commit it was made from |
 
-On route-7 the standalone SDCs time as the committed constraints do in every
-row at SS and FF in both modes at both levels (`make check-handoff-timing`,
-0.000 ps of difference at the top on the same layouts); route-8's layouts
-are the same. The hand-off of the clean run of c620a2f built at both levels
-with manifests that name that commit with no local change. The timing models
-are judged against the layouts by `make check-models` (see *Open*).
+In release 1.0 (R1) the hand-off built at both levels from the clean
+checkout, with manifests that name commit 9619b52f103b (copies in
+`runs/handoff/`). Its standalone SDCs timed as the committed constraints
+do, with 0.000 ps of difference in every row at SS and FF in both modes at
+both levels (`make check-handoff-timing`). The timing models are judged
+against the layouts by `make check-models` (see *Open*).
 
 ## Open
 
-- Release 1.0 (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of
-  the release commit) has not run. Sign-off refuses to record in a release
-  run, and its record check holds a release to the figures of
-  `runs/signoff.csv`, so the release follows the recorded run of both
-  levels (S6 and T5, whose figures `runs/signoff.csv` now holds). One clean
-  `make signoff` takes a little over three hours on this machine (3 h 8 min
-  for the recorded run, 2 h 16 min of it the top's sign-off). A probe of
-  the release bars on the partition alone, on the same build (S7, not the
-  release), ended in SIGNOFF PASS with its record check passing 20 of 20
-  figures.
-- The top is not signed off: its parasitics check fails on the 2,048 PHY
-  nets. Each joins a top port to its partition's pin by abutment at the
+- The top is not signed off, because its parasitics check fails on the 2,048
+  PHY nets. Each joins a top port to its partition's pin by abutment at the
   die's edge, with no wire, and the extraction writes no net for them. This
   is listed in `signoff/pending` as a limit of the sign-off command
-  (`tool:`), and `make check-abutted-nets` stands in for it. In T5, with
-  sign-off 1.6d, the check still counts those 2,048 nets (of 53,094 loaded
-  nets) at SS, TT and FF, and the own check on that run's parasitics found
-  2,048 of 2,048 abutted with no wire and no other net without parasitics.
-  The release bars allow no open item, so the top cannot pass them while
-  this row stands.
+  (`tool:`), and `make check-abutted-nets` stands in for it. In R1, with
+  sign-off 1.6d, the check counts those 2,048 nets (of 53,094 loaded nets)
+  at SS, TT and FF. The release bars allow no open item, so the verdict is
+  SIGNOFF FAIL, with all 29 other checks passed. The own check on that run's
+  parasitics found 2,048 of 2,048 abutted with no wire, and no other net
+  without parasitics.
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
   needs the slip (an even delay in the bench), otherwise 6; a corrupted
@@ -257,7 +251,7 @@ are judged against the layouts by `make check-models` (see *Open*).
   giving every output a load limit that the route-5 top exceeds, so the
   models stay as written. A new layout that drives each of these outputs
   from a branch of its own would remove them. The same arc sets the top's
-  worst setup path in T5 (+64.3 ps at SS, from `u_channel3/rx_valid`), so
+  worst setup path in T5 and R1 (+64.3 ps at SS, from `u_channel3/rx_valid`), so
   that figure is pessimistic by up to 265 ps. Flat, with the partitions'
   netlists and parasitics in place of their models, the worst setup slack
   of the same layouts is +87.6 ps on lane_clk (at `phase_ref`) and +173.2
@@ -273,7 +267,8 @@ are judged against the layouts by `make check-models` (see *Open*).
   1 ps. In the clean run of c620a2f (route-8, equal to route-7) the check
   passes the same 318 groups and fails the same 12 (worst: the top's
   `cfg_rst_n` setup, -421.0 ps at SS; the partition's `rx_valid` late
-  arc, +265.3 ps at SS).
+  arc, +265.3 ps at SS), and so it does in the release run R1. The models
+  of release 1.0 are written as they stand, with these misses.
 - The Murphi models run with `make model`, outside CI. The reference model's
   self-test (`make model-test`) runs in CI.
 
