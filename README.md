@@ -18,9 +18,10 @@ that `cfg_rst_n` cut before the controller saw it kept its lane out until
 to training, `cfg_rst_n` readmitted a lane that software had disabled, and a
 reset between the two halves of a lane word sent half a data word.
 
-**Release 1.0** is commit 9619b52. One `make signoff THREADS=4
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` on a clean checkout of it (R1, run record *Release
-1.0*) rebuilt both levels to GDS, built the hand-off, and ran the whole
+**Release 1.0** is commit 9619b52 (tag `release-1.0`). One `make signoff
+THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` on a clean checkout of it
+(R1, run record *Release 1.0*) rebuilt both levels to GDS, built the
+hand-off, and ran the whole
 sign-off of each level under the release bars:
 
 - `lra_channel`: **SIGNOFF PASS** (28 checks, record 20 of 20). The partition
