@@ -43,3 +43,4 @@ CI-14,2026-12-26,287eda4,both,landing check,,,,,,,clean checkout 14 of 14 steps 
 R1,2026-12-26,9619b52,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,release 1.0: signoff run --release inside the clean make signoff of 9619b52 (layouts equal to route-8 by every logged sha256; hand-off built with 0.000 ps timing difference): SIGNOFF PASS (28 checks; record 20 of 20) in 27 min at 12 cores; figures equal S6's
 R1,2026-12-26,9619b52,coronado_lra,sign-off,setup +0.064 at SS,0,+0.005,0,0,5310,release 1.0: signoff run --release inside the same make signoff: SIGNOFF FAIL (29 pass; failed: parasitics on its tool: pending row; 2048 of 53094 nets; record 21 of 21) in 164 min at 12 cores; figures equal T5's; own checks as in T5 (check-models 318 pass 12 fail); make signoff rc 2
 CI-15,2026-12-26,01410f1,both,landing check,,,,,,,clean checkout 16 of 16 steps in 35 min at 3 sign-off cores per level (beside R1's top); new reference-model self-test step and its bad case; coverage 100/100 and 100/100; mutants 28/30 19/20 and 30/30 19/20 (survivors 8 13 93 and 91 as before)
+CI-16,2026-12-26,0b0df88,both,landing check,,,,,,,clean checkout 16 of 16 steps in 26 min at 7 sign-off cores per level; release records and README only since CI-15
