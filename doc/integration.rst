@@ -503,11 +503,13 @@ respect them:
   earliest and latest lane, and 7 only when the earliest lane needs the
   gearbox slip (its low half arrives in the second lane cycle of a core
   cycle). The PHYs and fibers must stay within that.
-* A lane delay that jumps by an odd number of lane cycles while the receiver
-  is aligned pairs its 32-bit halves the wrong way. The block delivers a few
-  wrong flits before it searches again and cannot detect them, since flits
-  carry no check word. A PHY relock that can move a lane's delay must
-  therefore be bracketed by a retrain through ``CONTROL``.
+* A receive lane whose delay changes while the receiver is aligned corrupts
+  flits, with no error and no count, until the receiver searches again, which
+  takes a training marker from the far end or a receive error. After an odd
+  jump the next marker on that lane also reads as data. Flits carry no check
+  word, so the block cannot detect them. A PHY relock that can move a receive
+  lane's delay must therefore be bracketed by retrains through the far end's
+  ``CONTROL``, since a local retrain leaves this end's receiver aligned.
 * On a one-lane set, a corrupted marker with no intact copy is read as data.
 * Both ends of a link must never retune one wavelength at overlapping times,
   and a ``LANE_ENABLE`` bit must not rise at one end while the far end

@@ -88,8 +88,9 @@ cycles after address and data are both valid, raising ``axi_awready`` and
 ``axi_wready`` together for one cycle, and a read two cycles after
 ``axi_arvalid``. The response follows in the next cycle and is held until
 ``axi_bready`` or ``axi_rready``. No new write (or read) is accepted while its
-response is pending, so a transfer takes four cfg_clk cycles with the ready
-inputs high. Status from the channels reaches the registers two core cycles
+response is pending. Such a transfer is accepted two cycles after that
+response's handshake, or two cycles after its valid, whichever is later, so a
+transfer takes four cfg_clk cycles with the ready inputs high. Status from the channels reaches the registers two core cycles
 after the partition's output register changes. Reads and writes
 are independent and can be accepted in the same cycle. An address outside the
 map answers SLVERR (``2'b10``) with read data 0, and a write to a read-only
@@ -103,11 +104,15 @@ Address   Name             Access  Fields
 0x000     ``ID``           RO      32'h4C52_4101
 0x004     ``SCRATCH``      RW      [31:0], reset 0
 0x008     ``STATUS``       W1C     [0] ``phase_error``: a ``phase_ref`` pulse out of step with the dividers
-0x010     ``SEQ_COMMAND``  RW      [7:0] lanes to retune, [9:8] channel, [31] start (reads 0)
+0x010     ``SEQ_COMMAND``  RW      [7:0] lanes to retune, [9:8] channel, [31] start (reads 0). A sweep
+                                   keeps the lanes and channel of its start, and a write without start
+                                   changes only what the next start takes
 0x014     ``SEQ_STATUS``   RO/W1C  [0] busy, [3:1] step, [6:4] lane, [9:8] channel, [16] timeout (W1C),
                                    [17] refused (W1C), [18] ignored (W1C)
-0x018     ``SEQ_TIMEOUT``  RW      [23:0] time-out of each sequencer wait in cfg_clk cycles, reset 4096
-0x01C     ``SEQ_SETTLE``   RW      [15:0] cfg_clk cycles from a lane leaving both masks to ``pctl_req``, reset 64
+0x018     ``SEQ_TIMEOUT``  RW      [23:0] time-out of each sequencer wait in cfg_clk cycles, reset 4096. A
+                                   new value applies at once, also to a wait in progress
+0x01C     ``SEQ_SETTLE``   RW      [15:0] cfg_clk cycles from a lane leaving both masks to ``pctl_req``, reset
+                                   64. A new value applies at once, also to a wait in progress
 ========  ===============  ======  ======================================================================
 
 Channel registers, at ``0x100 + 0x20*c``:
@@ -157,11 +162,17 @@ AXI read and write of one register accepted together     the read returns the va
 hardware sets a W1C bit as software clears it            the bit stays set
 a counter increments as software clears it               the counter reads 1 afterwards
 ``SEQ_COMMAND`` start while the sequencer is busy        ignored; ``SEQ_STATUS.ignored`` is set
-``SEQ_COMMAND`` start while the channel's link is down   refused; ``SEQ_STATUS.refused`` is set
+``SEQ_COMMAND`` start while the channel's link is down   refused; ``SEQ_STATUS.refused`` is set. The link is
+                                                         up while its transmitter runs and its receiver is
+                                                         aligned (``LINK_STATUS`` bits 16 and 17), even if the
+                                                         far end is still training
+``SEQ_COMMAND`` start with no lanes, link up             does nothing; no flag is set
 a commanded lane that is not in both masks               refused; the sweep stops
 a drain that would leave either mask empty               refused; the sweep stops
 ``LANE_ENABLE`` written during a retune of that channel  takes effect at once; the retuned lane stays out
-                                                         until its readmit step
+                                                         until its readmit step. If the write cleared that
+                                                         lane, its readmit step ends at once without a flag
+                                                         and the lane stays out
 a far-end change while a local change is in its tail     the local change finishes first; the far one follows
 a credit returned in the cycle in which a flit is sent   both count; the credit count is unchanged
 RX buffer full with a read in the same cycle             the read frees a slot first, so the flit is written

@@ -97,8 +97,9 @@ Striping
 
 In each core cycle the transmitter puts the next data words of the stream on
 the active lanes in order from the lowest lane. If it has fewer data words
-than active lanes (the TX FIFO ran empty), the remaining lanes carry idle. The
-next cycle starts again at the lowest active lane. A flit may therefore
+than active lanes (the TX FIFO ran empty), the remaining lanes carry idle.
+Lanes outside the transmit mask carry idle words. The next cycle starts again
+at the lowest active lane. A flit may therefore
 straddle two cycles, for example with seven lanes. The receiver drops idle
 and skip words and takes data words in the same cycle-then-lane order, so
 flits are rebuilt whatever the lane count and however the traffic pauses.
@@ -372,7 +373,8 @@ ascending order. For each lane it drains (clears the lane from the channel's
 receive mask, raises ``pctl_req``, waits for ``pctl_ack``, lowers
 ``pctl_req``, waits for ``pctl_ack`` to fall, readmits the lane and waits
 until it is back in both masks. It only starts while the channel's link is
-up, and the drain wait is met only while the link is up, because a searching
+up (its transmitter runs and its receiver is aligned, ``LINK_STATUS`` bits 16
+and 17, while the far end may still be training), and the drain wait is met only while the link is up, because a searching
 receiver's mask says nothing about the far transmitter. It refuses a lane
 that is not in both masks when its drain step begins, since no answer would
 come, and a drain that would leave either mask empty. ``pctl_req`` rises no
@@ -436,13 +438,16 @@ lane word would send half a data word and half an idle word, which the far
 receiver takes as data, so the TX gearbox samples the lane reset once a word,
 with the low half, and every word leaves either whole or as idle.
 
-The testbench sets a third. When a lane's delay jumps by an odd number of
-lane cycles while the receiver is aligned, its 32-bit halves pair up the other
-way. The next marker on that lane then reads as two data halves, and the
-receiver delivers the flits built from them (two per channel in the skew
-run) before it misses the marker and searches again. Flits carry no check
-word, so the block cannot detect them. A PHY relock that can move a lane's
-delay must therefore be bracketed by a retrain through ``CONTROL``.
+The testbench sets a third. A receive lane whose delay changes while the
+receiver is aligned corrupts flits, with no error and no count, until the
+receiver searches again. That takes a training marker from the far end or a
+receive error. After a jump by an odd number of lane cycles the lane's 32-bit
+halves pair up the other way, and the next marker on that lane also reads as
+two data halves. Flits carry no check word, so the block cannot detect them.
+A PHY relock that can move a receive lane's delay must therefore be bracketed
+by retrains through the far end's ``CONTROL``, because a local retrain sends
+only this end's transmitter into training and leaves this end's receiver
+aligned.
 
 Clocks
 ------
@@ -533,7 +538,9 @@ Latency
 
 Latency is counted from the first PHY word of a flit at the pins to the flit
 at the die-side pins, with the buffer empty, a credit held and no retune in
-progress.
+progress. A flit spread over more than two core cycles (three lanes or fewer,
+or a pause at the far transmitter) is counted from the first PHY word of its
+last core cycle.
 
 ==========================================  =======  ========================================  ======
 RX stage                                    Cycles   TX stage                                  Cycles

@@ -137,10 +137,11 @@ against the layouts by `make check-models` (see *Open*).
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
   needs the slip (an even delay in the bench), otherwise 6; a corrupted
-  marker with no intact copy (one-lane set) reads as data; a lane delay that
-  jumps by an odd number of lane cycles under an aligned receiver delivers
-  the next marker as data (design review S7), so a PHY relock must be
-  bracketed by a retrain. The bench found the parity of the first reversed
+  marker with no intact copy (one-lane set) reads as data; a receive lane
+  whose delay changes under an aligned receiver corrupts flits until the
+  receiver searches again (design review S7), so a PHY relock that can move
+  a receive lane's delay must be bracketed by retrains through the far end's
+  `CONTROL`. The bench found the parity of the first reversed
   in the specification before; the text is corrected.
 - Survivors of the sign-off's mutant check, whose own proof did not finish
   on them: partition 8, 13 and 93 and top 91. `make prove-survivors` tries a
