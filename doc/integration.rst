@@ -249,7 +249,8 @@ A shift runs as follows:
    port.
 4. ``scan_en`` falls, again with both clocks low. The dividers restart on the
    next ``phase_ref`` mark. The registers then hold the shifted pattern, so
-   ``rst_n`` is asserted before functional use.
+   ``rst_n`` is asserted before functional use. It may fall in the same lane
+   cycle as ``scan_en``, since the dividers run while it is low.
 
 ``scan_en`` is static in each mode and must not pulse for less than the hold
 pipeline, about five lane cycles.

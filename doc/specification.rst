@@ -488,13 +488,14 @@ Reset           Scope                                          Minimum length
 ==============  =============================================  ==========================================
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer on
-lane_clk. While it is synchronized low, ``div_hold`` stays high after the
-core and cfg domains have seen two clock edges in reset; the dividers restart
-at the next ``phase_ref`` mark after release, and the core and cfg domains
-leave reset four core cycles later. The minimum length covers the
-synchronizer (3 cycles), two cfg edges while the dividers still run (8 lane
-cycles), the pipelines to the partitions and the longest handshake
-(an AXI transfer, 4 cfg cycles), with margin.
+lane_clk. While it is synchronized low, ``div_hold`` is low and the dividers
+run, so every domain's synchronous reset sees its clock edges whatever state
+the registers started in, at power-up or after a shift. After release
+``div_hold`` rises until the next ``phase_ref`` mark, the dividers restart on
+it, and the core and cfg domains leave reset four core cycles later. The
+minimum length covers the synchronizer (3 cycles), the hold pipeline (4 lane
+cycles), the reset pipelines to the partitions (2 core cycles) and the
+longest handshake (an AXI transfer, 4 cfg cycles), with margin.
 
 ``cfg_rst_n`` resets the AXI slave, the sequencer and the register file except
 ``LANE_ENABLE``, which only ``rst_n`` sets to all lanes. The datapath keeps
@@ -513,7 +514,8 @@ never seen by the controller and is not held, so the lane rejoins at once.
 
 Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
 The lane domain leaves reset three lane edges after ``rst_n`` rises, the
-dividers restart at the next ``phase_ref`` mark, and the core and cfg domains
+dividers are held from then until the next ``phase_ref`` mark and restart on
+it, and the core and cfg domains
 leave reset four core cycles after the restart. ``d2d_ready`` rises two core
 cycles after that, 20 to 23 lane cycles after ``rst_n`` rises. The partitions
 register ``div_hold`` once at their edge and get it one register earlier than

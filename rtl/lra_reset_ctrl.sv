@@ -1,9 +1,9 @@
 // Reset release order and divider hold. rst_n is synchronized to lane_clk,
-// and the core and cfg domains leave reset four core cycles after the
-// dividers restart; cfg_rst_n resets the cfg domain alone. The dividers are
-// held in scan shift and once rst_n has been low for two cfg periods, so every
-// synchronous reset has seen its clock first. The hold is released only on the
-// phase_ref mark and reaches every divider through the same number of registers.
+// and the dividers run while it is low, so every synchronous reset sees its
+// clock whatever state the registers start in. After release the dividers are
+// held until the next phase_ref mark and restart on it, and the core and cfg
+// domains leave reset four core cycles later. cfg_rst_n resets the cfg domain
+// alone, and scan shift holds the dividers.
 module lra_reset_ctrl
   import lra_pkg::*;
 (
@@ -38,14 +38,9 @@ module lra_reset_ctrl
   output logic phase_error_event
 );
 
-  // Two cfg periods of lane cycles: with the dividers running, the core and
-  // cfg domains see at least two edges of their reset before the hold.
-  localparam int HOLD_DELAY = 8;
-
   logic lane_rst_n;
   logic scan_hold;
-  logic [HOLD_DELAY-1:0] reset_age;
-  logic hold_request;
+  logic domains_released;
   logic phase_ref_q;
   logic hold_source;
   logic hold_stage1;
@@ -76,26 +71,33 @@ module lra_reset_ctrl
     .data_out(scan_hold)
   );
 
-  // hold request
-  // A shift register rather than a counter, so that it leaves X while rst_n
-  // is low from power-up.
-  always_ff @(posedge lane_clk) begin
-    if (lane_rst_n) begin
-      reset_age <= '0;
-    end else begin
-      reset_age <= {reset_age[HOLD_DELAY-2:0], 1'b1};
+  // domain release
+  // Cleared at once with the lane reset and set on the phase_ref mark that
+  // ends the restart hold, so the core and cfg domains stay in reset through
+  // the hold whatever the hold pipeline held before.
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      domains_released <= 1'b0;
+    end else if (hold_source && phase_ref_q && !scan_hold) begin
+      domains_released <= 1'b1;
     end
   end
 
-  assign hold_request = scan_hold || reset_age[HOLD_DELAY-1];
-
   // hold pipeline
-  // The source falls at the end of the lane cycle after a phase_ref pulse and
-  // reaches the dividers three lane cycles later, so their first cfg edge is
-  // one of the chiplet's cfg edges.
+  // No hold while the lane reset is low. After it the source rises until the
+  // next phase_ref mark, and in shift it follows scan_en. It falls at the end
+  // of the lane cycle after a phase_ref pulse and reaches the dividers three
+  // lane cycles later, so their first cfg edge is one of the chiplet's cfg
+  // edges.
   always_ff @(posedge lane_clk) begin
     phase_ref_q <= phase_ref;
-    hold_source <= hold_request || (hold_source && !phase_ref_q);
+    if (!lane_rst_n) begin
+      hold_source <= 1'b0;
+    end else if (hold_source) begin
+      hold_source <= scan_hold || !phase_ref_q;
+    end else begin
+      hold_source <= scan_hold || !domains_released;
+    end
     hold_stage1 <= hold_source;
     top_hold_stage2 <= hold_stage1;
     div_hold <= top_hold_stage2;
@@ -113,7 +115,7 @@ module lra_reset_ctrl
     .STAGES(4)
   ) u_core_reset_sync (
     .clk(core_clk),
-    .rst_n_in(lane_rst_n),
+    .rst_n_in(domains_released),
     .rst_n_out(core_sync_rst_n)
   );
 
@@ -121,7 +123,7 @@ module lra_reset_ctrl
     .STAGES(2)
   ) u_cfg_main_reset_sync (
     .clk(cfg_clk),
-    .rst_n_in(lane_rst_n),
+    .rst_n_in(domains_released),
     .rst_n_out(cfg_main_rst_n)
   );
 
@@ -143,12 +145,13 @@ module lra_reset_ctrl
 
   // phase outputs
   // Each is high in the lane cycle before a divided edge, so it is computed
-  // one lane cycle ahead from the divider count and its next hold.
+  // one lane cycle ahead from the divider count and its next hold. The ports
+  // stay low in reset, while the dividers run unaligned.
   assign core_phase_next = !top_hold_stage2 && !div_hold && (core_count == 1'b0);
 
   always_ff @(posedge lane_clk) begin
-    core_phase <= core_phase_next;
-    cfg_phase <= !top_hold_stage2 && !div_hold && (cfg_count == 2'd2);
+    core_phase <= domains_released && core_phase_next;
+    cfg_phase <= domains_released && !top_hold_stage2 && !div_hold && (cfg_count == 2'd2);
   end
 
   // phase check
