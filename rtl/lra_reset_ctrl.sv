@@ -41,6 +41,7 @@ module lra_reset_ctrl
   logic lane_rst_n;
   logic scan_hold;
   logic domains_released;
+  logic phase_enable;
   logic phase_ref_q;
   logic hold_source;
   logic hold_stage1;
@@ -146,12 +147,14 @@ module lra_reset_ctrl
   // phase outputs
   // Each is high in the lane cycle before a divided edge, so it is computed
   // one lane cycle ahead from the divider count and its next hold. The ports
-  // stay low in reset, while the dividers run unaligned.
+  // stay low while the dividers run unaligned, in reset and until the restart
+  // hold has reached them.
   assign core_phase_next = !top_hold_stage2 && !div_hold && (core_count == 1'b0);
+  assign phase_enable = domains_released && !hold_source && !hold_stage1;
 
   always_ff @(posedge lane_clk) begin
-    core_phase <= domains_released && core_phase_next;
-    cfg_phase <= domains_released && !top_hold_stage2 && !div_hold && (cfg_count == 2'd2);
+    core_phase <= phase_enable && core_phase_next;
+    cfg_phase <= phase_enable && !top_hold_stage2 && !div_hold && (cfg_count == 2'd2);
   end
 
   // phase check

@@ -10,6 +10,7 @@ module divider_phase_tb;
   localparam int RESETS = 20;
   localparam int RESET_CYCLES = 64;
   localparam int START_LIMIT = 32;
+  localparam int HOLD_LIMIT = 8;
   localparam int REPORT_LIMIT = 20;
 
   // ports
@@ -156,10 +157,12 @@ module divider_phase_tb;
 
   // check windows
   // A window opens at each release and closes at the next reset or shift
-  // entry. The dividers must first look held, then run from a phase_ref mark:
-  // the first lane cycle that differs from the held state must already be
-  // the second cycle of a cfg period, and every later one in phase.
-  typedef enum {CLOSED, WAITING, RUNNING} window_t;
+  // entry. The dividers run unaligned while rst_n is low, so after a reset
+  // release they must look held within HOLD_LIMIT lane cycles. Then they must
+  // run from a phase_ref mark: the first lane cycle that differs from the
+  // held state must already be the second cycle of a cfg period, and every
+  // later one in phase.
+  typedef enum {CLOSED, SETTLING, WAITING, RUNNING} window_t;
 
   window_t window = CLOSED;
   string window_name;
@@ -258,6 +261,17 @@ module divider_phase_tb;
                             dut.u_channel0.core_clk};
 
     case (window)
+      SETTLING: begin
+        if (same(seen, expected_held())) begin
+          window = WAITING;
+        end else begin
+          wait_cycles++;
+          if (wait_cycles > HOLD_LIMIT) begin
+            count_mismatch($sformatf("dividers not held %0d lane cycles after it", HOLD_LIMIT), seen_phase);
+            window = CLOSED;
+          end
+        end
+      end
       WAITING: begin
         if (same(seen, expected_held())) begin
           wait_cycles++;
@@ -301,7 +315,7 @@ module divider_phase_tb;
     random_lane_offset();
     window_name = $sformatf("reset release %0d", index);
     wait_cycles = 0;
-    window = WAITING;
+    window = SETTLING;
     rst_n = 1'b1;
     lane_cycles($urandom_range(0, 3));
     random_lane_offset();
