@@ -126,7 +126,9 @@ Offset  Name               Access  Fields
 
 The sequencer steps in ``SEQ_STATUS[3:1]`` are 0 idle, 1 drain, 2 request,
 3 release, 4 readmit. A channel's lane request is ``LANE_ENABLE`` with the
-lane under retune cleared.
+lane under retune cleared. Busy falls on the cfg_clk edge that sets the
+timeout or refused bit of a failed sweep, so no read shows such a sweep
+finished without its bit.
 
 A write of 1 to ``CONTROL[0]`` sends the channel's transmitter into training,
 from running or from training alike. The low PHY word of its first training

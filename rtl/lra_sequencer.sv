@@ -217,18 +217,13 @@ module lra_sequencer
   end
 
   // status events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timeout_event <= 1'b0;
-      refused_event <= 1'b0;
-      ignored_event <= 1'b0;
-    end else begin
-      timeout_event <= state != STEP_IDLE && !begin_lane && wait_expired;
-      refused_event <= (start && state == STEP_IDLE && !link_up[command_channel])
-                       || (begin_lane && next_lanes != '0 && drain_refused);
-      ignored_event <= start && state != STEP_IDLE;
-    end
-  end
+  // They are taken from the state's next-value logic rather than registered,
+  // so the register file sets its flag on the edge on which busy falls and no
+  // read shows a failed sweep as idle without its flag.
+  assign timeout_event = state != STEP_IDLE && !begin_lane && wait_expired;
+  assign refused_event = (start && state == STEP_IDLE && !link_up[command_channel])
+                         || (begin_lane && next_lanes != '0 && drain_refused);
+  assign ignored_event = start && state != STEP_IDLE;
 
   assign busy = state != STEP_IDLE;
   assign step = state;
