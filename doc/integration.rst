@@ -181,11 +181,13 @@ chiplet.
 Reset          Scope                                         Minimum length              Ports while it is low
 =============  ============================================  ==========================  ==================================================
 ``rst_n``      whole block, ``LANE_ENABLE`` set to all       64 lane_clk cycles with     ``d2d_ready``, ``d2d_tx_credit``,
-               lanes                                         lane_clk running            ``d2d_rx_valid``, the AXI ready and valid outputs
-                                                                                         and ``pctl_req`` low at once, PHY outputs carry
-                                                                                         idle words, phase outputs stop
-``cfg_rst_n``  AXI slave, sequencer, registers other than    16 cfg_clk cycles           AXI ready and valid outputs and ``pctl_req`` low
-               ``LANE_ENABLE``                               (64 lane_clk cycles)        at once; the PHY, D2D and phase ports run on
+               lanes                                         lane_clk running            ``d2d_rx_valid`` and the AXI ready and valid
+                                                                                         outputs low at once, ``pctl_req`` low from the
+                                                                                         first cfg_clk edge, PHY outputs carry idle words,
+                                                                                         phase outputs stop
+``cfg_rst_n``  AXI slave, sequencer, registers other than    16 cfg_clk cycles           AXI ready and valid outputs low at once,
+               ``LANE_ENABLE``                               (64 lane_clk cycles)        ``pctl_req`` low from the first cfg_clk edge; the
+                                                                                         PHY, D2D and phase ports run on
 =============  ============================================  ==========================  ==================================================
 
 At power-up we expect this order:
@@ -208,12 +210,19 @@ rises, the adapter holds 8 TX credits and the block holds 8 RX credits. It
 falls at once when ``rst_n`` falls, and a flit or credit that the adapter
 offers while it is low is not taken.
 
+``pctl_req`` is driven straight from a cfg_clk register and is not gated by
+either reset. It falls on the first cfg_clk edge at which the reset is seen,
+which is also an edge on which the photonics controller samples it, so the
+controller sees every request that has risen at least once. At power-up it is
+unknown until that edge.
+
 ``cfg_rst_n`` alone leaves the datapath running with its current lane masks.
 A lane that software disabled in ``LANE_ENABLE`` stays out. A retune in
-progress is abandoned: ``pctl_req`` falls at once, and the lane returns when
-``pctl_ack`` has fallen, or at once if no cfg_clk edge of the photonics
-controller saw the request. The controller must therefore finish its four
-phases even when ``pctl_req`` falls before ``pctl_ack``.
+progress is abandoned: ``pctl_req`` falls on the next cfg_clk edge, and a lane
+whose request had risen returns when ``pctl_ack`` has risen and fallen. A lane
+that was drained but not yet requested returns at once. The controller must
+therefore finish its four phases even when ``pctl_req`` falls before
+``pctl_ack``.
 
 Test
 ----

@@ -74,8 +74,10 @@ Photonics handshake
 block raises ``pctl_req`` only after the wavelength carries no traffic in
 either direction, and keeps it high until ``pctl_ack`` rises. It then lowers
 ``pctl_req``, and the controller lowers ``pctl_ack``. At most one request is
-high at a time. A configuration reset lowers ``pctl_req`` at once, possibly
-before ``pctl_ack``.
+high at a time. ``pctl_req`` comes straight from a cfg_clk register and
+changes only on cfg_clk edges. Either reset lowers it on the first cfg_clk
+edge at which the reset is seen, possibly before ``pctl_ack``, so a request
+that has risen is always seen by the controller on at least one edge.
 
 Registers
 ---------
@@ -167,9 +169,10 @@ a drain that would leave either mask empty               refused; the sweep stop
 a far-end change while a local change is in its tail     the local change finishes first; the far one follows
 a credit returned in the cycle in which a flit is sent   both count; the credit count is unchanged
 RX buffer full with a read in the same cycle             the read frees a slot first, so the flit is written
-``cfg_rst_n`` during a retune                            ``pctl_req`` falls at once; the lane is readmitted
-                                                         once ``pctl_ack`` has fallen, or at once if no
-                                                         cfg_clk edge saw the request
+``cfg_rst_n`` during a retune                            ``pctl_req`` falls on the first cfg_clk edge that
+                                                         sees the reset; a lane whose request had risen is
+                                                         readmitted once ``pctl_ack`` has risen and fallen,
+                                                         a lane not yet requested at once
 ``cfg_rst_n`` with a lane disabled in ``LANE_ENABLE``      the register keeps its value and the lane stays out
 ``rst_n`` during traffic                                 ``d2d_ready`` and the credit and valid outputs fall
                                                          at once; both credit counts restart when ready rises

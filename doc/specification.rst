@@ -500,16 +500,19 @@ cycles), the pipelines to the partitions and the longest handshake
 ``LANE_ENABLE``, which only ``rst_n`` sets to all lanes. The datapath keeps
 running with its current lane masks, and a lane that software has disabled
 (a dark wavelength) stays out. A retune in progress is abandoned: ``pctl_req``
-falls at once, every lane request returns to ``LANE_ENABLE``, so a lane that
-the sequencer drained is readmitted, and the sequencer is idle when the reset
-ends. The photonics controller sees ``pctl_req`` fall before ``pctl_ack`` and
-must end its retune.
+falls on the first cfg_clk edge at which the reset is seen, every lane request
+that is not held returns to ``LANE_ENABLE``, so a lane that the sequencer
+drained but had not yet requested is readmitted, and the sequencer is idle
+when the reset ends. The photonics controller sees ``pctl_req`` fall before
+``pctl_ack`` and must end its retune.
 
-The controller samples ``pctl_req`` on cfg_clk rising edges. A wavelength is
-held out of its lane request from the first edge on which the controller sees
-its request until ``pctl_ack`` has risen and fallen, and only ``rst_n`` ends
-that hold early. A request that ``cfg_rst_n`` cuts before its first edge is
-never seen by the controller and is not held, so the lane rejoins at once.
+The controller samples ``pctl_req`` on cfg_clk rising edges, and the hold
+samples the same register on the same edges. A wavelength is held out of its
+lane request from the first edge on which the controller sees its request
+until ``pctl_ack`` has risen and fallen, and only ``rst_n`` ends that hold
+early. ``pctl_req`` changes only on cfg_clk edges, so a request that has risen
+is seen by the controller at least once wherever the reset falls in the cfg
+cycle, and its lane is held.
 
 Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
 The lane domain leaves reset three lane edges after ``rst_n`` rises, the
@@ -522,11 +525,14 @@ two-stage cfg_clk synchronizer, and the cfg domain's reset is the AND of it
 and the block reset.
 
 Outputs that grant a transfer (``d2d_tx_credit``, ``d2d_rx_valid``,
-``d2d_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
-``axi_rvalid`` and ``pctl_req``) are gated after their output register by
-their domain's asynchronously asserted reset, so they are low from the first
-moment of reset even while a divided clock is stopped. No port accepts a
-transfer while the logic behind it is in reset.
+``d2d_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+and ``axi_rvalid``) are gated after their output register by their domain's
+asynchronously asserted reset, so they are low from the first moment of reset
+even while a divided clock is stopped. No port accepts a transfer while the
+logic behind it is in reset. ``pctl_req`` is not gated. It is driven straight
+from its cfg_clk register, which either reset clears on a cfg_clk edge, so
+the block and the controller always agree on whether the controller saw a
+request.
 
 Latency
 -------

@@ -60,7 +60,6 @@ module lra_sequencer
   logic [1:0] channel_next;
   logic [23:0] wait_cycles;
   logic [15:0] settle_count;
-  logic [CHANNELS*LAMBDAS-1:0] pctl_req_q;
   logic [CHANNELS*LAMBDAS-1:0] pctl_ack_q;
   logic [CHANNELS*LAMBDAS-1:0] held;
   logic [CHANNELS*LAMBDAS-1:0] held_acked;
@@ -231,30 +230,26 @@ module lra_sequencer
   // photonics request
   assign request_bit = (CHANNELS * LAMBDAS)'(1) << {channel_next, lane_next};
 
+  // The port is the register itself, with no reset gate after it, so it
+  // changes only on cfg edges and falls on the first one that sees a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pctl_req_q <= '0;
+      pctl_req <= '0;
     end else if (state_next == STEP_REQUEST) begin
-      pctl_req_q <= request_bit;
+      pctl_req <= request_bit;
     end else begin
-      pctl_req_q <= '0;
+      pctl_req <= '0;
     end
   end
-
-  // The request is cut by the asynchronously asserted reset after its
-  // register, so the controller sees it fall at the reset and not at the
-  // next cfg edge.
-  assign pctl_req = pctl_req_q & {(CHANNELS * LAMBDAS){rst_n}};
 
   // retune hold
   // A wavelength is held from the first cfg edge that the controller sees its
   // request on until its acknowledge has risen and fallen again. The hold
-  // samples the port after the reset gate, so a request that cfg_rst_n cuts
-  // before that edge is never held, since the controller never saw it and
-  // will not answer. Only rst_n clears the hold, because after cfg_rst_n or a
-  // time-out in the request step the controller still completes its four
-  // phases, and a lane readmitted before that would carry words that the far
-  // receiver cannot see.
+  // samples the request register on the same edges as the controller, so
+  // both agree on every request that a reset cuts. Only rst_n clears the
+  // hold, because after cfg_rst_n or a time-out in the request step the
+  // controller still completes its four phases, and a lane readmitted before
+  // that would carry words that the far receiver cannot see.
   assign hold_release = held_acked & ~pctl_ack_q;
 
   always_ff @(posedge clk) begin

@@ -848,7 +848,8 @@ module coronado_lra_tb;
     end
   end
 
-  // grant outputs are low from the first moment of either reset
+  // grant outputs are low from the first moment of either reset, pctl_req from
+  // the first cfg edge in it
   logic phase_check = 1'b0;
   logic [LANES-1:0] previous_req = '0;
   int request_log [$];
@@ -873,11 +874,23 @@ module coronado_lra_tb;
         fail($sformatf("reset: AXI awready %b wready %b arready %b bvalid %b rvalid %b, expected all low",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       end
-      if (pctl_req !== '0) begin
-        fail($sformatf("reset: pctl_req %h, expected 0", pctl_req));
+      if (pctl_req !== '0 && reset_cfg_edge) begin
+        fail($sformatf("reset: pctl_req %h after a cfg edge in reset, expected 0", pctl_req));
       end
     end
   endfunction
+
+  // pctl_req comes straight from its cfg register, so it falls on the first
+  // cfg edge in reset, the one that ends lane cycle 3 mod 4
+  logic reset_cfg_edge = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (rst_n === 1'b1 && cfg_rst_n === 1'b1) begin
+      reset_cfg_edge <= 1'b0;
+    end else if (lane_cycle[1:0] == 2'd3) begin
+      reset_cfg_edge <= 1'b1;
+    end
+  end
 
   // core_phase and cfg_phase mark the lane cycle before each core and cfg edge
   function automatic void check_phase_outputs();

@@ -180,7 +180,9 @@ module x_after_reset_tb;
       expect_low("axi_bvalid", 64'(axi_bvalid));
       expect_low("axi_arready", 64'(axi_arready));
       expect_low("axi_rvalid", 64'(axi_rvalid));
-      expect_low("pctl_req", 64'(pctl_req));
+      if (cfg_edge_in_reset) begin
+        expect_low("pctl_req", 64'(pctl_req));
+      end
     end
     if (lane_reset) begin
       expect_low("d2d_tx_credit", 64'(d2d_tx_credit));
@@ -192,6 +194,16 @@ module x_after_reset_tb;
   always @(lane_clk) begin
     #(LANE_HALF / 2);
     check_outputs();
+  end
+
+  // pctl_req comes straight from its cfg register, so it is low from the
+  // first cfg edge in reset
+  bit cfg_edge_in_reset = 1'b0;
+
+  always @(posedge dut.cfg_clk) begin
+    if (lane_reset || cfg_reset) begin
+      cfg_edge_in_reset <= 1'b1;
+    end
   end
 
   // stimulus
@@ -234,6 +246,7 @@ module x_after_reset_tb;
     cfg_rst_n = 1'b1;
     lane_reset = 1'b0;
     cfg_reset = 1'b0;
+    cfg_edge_in_reset = 1'b0;
   endtask
 
   initial begin
