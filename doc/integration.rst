@@ -224,6 +224,13 @@ that was drained but not yet requested returns at once. The controller must
 therefore finish its four phases even when ``pctl_req`` falls before
 ``pctl_ack``.
 
+``rst_n`` during a retune returns the lane to its lane request when the reset
+ends, even while the controller still retunes its wavelength. The block raises
+no new request until that handshake has ended, or for at most ``SEQ_TIMEOUT``
+cfg_clk cycles after the reset (4096 after reset, 14.6 us), so the controller
+never has two wavelengths in its handshake. After power-up the first retune
+may wait for the same time.
+
 Test
 ----
 

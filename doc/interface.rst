@@ -77,7 +77,9 @@ either direction, and keeps it high until ``pctl_ack`` rises. It then lowers
 high at a time. ``pctl_req`` comes straight from a cfg_clk register and
 changes only on cfg_clk edges. Either reset lowers it on the first cfg_clk
 edge at which the reset is seen, possibly before ``pctl_ack``, so a request
-that has risen is always seen by the controller on at least one edge.
+that has risen is always seen by the controller on at least one edge. After
+``rst_n``, the block raises no request until the controller has finished a
+handshake that the reset cut, or for at most ``SEQ_TIMEOUT`` cfg_clk cycles.
 
 Registers
 ---------

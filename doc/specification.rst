@@ -380,10 +380,10 @@ earlier than ``SEQ_SETTLE`` cfg_clk cycles (64 after reset, 228 ns) after the
 lane has left both masks, so that words still in flight on the lane through
 the PHY and the fiber have arrived; a far-end drain that crosses this end's
 own drain would otherwise look like its answer. The request step also waits
-until no lane of the block is held (below), so the photonics controller never
-has two wavelengths in its handshake. Each wait for the masks and for
-``pctl_ack`` has a time-out (``SEQ_TIMEOUT`` cfg_clk cycles); the settle wait
-has none. On a time-out or a refusal the sequencer
+until no lane of the block is held and no handshake is recorded (below), so
+the photonics controller never has two wavelengths in its handshake. Each wait
+for the masks and for ``pctl_ack`` has a time-out (``SEQ_TIMEOUT`` cfg_clk
+cycles); the settle wait has none. On a time-out or a refusal the sequencer
 sets its error bit, lowers ``pctl_req``, restores the lane's request and
 stops.
 
@@ -394,6 +394,17 @@ configuration reset's, so neither a time-out nor ``cfg_rst_n`` can readmit a
 lane while the photonics controller is still retuning it. The controller
 always completes the four phases, raising ``pctl_ack`` once the wavelength
 works even if ``pctl_req`` fell early.
+
+The sequencer also records each wavelength from the first cfg_clk edge on
+which the controller sees its request until its ``pctl_ack`` has risen and
+fallen. Unlike the hold, the record is kept through ``rst_n``, so after a
+block reset the request step still waits for a handshake that the reset cut.
+The record cannot tell such a handshake from its own power-up value, so
+``SEQ_TIMEOUT`` cfg_clk cycles after the block reset ends, every recorded
+wavelength that is not held and whose ``pctl_ack`` is low is dropped. A sweep
+therefore waits no longer than its own time-out. The record never keeps a lane
+out of its ``lane_request``, because after a reset from any start state the
+link must train on every enabled lane.
 
 Both ends of a link must never retune one wavelength at overlapping times, and
 a ``LANE_ENABLE`` bit must not rise at one end while the far end retunes that
@@ -513,6 +524,11 @@ until ``pctl_ack`` has risen and fallen, and only ``rst_n`` ends that hold
 early. ``pctl_req`` changes only on cfg_clk edges, so a request that has risen
 is seen by the controller at least once wherever the reset falls in the cfg
 cycle, and its lane is held.
+
+``rst_n`` clears the hold but not the handshake record (see *Sequencer*). A
+lane whose wavelength was in its handshake rejoins its lane request when the
+reset ends, and the next request waits until that handshake has ended, or at
+most ``SEQ_TIMEOUT`` cfg_clk cycles after the reset.
 
 Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
 The lane domain leaves reset three lane edges after ``rst_n`` rises, the

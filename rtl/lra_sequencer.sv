@@ -61,9 +61,15 @@ module lra_sequencer
   logic [23:0] wait_cycles;
   logic [15:0] settle_count;
   logic [CHANNELS*LAMBDAS-1:0] pctl_ack_q;
+  logic [CHANNELS*LAMBDAS-1:0] pctl_ack_last;
   logic [CHANNELS*LAMBDAS-1:0] held;
   logic [CHANNELS*LAMBDAS-1:0] held_acked;
   logic [CHANNELS*LAMBDAS-1:0] hold_release;
+  logic [CHANNELS*LAMBDAS-1:0] handshakes;
+  logic [CHANNELS*LAMBDAS-1:0] acknowledge_fell;
+  logic [CHANNELS*LAMBDAS-1:0] handshake_dropped;
+  logic [23:0] reset_age;
+  logic reset_aged;
 
   logic [LAMBDAS-1:0] lane_bit;
   logic [LAMBDAS-1:0] channel_tx_mask;
@@ -105,9 +111,10 @@ module lra_sequencer
   assign lane_in = (channel_tx_mask[lane] && channel_rx_mask[lane]) || !channel_lane_enable[lane];
 
   // A receiver that searches shows an empty mask, so the drain counts only
-  // while the link is up. A request waits also for the end of every hold, so
-  // the controller never has two wavelengths in its handshake.
-  assign drained = lane_out && link_up[channel] && held == '0;
+  // while the link is up. A request waits also for the end of every hold and
+  // every recorded handshake, so the controller never has two wavelengths in
+  // its handshake.
+  assign drained = lane_out && link_up[channel] && (held | handshakes) == '0;
 
   always_comb begin
     case (state)
@@ -259,6 +266,29 @@ module lra_sequencer
     end else begin
       held <= (held & ~hold_release) | pctl_req;
       held_acked <= held & pctl_ack_q;
+    end
+  end
+
+  // handshake record
+  // It follows the hold but rst_n does not clear it, so a request still waits
+  // for a handshake that the block reset cut. Its power-up value looks the
+  // same as such a handshake, so once SEQ_TIMEOUT cfg cycles have passed
+  // after the block reset, a wavelength that is neither held nor acknowledged
+  // is dropped. The record never keeps a lane out of its request.
+  assign acknowledge_fell = pctl_ack_last & ~pctl_ack_q;
+  assign reset_aged = reset_age >= timeout_cycles;
+  assign handshake_dropped = reset_aged ? ~held & ~pctl_ack_q : '0;
+
+  always_ff @(posedge clk) begin
+    pctl_ack_last <= pctl_ack_q;
+    handshakes <= (handshakes & ~acknowledge_fell & ~handshake_dropped) | pctl_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_rst_n) begin
+      reset_age <= '0;
+    end else if (!reset_aged) begin
+      reset_age <= reset_age + 24'd1;
     end
   end
 

@@ -136,6 +136,7 @@ module coronado_lra_tb;
   logic bench_hold = 1'b0;
   // from a random start state, outputs are judged only once a reset edge has acted
   logic reset_acted = 1'b0;
+  longint block_reset_end = 0;
   int ack_delay = 12;
   int release_delay = 3;
   int slow_delay = 400;
@@ -1610,6 +1611,9 @@ module coronado_lra_tb;
   task automatic release_resets();
     @(posedge lane_clk);
     #0.1;
+    if (rst_n !== 1'b1) begin
+      block_reset_end = core_cycle();
+    end
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
   endtask
@@ -1928,9 +1932,16 @@ module coronado_lra_tb;
     end
   endtask
 
+  // A request can also wait for the handshakes recorded at the last block
+  // reset, unknown after power-up, until SEQ_TIMEOUT cfg cycles (4096, two
+  // core cycles each) after that reset, so the limit counts from then at the
+  // earliest.
   task automatic wait_request(input int wavelength, input int limit = 4000);
     longint start;
     start = core_cycle();
+    if (start < block_reset_end + 2 * 4096) begin
+      start = block_reset_end + 2 * 4096;
+    end
     while (pctl_req[wavelength] !== 1'b1) begin
       wait_core_pre();
       if (core_cycle() - start > limit) begin
