@@ -382,10 +382,10 @@ earlier than ``SEQ_SETTLE`` cfg_clk cycles (64 after reset, 228 ns) after the
 lane has left both masks, so that words still in flight on the lane through
 the PHY and the fiber have arrived; a far-end drain that crosses this end's
 own drain would otherwise look like its answer. The request step also waits
-until no lane of the block is held (below), so the photonics controller never
-has two wavelengths in its handshake. Each wait for the masks and for
-``pctl_ack`` has a time-out (``SEQ_TIMEOUT`` cfg_clk cycles); the settle wait
-has none. On a time-out or a refusal the sequencer
+until no lane of the block is held and no handshake is recorded (below), so
+the photonics controller never has two wavelengths in its handshake. Each wait
+for the masks and for ``pctl_ack`` has a time-out (``SEQ_TIMEOUT`` cfg_clk
+cycles); the settle wait has none. On a time-out or a refusal the sequencer
 sets its error bit, lowers ``pctl_req``, restores the lane's request and
 stops.
 
@@ -396,6 +396,17 @@ configuration reset's, so neither a time-out nor ``cfg_rst_n`` can readmit a
 lane while the photonics controller is still retuning it. The controller
 always completes the four phases, raising ``pctl_ack`` once the wavelength
 works even if ``pctl_req`` fell early.
+
+The sequencer also records each wavelength from the first cfg_clk edge on
+which the controller sees its request until its ``pctl_ack`` has risen and
+fallen. Unlike the hold, the record is kept through ``rst_n``, so after a
+block reset the request step still waits for a handshake that the reset cut.
+The record cannot tell such a handshake from its own power-up value, so
+``SEQ_TIMEOUT`` cfg_clk cycles after the block reset ends, every recorded
+wavelength that is not held and whose ``pctl_ack`` is low is dropped. A sweep
+therefore waits no longer than its own time-out. The record never keeps a lane
+out of its ``lane_request``, because after a reset from any start state the
+link must train on every enabled lane.
 
 Both ends of a link must never retune one wavelength at overlapping times, and
 a ``LANE_ENABLE`` bit must not rise at one end while the far end retunes that
@@ -506,16 +517,24 @@ longest handshake (an AXI transfer, 4 cfg cycles), with margin.
 ``LANE_ENABLE``, which only ``rst_n`` sets to all lanes. The datapath keeps
 running with its current lane masks, and a lane that software has disabled
 (a dark wavelength) stays out. A retune in progress is abandoned: ``pctl_req``
-falls at once, every lane request returns to ``LANE_ENABLE``, so a lane that
-the sequencer drained is readmitted, and the sequencer is idle when the reset
-ends. The photonics controller sees ``pctl_req`` fall before ``pctl_ack`` and
-must end its retune.
+falls on the first cfg_clk edge at which the reset is seen, every lane request
+that is not held returns to ``LANE_ENABLE``, so a lane that the sequencer
+drained but had not yet requested is readmitted, and the sequencer is idle
+when the reset ends. The photonics controller sees ``pctl_req`` fall before
+``pctl_ack`` and must end its retune.
 
-The controller samples ``pctl_req`` on cfg_clk rising edges. A wavelength is
-held out of its lane request from the first edge on which the controller sees
-its request until ``pctl_ack`` has risen and fallen, and only ``rst_n`` ends
-that hold early. A request that ``cfg_rst_n`` cuts before its first edge is
-never seen by the controller and is not held, so the lane rejoins at once.
+The controller samples ``pctl_req`` on cfg_clk rising edges, and the hold
+samples the same register on the same edges. A wavelength is held out of its
+lane request from the first edge on which the controller sees its request
+until ``pctl_ack`` has risen and fallen, and only ``rst_n`` ends that hold
+early. ``pctl_req`` changes only on cfg_clk edges, so a request that has risen
+is seen by the controller at least once wherever the reset falls in the cfg
+cycle, and its lane is held.
+
+``rst_n`` clears the hold but not the handshake record (see *Sequencer*). A
+lane whose wavelength was in its handshake rejoins its lane request when the
+reset ends, and the next request waits until that handshake has ended, or at
+most ``SEQ_TIMEOUT`` cfg_clk cycles after the reset.
 
 Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
 The lane domain leaves reset three lane edges after ``rst_n`` rises, the
@@ -529,11 +548,14 @@ two-stage cfg_clk synchronizer, and the cfg domain's reset is the AND of it
 and the block reset.
 
 Outputs that grant a transfer (``d2d_tx_credit``, ``d2d_rx_valid``,
-``d2d_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
-``axi_rvalid`` and ``pctl_req``) are gated after their output register by
-their domain's asynchronously asserted reset, so they are low from the first
-moment of reset even while a divided clock is stopped. No port accepts a
-transfer while the logic behind it is in reset.
+``d2d_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+and ``axi_rvalid``) are gated after their output register by their domain's
+asynchronously asserted reset, so they are low from the first moment of reset
+even while a divided clock is stopped. No port accepts a transfer while the
+logic behind it is in reset. ``pctl_req`` is not gated. It is driven straight
+from its cfg_clk register, which either reset clears on a cfg_clk edge, so
+the block and the controller always agree on whether the controller saw a
+request.
 
 Latency
 -------

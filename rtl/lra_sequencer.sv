@@ -60,11 +60,16 @@ module lra_sequencer
   logic [1:0] channel_next;
   logic [23:0] wait_cycles;
   logic [15:0] settle_count;
-  logic [CHANNELS*LAMBDAS-1:0] pctl_req_q;
   logic [CHANNELS*LAMBDAS-1:0] pctl_ack_q;
+  logic [CHANNELS*LAMBDAS-1:0] pctl_ack_last;
   logic [CHANNELS*LAMBDAS-1:0] held;
   logic [CHANNELS*LAMBDAS-1:0] held_acked;
   logic [CHANNELS*LAMBDAS-1:0] hold_release;
+  logic [CHANNELS*LAMBDAS-1:0] handshakes;
+  logic [CHANNELS*LAMBDAS-1:0] acknowledge_fell;
+  logic [CHANNELS*LAMBDAS-1:0] handshake_dropped;
+  logic [23:0] reset_age;
+  logic reset_aged;
 
   logic [LAMBDAS-1:0] lane_bit;
   logic [LAMBDAS-1:0] channel_tx_mask;
@@ -106,9 +111,10 @@ module lra_sequencer
   assign lane_in = (channel_tx_mask[lane] && channel_rx_mask[lane]) || !channel_lane_enable[lane];
 
   // A receiver that searches shows an empty mask, so the drain counts only
-  // while the link is up. A request waits also for the end of every hold, so
-  // the controller never has two wavelengths in its handshake.
-  assign drained = lane_out && link_up[channel] && held == '0;
+  // while the link is up. A request waits also for the end of every hold and
+  // every recorded handshake, so the controller never has two wavelengths in
+  // its handshake.
+  assign drained = lane_out && link_up[channel] && (held | handshakes) == '0;
 
   always_comb begin
     case (state)
@@ -217,18 +223,13 @@ module lra_sequencer
   end
 
   // status events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timeout_event <= 1'b0;
-      refused_event <= 1'b0;
-      ignored_event <= 1'b0;
-    end else begin
-      timeout_event <= state != STEP_IDLE && !begin_lane && wait_expired;
-      refused_event <= (start && state == STEP_IDLE && !link_up[command_channel])
-                       || (begin_lane && next_lanes != '0 && drain_refused);
-      ignored_event <= start && state != STEP_IDLE;
-    end
-  end
+  // They are taken from the state's next-value logic rather than registered,
+  // so the register file sets its flag on the edge on which busy falls and no
+  // read shows a failed sweep as idle without its flag.
+  assign timeout_event = state != STEP_IDLE && !begin_lane && wait_expired;
+  assign refused_event = (start && state == STEP_IDLE && !link_up[command_channel])
+                         || (begin_lane && next_lanes != '0 && drain_refused);
+  assign ignored_event = start && state != STEP_IDLE;
 
   assign busy = state != STEP_IDLE;
   assign step = state;
@@ -236,30 +237,26 @@ module lra_sequencer
   // photonics request
   assign request_bit = (CHANNELS * LAMBDAS)'(1) << {channel_next, lane_next};
 
+  // The port is the register itself, with no reset gate after it, so it
+  // changes only on cfg edges and falls on the first one that sees a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pctl_req_q <= '0;
+      pctl_req <= '0;
     end else if (state_next == STEP_REQUEST) begin
-      pctl_req_q <= request_bit;
+      pctl_req <= request_bit;
     end else begin
-      pctl_req_q <= '0;
+      pctl_req <= '0;
     end
   end
-
-  // The request is cut by the asynchronously asserted reset after its
-  // register, so the controller sees it fall at the reset and not at the
-  // next cfg edge.
-  assign pctl_req = pctl_req_q & {(CHANNELS * LAMBDAS){rst_n}};
 
   // retune hold
   // A wavelength is held from the first cfg edge that the controller sees its
   // request on until its acknowledge has risen and fallen again. The hold
-  // samples the port after the reset gate, so a request that cfg_rst_n cuts
-  // before that edge is never held, since the controller never saw it and
-  // will not answer. Only rst_n clears the hold, because after cfg_rst_n or a
-  // time-out in the request step the controller still completes its four
-  // phases, and a lane readmitted before that would carry words that the far
-  // receiver cannot see.
+  // samples the request register on the same edges as the controller, so
+  // both agree on every request that a reset cuts. Only rst_n clears the
+  // hold, because after cfg_rst_n or a time-out in the request step the
+  // controller still completes its four phases, and a lane readmitted before
+  // that would carry words that the far receiver cannot see.
   assign hold_release = held_acked & ~pctl_ack_q;
 
   always_ff @(posedge clk) begin
@@ -269,6 +266,29 @@ module lra_sequencer
     end else begin
       held <= (held & ~hold_release) | pctl_req;
       held_acked <= held & pctl_ack_q;
+    end
+  end
+
+  // handshake record
+  // It follows the hold but rst_n does not clear it, so a request still waits
+  // for a handshake that the block reset cut. Its power-up value looks the
+  // same as such a handshake, so once SEQ_TIMEOUT cfg cycles have passed
+  // after the block reset, a wavelength that is neither held nor acknowledged
+  // is dropped. The record never keeps a lane out of its request.
+  assign acknowledge_fell = pctl_ack_last & ~pctl_ack_q;
+  assign reset_aged = reset_age >= timeout_cycles;
+  assign handshake_dropped = reset_aged ? ~held & ~pctl_ack_q : '0;
+
+  always_ff @(posedge clk) begin
+    pctl_ack_last <= pctl_ack_q;
+    handshakes <= (handshakes & ~acknowledge_fell & ~handshake_dropped) | pctl_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold_rst_n) begin
+      reset_age <= '0;
+    end else if (!reset_aged) begin
+      reset_age <= reset_age + 24'd1;
     end
   end
 
