@@ -3582,6 +3582,106 @@ module coronado_lra_tb;
   // R4 (marker lost on one lane, on a majority, drain of the last lane), S1 and
   // S3 (far-end answer missing, recovery by training), photonics time-out
 
+  // SEQ_STATUS read back to back with arvalid held high, one read every three
+  // cfg cycles, until a read shows the sweep over. That read must carry the
+  // sweep's error bit.
+  task automatic status_burst(input string what, input logic [2:0] flags, output logic [31:0] status);
+    bit seen_busy;
+    longint start;
+    while (read_busy) begin
+      wait_cfg_post();
+    end
+    read_busy = 1'b1;
+    seen_busy = 0;
+    status = 'x;
+    wait_cfg_post();
+    axi_araddr = REG_SEQ_STATUS;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    start = lane_cycle >>> 2;
+    forever begin
+      wait_cfg_pre();
+      if (axi_rvalid === 1'b1) begin
+        status = axi_rdata;
+        if (status[0] === 1'b1) begin
+          seen_busy = 1;
+        end else if (seen_busy) begin
+          break;
+        end
+      end
+      if ((lane_cycle >>> 2) - start > 2000) begin
+        fail($sformatf("%s: SEQ_STATUS %h after 2000 cfg cycles of reads, busy %s", what, status,
+                       seen_busy ? "still high" : "never seen"));
+        break;
+      end
+    end
+    wait_cfg_post();
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    read_busy = 1'b0;
+    if (seen_busy && status[0] === 1'b0 && (status[18:16] & flags) != flags) begin
+      fail($sformatf("%s: SEQ_STATUS reads %h, busy low without the %s bit of the failed sweep", what, status,
+                     flags == 3'b001 ? "time-out" : "refused"));
+    end
+  endtask
+
+  // A failed sweep never reads as finished without its error bit: time-outs
+  // in the request and drain steps and a later lane refused. The reads start
+  // in each of three cfg cycles against the failure.
+  task automatic failed_sweep_status();
+    localparam int REQUEST_WAVELENGTH = 1 * LAMBDAS + 6;
+    localparam int REFUSE_WAVELENGTH = 1 * LAMBDAS + 5;
+    logic [31:0] status;
+    for (int lead = 0; lead < 3; lead++) begin
+      // request step: SEQ_TIMEOUT 21, acknowledge 41 to 61 cfg cycles after the request
+      reg_write(REG_SEQ_TIMEOUT, 32'd21);
+      ack_delay = $urandom_range(40, 60);
+      sequencer_start(1, 8'h40);
+      wait_request(REQUEST_WAVELENGTH);
+      repeat (lead) wait_cfg_post();
+      status_burst($sformatf("time-out in the request step, reads from cfg cycle %0d", lead), 3'b001, status);
+      reg_write(REG_SEQ_STATUS, 32'h0007_0000);
+      ack_delay = 12;
+      wait_line_mask(1, 8'hFF, 1200);
+      wait_link(1, 8'hFF, 8'hFF);
+
+      // drain step: SEQ_TIMEOUT 3, shorter than the marker round trip
+      reg_write(REG_SEQ_TIMEOUT, 32'd3);
+      fork
+        begin
+          repeat (lead) wait_cfg_post();
+          status_burst($sformatf("time-out in the drain step, reads from cfg cycle %0d", lead), 3'b001, status);
+        end
+        sequencer_start(1, 8'h20);
+      join
+      reg_write(REG_SEQ_STATUS, 32'h0007_0000);
+      wait_line_mask(1, 8'hFF);
+      wait_link(1, 8'hFF, 8'hFF);
+
+      // Lane 6 is out at the far end, so it is refused after lane 5. Lane 5
+      // is disabled here during its retune, so its readmit ends at once.
+      reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+      set_lane_enable(0, 8'hBF);
+      wait_line_mask(0, 8'hBF);
+      sequencer_start(1, 8'h60);
+      wait_request(REFUSE_WAVELENGTH);
+      set_lane_enable(1, 8'h9F);
+      while (pctl_ack[REFUSE_WAVELENGTH] !== 1'b1) begin
+        wait_core_pre();
+      end
+      repeat (lead) wait_cfg_post();
+      status_burst($sformatf("second lane refused, reads from cfg cycle %0d", lead), 3'b010, status);
+      reg_write(REG_SEQ_STATUS, 32'h0007_0000);
+      set_lane_enable(1, 8'hFF);
+      set_lane_enable(0, 8'hFF);
+      wait_line_mask(0, 8'hFF);
+      wait_link(0, 8'hFF, 8'hFF);
+      wait_link(1, 8'hFF, 8'hFF);
+    end
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    note("errors: SEQ_STATUS read back to back through failed sweeps");
+  endtask
+
   task automatic run_errors();
     logic [31:0] status;
     int retrains_before [CHANNELS];
@@ -3771,6 +3871,7 @@ module coronado_lra_tb;
     reg_write(REG_SEQ_TIMEOUT, 32'd4096);
     note($sformatf("errors: answer missing, %0d and %0d flits lost in all", lost_seen[2], lost_seen[3]));
 
+    failed_sweep_status();
     final_checks();
   endtask
 
