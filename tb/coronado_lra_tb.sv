@@ -3075,6 +3075,27 @@ module coronado_lra_tb;
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "joins right after a drain");
   endtask
 
+  // A wavelength in its handshake carries nothing: its lane stays out of both
+  // transmit masks of the link until the controller has dropped pctl_ack.
+  bit retune_watch = 1'b0;
+  logic [LANES-1:0] retune_faults = '0;
+
+  always @(negedge lane_clk) begin
+    if (retune_watch && lane_cycle[0] == 1'b1) begin
+      for (int w = 0; w < LANES; w++) begin
+        int c;
+        int l;
+        c = w / LAMBDAS;
+        l = w % LAMBDAS;
+        if (retuning[w] === 1'b1 && (line_mask[c][l] || line_mask[receiver_of(c)][l]) && !retune_faults[w]) begin
+          retune_faults[w] = 1'b1;
+          fail($sformatf("channel %0d lane %0d in the transmit masks (%h, far %h) while the photonics controller retunes wavelength %0d",
+                         c, l, line_mask[c], line_mask[receiver_of(c)], w));
+        end
+      end
+    end
+  end
+
   // A reset must never cut a lane word between its halves, so we count the
   // words at the TX pins with one idle half and one known other half.
   int cut_words [LANES];
@@ -3260,6 +3281,49 @@ module coronado_lra_tb;
     wait_core(20);
   endtask
 
+  // rst_n and cfg_rst_n while the controller retunes channel 2 lane 2 with a
+  // slow acknowledge, then a retune on channel 3 as soon as its link is up.
+  // The controller finishes the handshake that the reset cut, so the second
+  // request must wait for it, and lane 2 must stay out of the masks meanwhile.
+  task automatic reset_in_handshake();
+    localparam int WAVELENGTH = 2 * LAMBDAS + 2;
+    int offset;
+    int length;
+    int errors_before;
+    longint start;
+    logic [31:0] status;
+    offset = $urandom_range(4, 40);
+    length = $urandom_range(64, 80);
+    errors_before = photonics_errors;
+    slow_delay = 1500;
+    ack_slow[WAVELENGTH] = 1'b1;
+    retune_watch = 1'b1;
+    sequencer_start(2, 8'h04);
+    while (pctl_req[WAVELENGTH] !== 1'b1) @(negedge lane_clk);
+    wait_lane(offset);
+    pulse_resets(1, 1, length);
+    wait_ready();
+    wait_link(3, 8'hFF, 8'hFF);
+    sequencer_start(3, 8'h08);
+    sequencer_wait(status);
+    note($sformatf("resets: rst_n of %0d lane cycles, %0d lane cycles into the request of wavelength %0d; the retune of channel 3 lane 3 ended with SEQ_STATUS %h",
+                   length, offset, WAVELENGTH, status));
+    if (photonics_errors != errors_before) begin
+      fail($sformatf("rst_n in the handshake of wavelength %0d: a second pctl_req rose before that handshake was complete",
+                     WAVELENGTH));
+    end
+    if (status[18:16] != 0) begin
+      reg_write(REG_SEQ_STATUS, {13'd0, status[18:16], 16'd0});
+    end
+    start = core_cycle();
+    while (retuning[WAVELENGTH] === 1'b1 && core_cycle() - start < 4000) wait_core_pre();
+    retune_watch = 1'b0;
+    ack_slow = '0;
+    slow_delay = 400;
+    wait_line_mask(2, 8'hFF, 600);
+    wait_all_links();
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     watchdog_cycles = 300000;
@@ -3355,6 +3419,7 @@ module coronado_lra_tb;
     end
     reset_in_request(1, 6, 2, 16);
     note("resets: cfg_rst_n in the first request cycles done");
+    reset_in_handshake();
 
     // quick rejoins, from a new link-up with even delays
     quiesce();

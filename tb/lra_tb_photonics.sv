@@ -29,6 +29,7 @@ module lra_tb_photonics #(
   logic [WAVELENGTHS-1:0] ack_next;
   logic [WAVELENGTHS-1:0] busy;
   logic [WAVELENGTHS-1:0] withdrawn;
+  logic [WAVELENGTHS-1:0] busy_before;
 
   initial begin
     pctl_ack = '0;
@@ -57,10 +58,20 @@ module lra_tb_photonics #(
         errors++;
       end
 
+      // A handshake is open until its acknowledge has fallen, even when its
+      // request fell early, so no other request may start before then.
+      busy_before = busy;
       for (int w = 0; w < WAVELENGTHS; w++) begin
         case (state[w])
           IDLE: begin
             if (pctl_req[w] === 1'b1) begin
+              for (int other = 0; other < WAVELENGTHS; other++) begin
+                if (other != w && busy_before[other]) begin
+                  $display("%0t ERROR: photonics: pctl_req[%0d] rose while the handshake of wavelength %0d is still open",
+                           $time, w, other);
+                  errors++;
+                end
+              end
               requests++;
               count[w] = slow[w] ? slow_delay : ack_delay;
               withdrawn[w] = 1'b0;
