@@ -3075,6 +3075,35 @@ module coronado_lra_tb;
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "joins right after a drain");
   endtask
 
+  // pctl_req changes only on cfg_clk edges, which are the lane_clk rises that
+  // begin a lane cycle of phase 0. A change is judged at the next falling edge.
+  bit request_edge_watch = 1'b0;
+  string request_edge_what;
+  realtime lane_rise_time = 0.0;
+  realtime request_changes [$];
+
+  always @(posedge lane_clk) begin
+    lane_rise_time = $realtime;
+  end
+
+  always @(pctl_req) begin
+    if (request_edge_watch) begin
+      request_changes.push_back($realtime);
+    end
+  end
+
+  always @(negedge lane_clk) begin
+    while (request_changes.size() > 0) begin
+      realtime changed;
+      changed = request_changes.pop_front();
+      if (changed != lane_rise_time || lane_cycle[1:0] != 2'd0) begin
+        fail($sformatf("%s: pctl_req changed to %h between cfg_clk edges, at %t in lane cycle %0d of lane phase %0d",
+                       request_edge_what, pctl_req, changed, changed < lane_rise_time ? lane_cycle - 1 : lane_cycle,
+                       changed < lane_rise_time ? 2'(lane_cycle - 1) : lane_cycle[1:0]));
+      end
+    end
+  end
+
   // A wavelength in its handshake carries nothing: its lane stays out of both
   // transmit masks of the link until the controller has dropped pctl_ack.
   bit retune_watch = 1'b0;
@@ -3246,6 +3275,10 @@ module coronado_lra_tb;
 
     // assert in lane cycle rise + offset, before its falling edge
     ready_hold_check = 1'b1;
+    retune_watch = 1'b1;
+    request_edge_what = $sformatf("cfg_rst_n in lane cycle %0d of the request of channel %0d lane %0d", offset, c,
+                                  lane);
+    request_edge_watch = 1'b1;
     repeat (offset) @(posedge lane_clk);
     #0.1;
     reset_epoch++;
@@ -3255,6 +3288,8 @@ module coronado_lra_tb;
     repeat (63) @(posedge lane_clk);
     release_resets();
     ready_hold_check = 1'b0;
+    wait_cfg_post();
+    request_edge_watch = 1'b0;
     requests_seen = photonics_requests - requests_before;
 
     // short time-outs, so a retune that cannot finish ends soon
@@ -3271,6 +3306,7 @@ module coronado_lra_tb;
                    offset, c, lane, rise % 4, requests_seen, link, status_same[18:16], status_other[18:16]));
 
     // Only rst_n clears a hold that no acknowledge ends.
+    retune_watch = 1'b0;
     if (error_count != errors_before) begin
       note($sformatf("resets: pctl_req %h, pctl_ack %h; rst_n to recover", pctl_req, pctl_ack));
       pulse_resets(1, 0, 64);
