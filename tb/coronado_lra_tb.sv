@@ -211,12 +211,24 @@ module coronado_lra_tb;
     return lane_cycle >>> 1;
   endfunction
 
-  // phase reference: 0 in step, 1 always high
+  // phase reference: 0 in step, 1 always high; none before phase_start
   int phase_mode = 0;
   longint extra_phase_pulse = -1;
+  longint phase_start = 0;
+
+  // The phase run starts at power-up, with rst_n low from the first lane
+  // cycle and phase_ref running at once or from a later lane cycle.
+  initial begin
+    if ($test$plusargs("test=phase")) begin
+      rst_n = 1'b0;
+      phase_start = $urandom_range(1) ? 0 : $urandom_range(9, 40);
+    end
+  end
 
   always @(negedge lane_clk) begin
-    if (phase_mode == 1) begin
+    if (lane_cycle < phase_start) begin
+      phase_ref = 1'b0;
+    end else if (phase_mode == 1) begin
       phase_ref = 1'b1;
     end else begin
       phase_ref = (lane_cycle[1:0] == 2'd3) || (lane_cycle == extra_phase_pulse);
@@ -3075,6 +3087,114 @@ module coronado_lra_tb;
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "joins right after a drain");
   endtask
 
+  // PHY words while rst_n is low, and the first training markers after it.
+  // The integration notes ask for idle words on every PHY output in reset.
+  localparam int TRAINING_WATCH_MARKERS = 3;
+  localparam int TRAINING_WATCH_LIMIT = 200;
+
+  bit idle_watch = 1'b0;
+  string idle_watch_what;
+  int idle_faults = 0;
+  bit training_watch [CHANNELS] = '{default: 1'b0};
+  string training_watch_what;
+  longint training_watch_start [CHANNELS];
+  longint training_watch_last [CHANNELS];
+  int training_watch_markers [CHANNELS];
+  int training_faults [CHANNELS];
+
+  always @(negedge lane_clk) begin
+    if (idle_watch) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH] !== IDLE_WORD[PHY_WIDTH-1:0]) begin
+          if (idle_faults == 0) begin
+            fail($sformatf("%s: PHY output not idle while rst_n is low (channel %0d lane %0d sends %h)",
+                           idle_watch_what, i / LAMBDAS, i % LAMBDAS, phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH]));
+          end
+          idle_faults++;
+        end
+      end
+    end
+    if (lane_cycle[0] == 1'b1) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (training_watch[c]) watch_training(c);
+      end
+    end
+  end
+
+  function automatic void training_fault(int c, string message);
+    if (training_faults[c] == 0) begin
+      fail($sformatf("%s: channel %0d TX %s", training_watch_what, c, message));
+    end
+    training_faults[c]++;
+  endfunction
+
+  // idle words and training markers of mask FF, TRAIN_INTERVAL core cycles apart
+  function automatic void watch_training(int c);
+    logic [63:0] word;
+    logic [7:0] markers;
+    longint cycle;
+    cycle = core_cycle();
+    markers = '0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      word = {phy_tx_data[PHY_WIDTH*(c*LAMBDAS+l) +: PHY_WIDTH], low_word[c*LAMBDAS+l]};
+      if (classify_word(word) == WORD_MARKER && word[31:24] === 8'd0 && word[23:16] === 8'hFF) begin
+        markers[l] = 1'b1;
+      end else if (word !== IDLE_WORD) begin
+        training_fault(c, $sformatf("lane %0d sends %h in training, expected idle words and training markers of mask FF",
+                                    l, word));
+      end
+    end
+    if (markers != '0) begin
+      if (markers != 8'hFF) begin
+        training_fault(c, $sformatf("training marker on lanes %h only, expected all of mask FF", markers));
+      end
+      if (training_watch_markers[c] > 0 && cycle - training_watch_last[c] != TRAIN_INTERVAL) begin
+        training_fault(c, $sformatf("training markers %0d core cycles apart, expected %0d",
+                                    cycle - training_watch_last[c], TRAIN_INTERVAL));
+      end
+      training_watch_last[c] = cycle;
+      training_watch_markers[c]++;
+      if (training_watch_markers[c] == TRAINING_WATCH_MARKERS) begin
+        training_watch[c] = 1'b0;
+      end
+    end else if (cycle - training_watch_start[c] > TRAINING_WATCH_LIMIT) begin
+      training_fault(c, $sformatf("sent %0d training markers in the first %0d core cycles after rst_n rose",
+                                  training_watch_markers[c], TRAINING_WATCH_LIMIT));
+      training_watch[c] = 1'b0;
+    end
+  endfunction
+
+  task automatic start_idle_watch(input string what);
+    idle_watch_what = what;
+    idle_faults = 0;
+    idle_watch = 1'b1;
+  endtask
+
+  task automatic stop_idle_watch();
+    idle_watch = 1'b0;
+    if (idle_faults > 1) begin
+      note($sformatf("%s: %0d PHY words in all were not idle while rst_n was low", idle_watch_what, idle_faults));
+    end
+  endtask
+
+  // from rst_n rising until every channel has sent its first markers
+  task automatic watch_first_training(input string what);
+    training_watch_what = what;
+    for (int c = 0; c < CHANNELS; c++) begin
+      training_watch_start[c] = core_cycle();
+      training_watch_markers[c] = 0;
+      training_faults[c] = 0;
+      training_watch[c] = 1'b1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (training_watch[c]) wait_core_pre();
+    end
+    note($sformatf("%s: %0d, %0d, %0d and %0d training markers seen, %0d, %0d, %0d and %0d faults", what,
+                   training_watch_markers[0], training_watch_markers[1], training_watch_markers[2],
+                   training_watch_markers[3], training_faults[0], training_faults[1], training_faults[2],
+                   training_faults[3]));
+  endtask
+
   // pctl_req changes only on cfg_clk edges, which are the lane_clk rises that
   // begin a lane cycle of phase 0. A change is judged at the next falling edge.
   bit request_edge_watch = 1'b0;
@@ -4956,10 +5076,68 @@ module coronado_lra_tb;
   // R8 S5: dividers on phase_ref after resets released at each lane phase and
   // after scan shift; phase_error for an out-of-step pulse
 
+  // Power-up as the integration notes order it. The bench holds rst_n low
+  // from time zero in this run; the random-start runs give the registers an
+  // arbitrary state. The reset needs a few lane cycles to reach the outputs.
+  task automatic power_up();
+    int release_cycle;
+    release_cycle = $urandom_range(64, 100);
+    note($sformatf("phase: power-up with phase_ref from lane cycle %0d, rst_n released after lane cycle %0d",
+                   phase_start, release_cycle));
+    while (lane_cycle < 16) @(negedge lane_clk);
+    reset_acted = 1'b1;
+    start_idle_watch("power-up");
+    while (lane_cycle < release_cycle) @(negedge lane_clk);
+    stop_idle_watch();
+    release_resets();
+    watch_first_training("after power-up");
+  endtask
+
+  // Leaving scan shift into rst_n: scan_en falls with both clocks low, in the
+  // given lane phase, and rst_n falls with it. The registers hold the
+  // traffic's state, as they would hold a shifted pattern.
+  task automatic shift_into_reset(input int phase);
+    int length;
+    string what;
+    length = $urandom_range(64, 100);
+    what = $sformatf("rst_n with the end of scan shift in lane phase %0d", phase);
+    set_traffic(1);
+    wait_core(60);
+    phase_check = 1'b0;
+    phase_strict = 1'b0;
+    @(negedge lane_clk);
+    scan_en = 1'b1;
+    #20;
+    repeat (12) begin
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+    #20;
+    do begin
+      @(negedge lane_clk);
+    end while (lane_cycle[1:0] != 2'(phase));
+    #0.1;
+    reset_epoch++;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    wait_lane(16);
+    start_idle_watch(what);
+    repeat (length - 17) @(negedge lane_clk);
+    stop_idle_watch();
+    release_resets();
+    note($sformatf("phase: rst_n of %0d lane cycles from the end of scan shift in lane phase %0d", length, phase));
+    watch_first_training({"after ", what});
+    wait_ready();
+    phase_strict = 1'b1;
+    phase_check = 1'b1;
+    wait_all_links();
+  endtask
+
   task automatic run_phase();
     watchdog_cycles = 100000;
     cross_link = 1'b0;
     random_delays();
+    power_up();
     for (int release_phase = 0; release_phase < 8; release_phase++) begin
       pulse_resets(1, (release_phase % 2) == 0, 64 + release_phase);
       phase_strict = 1'b1;
@@ -5014,6 +5192,12 @@ module coronado_lra_tb;
     wait_all_links();
     set_traffic(1);
     wait_core(300);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      shift_into_reset(phase);
+    end
+    set_traffic(1);
+    wait_core(100);
     final_checks();
   endtask
 
