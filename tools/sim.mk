@@ -89,3 +89,28 @@ sim-verilator: $(SIM_VERILATOR_BIN)
 	  printf '%-10s %-5s %6.2f s\n' $$test $$result $$seconds; \
 	done; \
 	printf 'total %.2f s\n' $$total; exit $$status
+
+# Power-up from random register contents, which the sign-off bench does not
+# give: the phase run in Poppy with the block two-state and drawn at random,
+# and in Verilator with random reset values, one run of each per seed
+SIM_RANDOM_SEEDS ?= 1 2 3 4
+SIM_RANDOM_TESTS := phase
+
+.PHONY: sim-random
+sim-random: $(SIM_BUILD)/files.f $(SIM_VERILATOR_BIN)
+	@status=0; \
+	for test in $(SIM_RANDOM_TESTS); do \
+	  for seed in $(SIM_RANDOM_SEEDS); do \
+	    log=$(SIM_BUILD)/$$test.random$$seed; \
+	    poppy sim -f $(SIM_BUILD)/files.f --top coronado_lra_tb --threads 1 --seed $$seed \
+	      --two-state=random:$$seed --two-state-module coronado_lra \
+	      +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log.log 2>&1; \
+	    $(SIM_VERILATOR_BIN) +verilator+rand+reset+2 +verilator+seed+$$seed \
+	      +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log.verilator.log 2>&1; \
+	    for file in $$log.log $$log.verilator.log; do \
+	      if grep -q '^BENCH PASS' $$file && ! grep -q 'BENCH FAIL' $$file; \
+	      then result=pass; else result=FAIL; status=1; fi; \
+	      printf '%-10s seed %-3s %-5s %s\n' $$test $$seed $$result $$file; \
+	    done; \
+	  done; \
+	done; exit $$status
