@@ -1037,10 +1037,11 @@ module coronado_lra_tb;
 
   // junk offered while d2d_ready is low, which no port may accept
   logic junk_in_reset = 1'b0;
+  logic junk_in_scan = 1'b0;
 
   function automatic void drive_adapter(int c, longint cycle);
     int unsigned index;
-    if (junk_in_reset && reset_acted && d2d_ready[c] !== 1'b1) begin
+    if ((junk_in_reset && reset_acted && d2d_ready[c] !== 1'b1) || junk_in_scan) begin
       d2d_tx_valid[c] = 1'($urandom);
       d2d_rx_credit[c] = 1'($urandom);
       d2d_tx_flit[FLIT_WIDTH*c +: FLIT_WIDTH] = random_flit();
@@ -5094,8 +5095,9 @@ module coronado_lra_tb;
   endtask
 
   // Leaving scan shift into rst_n: scan_en falls with both clocks low, in the
-  // given lane phase, and rst_n falls with it. The registers hold the
-  // traffic's state, as they would hold a shifted pattern.
+  // given lane phase, and rst_n falls with it. The scan ports do not shift in
+  // RTL, so random flits offered during the shift fill the datapath registers
+  // in place of a shifted pattern.
   task automatic shift_into_reset(input int phase);
     int length;
     string what;
@@ -5107,6 +5109,7 @@ module coronado_lra_tb;
     phase_strict = 1'b0;
     @(negedge lane_clk);
     scan_en = 1'b1;
+    junk_in_scan = 1'b1;
     #20;
     repeat (12) begin
       #5 scan_clk = 1'b1;
@@ -5120,6 +5123,7 @@ module coronado_lra_tb;
     reset_epoch++;
     scan_en = 1'b0;
     rst_n = 1'b0;
+    junk_in_scan = 1'b0;
     wait_lane(16);
     start_idle_watch(what);
     repeat (length - 17) @(negedge lane_clk);
