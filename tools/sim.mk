@@ -93,7 +93,7 @@ sim-verilator: $(SIM_VERILATOR_BIN)
 # Power-up from random register contents, which the sign-off bench does not
 # give: the phase run in Poppy with the block two-state and drawn at random,
 # and in Verilator with random reset values, one run of each per seed
-SIM_RANDOM_SEEDS ?= 1 2 3 4
+SIM_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 SIM_RANDOM_TESTS := phase
 
 .PHONY: sim-random
