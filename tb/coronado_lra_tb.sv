@@ -212,12 +212,24 @@ module coronado_lra_tb;
     return lane_cycle >>> 1;
   endfunction
 
-  // phase reference: 0 in step, 1 always high
+  // phase reference: 0 in step, 1 always high; none before phase_start
   int phase_mode = 0;
   longint extra_phase_pulse = -1;
+  longint phase_start = 0;
+
+  // The phase run starts at power-up, with rst_n low from the first lane
+  // cycle and phase_ref running at once or from a later lane cycle.
+  initial begin
+    if ($test$plusargs("test=phase")) begin
+      rst_n = 1'b0;
+      phase_start = $urandom_range(1) ? 0 : $urandom_range(9, 40);
+    end
+  end
 
   always @(negedge lane_clk) begin
-    if (phase_mode == 1) begin
+    if (lane_cycle < phase_start) begin
+      phase_ref = 1'b0;
+    end else if (phase_mode == 1) begin
       phase_ref = 1'b1;
     end else begin
       phase_ref = (lane_cycle[1:0] == 2'd3) || (lane_cycle == extra_phase_pulse);
@@ -1039,10 +1051,11 @@ module coronado_lra_tb;
 
   // junk offered while d2d_ready is low, which no port may accept
   logic junk_in_reset = 1'b0;
+  logic junk_in_scan = 1'b0;
 
   function automatic void drive_adapter(int c, longint cycle);
     int unsigned index;
-    if (junk_in_reset && reset_acted && d2d_ready[c] !== 1'b1) begin
+    if ((junk_in_reset && reset_acted && d2d_ready[c] !== 1'b1) || junk_in_scan) begin
       d2d_tx_valid[c] = 1'($urandom);
       d2d_rx_credit[c] = 1'($urandom);
       d2d_tx_flit[FLIT_WIDTH*c +: FLIT_WIDTH] = random_flit();
@@ -3099,6 +3112,164 @@ module coronado_lra_tb;
     expect_reg(channel_reg(c, ERROR), 32'h0, 32'h1, "joins right after a drain");
   endtask
 
+  // PHY words while rst_n is low, and the first training markers after it.
+  // The integration notes ask for idle words on every PHY output in reset.
+  localparam int TRAINING_WATCH_MARKERS = 3;
+  localparam int TRAINING_WATCH_LIMIT = 200;
+
+  bit idle_watch = 1'b0;
+  string idle_watch_what;
+  int idle_faults = 0;
+  bit training_watch [CHANNELS] = '{default: 1'b0};
+  string training_watch_what;
+  longint training_watch_start [CHANNELS];
+  longint training_watch_last [CHANNELS];
+  int training_watch_markers [CHANNELS];
+  int training_faults [CHANNELS];
+
+  always @(negedge lane_clk) begin
+    if (idle_watch) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH] !== IDLE_WORD[PHY_WIDTH-1:0]) begin
+          if (idle_faults == 0) begin
+            fail($sformatf("%s: PHY output not idle while rst_n is low (channel %0d lane %0d sends %h)",
+                           idle_watch_what, i / LAMBDAS, i % LAMBDAS, phy_tx_data[PHY_WIDTH*i +: PHY_WIDTH]));
+          end
+          idle_faults++;
+        end
+      end
+    end
+    if (lane_cycle[0] == 1'b1) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (training_watch[c]) watch_training(c);
+      end
+    end
+  end
+
+  function automatic void training_fault(int c, string message);
+    if (training_faults[c] == 0) begin
+      fail($sformatf("%s: channel %0d TX %s", training_watch_what, c, message));
+    end
+    training_faults[c]++;
+  endfunction
+
+  // idle words and training markers of mask FF, TRAIN_INTERVAL core cycles apart
+  function automatic void watch_training(int c);
+    logic [63:0] word;
+    logic [7:0] markers;
+    longint cycle;
+    cycle = core_cycle();
+    markers = '0;
+    for (int l = 0; l < LAMBDAS; l++) begin
+      word = {phy_tx_data[PHY_WIDTH*(c*LAMBDAS+l) +: PHY_WIDTH], low_word[c*LAMBDAS+l]};
+      if (classify_word(word) == WORD_MARKER && word[31:24] === 8'd0 && word[23:16] === 8'hFF) begin
+        markers[l] = 1'b1;
+      end else if (word !== IDLE_WORD) begin
+        training_fault(c, $sformatf("lane %0d sends %h in training, expected idle words and training markers of mask FF",
+                                    l, word));
+      end
+    end
+    if (markers != '0) begin
+      if (markers != 8'hFF) begin
+        training_fault(c, $sformatf("training marker on lanes %h only, expected all of mask FF", markers));
+      end
+      if (training_watch_markers[c] > 0 && cycle - training_watch_last[c] != TRAIN_INTERVAL) begin
+        training_fault(c, $sformatf("training markers %0d core cycles apart, expected %0d",
+                                    cycle - training_watch_last[c], TRAIN_INTERVAL));
+      end
+      training_watch_last[c] = cycle;
+      training_watch_markers[c]++;
+      if (training_watch_markers[c] == TRAINING_WATCH_MARKERS) begin
+        training_watch[c] = 1'b0;
+      end
+    end else if (cycle - training_watch_start[c] > TRAINING_WATCH_LIMIT) begin
+      training_fault(c, $sformatf("sent %0d training markers in the first %0d core cycles after rst_n rose",
+                                  training_watch_markers[c], TRAINING_WATCH_LIMIT));
+      training_watch[c] = 1'b0;
+    end
+  endfunction
+
+  task automatic start_idle_watch(input string what);
+    idle_watch_what = what;
+    idle_faults = 0;
+    idle_watch = 1'b1;
+  endtask
+
+  task automatic stop_idle_watch();
+    idle_watch = 1'b0;
+    if (idle_faults > 1) begin
+      note($sformatf("%s: %0d PHY words in all were not idle while rst_n was low", idle_watch_what, idle_faults));
+    end
+  endtask
+
+  // from rst_n rising until every channel has sent its first markers
+  task automatic watch_first_training(input string what);
+    training_watch_what = what;
+    for (int c = 0; c < CHANNELS; c++) begin
+      training_watch_start[c] = core_cycle();
+      training_watch_markers[c] = 0;
+      training_faults[c] = 0;
+      training_watch[c] = 1'b1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (training_watch[c]) wait_core_pre();
+    end
+    note($sformatf("%s: %0d, %0d, %0d and %0d training markers seen, %0d, %0d, %0d and %0d faults", what,
+                   training_watch_markers[0], training_watch_markers[1], training_watch_markers[2],
+                   training_watch_markers[3], training_faults[0], training_faults[1], training_faults[2],
+                   training_faults[3]));
+  endtask
+
+  // pctl_req changes only on cfg_clk edges, which are the lane_clk rises that
+  // begin a lane cycle of phase 0. A change is judged at the next falling edge.
+  bit request_edge_watch = 1'b0;
+  string request_edge_what;
+  realtime lane_rise_time = 0.0;
+  realtime request_changes [$];
+
+  always @(posedge lane_clk) begin
+    lane_rise_time = $realtime;
+  end
+
+  always @(pctl_req) begin
+    if (request_edge_watch) begin
+      request_changes.push_back($realtime);
+    end
+  end
+
+  always @(negedge lane_clk) begin
+    while (request_changes.size() > 0) begin
+      realtime changed;
+      changed = request_changes.pop_front();
+      if (changed != lane_rise_time || lane_cycle[1:0] != 2'd0) begin
+        fail($sformatf("%s: pctl_req changed to %h between cfg_clk edges, at %t in lane cycle %0d of lane phase %0d",
+                       request_edge_what, pctl_req, changed, changed < lane_rise_time ? lane_cycle - 1 : lane_cycle,
+                       changed < lane_rise_time ? 2'(lane_cycle - 1) : lane_cycle[1:0]));
+      end
+    end
+  end
+
+  // A wavelength in its handshake carries nothing: its lane stays out of both
+  // transmit masks of the link until the controller has dropped pctl_ack.
+  bit retune_watch = 1'b0;
+  logic [LANES-1:0] retune_faults = '0;
+
+  always @(negedge lane_clk) begin
+    if (retune_watch && lane_cycle[0] == 1'b1) begin
+      for (int w = 0; w < LANES; w++) begin
+        int c;
+        int l;
+        c = w / LAMBDAS;
+        l = w % LAMBDAS;
+        if (retuning[w] === 1'b1 && (line_mask[c][l] || line_mask[receiver_of(c)][l]) && !retune_faults[w]) begin
+          retune_faults[w] = 1'b1;
+          fail($sformatf("channel %0d lane %0d in the transmit masks (%h, far %h) while the photonics controller retunes wavelength %0d",
+                         c, l, line_mask[c], line_mask[receiver_of(c)], w));
+        end
+      end
+    end
+  end
+
   // A reset must never cut a lane word between its halves, so we count the
   // words at the TX pins with one idle half and one known other half.
   int cut_words [LANES];
@@ -3249,6 +3420,10 @@ module coronado_lra_tb;
 
     // assert in lane cycle rise + offset, before its falling edge
     ready_hold_check = 1'b1;
+    retune_watch = 1'b1;
+    request_edge_what = $sformatf("cfg_rst_n in lane cycle %0d of the request of channel %0d lane %0d", offset, c,
+                                  lane);
+    request_edge_watch = 1'b1;
     repeat (offset) @(posedge lane_clk);
     #0.1;
     reset_epoch++;
@@ -3258,6 +3433,8 @@ module coronado_lra_tb;
     repeat (63) @(posedge lane_clk);
     release_resets();
     ready_hold_check = 1'b0;
+    wait_cfg_post();
+    request_edge_watch = 1'b0;
     requests_seen = photonics_requests - requests_before;
 
     // short time-outs, so a retune that cannot finish ends soon
@@ -3274,6 +3451,7 @@ module coronado_lra_tb;
                    offset, c, lane, rise % 4, requests_seen, link, status_same[18:16], status_other[18:16]));
 
     // Only rst_n clears a hold that no acknowledge ends.
+    retune_watch = 1'b0;
     if (error_count != errors_before) begin
       note($sformatf("resets: pctl_req %h, pctl_ack %h; rst_n to recover", pctl_req, pctl_ack));
       pulse_resets(1, 0, 64);
@@ -3282,6 +3460,49 @@ module coronado_lra_tb;
     end
     reg_write(REG_SEQ_TIMEOUT, 32'd4096);
     wait_core(20);
+  endtask
+
+  // rst_n and cfg_rst_n while the controller retunes channel 2 lane 2 with a
+  // slow acknowledge, then a retune on channel 3 as soon as its link is up.
+  // The controller finishes the handshake that the reset cut, so the second
+  // request must wait for it, and lane 2 must stay out of the masks meanwhile.
+  task automatic reset_in_handshake();
+    localparam int WAVELENGTH = 2 * LAMBDAS + 2;
+    int offset;
+    int length;
+    int errors_before;
+    longint start;
+    logic [31:0] status;
+    offset = $urandom_range(4, 40);
+    length = $urandom_range(64, 80);
+    errors_before = photonics_errors;
+    slow_delay = 1500;
+    ack_slow[WAVELENGTH] = 1'b1;
+    retune_watch = 1'b1;
+    sequencer_start(2, 8'h04);
+    while (pctl_req[WAVELENGTH] !== 1'b1) @(negedge lane_clk);
+    wait_lane(offset);
+    pulse_resets(1, 1, length);
+    wait_ready();
+    wait_link(3, 8'hFF, 8'hFF);
+    sequencer_start(3, 8'h08);
+    sequencer_wait(status);
+    note($sformatf("resets: rst_n of %0d lane cycles, %0d lane cycles into the request of wavelength %0d; the retune of channel 3 lane 3 ended with SEQ_STATUS %h",
+                   length, offset, WAVELENGTH, status));
+    if (photonics_errors != errors_before) begin
+      fail($sformatf("rst_n in the handshake of wavelength %0d: a second pctl_req rose before that handshake was complete",
+                     WAVELENGTH));
+    end
+    if (status[18:16] != 0) begin
+      reg_write(REG_SEQ_STATUS, {13'd0, status[18:16], 16'd0});
+    end
+    start = core_cycle();
+    while (retuning[WAVELENGTH] === 1'b1 && core_cycle() - start < 4000) wait_core_pre();
+    retune_watch = 1'b0;
+    ack_slow = '0;
+    slow_delay = 400;
+    wait_line_mask(2, 8'hFF, 600);
+    wait_all_links();
   endtask
 
   task automatic run_resets();
@@ -3379,6 +3600,7 @@ module coronado_lra_tb;
     end
     reset_in_request(1, 6, 2, 16);
     note("resets: cfg_rst_n in the first request cycles done");
+    reset_in_handshake();
 
     // quick rejoins, from a new link-up with even delays
     quiesce();
@@ -3606,6 +3828,106 @@ module coronado_lra_tb;
   // R4 (marker lost on one lane, on a majority, drain of the last lane), S1 and
   // S3 (far-end answer missing, recovery by training), photonics time-out
 
+  // SEQ_STATUS read back to back with arvalid held high, one read every three
+  // cfg cycles, until a read shows the sweep over. That read must carry the
+  // sweep's error bit.
+  task automatic status_burst(input string what, input logic [2:0] flags, output logic [31:0] status);
+    bit seen_busy;
+    longint start;
+    while (read_busy) begin
+      wait_cfg_post();
+    end
+    read_busy = 1'b1;
+    seen_busy = 0;
+    status = 'x;
+    wait_cfg_post();
+    axi_araddr = REG_SEQ_STATUS;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    start = lane_cycle >>> 2;
+    forever begin
+      wait_cfg_pre();
+      if (axi_rvalid === 1'b1) begin
+        status = axi_rdata;
+        if (status[0] === 1'b1) begin
+          seen_busy = 1;
+        end else if (seen_busy) begin
+          break;
+        end
+      end
+      if ((lane_cycle >>> 2) - start > 2000) begin
+        fail($sformatf("%s: SEQ_STATUS %h after 2000 cfg cycles of reads, busy %s", what, status,
+                       seen_busy ? "still high" : "never seen"));
+        break;
+      end
+    end
+    wait_cfg_post();
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    read_busy = 1'b0;
+    if (seen_busy && status[0] === 1'b0 && (status[18:16] & flags) != flags) begin
+      fail($sformatf("%s: SEQ_STATUS reads %h, busy low without the %s bit of the failed sweep", what, status,
+                     flags == 3'b001 ? "time-out" : "refused"));
+    end
+  endtask
+
+  // A failed sweep never reads as finished without its error bit: time-outs
+  // in the request and drain steps and a later lane refused. The reads start
+  // in each of three cfg cycles against the failure.
+  task automatic failed_sweep_status();
+    localparam int REQUEST_WAVELENGTH = 1 * LAMBDAS + 6;
+    localparam int REFUSE_WAVELENGTH = 1 * LAMBDAS + 5;
+    logic [31:0] status;
+    for (int lead = 0; lead < 3; lead++) begin
+      // request step: SEQ_TIMEOUT 21, acknowledge 41 to 61 cfg cycles after the request
+      reg_write(REG_SEQ_TIMEOUT, 32'd21);
+      ack_delay = $urandom_range(40, 60);
+      sequencer_start(1, 8'h40);
+      wait_request(REQUEST_WAVELENGTH);
+      repeat (lead) wait_cfg_post();
+      status_burst($sformatf("time-out in the request step, reads from cfg cycle %0d", lead), 3'b001, status);
+      reg_write(REG_SEQ_STATUS, 32'h0007_0000);
+      ack_delay = 12;
+      wait_line_mask(1, 8'hFF, 1200);
+      wait_link(1, 8'hFF, 8'hFF);
+
+      // drain step: SEQ_TIMEOUT 3, shorter than the marker round trip
+      reg_write(REG_SEQ_TIMEOUT, 32'd3);
+      fork
+        begin
+          repeat (lead) wait_cfg_post();
+          status_burst($sformatf("time-out in the drain step, reads from cfg cycle %0d", lead), 3'b001, status);
+        end
+        sequencer_start(1, 8'h20);
+      join
+      reg_write(REG_SEQ_STATUS, 32'h0007_0000);
+      wait_line_mask(1, 8'hFF);
+      wait_link(1, 8'hFF, 8'hFF);
+
+      // Lane 6 is out at the far end, so it is refused after lane 5. Lane 5
+      // is disabled here during its retune, so its readmit ends at once.
+      reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+      set_lane_enable(0, 8'hBF);
+      wait_line_mask(0, 8'hBF);
+      sequencer_start(1, 8'h60);
+      wait_request(REFUSE_WAVELENGTH);
+      set_lane_enable(1, 8'h9F);
+      while (pctl_ack[REFUSE_WAVELENGTH] !== 1'b1) begin
+        wait_core_pre();
+      end
+      repeat (lead) wait_cfg_post();
+      status_burst($sformatf("second lane refused, reads from cfg cycle %0d", lead), 3'b010, status);
+      reg_write(REG_SEQ_STATUS, 32'h0007_0000);
+      set_lane_enable(1, 8'hFF);
+      set_lane_enable(0, 8'hFF);
+      wait_line_mask(0, 8'hFF);
+      wait_link(0, 8'hFF, 8'hFF);
+      wait_link(1, 8'hFF, 8'hFF);
+    end
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    note("errors: SEQ_STATUS read back to back through failed sweeps");
+  endtask
+
   task automatic run_errors();
     logic [31:0] status;
     int retrains_before [CHANNELS];
@@ -3795,6 +4117,7 @@ module coronado_lra_tb;
     reg_write(REG_SEQ_TIMEOUT, 32'd4096);
     note($sformatf("errors: answer missing, %0d and %0d flits lost in all", lost_seen[2], lost_seen[3]));
 
+    failed_sweep_status();
     final_checks();
   endtask
 
@@ -4778,10 +5101,71 @@ module coronado_lra_tb;
   // R8 S5: dividers on phase_ref after resets released at each lane phase and
   // after scan shift; phase_error for an out-of-step pulse
 
+  // Power-up as the integration notes order it. The bench holds rst_n low
+  // from time zero in this run; the random-start runs give the registers an
+  // arbitrary state. The reset needs a few lane cycles to reach the outputs.
+  task automatic power_up();
+    int release_cycle;
+    release_cycle = $urandom_range(64, 100);
+    note($sformatf("phase: power-up with phase_ref from lane cycle %0d, rst_n released after lane cycle %0d",
+                   phase_start, release_cycle));
+    while (lane_cycle < 16) @(negedge lane_clk);
+    reset_acted = 1'b1;
+    start_idle_watch("power-up");
+    while (lane_cycle < release_cycle) @(negedge lane_clk);
+    stop_idle_watch();
+    release_resets();
+    watch_first_training("after power-up");
+  endtask
+
+  // Leaving scan shift into rst_n: scan_en falls with both clocks low, in the
+  // given lane phase, and rst_n falls with it. The scan ports do not shift in
+  // RTL, so random flits offered during the shift fill the datapath registers
+  // in place of a shifted pattern.
+  task automatic shift_into_reset(input int phase);
+    int length;
+    string what;
+    length = $urandom_range(64, 100);
+    what = $sformatf("rst_n with the end of scan shift in lane phase %0d", phase);
+    set_traffic(1);
+    wait_core(60);
+    phase_check = 1'b0;
+    phase_strict = 1'b0;
+    @(negedge lane_clk);
+    scan_en = 1'b1;
+    junk_in_scan = 1'b1;
+    #20;
+    repeat (12) begin
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+    #20;
+    do begin
+      @(negedge lane_clk);
+    end while (lane_cycle[1:0] != 2'(phase));
+    #0.1;
+    reset_epoch++;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    junk_in_scan = 1'b0;
+    wait_lane(16);
+    start_idle_watch(what);
+    repeat (length - 17) @(negedge lane_clk);
+    stop_idle_watch();
+    release_resets();
+    note($sformatf("phase: rst_n of %0d lane cycles from the end of scan shift in lane phase %0d", length, phase));
+    watch_first_training({"after ", what});
+    wait_ready();
+    phase_strict = 1'b1;
+    phase_check = 1'b1;
+    wait_all_links();
+  endtask
+
   task automatic run_phase();
     watchdog_cycles = 100000;
     cross_link = 1'b0;
     random_delays();
+    power_up();
     for (int release_phase = 0; release_phase < 8; release_phase++) begin
       pulse_resets(1, (release_phase % 2) == 0, 64 + release_phase);
       phase_strict = 1'b1;
@@ -4836,6 +5220,12 @@ module coronado_lra_tb;
     wait_all_links();
     set_traffic(1);
     wait_core(300);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      shift_into_reset(phase);
+    end
+    set_traffic(1);
+    wait_core(100);
     final_checks();
   endtask
 
