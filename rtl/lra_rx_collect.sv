@@ -351,7 +351,8 @@ module lra_rx_collect
     end
   end
 
-  // dropped data words
+  // Dropped data words. A marker cycle carries no data, so a copy that fails
+  // its check and reads as data is not counted.
   always_comb begin
     dropped = '0;
     if (!aligned) begin
@@ -361,21 +362,11 @@ module lra_rx_collect
         dropped = DROPPED_WIDTH'(word_count);
       end
     end else if (any_marker) begin
-      dropped = DROPPED_WIDTH'(popcount_data(lane_data));
       if (!take_change) begin
-        dropped = dropped + DROPPED_WIDTH'(word_count);
+        dropped = DROPPED_WIDTH'(word_count);
       end
     end
   end
-
-  function automatic logic [COUNT_WIDTH-1:0] popcount_data(input logic [LAMBDAS-1:0] lanes);
-    logic [COUNT_WIDTH-1:0] count;
-    count = '0;
-    for (int l = 0; l < LAMBDAS; l++) begin
-      count = count + COUNT_WIDTH'(lanes[l]);
-    end
-    return count;
-  endfunction
 
   // Deskew offsets and read indexes. The read index of the next cycle is the
   // write index less the offset; every choice is formed ahead of the late
