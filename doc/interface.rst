@@ -130,10 +130,10 @@ lane under retune cleared.
 
 A write of 1 to ``CONTROL[0]`` sends the channel's transmitter into training,
 from running or from training alike. The low PHY word of its first training
-marker is launched on every lane of the marker's mask by the core_clk edge 5
-core cycles (10 lane cycles) after the cfg_clk edge that completes the write's
-address and data handshake. A retrain during training restarts the training
-interval there.
+marker is launched on every lane of the marker's mask and of the transmit
+mask by the core_clk edge 5 core cycles (10 lane cycles) after the cfg_clk
+edge that completes the write's address and data handshake. A retrain during
+training restarts the training interval there.
 
 A write to ``LANE_ENABLE`` that changes the channel's lane request is one core
 cycle faster. While the transmitter runs, with no idle tail in progress and
@@ -163,6 +163,7 @@ a drain that would leave either mask empty               refused; the sweep stop
 ``LANE_ENABLE`` written during a retune of that channel  takes effect at once; the retuned lane stays out
                                                          until its readmit step
 a far-end change while a local change is in its tail     the local change finishes first; the far one follows
+in training, a request sharing no lane with the far one  the training markers keep the transmit mask
 a credit returned in the cycle in which a flit is sent   both count; the credit count is unchanged
 RX buffer full with a read in the same cycle             the read frees a slot first, so the flit is written
 ``cfg_rst_n`` during a retune                            ``pctl_req`` falls at once; the lane is readmitted

@@ -184,9 +184,11 @@ Link training
 After reset, and whenever the receiver loses alignment, the transmitter is in
 training. It sends a training marker (sequence 0, its target mask, its lane
 request, flag ``aligned`` equal to its receiver's state) on every lane of the
-target, then
-``TRAIN_INTERVAL - 1`` idle cycles, and repeats. Every training marker seeds
-the lane keys at both ends.
+target and of its transmit mask, then
+``TRAIN_INTERVAL - 1`` idle cycles, and repeats. The transmit mask is the last
+marker's mask. If the two requests leave the target without a lane, the
+marker carries the transmit mask instead, so a training marker is never
+empty. Every training marker seeds the lane keys at both ends.
 
 The receiver searches every lane in both 32-bit word alignments. When it
 finds a training marker on some lane, it waits three more cycles; if by then
@@ -199,13 +201,16 @@ A receiver that is aligned records the ``aligned`` flag of every training
 marker it takes (``far_aligned``). A transmitter counts the training markers
 it sends in a row with its own receiver aligned and ``far_aligned`` set; the
 count restarts at one with a marker whose mask differs from the last one,
-because that marker takes the far receiver out of alignment. The far receiver
-then aligns on the next training marker, one ``TRAIN_INTERVAL`` after the
-change, whatever the lane spread and wherever in the interval the lane request
-changed. It cannot align on the marker that changed the mask, because it reads
-that marker at its read pointers only after every lane has written it, so no
-lane can show it to the search, which starts only once the receiver is no
-longer aligned. After the ``TRAIN_CONFIRM``-th
+because that marker takes the far receiver out of alignment. It reaches the
+far receiver on the lanes of the old mask, where that receiver is aligned,
+and on the new lanes, which are outside its receive mask. The far receiver
+then aligns on the next training marker at the latest, one
+``TRAIN_INTERVAL`` after the change, whatever the lane spread and wherever in
+the interval the lane request changed. It can align on the marker that
+changed the mask only if the new mask shares no lane with the old one,
+because the search starts only once the receiver is no longer aligned, and
+every lane that took it out of alignment has written the marker by then.
+After the ``TRAIN_CONFIRM``-th
 confirmed marker it leaves training at the end of that interval, in the cycle
 in which the next marker would go, and starts data with sequence 1 as its
 next change number. Markers are therefore never closer than
@@ -234,7 +239,7 @@ A training marker taken by an aligned receiver drops any partial flit
 (counted as dropped words) and restarts the flit at word 0, because the far
 transmitter sends no data while it trains. If the marker's lanes or offsets
 differ from the current alignment, the receiver searches again and aligns on
-the next training marker at the earliest. A lane that joins with the new mask
+the next training marker at the latest. A lane that joins with the new mask
 and arrives later than every lane of the receive mask does show the changed
 marker to the search, but the other lanes' copies are then more than four
 entries back, so that search fails and the next marker aligns.
@@ -278,7 +283,11 @@ reads at offset zero. Aligning counts as taking the marker.
 
 An aligned receiver takes a training marker only if every lane of the receive
 mask shows it in the same deskewed cycle with the receive mask in its mask
-field. Otherwise it searches again, without a receive error. For a change,
+field. Otherwise it searches again, without a receive error. It also searches
+again when a lane outside the receive mask holds a training marker in its
+oldest ring entry, after taking the data words of that cycle. Within the
+spread that the ring covers, the receive-mask lanes have then read every data
+word sent ahead of the marker. For a change,
 the lanes of the receive mask whose marker carries the expected sequence
 vote, and a mask carried by more than half of the receive-mask lanes is
 taken. A change that both removes and adds lanes is handled as a join (no
@@ -306,11 +315,12 @@ not from an odd one.
 
 ``dropped_words`` counts, per cycle, the data words that the receiver drops:
 those on the lanes of the last receive mask while not aligned, and the
-partial flit's words when a training marker is taken, at a receive error or
-at a join error. ``rx_error`` pulses for change and join errors only; losing
-alignment keeps ``rx_mask`` and ``far_aligned`` at their last values. The
-transmitter restarts its flit at word 0 whenever it is in training, so a flit
-that was partly sent before a return to training is sent again whole.
+partial flit's words when a training marker is taken or sends the receiver
+back to searching, at a receive error or at a join error. ``rx_error`` pulses
+for change and join errors only; losing alignment keeps ``rx_mask`` and
+``far_aligned`` at their last values. The transmitter restarts its flit at
+word 0 whenever it is in training, so a flit that was partly sent before a
+return to training is sent again whole.
 
 Transmit path
 -------------

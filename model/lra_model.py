@@ -86,10 +86,13 @@ class Transmitter:
                 self.tail = 0
             else:
                 if self.timer == 0:
+                    # no lane in common keeps the last mask; the old lanes carry the marker too
+                    if not self.target:
+                        self.target = self.mask
                     previous = self.mask
                     self.mask = self.target
                     self.announced = request
-                    for lane in lanes_of(self.target):
+                    for lane in lanes_of(previous | self.target):
                         out[lane] = training_marker(self.target, rx_aligned, request)
                     self.reseed()
                     if not (rx_aligned and far_aligned):
@@ -216,7 +219,8 @@ class Receiver:
         if self.mode == "reset":
             return
         searching = self.mode == "search"
-        arrived = [self.lanes[lane].write(*halves[lane], searching) for lane in range(LAMBDAS)]
+        arrived = [self.lanes[lane].write(*halves[lane], searching or not self.mask >> lane & 1)
+                   for lane in range(LAMBDAS)]
         if searching:
             self.search_step(arrived)
         else:
@@ -278,10 +282,16 @@ class Receiver:
             for lane in lanes_of(self.mask):
                 self.lanes[lane].offset -= step
 
+        # a training marker outside the mask, in the oldest entry, means the far end moved its lanes
+        outside = any(is_training(self.lanes[lane].entry(DESKEW_DEPTH - 1))
+                      for lane in range(LAMBDAS) if not self.mask >> lane & 1)
         words = {lane: self.read(lane) for lane in lanes_of(self.mask)}
         markers = [word for word in words.values() if classify_word(word) == MARKER]
         if markers:
-            self.marker_cycle(words, markers)
+            if outside:
+                self.lose_alignment(error=False)
+            else:
+                self.marker_cycle(words, markers)
             return
 
         for lane, word in words.items():
@@ -294,6 +304,8 @@ class Receiver:
                 if len(self.words) == WORDS_PER_FLIT:
                     self.flits.append(words_flit(self.words))
                     self.words = []
+        if outside:
+            self.lose_alignment(error=False)
 
     def marker_cycle(self, words, markers):
         best = max(set(markers), key=markers.count)

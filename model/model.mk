@@ -71,7 +71,7 @@ model-test-bad:
 	rm -rf $(MODEL_TEST_BAD) && mkdir -p $(MODEL_TEST_BAD)
 	cp model/lra_model.py model/lra_words.py model/test_lra_model.py $(MODEL_TEST_BAD)/
 	sed -i -e 's/^\(                    self.mask = \)self.target$$/\1request/' \
-	  -e 's/^\(                    for lane in lanes_of(\)self.target\():\)$$/\1request\2/' \
+	  -e 's/^\(                    for lane in lanes_of(previous | \)self.target\():\)$$/\1request\2/' \
 	  -e 's/training_marker(self.target, rx_aligned, request)/training_marker(request, rx_aligned, request)/' \
 	  $(MODEL_TEST_BAD)/lra_model.py
 	@test $$(diff model/lra_model.py $(MODEL_TEST_BAD)/lra_model.py | grep -c '^>') -eq 3 \

@@ -50,6 +50,7 @@ module lra_channel_ctrl
   logic [TIMER_WIDTH-1:0] timer;
   logic [CONFIRM_WIDTH-1:0] confirmed;
   logic [LAMBDAS-1:0] target;
+  logic [LAMBDAS-1:0] marker_mask;
   logic [LAMBDAS-1:0] far_request_q;
   logic [LAMBDAS-1:0] announced;
   logic [7:0] sequence_number;
@@ -79,9 +80,15 @@ module lra_channel_ctrl
     marker_flags = '0;
     marker_flags[MARKER_FLAG_ALIGNED] = !tx_run && rx_aligned;
     marker_sequence = tx_run ? sequence_number : 8'd0;
-    marker_word = make_marker(lane_request, marker_flags, marker_sequence, target);
-    marker_lanes = tx_run ? (mask | target) : target;
-    mask_next = (change || training_marker) ? target : mask;
+    // A training marker keeps the last mask when the requests have no lane in
+    // common, because a marker for no lanes would leave the link with none.
+    marker_mask = (tx_run || target != '0) ? target : mask;
+    marker_word = make_marker(lane_request, marker_flags, marker_sequence, marker_mask);
+
+    // Every marker also goes on the last mask's lanes, so that the far receiver
+    // sees a new mask wherever it is aligned.
+    marker_lanes = mask | marker_mask;
+    mask_next = (change || training_marker) ? marker_mask : mask;
   end
 
   // far transmitter in training
@@ -158,7 +165,7 @@ module lra_channel_ctrl
         if (training_marker) begin
           if (!confirm) begin
             confirmed <= '0;
-          end else if (target != mask) begin
+          end else if (marker_mask != mask) begin
             confirmed <= CONFIRM_WIDTH'(1);
           end else begin
             confirmed <= confirmed + 1'b1;

@@ -100,11 +100,13 @@ module lra_rx_collect
   logic [7:0] newest_sequence [LAMBDAS];
   logic [LAMBDAS-1:0] newest_mask [LAMBDAS];
   logic [LAMBDAS-1:0] newest_flag;
+  logic [LAMBDAS-1:0] oldest_training;
 
   // marker decisions
   logic reading;
   logic any_marker;
   logic any_training;
+  logic outside_training;
   logic [COUNT_WIDTH-1:0] lane_count;
   logic [COUNT_WIDTH-1:0] majority_threshold;
   logic [COUNT_WIDTH-1:0] agreement [LAMBDAS];
@@ -184,6 +186,7 @@ module lra_rx_collect
       newest_flag[l] = newest_fields[l*FIELDS_WIDTH + FLAGS_LSB + MARKER_FLAG_ALIGNED];
       newest_request[l] = newest_fields[l*FIELDS_WIDTH + REQUEST_LSB +: LAMBDAS];
       newest_training[l] = newest_marker[l] && newest_sequence[l] == 8'd0;
+      oldest_training[l] = entry_kind[l][write_index] == WORD_MARKER && entry_sequence[l][write_index] == 8'd0;
     end
   end
 
@@ -202,6 +205,11 @@ module lra_rx_collect
     end
     any_marker = |lane_marker;
     any_training = |lane_training;
+
+    // A training marker outside the receive mask means the far end has moved
+    // its lanes. We look for it in the oldest entry, as late as the ring
+    // allows, so that the data sent ahead of it on our lanes is still taken.
+    outside_training = |(oldest_training & ~mask);
   end
 
   // Each voting lane counts the voting lanes that carry its own mask. Lanes
@@ -242,10 +250,10 @@ module lra_rx_collect
         taken_request = lane_request_field[l];
       end
     end
-    take_change = reading && any_marker && !any_training && majority && candidate != '0;
-    change_error = reading && any_marker && !any_training && !(majority && candidate != '0);
-    take_training = reading && any_training && lane_training == mask && (&lane_mask_agrees);
-    training_mismatch = reading && any_training && !(lane_training == mask && (&lane_mask_agrees));
+    take_change = reading && any_marker && !any_training && !outside_training && majority && candidate != '0;
+    change_error = reading && any_marker && !any_training && !outside_training && !(majority && candidate != '0);
+    take_training = reading && any_training && !outside_training && lane_training == mask && (&lane_mask_agrees);
+    training_mismatch = reading && (outside_training || (any_training && !(lane_training == mask && (&lane_mask_agrees))));
     added = candidate & ~mask;
     drained = added == '0 && candidate != mask;
   end
@@ -352,7 +360,8 @@ module lra_rx_collect
   end
 
   // Dropped data words. A marker cycle carries no data, so a copy that fails
-  // its check and reads as data is not counted.
+  // its check and reads as data is not counted. A training marker outside the
+  // mask ends the flit after this cycle's words are collected.
   always_comb begin
     dropped = '0;
     if (!aligned) begin
@@ -365,6 +374,8 @@ module lra_rx_collect
       if (!take_change) begin
         dropped = DROPPED_WIDTH'(word_count);
       end
+    end else if (outside_training) begin
+      dropped = DROPPED_WIDTH'(total[SLOT_WIDTH-1:0]);
     end
   end
 
