@@ -3586,6 +3586,8 @@ module coronado_lra_tb;
     logic [31:0] status;
     int retrains_before [CHANNELS];
     longint long_wait;
+    logic [31:0] words_before [2];
+    logic [31:0] words_after [2];
     watchdog_cycles = 250000;
     bring_up(1);
     set_traffic(1);
@@ -3603,6 +3605,27 @@ module coronado_lra_tb;
     expect_reg(channel_reg(1, ERROR), 32'h0, 32'h3, "marker lost on one lane");
     expect_reg(channel_reg(0, ERROR), 32'h0, 32'h3, "marker lost on one lane, near end");
     note("errors: markers cut on one lane were taken");
+
+    // A drain marker with three of its eight copies broken is still taken by
+    // majority. The broken copies read as data but sit in the marker cycle,
+    // which the receiver drops whole, so no data word is counted.
+    for (int c = 0; c < 2; c++) reg_read(channel_reg(c, DROPPED_WORDS), words_before[c]);
+    arm_cut(0, 8'h89);
+    set_lane_enable(0, 8'h7F);
+    wait_cut(0, 8'h89);
+    wait_line_mask(0, 8'h7F);
+    wait_core(20);
+    for (int c = 0; c < 2; c++) reg_read(channel_reg(c, DROPPED_WORDS), words_after[c]);
+    expect_reg(channel_reg(1, ERROR), 32'h0, 32'h3, "drain marker cut on three of eight lanes");
+    for (int c = 0; c < 2; c++) begin
+      if (words_after[c] != words_before[c]) begin
+        fail($sformatf("channel %0d: DROPPED_WORDS rose by %0d on a drain marker taken by majority with three of eight copies broken; a taken change drops only its marker cycle, which holds no data words",
+                       c, words_after[c] - words_before[c]));
+      end
+    end
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+    note("errors: drain marker cut on three of eight lanes was taken");
 
     // a majority: receive error and a new link-up
     loss_ok[2] = 1'b1;
