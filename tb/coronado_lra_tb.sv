@@ -4417,7 +4417,130 @@ module coronado_lra_tb;
     for (int c = 0; c < CHANNELS; c++) retrain_ok[c] = 1'b0;
   endtask
 
+  // Both ends of the link of channel c running and aligned on the mask, read
+  // from LINK_STATUS. A transmit mask of no lanes fails at once, because
+  // neither a change nor a training marker may leave the mask empty.
+  task automatic expect_link_back(input int c, input logic [7:0] mask, input int limit, input string what);
+    logic [31:0] status [2];
+    int ends [2];
+    longint start;
+    bit up;
+    ends = '{c, receiver_of(c)};
+    start = core_cycle();
+    forever begin
+      up = 1;
+      for (int e = 0; e < 2; e++) begin
+        reg_read(channel_reg(ends[e], LINK_STATUS), status[e]);
+        if (status[e][7:0] == 8'h00) begin
+          fail($sformatf("channel %0d: empty transmit mask (LINK_STATUS %h) %0d core cycles after %s; a training transmitter never sends an empty target",
+                         ends[e], status[e], core_cycle() - start, what));
+          return;
+        end
+        if (status[e][18:16] != 3'b111 || status[e][15:0] != {mask, mask}) up = 0;
+      end
+      if (up) begin
+        note($sformatf("linkup: channels %0d and %0d back on mask %h %0d core cycles after %s", ends[0], ends[1], mask,
+                       core_cycle() - start, what));
+        return;
+      end
+      if (core_cycle() - start > limit) begin
+        fail($sformatf("channels %0d and %0d: LINK_STATUS %h and %h %0d core cycles after %s, expected both running and aligned on %h; the marker that changes the mask must make the far receiver search again and align on the next training marker",
+                       ends[0], ends[1], status[0], status[1], limit, what, mask));
+        return;
+      end
+      wait_core(8);
+    end
+  endtask
+
+  // Channel c runs on the old mask and then trains, and its request moves
+  // during the training to lanes that share none with the old mask, so the
+  // marker with the new mask reaches the far receiver only on lanes outside
+  // its receive mask. With far set, the far end of c retrains and changes its
+  // request instead, after its second training marker. Both ends must come
+  // back on the new mask within DISJOINT_LIMIT, deliver every flit intact and
+  // in order, and come back again when the lanes are readmitted.
+  //
+  // The retrain, up to three intervals to the marker with the new mask, one
+  // for the far receiver to align, two for the far end's own marker with the
+  // new mask, one for our receiver, one for the aligned flags and
+  // TRAIN_CONFIRM more come to about twelve intervals. The limit allows 40.
+  localparam int DISJOINT_LIMIT = 40 * TRAIN_INTERVAL;
+
+  task automatic disjoint_request_in_training(input int c, input bit far, input logic [7:0] old_mask,
+                                              input logic [7:0] new_mask, input int gap);
+    int mover;
+    int other;
+    int markers_before;
+    int received_before [2];
+    int errors_before;
+    longint control_done;
+    longint start;
+    string what;
+    mover = far ? receiver_of(c) : c;
+    other = receiver_of(mover);
+    errors_before = error_count;
+
+    set_lane_enable(mover, old_mask);
+    wait_line_mask(mover, old_mask);
+    wait_link(mover, old_mask, old_mask);
+    wait_link(other, old_mask, old_mask);
+    wait_lane(400);
+
+    // retrain, then the new request inside the training
+    retrain_ok[mover] = 1'b1;
+    retrain_ok[other] = 1'b1;
+    markers_before = line_training_markers[mover];
+    reg_write(channel_reg(mover, CONTROL), 32'h1);
+    control_done = last_write_accept;
+    if (far) begin
+      start = core_cycle();
+      while (line_training_markers[mover] < markers_before + 2 && core_cycle() - start < 200) begin
+        wait_core_pre();
+      end
+      if (line_training_markers[mover] < markers_before + 2) begin
+        fail($sformatf("channel %0d: fewer than two training markers after a CONTROL retrain", mover));
+      end
+    end else begin
+      repeat (gap) wait_cfg_post();
+    end
+    set_lane_enable(mover, new_mask);
+    what = $sformatf("channel %0d moved its request from %h to %h %0d lane cycles after its CONTROL retrain",
+                     mover, old_mask, new_mask, 4 * (last_write_accept - control_done));
+    note($sformatf("linkup: %s", what));
+    expect_link_back(mover, new_mask, DISJOINT_LIMIT, what);
+
+    // after a failure, a reset brings the links back for the rest of the run
+    if (error_count != errors_before) begin
+      note("linkup: links reset after the failed request change");
+      for (int i = 0; i < CHANNELS; i++) begin
+        retrain_ok[i] = 1'b0;
+      end
+      bring_up(cross_link, 0);
+      set_traffic(1);
+      return;
+    end
+
+    // traffic both ways on the new lanes, then all lanes back
+    received_before = '{received_count[mover], received_count[other]};
+    wait_core(100);
+    if (received_count[mover] < received_before[0] + 20 || received_count[other] < received_before[1] + 20) begin
+      fail($sformatf("channels %0d and %0d: %0d and %0d flits through on mask %h after %s", mover, other,
+                     received_count[mover] - received_before[0], received_count[other] - received_before[1],
+                     new_mask, what));
+    end
+    retrain_ok[mover] = 1'b0;
+    retrain_ok[other] = 1'b0;
+    set_lane_enable(mover, 8'hFF);
+    wait_line_mask(mover, 8'hFF);
+    wait_link(mover, 8'hFF, 8'hFF);
+    wait_link(other, 8'hFF, 8'hFF);
+    wait_core(100);
+  endtask
+
   task automatic run_linkup();
+    // extra cfg cycles between the CONTROL and LANE_ENABLE writes, for 20, 32
+    // and 40 lane cycles between their handshakes
+    int disjoint_gaps [3] = '{0, 3, 5};
     int received_before [CHANNELS];
     int moved;
     logic [31:0] words_before;
@@ -4498,6 +4621,18 @@ module coronado_lra_tb;
     retrains_in_training(0);
     mask_change_in_training(0);
     drain_in_far_training(0);
+
+    // requests moved during training to lanes disjoint from the mask in use
+    foreach (disjoint_gaps[i]) begin
+      disjoint_request_in_training(0, 0, 8'h93, 8'h6C, disjoint_gaps[i]);
+    end
+    disjoint_request_in_training(0, 1, 8'hEB, 8'h14, 0);
+    bring_up(0, 0);
+    set_traffic(1);
+    wait_core(100);
+    disjoint_request_in_training(2, 0, 8'h1E, 8'hE1, 0);
+    bring_up(1, 0);
+    set_traffic(1);
 
     replay_sweep();
     // channel 1 sees lane 0 one core cycle after its other lanes
