@@ -4627,10 +4627,12 @@ module coronado_lra_tb;
       disjoint_request_in_training(0, 0, 8'h93, 8'h6C, disjoint_gaps[i]);
     end
     disjoint_request_in_training(0, 1, 8'hEB, 8'h14, 0);
+    quiesce();
     bring_up(0, 0);
     set_traffic(1);
     wait_core(100);
     disjoint_request_in_training(2, 0, 8'h1E, 8'hE1, 0);
+    quiesce();
     bring_up(1, 0);
     set_traffic(1);
 
