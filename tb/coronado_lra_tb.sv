@@ -4421,31 +4421,28 @@ module coronado_lra_tb;
   // from LINK_STATUS. A transmit mask of no lanes fails at once, because
   // neither a change nor a training marker may leave the mask empty.
   task automatic expect_link_back(input int c, input logic [7:0] mask, input int limit, input string what);
-    logic [31:0] status [2];
-    int ends [2];
+    logic [31:0] status;
+    logic [31:0] far_status;
+    int far;
     longint start;
-    bit up;
-    ends = '{c, receiver_of(c)};
+    far = receiver_of(c);
     start = core_cycle();
     forever begin
-      up = 1;
-      for (int e = 0; e < 2; e++) begin
-        reg_read(channel_reg(ends[e], LINK_STATUS), status[e]);
-        if (status[e][7:0] == 8'h00) begin
-          fail($sformatf("channel %0d: empty transmit mask (LINK_STATUS %h) %0d core cycles after %s; a training transmitter never sends an empty target",
-                         ends[e], status[e], core_cycle() - start, what));
-          return;
-        end
-        if (status[e][18:16] != 3'b111 || status[e][15:0] != {mask, mask}) up = 0;
+      reg_read(channel_reg(c, LINK_STATUS), status);
+      reg_read(channel_reg(far, LINK_STATUS), far_status);
+      if (status[7:0] == 8'h00 || far_status[7:0] == 8'h00) begin
+        fail($sformatf("channels %0d and %0d: LINK_STATUS %h and %h, an empty transmit mask, %0d core cycles after %s; a training transmitter never sends an empty target",
+                       c, far, status, far_status, core_cycle() - start, what));
+        return;
       end
-      if (up) begin
-        note($sformatf("linkup: channels %0d and %0d back on mask %h %0d core cycles after %s", ends[0], ends[1], mask,
+      if (status[18:0] == {3'b111, mask, mask} && far_status[18:0] == {3'b111, mask, mask}) begin
+        note($sformatf("linkup: channels %0d and %0d back on mask %h %0d core cycles after %s", c, far, mask,
                        core_cycle() - start, what));
         return;
       end
       if (core_cycle() - start > limit) begin
         fail($sformatf("channels %0d and %0d: LINK_STATUS %h and %h %0d core cycles after %s, expected both running and aligned on %h; the marker that changes the mask must make the far receiver search again and align on the next training marker",
-                       ends[0], ends[1], status[0], status[1], limit, what, mask));
+                       c, far, status, far_status, limit, what, mask));
         return;
       end
       wait_core(8);
@@ -4471,7 +4468,8 @@ module coronado_lra_tb;
     int mover;
     int other;
     int markers_before;
-    int received_before [2];
+    int mover_before;
+    int other_before;
     int errors_before;
     longint control_done;
     longint start;
@@ -4521,12 +4519,12 @@ module coronado_lra_tb;
     end
 
     // traffic both ways on the new lanes, then all lanes back
-    received_before = '{received_count[mover], received_count[other]};
+    mover_before = received_count[mover];
+    other_before = received_count[other];
     wait_core(100);
-    if (received_count[mover] < received_before[0] + 20 || received_count[other] < received_before[1] + 20) begin
+    if (received_count[mover] < mover_before + 20 || received_count[other] < other_before + 20) begin
       fail($sformatf("channels %0d and %0d: %0d and %0d flits through on mask %h after %s", mover, other,
-                     received_count[mover] - received_before[0], received_count[other] - received_before[1],
-                     new_mask, what));
+                     received_count[mover] - mover_before, received_count[other] - other_before, new_mask, what));
     end
     retrain_ok[mover] = 1'b0;
     retrain_ok[other] = 1'b0;
