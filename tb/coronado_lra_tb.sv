@@ -3932,6 +3932,8 @@ module coronado_lra_tb;
     logic [31:0] status;
     int retrains_before [CHANNELS];
     longint long_wait;
+    logic [31:0] words_before [2];
+    logic [31:0] words_after [2];
     watchdog_cycles = 250000;
     bring_up(1);
     set_traffic(1);
@@ -3949,6 +3951,27 @@ module coronado_lra_tb;
     expect_reg(channel_reg(1, ERROR), 32'h0, 32'h3, "marker lost on one lane");
     expect_reg(channel_reg(0, ERROR), 32'h0, 32'h3, "marker lost on one lane, near end");
     note("errors: markers cut on one lane were taken");
+
+    // A drain marker with three of its eight copies broken is still taken by
+    // majority. The broken copies read as data but sit in the marker cycle,
+    // which the receiver drops whole, so no data word is counted.
+    for (int c = 0; c < 2; c++) reg_read(channel_reg(c, DROPPED_WORDS), words_before[c]);
+    arm_cut(0, 8'h89);
+    set_lane_enable(0, 8'h7F);
+    wait_cut(0, 8'h89);
+    wait_line_mask(0, 8'h7F);
+    wait_core(20);
+    for (int c = 0; c < 2; c++) reg_read(channel_reg(c, DROPPED_WORDS), words_after[c]);
+    expect_reg(channel_reg(1, ERROR), 32'h0, 32'h3, "drain marker cut on three of eight lanes");
+    for (int c = 0; c < 2; c++) begin
+      if (words_after[c] != words_before[c]) begin
+        fail($sformatf("channel %0d: DROPPED_WORDS rose by %0d on a drain marker taken by majority with three of eight copies broken; a taken change drops only its marker cycle, which holds no data words",
+                       c, words_after[c] - words_before[c]));
+      end
+    end
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+    note("errors: drain marker cut on three of eight lanes was taken");
 
     // a majority: receive error and a new link-up
     loss_ok[2] = 1'b1;
@@ -4741,7 +4764,128 @@ module coronado_lra_tb;
     for (int c = 0; c < CHANNELS; c++) retrain_ok[c] = 1'b0;
   endtask
 
+  // Both ends of the link of channel c running and aligned on the mask, read
+  // from LINK_STATUS. A transmit mask of no lanes fails at once, because
+  // neither a change nor a training marker may leave the mask empty.
+  task automatic expect_link_back(input int c, input logic [7:0] mask, input int limit, input string what);
+    logic [31:0] status;
+    logic [31:0] far_status;
+    int far;
+    longint start;
+    far = receiver_of(c);
+    start = core_cycle();
+    forever begin
+      reg_read(channel_reg(c, LINK_STATUS), status);
+      reg_read(channel_reg(far, LINK_STATUS), far_status);
+      if (status[7:0] == 8'h00 || far_status[7:0] == 8'h00) begin
+        fail($sformatf("channels %0d and %0d: LINK_STATUS %h and %h, an empty transmit mask, %0d core cycles after %s; a training transmitter never sends an empty target",
+                       c, far, status, far_status, core_cycle() - start, what));
+        return;
+      end
+      if (status[18:0] == {3'b111, mask, mask} && far_status[18:0] == {3'b111, mask, mask}) begin
+        note($sformatf("linkup: channels %0d and %0d back on mask %h %0d core cycles after %s", c, far, mask,
+                       core_cycle() - start, what));
+        return;
+      end
+      if (core_cycle() - start > limit) begin
+        fail($sformatf("channels %0d and %0d: LINK_STATUS %h and %h %0d core cycles after %s, expected both running and aligned on %h; the marker that changes the mask must make the far receiver search again and align on the next training marker",
+                       c, far, status, far_status, limit, what, mask));
+        return;
+      end
+      wait_core(8);
+    end
+  endtask
+
+  // Channel c runs on the old mask and then trains, and its request moves
+  // during the training to lanes that share none with the old mask, so the
+  // marker with the new mask reaches the far receiver only on lanes outside
+  // its receive mask. With far set, the far end of c retrains and changes its
+  // request instead, after its second training marker. Both ends must come
+  // back on the new mask within DISJOINT_LIMIT, deliver every flit intact and
+  // in order, and come back again when the lanes are readmitted.
+  //
+  // The retrain, up to three intervals to the marker with the new mask, one
+  // for the far receiver to align, two for the far end's own marker with the
+  // new mask, one for our receiver, one for the aligned flags and
+  // TRAIN_CONFIRM more come to about twelve intervals. The limit allows 40.
+  localparam int DISJOINT_LIMIT = 40 * TRAIN_INTERVAL;
+
+  task automatic disjoint_request_in_training(input int c, input bit far, input logic [7:0] old_mask,
+                                              input logic [7:0] new_mask, input int gap);
+    int mover;
+    int other;
+    int markers_before;
+    int mover_before;
+    int other_before;
+    int errors_before;
+    longint control_done;
+    longint start;
+    string what;
+    mover = far ? receiver_of(c) : c;
+    other = receiver_of(mover);
+    errors_before = error_count;
+
+    set_lane_enable(mover, old_mask);
+    wait_line_mask(mover, old_mask);
+    wait_link(mover, old_mask, old_mask);
+    wait_link(other, old_mask, old_mask);
+    wait_lane(400);
+
+    // retrain, then the new request inside the training
+    retrain_ok[mover] = 1'b1;
+    retrain_ok[other] = 1'b1;
+    markers_before = line_training_markers[mover];
+    reg_write(channel_reg(mover, CONTROL), 32'h1);
+    control_done = last_write_accept;
+    if (far) begin
+      start = core_cycle();
+      while (line_training_markers[mover] < markers_before + 2 && core_cycle() - start < 200) begin
+        wait_core_pre();
+      end
+      if (line_training_markers[mover] < markers_before + 2) begin
+        fail($sformatf("channel %0d: fewer than two training markers after a CONTROL retrain", mover));
+      end
+    end else begin
+      repeat (gap) wait_cfg_post();
+    end
+    set_lane_enable(mover, new_mask);
+    what = $sformatf("channel %0d moved its request from %h to %h %0d lane cycles after its CONTROL retrain",
+                     mover, old_mask, new_mask, 4 * (last_write_accept - control_done));
+    note($sformatf("linkup: %s", what));
+    expect_link_back(mover, new_mask, DISJOINT_LIMIT, what);
+
+    // after a failure, a reset brings the links back for the rest of the run
+    if (error_count != errors_before) begin
+      note("linkup: links reset after the failed request change");
+      for (int i = 0; i < CHANNELS; i++) begin
+        retrain_ok[i] = 1'b0;
+      end
+      bring_up(cross_link, 0);
+      set_traffic(1);
+      return;
+    end
+
+    // traffic both ways on the new lanes, then all lanes back
+    mover_before = received_count[mover];
+    other_before = received_count[other];
+    wait_core(100);
+    if (received_count[mover] < mover_before + 20 || received_count[other] < other_before + 20) begin
+      fail($sformatf("channels %0d and %0d: %0d and %0d flits through on mask %h after %s", mover, other,
+                     received_count[mover] - mover_before, received_count[other] - other_before, new_mask, what));
+    end
+    retrain_ok[mover] = 1'b0;
+    retrain_ok[other] = 1'b0;
+    set_lane_enable(mover, 8'hFF);
+    wait_line_mask(mover, 8'hFF);
+    wait_link(mover, 8'hFF, 8'hFF);
+    wait_link(other, 8'hFF, 8'hFF);
+    wait_core(100);
+  endtask
+
   task automatic run_linkup();
+    // extra cfg cycles between the CONTROL and LANE_ENABLE writes, for 20, 32
+    // and 40 lane cycles between their handshakes
+    int disjoint_gaps [3] = '{0, 3, 5};
     int received_before [CHANNELS];
     int moved;
     logic [31:0] words_before;
@@ -4822,6 +4966,20 @@ module coronado_lra_tb;
     retrains_in_training(0);
     mask_change_in_training(0);
     drain_in_far_training(0);
+
+    // requests moved during training to lanes disjoint from the mask in use
+    foreach (disjoint_gaps[i]) begin
+      disjoint_request_in_training(0, 0, 8'h93, 8'h6C, disjoint_gaps[i]);
+    end
+    disjoint_request_in_training(0, 1, 8'hEB, 8'h14, 0);
+    quiesce();
+    bring_up(0, 0);
+    set_traffic(1);
+    wait_core(100);
+    disjoint_request_in_training(2, 0, 8'h1E, 8'hE1, 0);
+    quiesce();
+    bring_up(1, 0);
+    set_traffic(1);
 
     replay_sweep();
     // channel 1 sees lane 0 one core cycle after its other lanes
