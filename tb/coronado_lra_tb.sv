@@ -3465,7 +3465,8 @@ module coronado_lra_tb;
   // rst_n and cfg_rst_n while the controller retunes channel 2 lane 2 with a
   // slow acknowledge, then a retune on channel 3 as soon as its link is up.
   // The controller finishes the handshake that the reset cut, so the second
-  // request must wait for it, and lane 2 must stay out of the masks meanwhile.
+  // request must wait for it. Lane 2 must stay out of the masks until the
+  // reset, which ends its hold, so the retune watch stops there.
   task automatic reset_in_handshake();
     localparam int WAVELENGTH = 2 * LAMBDAS + 2;
     int offset;
@@ -3482,6 +3483,7 @@ module coronado_lra_tb;
     sequencer_start(2, 8'h04);
     while (pctl_req[WAVELENGTH] !== 1'b1) @(negedge lane_clk);
     wait_lane(offset);
+    retune_watch = 1'b0;
     pulse_resets(1, 1, length);
     wait_ready();
     wait_link(3, 8'hFF, 8'hFF);
