@@ -110,7 +110,7 @@ prove-divider-hold: $(PROOFS_DIR)/divider_hold/lra_clock_divider_mutant.sv $(PRO
 	  printf '%s\n' $(abspath $(PROOFS_DIR))/divider_hold/channel_enabled.il; } > $$dir/divider_hold.sby; \
 	$(call proof_sby,$$dir,divider_hold,prove-divider-hold)
 
-# Partition mutant 93, one lane's word_idle sampled in every lane cycle.
+# Partition mutant 94, one lane's word_idle sampled in every lane cycle.
 # k-induction over both copies of the gearbox, which power up alike, assuming
 # idle high halves while the divider is held; the invariant asserted with the
 # output lets word_idle differ only where the next cycle does not read it or

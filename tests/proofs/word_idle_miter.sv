@@ -1,4 +1,4 @@
-// Partition mutant 93: both copies of one lane's TX gearbox, the mutant
+// Partition mutant 94: both copies of one lane's TX gearbox, the mutant
 // taking the lane reset into word_idle in every lane cycle
 module word_idle_miter
   import lra_pkg::*;
