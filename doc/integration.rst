@@ -181,10 +181,9 @@ chiplet.
 Reset          Scope                                         Minimum length              Ports while it is low
 =============  ============================================  ==========================  ==================================================
 ``rst_n``      whole block, ``LANE_ENABLE`` set to all       64 lane_clk cycles with     ``d2d_ready``, ``d2d_tx_credit``,
-               lanes                                         lane_clk running            ``d2d_rx_valid`` and the AXI ready and valid
-                                                                                         outputs low at once, ``pctl_req`` low from the
-                                                                                         first cfg_clk edge, PHY outputs carry idle words,
-                                                                                         phase outputs stop
+               lanes                                         lane_clk running            ``d2d_rx_valid``, the AXI ready and valid outputs
+                                                                                         and ``pctl_req`` low at once, PHY outputs carry
+                                                                                         idle words, phase outputs stop
 ``cfg_rst_n``  AXI slave, sequencer, registers other than    16 cfg_clk cycles           AXI ready and valid outputs low at once,
                ``LANE_ENABLE``                               (64 lane_clk cycles)        ``pctl_req`` low from the first cfg_clk edge; the
                                                                                          PHY, D2D and phase ports run on
@@ -210,11 +209,11 @@ rises, the adapter holds 8 TX credits and the block holds 8 RX credits. It
 falls at once when ``rst_n`` falls, and a flit or credit that the adapter
 offers while it is low is not taken.
 
-``pctl_req`` is driven straight from a cfg_clk register and is not gated by
-either reset. It falls on the first cfg_clk edge at which the reset is seen,
-which is also an edge on which the photonics controller samples it, so the
-controller sees every request that has risen at least once. At power-up it is
-unknown until that edge.
+``pctl_req`` is driven from a cfg_clk register. ``cfg_rst_n`` clears it on the
+first cfg_clk edge at which the reset is seen, which is also an edge on which
+the photonics controller samples it, so the controller sees every request that
+has risen at least once. ``rst_n`` cuts it at once, and it is low from
+power-up.
 
 ``cfg_rst_n`` alone leaves the datapath running with its current lane masks.
 A lane that software disabled in ``LANE_ENABLE`` stays out. A retune in

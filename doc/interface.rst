@@ -74,10 +74,10 @@ Photonics handshake
 block raises ``pctl_req`` only after the wavelength carries no traffic in
 either direction, and keeps it high until ``pctl_ack`` rises. It then lowers
 ``pctl_req``, and the controller lowers ``pctl_ack``. At most one request is
-high at a time. ``pctl_req`` comes straight from a cfg_clk register and
-changes only on cfg_clk edges. Either reset lowers it on the first cfg_clk
-edge at which the reset is seen, possibly before ``pctl_ack``, so a request
-that has risen is always seen by the controller on at least one edge. After
+high at a time. ``pctl_req`` comes from a cfg_clk register. ``cfg_rst_n``
+lowers it on the first cfg_clk edge at which the reset is seen, possibly
+before ``pctl_ack``, so a request that has risen is always seen by the
+controller on at least one edge. ``rst_n`` lowers it at once. After
 ``rst_n``, the block raises no request until the controller has finished a
 handshake that the reset cut, or for at most ``SEQ_TIMEOUT`` cfg_clk cycles.
 

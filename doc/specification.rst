@@ -534,16 +534,18 @@ when the reset ends. The photonics controller sees ``pctl_req`` fall before
 ``pctl_ack`` and must end its retune.
 
 The controller samples ``pctl_req`` on cfg_clk rising edges, and the hold
-samples the same register on the same edges. A wavelength is held out of its
-lane request from the first edge on which the controller sees its request
+samples the request register on the same edges. A wavelength is held out of
+its lane request from the first edge on which the controller sees its request
 until ``pctl_ack`` has risen and fallen, and only ``rst_n`` ends that hold
-early. ``pctl_req`` changes only on cfg_clk edges, so a request that has risen
-is seen by the controller at least once wherever the reset falls in the cfg
-cycle, and its lane is held.
+early. ``cfg_rst_n`` clears the request register on a cfg_clk edge, so a
+request that has risen is seen by the controller at least once wherever the
+reset falls in the cfg cycle, and its lane is held.
 
-``rst_n`` clears the hold but not the handshake record (see *Sequencer*). A
-lane whose wavelength was in its handshake rejoins its lane request when the
-reset ends, and the next request waits until that handshake has ended, or at
+``rst_n`` cuts ``pctl_req`` at once and clears the hold, but not the
+handshake record (see *Sequencer*), which also counts a request that the
+register still held at the next cfg_clk edge, whether or not the controller
+saw it. A lane whose wavelength was in its handshake rejoins its lane request
+when the reset ends, and the next request waits until that handshake has ended, or at
 most ``SEQ_TIMEOUT`` cfg_clk cycles after the reset.
 
 Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
@@ -562,10 +564,10 @@ Outputs that grant a transfer (``d2d_tx_credit``, ``d2d_rx_valid``,
 and ``axi_rvalid``) are gated after their output register by their domain's
 asynchronously asserted reset, so they are low from the first moment of reset
 even while a divided clock is stopped. No port accepts a transfer while the
-logic behind it is in reset. ``pctl_req`` is not gated. It is driven straight
-from its cfg_clk register, which either reset clears on a cfg_clk edge, so
-the block and the controller always agree on whether the controller saw a
-request.
+logic behind it is in reset. ``pctl_req`` is gated by the block reset alone,
+so it is low from the first moment of ``rst_n`` and from power-up.
+``cfg_rst_n`` clears its register on a cfg_clk edge instead, so the block and
+the controller always agree on whether the controller saw a request.
 
 Latency
 -------

@@ -60,6 +60,7 @@ module lra_sequencer
   logic [1:0] channel_next;
   logic [23:0] wait_cycles;
   logic [15:0] settle_count;
+  logic [CHANNELS*LAMBDAS-1:0] request_q;
   logic [CHANNELS*LAMBDAS-1:0] pctl_ack_q;
   logic [CHANNELS*LAMBDAS-1:0] pctl_ack_last;
   logic [CHANNELS*LAMBDAS-1:0] held;
@@ -237,17 +238,21 @@ module lra_sequencer
   // photonics request
   assign request_bit = (CHANNELS * LAMBDAS)'(1) << {channel_next, lane_next};
 
-  // The port is the register itself, with no reset gate after it, so it
-  // changes only on cfg edges and falls on the first one that sees a reset.
+  // cfg_rst_n clears the request on a cfg edge, so the port and the hold
+  // below change together. The block reset also cuts the port at once, so a
+  // power-up value never reaches the controller; the handshake record
+  // samples the register and so still counts a request that rst_n cut.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pctl_req <= '0;
+      request_q <= '0;
     end else if (state_next == STEP_REQUEST) begin
-      pctl_req <= request_bit;
+      request_q <= request_bit;
     end else begin
-      pctl_req <= '0;
+      request_q <= '0;
     end
   end
+
+  assign pctl_req = request_q & {(CHANNELS * LAMBDAS){hold_rst_n}};
 
   // retune hold
   // A wavelength is held from the first cfg edge that the controller sees its
@@ -264,7 +269,7 @@ module lra_sequencer
       held <= '0;
       held_acked <= '0;
     end else begin
-      held <= (held & ~hold_release) | pctl_req;
+      held <= (held & ~hold_release) | request_q;
       held_acked <= held & pctl_ack_q;
     end
   end
@@ -281,7 +286,7 @@ module lra_sequencer
 
   always_ff @(posedge clk) begin
     pctl_ack_last <= pctl_ack_q;
-    handshakes <= (handshakes & ~acknowledge_fell & ~handshake_dropped) | pctl_req;
+    handshakes <= (handshakes & ~acknowledge_fell & ~handshake_dropped) | request_q;
   end
 
   always_ff @(posedge clk) begin
