@@ -10,29 +10,23 @@ meets the block at the north edge. The chiplet carries two of these blocks.
 
 These notes are for the engineer who builds the chiplet top. The ports and
 registers are defined in the interface description, and the function in the
-specification. Every figure below names the run that made it: route-7
-(clean build of commit ffc0e51) is the latest layout of both levels, on the
-RTL with the design review fixes. Its partition is the layout of route-5
-(the final DEF is identical), and S3 is the partition's sign-off on route-5.
-Route-7 differs from route-6 (commit 484cd9e) only in the top's route stage,
-where two delay cells that drove SRAM pins were resized. None of the figures
-that we measured again on route-7 moved. The scan chain lengths and the
-model check below were measured on route-6 and again, with the same
-results, on route-8 in the clean run of c620a2f. S6 and T5 are the whole
-sign-offs of the partition and the top in the clean ``make signoff`` of
-commit c620a2f, whose layouts (route-8) came out byte for byte equal to
-route-7's, on the RTL with the review fixes. Figures that we measured for
-these notes come from ``make integration-figures`` on the route-7 layouts.
-Release 1.0 is commit 9619b52. Its clean run under the release bars (R1)
-rebuilt the same layouts, and every sign-off figure that these notes cite
-from S6 and T5 came out the same in R1.
+specification. Every figure below names the run that made it. Route-9 is
+the layout of both levels from a clean build of commit 5f97a96. The figures
+that we measured on it come from ``make integration-figures`` and from the
+project's layout checks. S6 and T5 are the whole sign-offs of the partition
+and the top on route-8, the layouts of the clean ``make signoff`` of commit
+c620a2f, and the IR drop, power and electrical figures and the sign-off
+verdicts below are theirs. Release 1.0 is commit 9619b52. Its clean run
+under the release bars (R1) rebuilt the route-8 layouts, and every sign-off
+figure that these notes cite from S6 and T5 came out the same in R1.
 
 Placement
 ---------
 
 The block is placed unrotated (orientation N). Rotating it would move the
 PHY edge, and mirroring it would reverse the lane order along that edge, so
-neither is supported. Inside the block everything is fixed:
+neither is supported. Inside the block everything is fixed, at the places
+below, which were measured again on the route-9 DEF:
 
 =====================  ========================================  ===============================================
 Instance               Lower left corner (um), orientation       Notes
@@ -46,9 +40,9 @@ SRAM row               y = 123.12, four per channel above it     16.72 x 84 um e
 
 Each partition is 142.344 x 111.240 um, and the channels between partitions
 are 11.88 um wide. The 22.9 um band at the west end holds the AXI slave,
-the sequencer and the reset logic. The D2D registers lie in the north band
-above the SRAMs (y from 207 um up) and in the gaps between the SRAMs, down to
-y = 180 um.
+the sequencer and the reset logic. On route-9 the D2D registers lie in the
+north band above the SRAMs (y from 207 um up) and in the gaps between the
+SRAMs, down to y = 145 um.
 
 Each partition's south edge is the block's south edge. The PHY macro of
 fiber ``c`` abuts the block directly under ``u_channel<c>``, with its pins on
@@ -69,7 +63,7 @@ Pins
 Signal pins are 0.024 x 0.096 um on the kit's pin tracks (0.048 um pitch),
 at least two tracks (0.096 um) apart. North and south pins are on M5 and west
 pins on M4. There are no pins on the east edge. The table gives each
-interface's place along its edge, read from the route-7 DEF with
+interface's place along its edge, measured again on the route-9 DEF with
 ``scripts/def_figures.py``.
 
 ======================  =====  =====  =====  ===================  ==========================================
@@ -122,7 +116,7 @@ The chiplet's clock tree has no trims, so the PHY macros, the D2D adapter and
 the west-edge logic must have the insertion delay of the block's registers at
 their interface, at every corner. The port budgets below count from the mean
 arrival at the block's registers, so any difference comes straight out of
-them. These are the arrivals from the ``lane_clk`` pin on route-7, midway
+them. These are the arrivals from the ``lane_clk`` pin on route-9, midway
 between early and late, measured flat with the partitions' own netlists and
 parasitics (``make integration-figures``). SS, TT and FF are the kit's
 corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
@@ -130,25 +124,25 @@ corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
 ===================================  ===========  =========  =================  =================  =================
 Registers at                         Clock        Registers  SS mean (range)    TT mean (range)    FF mean (range)
 ===================================  ===========  =========  =================  =================  =================
-``phy_rx_data``                      lane_clk     1024       471 (467 to 477)   359 (354 to 366)   295 (289 to 302)
-``phy_tx_data``                      lane_clk     1024       471 (467 to 476)   359 (354 to 363)   295 (289 to 300)
-D2D inputs                           core_clk     2056       453 (442 to 461)   345 (334 to 351)   284 (271 to 290)
-D2D outputs                          core_clk     2061       452 (444 to 461)   343 (337 to 351)   283 (274 to 291)
-AXI inputs                           cfg_clk      482        472 (471 to 474)   358 (357 to 360)   294 (292 to 295)
-AXI outputs                          cfg_clk      40         472 (471 to 473)   358 (357 to 359)   293 (292 to 294)
-``pctl_ack``, ``pctl_req``           cfg_clk      66         472 (471 to 474)   358 (357 to 360)   294 (292 to 295)
-``phase_ref``                        lane_clk     1          469                356                292
-``core_phase``, ``cfg_phase``        lane_clk     2          467 (464 to 469)   355 (354 to 356)   291
-every lane_clk register              lane_clk     4226       471 (413 to 482)   359 (311 to 366)   295 (251 to 302)
-every core_clk register              core_clk     48488      473 (442 to 533)   359 (334 to 397)   296 (271 to 320)
-every cfg_clk register               cfg_clk      675        472 (471 to 474)   358 (357 to 360)   293 (292 to 295)
+``phy_rx_data``                      lane_clk     1024       455 (449 to 460)   348 (341 to 354)   287 (278 to 295)
+``phy_tx_data``                      lane_clk     1024       455 (450 to 461)   348 (343 to 355)   288 (280 to 296)
+D2D inputs                           core_clk     2056       436 (425 to 441)   338 (328 to 342)   283 (274 to 288)
+D2D outputs                          core_clk     2061       435 (426 to 440)   336 (329 to 342)   281 (274 to 287)
+AXI inputs                           cfg_clk      482        453 (451 to 456)   345 (344 to 348)   285 (284 to 288)
+AXI outputs                          cfg_clk      40         452 (451 to 453)   344 (344 to 346)   285 (284 to 286)
+``pctl_ack``, ``pctl_req``           cfg_clk      64         453 (452 to 454)   346 (345 to 348)   287 (285 to 288)
+``phase_ref``                        lane_clk     1          445                339                279
+``core_phase``, ``cfg_phase``        lane_clk     2          447 (445 to 449)   340 (339 to 342)   280 (279 to 282)
+every lane_clk register              lane_clk     4219       455 (362 to 476)   348 (280 to 358)   287 (233 to 296)
+every core_clk register              core_clk     48488      452 (425 to 489)   345 (328 to 375)   286 (274 to 311)
+every cfg_clk register               cfg_clk      760        452 (451 to 456)   345 (343 to 348)   285 (284 to 288)
 ===================================  ===========  =========  =================  =================  =================
 
 Times are in ps. The SS and FF maxima agree with the project's clock check
-on route-7 (``make check-clock-targets``: insertion 482, 533 and 474 ps at
-SS, and 302, 320 and 295 ps at FF, against limits of 590 and 700 ps). The TT
+on route-9 (``make check-clock-targets``: insertion 476, 489 and 456 ps at
+SS, and 296, 311 and 288 ps at FF, against limits of 590 and 700 ps). The TT
 column was measured only for these notes. The PHY registers of the four
-partitions spread over 10 ps at SS, so a PHY macro that matches the block's
+partitions spread over 12 ps at SS, so a PHY macro that matches the block's
 mean is within about 6 ps of every partition.
 
 ``phase_ref`` marks the chiplet's cfg_clk phase. It is high in one lane cycle
@@ -235,20 +229,22 @@ Test
 ----
 
 The block has 56 scan chains, all shifted on ``scan_clk`` with ``scan_en``
-high. The chain lengths are those that the project's scan shift check measured on
-route-6 and again on route-8 (``make checks-targets``). "Inverted" means that ``scan_out`` shows
-the complement of the bit shifted in, because the kit's scan flop has an
-inverting output.
+high. The chain lengths are those that the project's scan shift check
+measured on route-9 (``make check-scan-shift``). "Inverted" means that
+``scan_out`` shows the complement of the bit shifted in, because the kit's
+scan flop has an inverting output.
 
 ======================  ===================  ======================================================  =======================================================
 Chains                  Ports                Length (flops)                                          Polarity
 ======================  ===================  ======================================================  =======================================================
-top, 8                  0 to 7               891 (chains 0 to 6), 892 (chain 7), 7,129 in all        inverted on chains 0 to 6, true on chain 7
+top, 8                  0 to 7               900 (chains 0 and 4), 901 (the others), 7,206 in all    true on chains 0 and 4, inverted on the others
 channel ``c``, 12 each  8 + 12c to 19 + 12c  962 (local chains 0, 4, 8) and 963, 11,553 per channel  true on local chains 0, 4 and 8, inverted on the others
 ======================  ===================  ======================================================  =======================================================
 
-The divider counters, the divider hold pipeline and the first stage of each
-synchronizer are left off the chains (24 flops at the top, 2 per partition).
+The divider counters, the divider hold pipeline and the flops with an
+asynchronous reset are left off the chains (25 flops at the top, 2 per
+partition). At the top the latter are the reset and ``scan_en``
+synchronizers and the flag that releases the core and cfg domains.
 
 A shift runs as follows:
 
@@ -276,7 +272,7 @@ Power
 
 The block has one supply (VDD, 0.7 V nominal) and one ground (VSS). Its
 supply pins are the M9 straps, which run the full height of the block. The
-straps below are those of the route-7 abstracts.
+straps below were measured again on the route-9 layouts.
 
 =============  =====  ==============  ===========  ==========  ================================================
 Level          Layer  Straps per net  Width (um)   Pitch (um)  Place
@@ -353,25 +349,25 @@ Ports                                         Clock     Outside share (ps)      
 The minimum delay at every port is 0. For an input this means that the
 outside holds its data until the clock edge has reached the block's mean
 arrival, and for an output that the outside's capture register needs no hold
-time beyond that arrival. The run record "Outside interfaces on route-7"
-(section "Hold at the outside interfaces") gives the margin that the block
-leaves at FF:
+time beyond that arrival. The flat timing of route-9 at FF (``make
+check-flat-timing``, its hold report of each interface) gives the margin
+that the block leaves:
 
 ===========  =====================  ======================  ====================================================
 Interface    Hold slack, func (ps)  Hold slack, shift (ps)  Where it comes from
 ===========  =====================  ======================  ====================================================
-PHY inputs   41.2                   38.2                    three delay cells at each PHY input of the partition
-PHY outputs  8.3                    9.9                     clock-to-output and a short wire, no delay cell
-D2D inputs   19.4                   17.1                    one to three delay cells
-D2D outputs  6.7                    6.8                     clock-to-output and a short wire, no delay cell
-AXI inputs   14.8                   13.8                    two delay cells
-AXI outputs  39.2                   11.7                    clock-to-output
+PHY inputs   48.2                   44.2                    three delay cells at each PHY input of the partition
+PHY outputs  9.7                    9.2                     clock-to-output and a short wire, no delay cell
+D2D inputs   17.3                   16.0                    one to three delay cells
+D2D outputs  4.3                    4.5                     clock-to-output and a short wire, no delay cell
+AXI inputs   13.8                   12.5                    two delay cells
+AXI outputs  38.3                   20.4                    clock-to-output
 ===========  =====================  ======================  ====================================================
 
 The PHY and the D2D adapter must supply their own hold time after their
 clock pin. Their capture register's hold requirement, plus any lateness of
-their clock against the block's mean arrival, must stay within 8.3 ps at the
-PHY and 6.7 ps at the adapter (9.9 and 6.8 ps in shift), or they add delay on
+their clock against the block's mean arrival, must stay within 9.7 ps at the
+PHY and 4.3 ps at the adapter (9.2 and 4.5 ps in shift), or they add delay on
 their side. The photonics ports were not part of that table.
 
 The hand-off package (``make handoff``, in ``build/handoff/<level>``) holds,
@@ -409,9 +405,10 @@ would otherwise enter every arc of the model. Its arcs refer to the
 The models of the partition in the current flow are functional mode only,
 one per corner, and the top's sign-off uses them in both modes.
 
-On route-6 and route-8 the top's functional models match the timer on the same layout
+On route-9 the top's functional models match the timer on the same layout
 (``make check-models``) in every port group but the setup arcs of the two
-resets, whose difference comes from what a Liberty arc can express.
+resets and the late arcs of ``axi_wready``. The reset arcs differ because of
+what a Liberty arc can express.
 
 The setup arcs of ``rst_n`` and ``cfg_rst_n`` are the release, the rising
 edge, at the recovery checks of the first synchronizer stages. The models
@@ -421,8 +418,8 @@ folded in, as for any register:
 =============  ===============  ===============  ===============
 Reset          SS (ps)          TT (ps)          FF (ps)
 =============  ===============  ===============  ===============
-``rst_n``      -398.4 (22.3)    -306.0 (15.5)    -250.8 (14.3)
-``cfg_rst_n``  -413.6 (7.3)     -317.0 (4.8)     -260.4 (5.1)
+``rst_n``      -384.1 (18.6)    -294.8 (13.1)    -242.7 (11.8)
+``cfg_rst_n``  -399.8 (7.8)     -307.4 (4.9)     -253.9 (5.2)
 =============  ===============  ===============  ===============
 
 The block's constraints time the same paths as a max delay of one lane
@@ -430,24 +427,25 @@ period (888.9 ps) from the pin with the clock latency ignored. The figure in
 parentheses is the block's own part of it, the path and the recovery time. A
 Liberty model cannot carry that exception, because each of its check arcs is
 read against the clock's arrival at the model's clock pin. Read at the
-chiplet, the models' arcs are therefore about 420 ps easier than the block's
+chiplet, the models' arcs are therefore about 405 ps easier than the block's
 constraints at SS. The chiplet must not close these two pins on the models'
 arcs. Because the synchronizers take the release at any time (see
 *Resets*), a false path to both pins is the usual choice. A chiplet that
 times the release as the block does needs a max delay that ignores the clock
 latency, with its own part of the path kept within 888.9 ps less the block's
-part (866.6 ps for ``rst_n`` and 881.6 ps for ``cfg_rst_n``, at SS, the
+part (870.3 ps for ``rst_n`` and 881.1 ps for ``cfg_rst_n``, at SS, the
 tightest corner).
 
-On route-5 the models also missed at ``axi_wready``, which was driven by a
-buffer on the net of ``axi_awready``, so its delay grew with the load on
-``axi_awready``. An arc can only follow the load on its own pin, so the
-models took the other port at its driver's limit (184.32 fF), and the late
-clock-to-output of ``axi_wready`` came out 277 ps too large at SS. On route-7
-each of the two ports has its own buffer on the ready net, and on route-6,
-where they had the same, both agreed with the timer within 1 ps at every
-corner. A layout that joins them again
-brings the error back, and the model check shows it.
+On route-9 ``axi_wready`` is driven by a buffer on the net of
+``axi_awready``, so its delay grows with the load on ``axi_awready``. An arc
+can only follow the load on its own pin, so the models take the other port
+at its driver's limit (184.32 fF). The late clock-to-output of
+``axi_wready`` therefore comes out 255.8 ps too large at SS, 143.5 ps at TT
+and 87.7 ps at FF, while its early arcs agree with the timer within 1 ps.
+Read on the models, setup at the chiplet's capture register is pessimistic
+by that much, and hold is unaffected. A layout that gives each of the two
+ports its own buffer on the ready net removes the error, and the model check
+shows it.
 
 What was not analyzed
 ---------------------
@@ -458,35 +456,37 @@ noise analysis. Neither level has been checked for crosstalk delay or
 glitches. The longest top-level nets are the scan outputs from the partitions
 to the west edge. Their values matter only in shift, at 100 MHz, but they
 switch in functional mode with the flops that drive them. These are the
-longest of them and the longest functional nets on route-7 (lengths and
+longest of them and the longest functional nets on route-9 (lengths and
 layers from the DEF, slews at SS from the flat timing, both by ``make
 integration-figures``):
 
 ====================  ===========  ===============================  ==========  ==========================================
 Net                   Length (um)  Layers (um)                      Slew (ps)   Connects
 ====================  ===========  ===============================  ==========  ==========================================
-``scan_out[30]``      350.4        M6 300, M7 47                    328         channel 1 chain end to the west edge
-``scan_out[29]``      336.1        M6 282, M7 32, M5 13             333         channel 1 chain end
-``scan_out[31]``      334.0        M6 276, M4 38, M5 15             462         channel 1 chain end
-``scan_out[28]``      332.7        M6 270, M5 29, M7 24             343         channel 1 chain end
-``net8554``           143.9        M6 82, M5 59                     70          TX flit bit into channel 2
-``_02732_``           136.3        M7 88, M5 47                     98          TX flit bit into channel 1
-``_02961_``           136.1        M5 78, M7 43, M3 13              131         TX flit bit into channel 1
-``_11362_``           134.4        M6 65, M7 49, M4 10              137         SRAM write enable, RX buffer 0
-``_02789_``           134.4        M7 92, M5 25, M3 17              69          TX flit bit into channel 1
-``net1031``           133.0        M6 62, M4 57                     94          cfg divider count to the drop counters
-``net1049``           130.3        M6 71, M4 38, M7 15              106         SRAM write enable, RX buffer 3
-``net8556``           126.4        M5 70, M6 40, M3 16              71          TX flit bit into channel 3
-``net7871``           126.3        M6 116                           51          write phase of RX buffers 2 and 3
+``scan_out[29]``      331.0        M6 288, M7 39                    299         channel 1 chain end to the west edge
+``scan_out[28]``      321.5        M6 278, M7 43                    276         channel 1 chain end
+``scan_out[27]``      317.0        M6 263, M5 35, M7 15             278         channel 1 chain end
+``scan_out[25]``      286.9        M6 242, M7 29, M5 16             244         channel 1 chain end
+``scan_out[26]``      286.8        M6 133, M4 121, M5 17            387         channel 1 chain end
+``net7013``           172.0        M7 87, M6 43, M4 38              68          core reset to RX buffer 1
+``net3713``           164.0        M6 95, M4 48                     79          cfg divider count to the drop counters
+``net3922``           142.8        M6 141                           68          core reset to RX buffers 2 and 3
+``net5280``           138.9        M2 75, M4 61                     160         channel 3 ``far_aligned`` to AXI read data
+``net5930``           132.9        M5 84, M3 42                     92          TX flit bit into channel 1
+``net1773``           129.3        M6 53, M4 45, M2 27              106         TX mask bit of channel 3 to the sequencer
+``net5318``           127.9        M4 117                           85          lane request bit of channel 2
+``net5630``           127.5        M6 66, M7 52                     72          TX flit bit into channel 2
+``net5022``           127.5        M5 76, M7 49                     70          TX flit bit into channel 0
 ====================  ===========  ===============================  ==========  ==========================================
 
 The slews of the scan outputs are taken at the ports with the 4 fF load of
-the constraints. Up to 462 ps, they are above the kit's 320 ps limit for a
-cell input, which no check applies at a port, so the chiplet should buffer
-these nets close to the west edge. Sign-off's electrical check passed the
+the constraints. Two of them, 387 ps at ``scan_out[26]`` and 362 ps at
+``scan_out[22]``, are above the kit's 320 ps limit for a cell input, which
+no check applies at a port, so the chiplet should buffer these nets close to
+the west edge. Sign-off's electrical check passed the
 top in T5 (worst slew 273 ps at SS, worst load 14.8 fF, both at a delay
 cell). The nets
-from ``scan_en`` to the root clock mux and to the scan enables (up to 170 um)
+from ``scan_en`` to the root clock mux and to the scan enables (up to 153 um)
 are static in each mode.
 
 **SRAM timing.** The kit's SRAM model is typical only, so every SRAM path at
