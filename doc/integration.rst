@@ -11,7 +11,7 @@ meets the block at the north edge. The chiplet carries two of these blocks.
 These notes are for the engineer who builds the chiplet top. The ports and
 registers are defined in the interface description, and the function in the
 specification. Every figure below names the run that made it. Route-9 is
-the layout of both levels from a clean build of commit 5f97a96. The figures
+the layout of both levels from a clean build of commit b21cdf4. The figures
 that we measured on it come from ``make integration-figures`` and from the
 project's layout checks. S6 and T5 are the whole sign-offs of the partition
 and the top on route-8, the layouts of the clean ``make signoff`` of commit
@@ -42,7 +42,7 @@ Each partition is 142.344 x 111.240 um, and the channels between partitions
 are 11.88 um wide. The 22.9 um band at the west end holds the AXI slave,
 the sequencer and the reset logic. On route-9 the D2D registers lie in the
 north band above the SRAMs (y from 207 um up) and in the gaps between the
-SRAMs, down to y = 145 um.
+SRAMs, down to y = 182 um.
 
 Each partition's south edge is the block's south edge. The PHY macro of
 fiber ``c`` abuts the block directly under ``u_channel<c>``, with its pins on
@@ -124,26 +124,26 @@ corners at 0.63 V and 100 C, 0.7 V and 25 C, and 0.77 V and 0 C.
 ===================================  ===========  =========  =================  =================  =================
 Registers at                         Clock        Registers  SS mean (range)    TT mean (range)    FF mean (range)
 ===================================  ===========  =========  =================  =================  =================
-``phy_rx_data``                      lane_clk     1024       455 (449 to 460)   348 (341 to 354)   287 (278 to 295)
-``phy_tx_data``                      lane_clk     1024       455 (450 to 461)   348 (343 to 355)   288 (280 to 296)
-D2D inputs                           core_clk     2056       436 (425 to 441)   338 (328 to 342)   283 (274 to 288)
-D2D outputs                          core_clk     2061       435 (426 to 440)   336 (329 to 342)   281 (274 to 287)
-AXI inputs                           cfg_clk      482        453 (451 to 456)   345 (344 to 348)   285 (284 to 288)
-AXI outputs                          cfg_clk      40         452 (451 to 453)   344 (344 to 346)   285 (284 to 286)
-``pctl_ack``, ``pctl_req``           cfg_clk      64         453 (452 to 454)   346 (345 to 348)   287 (285 to 288)
-``phase_ref``                        lane_clk     1          445                339                279
-``core_phase``, ``cfg_phase``        lane_clk     2          447 (445 to 449)   340 (339 to 342)   280 (279 to 282)
-every lane_clk register              lane_clk     4219       455 (362 to 476)   348 (280 to 358)   287 (233 to 296)
-every core_clk register              core_clk     48488      452 (425 to 489)   345 (328 to 375)   286 (274 to 311)
-every cfg_clk register               cfg_clk      760        452 (451 to 456)   345 (343 to 348)   285 (284 to 288)
+``phy_rx_data``                      lane_clk     1024       451 (442 to 458)   344 (336 to 352)   284 (276 to 293)
+``phy_tx_data``                      lane_clk     1024       451 (443 to 458)   345 (338 to 353)   285 (279 to 293)
+D2D inputs                           core_clk     2056       432 (422 to 440)   332 (323 to 337)   275 (266 to 279)
+D2D outputs                          core_clk     2061       431 (422 to 437)   331 (324 to 334)   274 (267 to 277)
+AXI inputs                           cfg_clk      482        446 (445 to 449)   340 (339 to 343)   281 (279 to 284)
+AXI outputs                          cfg_clk      40         445 (444 to 447)   340 (339 to 341)   280 (279 to 281)
+``pctl_ack``, ``pctl_req``           cfg_clk      65         445 (444 to 446)   340 (339 to 341)   281 (279 to 282)
+``phase_ref``                        lane_clk     1          446                340                280
+``core_phase``, ``cfg_phase``        lane_clk     2          446 (446 to 447)   339                279 (278 to 279)
+every lane_clk register              lane_clk     4219       450 (379 to 462)   344 (291 to 353)   284 (241 to 294)
+every core_clk register              core_clk     48488      448 (422 to 487)   342 (323 to 371)   283 (266 to 305)
+every cfg_clk register               cfg_clk      760        446 (444 to 449)   340 (339 to 343)   281 (279 to 284)
 ===================================  ===========  =========  =================  =================  =================
 
 Times are in ps. The SS and FF maxima agree with the project's clock check
-on route-9 (``make check-clock-targets``: insertion 476, 489 and 456 ps at
-SS, and 296, 311 and 288 ps at FF, against limits of 590 and 700 ps). The TT
+on route-9 (``make check-clock-targets``: insertion 462, 487 and 449 ps at
+SS, and 294, 305 and 284 ps at FF, against limits of 590 and 700 ps). The TT
 column was measured only for these notes. The PHY registers of the four
-partitions spread over 12 ps at SS, so a PHY macro that matches the block's
-mean is within about 6 ps of every partition.
+partitions spread over 17 ps at SS, so a PHY macro that matches the block's
+mean is within about 9 ps of every partition.
 
 ``phase_ref`` marks the chiplet's cfg_clk phase. It is high in one lane cycle
 out of four, the one that ends on a cfg_clk rising edge of the chiplet. Both
@@ -355,19 +355,19 @@ that the block leaves:
 ===========  =====================  ======================  ====================================================
 Interface    Hold slack, func (ps)  Hold slack, shift (ps)  Where it comes from
 ===========  =====================  ======================  ====================================================
-PHY inputs   48.2                   44.2                    three delay cells at each PHY input of the partition
-PHY outputs  9.7                    9.2                     clock-to-output and a short wire, no delay cell
-D2D inputs   17.3                   16.0                    one to three delay cells
-D2D outputs  4.3                    4.5                     clock-to-output and a short wire, no delay cell
-AXI inputs   13.8                   12.5                    two delay cells
-AXI outputs  38.3                   20.4                    clock-to-output
+PHY inputs   47.9                   42.4                    three delay cells at each PHY input of the partition
+PHY outputs  11.2                   11.4                    clock-to-output and a short wire, no delay cell
+D2D inputs   25.6                   22.8                    two to six delay cells
+D2D outputs  3.3                    3.2                     clock-to-output and a short wire, no delay cell
+AXI inputs   15.2                   14.0                    one to five delay cells
+AXI outputs  37.0                   14.8                    clock-to-output
 ===========  =====================  ======================  ====================================================
 
 The PHY and the D2D adapter must supply their own hold time after their
 clock pin. Their capture register's hold requirement, plus any lateness of
-their clock against the block's mean arrival, must stay within 9.7 ps at the
-PHY and 4.3 ps at the adapter (9.2 and 4.5 ps in shift), or they add delay on
-their side. The photonics ports were not part of that table.
+their clock against the block's mean arrival, must stay within 11.2 ps at
+the PHY and 3.3 ps at the adapter (11.4 and 3.2 ps in shift), or they add
+delay on their side. The photonics ports were not part of that table.
 
 The hand-off package (``make handoff``, in ``build/handoff/<level>``) holds,
 for each level:
@@ -406,8 +406,9 @@ one per corner, and the top's sign-off uses them in both modes.
 
 On route-9 the top's functional models match the timer on the same layout
 (``make check-models``) in every port group but the setup arcs of the two
-resets and the late arcs of ``axi_wready``. The reset arcs differ because of
-what a Liberty arc can express.
+resets, the late arcs of ``axi_wready`` and one setup arc of
+``d2d_rx_credit`` at SS. The reset arcs differ because of what a Liberty arc
+can express.
 
 The setup arcs of ``rst_n`` and ``cfg_rst_n`` are the release, the rising
 edge, at the recovery checks of the first synchronizer stages. The models
@@ -417,8 +418,8 @@ folded in, as for any register:
 =============  ===============  ===============  ===============
 Reset          SS (ps)          TT (ps)          FF (ps)
 =============  ===============  ===============  ===============
-``rst_n``      -384.1 (18.6)    -294.8 (13.1)    -242.7 (11.8)
-``cfg_rst_n``  -399.8 (7.8)     -307.4 (4.9)     -253.9 (5.2)
+``rst_n``      -380.3 (22.4)    -292.9 (15.2)    -239.7 (14.8)
+``cfg_rst_n``  -388.3 (10.8)    -299.0 (7.1)     -246.8 (7.1)
 =============  ===============  ===============  ===============
 
 The block's constraints time the same paths as a max delay of one lane
@@ -426,25 +427,29 @@ period (888.9 ps) from the pin with the clock latency ignored. The figure in
 parentheses is the block's own part of it, the path and the recovery time. A
 Liberty model cannot carry that exception, because each of its check arcs is
 read against the clock's arrival at the model's clock pin. Read at the
-chiplet, the models' arcs are therefore about 405 ps easier than the block's
+chiplet, the models' arcs are therefore about 400 ps easier than the block's
 constraints at SS. The chiplet must not close these two pins on the models'
 arcs. Because the synchronizers take the release at any time (see
 *Resets*), a false path to both pins is the usual choice. A chiplet that
 times the release as the block does needs a max delay that ignores the clock
 latency, with its own part of the path kept within 888.9 ps less the block's
-part (870.3 ps for ``rst_n`` and 881.1 ps for ``cfg_rst_n``, at SS, the
+part (866.5 ps for ``rst_n`` and 878.1 ps for ``cfg_rst_n``, at SS, the
 tightest corner).
 
 On route-9 ``axi_wready`` is driven by a buffer on the net of
 ``axi_awready``, so its delay grows with the load on ``axi_awready``. An arc
 can only follow the load on its own pin, so the models take the other port
 at its driver's limit (184.32 fF). The late clock-to-output of
-``axi_wready`` therefore comes out 255.8 ps too large at SS, 143.5 ps at TT
-and 87.7 ps at FF, while its early arcs agree with the timer within 1 ps.
+``axi_wready`` therefore comes out 249.0 ps too large at SS, 135.3 ps at TT
+and 78.3 ps at FF, while its early arcs agree with the timer within 1 ps.
 Read on the models, setup at the chiplet's capture register is pessimistic
 by that much, and hold is unaffected. A layout that gives each of the two
 ports its own buffer on the ready net removes the error, and the model check
 shows it.
+
+The setup arc of ``d2d_rx_credit[2]`` for a falling input is 5.0 ps larger in
+the SS model than in the timer, just beyond the check's tolerance, so the
+model errs on the safe side there.
 
 What was not analyzed
 ---------------------
@@ -462,30 +467,31 @@ integration-figures``):
 ====================  ===========  ===============================  ==========  ==========================================
 Net                   Length (um)  Layers (um)                      Slew (ps)   Connects
 ====================  ===========  ===============================  ==========  ==========================================
-``scan_out[29]``      331.0        M6 288, M7 39                    299         channel 1 chain end to the west edge
-``scan_out[28]``      321.5        M6 278, M7 43                    276         channel 1 chain end
-``scan_out[27]``      317.0        M6 263, M5 35, M7 15             278         channel 1 chain end
-``scan_out[25]``      286.9        M6 242, M7 29, M5 16             244         channel 1 chain end
-``scan_out[26]``      286.8        M6 133, M4 121, M5 17            387         channel 1 chain end
-``net7013``           172.0        M7 87, M6 43, M4 38              68          core reset to RX buffer 1
-``net3713``           164.0        M6 95, M4 48                     79          cfg divider count to the drop counters
-``net3922``           142.8        M6 141                           68          core reset to RX buffers 2 and 3
-``net5280``           138.9        M2 75, M4 61                     160         channel 3 ``far_aligned`` to AXI read data
-``net5930``           132.9        M5 84, M3 42                     92          TX flit bit into channel 1
-``net1773``           129.3        M6 53, M4 45, M2 27              106         TX mask bit of channel 3 to the sequencer
-``net5318``           127.9        M4 117                           85          lane request bit of channel 2
-``net5630``           127.5        M6 66, M7 52                     72          TX flit bit into channel 2
-``net5022``           127.5        M5 76, M7 49                     70          TX flit bit into channel 0
+``scan_out[29]``      335.3        M6 287, M7 45                    332         channel 1 chain end to the west edge
+``scan_out[31]``      335.3        M6 285, M4 29, M7 21             418         channel 1 chain end
+``scan_out[30]``      323.9        M6 221, M4 82, M7 20             426         channel 1 chain end
+``scan_out[27]``      323.4        M6 262, M7 56                    339         channel 1 chain end
+``scan_out[28]``      323.3        M6 184, M4 88, M7 39             339         channel 1 chain end
+``net5168``           152.0        M4 80, M5 53, M6 18              59          TX mask bit of channel 3 to the sequencer
+``_02614_``           143.6        M7 101, M5 41                    80          TX flit bit into channel 0
+``net5335``           130.6        M6 56, M3 47, M4 27              91          core reset to the drop counters
+``net5912``           128.8        M7 66, M6 63                     52          core divider count to its clock gate
+``net5522``           128.6        M7 61, M6 51, M5 14              110         TX flit bit into channel 1
+``net4807``           127.5        M7 56, M4 41, M6 10              96          cfg divider count to the drop counters
+``net4872``           127.0        M4 105, M2 12                    103         channel 2 ``far_aligned`` to its register
+``net3533``           125.7        M6 107, M7 14                    122         SRAM address bit 3, RX buffer 2
+``net3530``           125.5        M6 98, M5 18                     100         SRAM address bit 0, RX buffer 2
 ====================  ===========  ===============================  ==========  ==========================================
 
 The slews of the scan outputs are taken at the ports with the 4 fF load of
-the constraints. Two of them, 387 ps at ``scan_out[26]`` and 362 ps at
-``scan_out[22]``, are above the kit's 320 ps limit for a cell input, which
-no check applies at a port, so the chiplet should buffer these nets close to
+the constraints. Six of them are above the kit's 320 ps limit for a cell
+input, which no check applies at a port: ``scan_out[25]`` and
+``scan_out[27]`` to ``scan_out[31]``, up to 426 ps at ``scan_out[30]``. The
+chiplet should buffer these nets close to
 the west edge. Sign-off's electrical check passed the
 top in T5 (worst slew 273 ps at SS, worst load 14.8 fF, both at a delay
 cell). The nets
-from ``scan_en`` to the root clock mux and to the scan enables (up to 153 um)
+from ``scan_en`` to the root clock mux and to the scan enables (up to 182 um)
 are static in each mode.
 
 **SRAM timing.** The kit's SRAM model is typical only, so every SRAM path at
