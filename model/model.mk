@@ -8,12 +8,13 @@ MURPHI_DIR := model/murphi
 MODEL_TIMEOUT ?= 300
 
 # Each run is one model with some constants changed, because no single run fits in five minutes.
-MODEL_RUNS := lane_change.changes lane_change.faults lane_change.live_changes lane_change.live_faults \
-              collect_pipeline.all
-SETTINGS_lane_change.changes ?= FAULTS=0 RETRAINS=0
-SETTINGS_lane_change.faults ?= FAR_RETUNES=0 SKIPS=0
+MODEL_RUNS := lane_change.changes lane_change.faults lane_change.enables lane_change.live_changes \
+              lane_change.live_faults collect_pipeline.all
+SETTINGS_lane_change.changes ?= FAULTS=0 RETRAINS=0 ENABLE_WRITES=0
+SETTINGS_lane_change.faults ?= FAR_RETUNES=0 SKIPS=0 ENABLE_WRITES=0
+SETTINGS_lane_change.enables ?= FAULTS=0 FAR_RETUNES=0 SKIPS=0
 SETTINGS_lane_change.live_changes ?= TRACK_DATA=false FAULTS=0 RETRAINS=0
-SETTINGS_lane_change.live_faults ?= TRACK_DATA=false FAR_RETUNES=0
+SETTINGS_lane_change.live_faults ?= TRACK_DATA=false FAR_RETUNES=0 ENABLE_WRITES=0
 SETTINGS_collect_pipeline.all ?=
 
 .PHONY: model model-tools model-settings-changed

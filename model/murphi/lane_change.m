@@ -11,6 +11,7 @@ const
   TRAIN_CONFIRM: 2;
   DRAIN_IDLE_CYCLES: 3;
   SEARCH_WAIT: 3;
+  DESKEW_DEPTH: SEARCH_WAIT + 1;
 
   -- the far receiver takes a marker within its deskew delay plus a join stall
   DRAIN_SETTLE: 2 * SKEW_MAX + 1;
@@ -22,6 +23,7 @@ const
   RETRAINS: 1;
   FAULTS: 1;
   SKIPS: 1;
+  ENABLE_WRITES: 1;
 
   -- protocol rules; each can be switched off to replay the case that it closes
   HOLD_RETUNED_LANE: true;
@@ -30,6 +32,9 @@ const
   DRAIN_WHILE_UP: true;
   EXIT_AT_INTERVAL: true;
   RETUNE_FROM_BOTH_MASKS: true;
+  MARK_OLD_LANES: true;
+  KEEP_MASK_IF_EMPTY: true;
+  WATCH_OUTSIDE_LANES: true;
 
   -- the two ends never retune one wavelength at overlapping times
   SEPARATE_RETUNES: true;
@@ -44,7 +49,9 @@ type
   lane_choice_t: 0..LANES;
   mask_t: array [lane_t] of boolean;
   skew_t: 0..SKEW_MAX;
-  age_t: 1..SKEW_MAX;
+  -- a lane's ring holds ages skew .. skew + DESKEW_DEPTH - 1
+  reach_t: 0..SKEW_MAX + DESKEW_DEPTH - 1;
+  age_t: 1..SKEW_MAX + DESKEW_DEPTH - 1;
   number_t: 0..FLIT_NUMBERS-1;
   word_index_t: 0..FLIT_WORDS-1;
   sequence_t: 0..SEQUENCE_MAX;
@@ -57,6 +64,7 @@ type
     index: word_index_t;
     sequence: sequence_t;
     mask: mask_t;
+    request: mask_t;
     aligned: boolean;
   end;
   cycle_t: array [lane_t] of word_t;
@@ -75,6 +83,8 @@ type
     tx_tail: 0..DRAIN_IDLE_CYCLES;
     tx_timer: 0..TRAIN_INTERVAL-1;
     tx_confirm: 0..TRAIN_CONFIRM;
+    announced: mask_t;
+    far_request: mask_t;
     skips: 0..SKIPS;
     fifo_count: 0..FIFO_DEPTH;
     head_flit: number_t;
@@ -93,9 +103,11 @@ type
     search_first: skew_t;
     search_mask: mask_t;
     search_aligned: boolean;
+    search_request: mask_t;
     search_seen: mask_t;
 
-    -- sequencer and the photonics controller behind it
+    -- LANE_ENABLE, sequencer and the photonics controller behind it
+    lane_enable: mask_t;
     seq_step: step_t;
     seq_lane: lane_t;
     seq_settle: 0..DRAIN_SETTLE;
@@ -119,6 +131,7 @@ var
   corrupt: array [end_t] of boolean;
 
   faults: 0..FAULTS;
+  enable_writes: 0..ENABLE_WRITES;
   retrains: 0..RETRAINS;
   abandons: 0..ABANDONS;
 
@@ -157,24 +170,26 @@ begin
   return w;
 end;
 
-function TrainingMarker(m: mask_t; aligned: boolean): word_t;
+function TrainingMarker(m: mask_t; request: mask_t; aligned: boolean): word_t;
 var w: word_t;
 begin
   undefine w;
   w.kind := MARKER;
   w.sequence := 0;
   w.mask := m;
+  w.request := request;
   w.aligned := aligned;
   return w;
 end;
 
-function ChangeMarker(s: sequence_t; m: mask_t): word_t;
+function ChangeMarker(s: sequence_t; m: mask_t; request: mask_t): word_t;
 var w: word_t;
 begin
   undefine w;
   w.kind := MARKER;
   w.sequence := s;
   w.mask := m;
+  w.request := request;
   return w;
 end;
 
@@ -193,7 +208,7 @@ begin
   return w.kind = MARKER & w.sequence = 0;
 end;
 
-function View(d: end_t; l: lane_t; a: skew_t): word_t;
+function View(d: end_t; l: lane_t; a: reach_t): word_t;
 begin
   if a = 0 then
     return wire[d][l];
@@ -228,12 +243,12 @@ begin
   return false;
 end;
 
--- lane_request: every lane, less the one under retune
+-- lane_request: LANE_ENABLE, less the lane under retune
 function Request(e: end_t): mask_t;
 var r: mask_t;
 begin
   for l: lane_t do
-    r[l] := true;
+    r[l] := node[e].lane_enable[l];
     if (node[e].seq_step = SEQ_DRAIN | node[e].seq_step = SEQ_REQUEST | node[e].seq_step = SEQ_RELEASE)
        & node[e].seq_lane = l then
       r[l] := false;
@@ -245,11 +260,28 @@ begin
   return r;
 end;
 
--- tx_target follows the edges of lane_request
+-- target from both requests; a lane newly requested joins at once
+function Target(e: end_t): mask_t;
+var request: mask_t;
+    t: mask_t;
+begin
+  request := Request(e);
+  for l: lane_t do
+    t[l] := request[l] & (node[e].far_request[l] | !node[e].announced[l]);
+  end;
+  return t;
+end;
+
+-- in running, tx_target follows the edges of lane_request
+function KeepsTarget(e: end_t): boolean;
+begin
+  return node[e].tx_mode = TX_RUN | node[e].tx_mode = TX_TRAIN & !OFFER_IN_TRAINING;
+end;
+
 procedure FollowRequest(e: end_t; before: mask_t);
 var after: mask_t;
 begin
-  if node[e].tx_mode = TX_RESET then
+  if !KeepsTarget(e) then
     return;
   endif;
   after := Request(e);
@@ -371,6 +403,9 @@ begin
     n.tx_confirm := 0;
     undefine n.tx_sequence;
     undefine n.tx_tail;
+    if OFFER_IN_TRAINING then
+      undefine n.tx_target;
+    endif;
 
     -- the far receiver drops the partial flit, so it is sent again from word 0
     n.head_word := 0;
@@ -378,10 +413,31 @@ begin
   end;
 end;
 
+procedure LeaveTraining(e: end_t);
+begin
+  alias n: node[e] do
+    n.tx_mode := TX_RUN;
+    n.tx_sequence := 1;
+    n.tx_tail := 0;
+    undefine n.tx_confirm;
+    undefine n.tx_timer;
+    if OFFER_IN_TRAINING then
+      n.tx_target := Target(e);
+    endif;
+  end;
+end;
+
+-- a target of no lanes sends no change
+function Changing(e: end_t): boolean;
+begin
+  return node[e].tx_mask != node[e].tx_target & Count(node[e].tx_target) > 0;
+end;
+
 procedure Transmit(e: end_t; skip_lane: lane_choice_t);
 var drain: boolean;
     stop: boolean;
     previous: mask_t;
+    request: mask_t;
     marked: boolean;
 begin
   alias n: node[e] do
@@ -394,24 +450,29 @@ begin
     if n.tx_mode = TX_TRAIN then
       if n.tx_timer = 0 & EXIT_AT_INTERVAL & n.tx_confirm = TRAIN_CONFIRM
          & n.rx_mode = RX_ALIGNED & n.far_aligned then
-        n.tx_mode := TX_RUN;
-        n.tx_sequence := 1;
-        n.tx_tail := 0;
-        undefine n.tx_confirm;
-        undefine n.tx_timer;
+        LeaveTraining(e);
       elsif n.tx_timer = 0 then
         previous := n.tx_mask;
         marked := true;
+        request := Request(e);
         if OFFER_IN_TRAINING then
-          n.tx_mask := Request(e);
+          n.tx_mask := Target(e);
         else
           n.tx_mask := n.tx_target;
         endif;
+
+        -- Requests with no lane in common keep the last mask, because a marker for no lanes
+        -- leaves the link with none. The old lanes carry the marker too, so that a far receiver
+        -- aligned on them sees the new mask.
+        if KEEP_MASK_IF_EMPTY & Count(n.tx_mask) = 0 then
+          n.tx_mask := previous;
+        endif;
         for l: lane_t do
-          if n.tx_mask[l] then
-            wire[e][l] := TrainingMarker(n.tx_mask, n.rx_mode = RX_ALIGNED);
+          if n.tx_mask[l] | MARK_OLD_LANES & previous[l] then
+            wire[e][l] := TrainingMarker(n.tx_mask, request, n.rx_mode = RX_ALIGNED);
           endif;
         end;
+        n.announced := request;
         if n.rx_mode = RX_ALIGNED & n.far_aligned then
           if CONFIRM_SAME_MASK & previous != n.tx_mask | n.tx_confirm = TRAIN_CONFIRM then
             n.tx_confirm := 1;
@@ -424,11 +485,7 @@ begin
       endif;
       if n.tx_mode = TX_TRAIN then
         if n.tx_confirm = TRAIN_CONFIRM & !EXIT_AT_INTERVAL then
-          n.tx_mode := TX_RUN;
-          n.tx_sequence := 1;
-          n.tx_tail := 0;
-          undefine n.tx_confirm;
-          undefine n.tx_timer;
+          LeaveTraining(e);
         else
           n.tx_timer := (n.tx_timer + 1) % TRAIN_INTERVAL;
         endif;
@@ -441,14 +498,13 @@ begin
         n.tx_tail := n.tx_tail - 1;
 
       -- change marker on the old lanes and the joining lanes
-      elsif n.tx_mask != n.tx_target then
-        if Count(n.tx_target) = 0 then
-          error "change to an empty mask";
-        endif;
+      elsif Changing(e) then
         drain := true;
+        request := Request(e);
+        n.announced := request;
         for l: lane_t do
           if n.tx_mask[l] | n.tx_target[l] then
-            wire[e][l] := ChangeMarker(n.tx_sequence, n.tx_target);
+            wire[e][l] := ChangeMarker(n.tx_sequence, n.tx_target, request);
           endif;
           if n.tx_target[l] & !n.tx_mask[l] then
             drain := false;
@@ -488,6 +544,7 @@ begin
   undefine node[r].search_first;
   undefine node[r].search_mask;
   undefine node[r].search_aligned;
+  undefine node[r].search_request;
   undefine node[r].search_seen;
 end;
 
@@ -517,22 +574,16 @@ begin
   EnterTraining(r);
 end;
 
-procedure TakeTraining(r: end_t; m: mask_t; aligned: boolean; link_up: boolean);
-var request: mask_t;
+procedure TakeTraining(r: end_t; far_request: mask_t; aligned: boolean);
 begin
-  request := Request(r);
   alias n: node[r] do
     n.far_aligned := aligned;
     n.rx_count := 0;
     n.rx_corrupt := false;
     n.rx_expected := 1;
-    -- a training marker offers the far end's lane_request; a lane is used when both ends offer it
-    if link_up & OFFER_IN_TRAINING then
-      for l: lane_t do
-        n.tx_target[l] := request[l] & m[l];
-      end;
-    elsif !OFFER_IN_TRAINING then
-      n.tx_target := request;
+    n.far_request := far_request;
+    if !OFFER_IN_TRAINING then
+      n.tx_target := Request(r);
     endif;
   end;
   if !aligned then
@@ -544,6 +595,7 @@ end;
 procedure Align(r: end_t);
 var d: end_t;
     aligned: boolean;
+    far_request: mask_t;
 begin
   d := Other(r);
   alias n: node[r] do
@@ -552,9 +604,10 @@ begin
     n.rx_delay := LatestSkew(d, n.rx_mask);
     n.rx_stall := 0;
     aligned := n.search_aligned;
+    far_request := n.search_request;
     ClearSearch(r);
   end;
-  TakeTraining(r, node[r].rx_mask, aligned, true);
+  TakeTraining(r, far_request, aligned);
 end;
 
 procedure Search(r: end_t);
@@ -581,6 +634,7 @@ begin
           n.search_first := skew[d][l];
           n.search_mask := w.mask;
           n.search_aligned := w.aligned;
+          n.search_request := w.request;
           for k: lane_t do
             n.search_seen[k] := (k = l);
           end;
@@ -649,15 +703,19 @@ begin
       endif;
     end;
 
+    n.far_request := m.request;
+
     -- tx_target events
-    for l: lane_t do
-      if n.rx_mask[l] & !m.mask[l] then
-        n.tx_target[l] := false;
-      endif;
-      if !n.rx_mask[l] & m.mask[l] then
-        n.tx_target[l] := request[l];
-      endif;
-    end;
+    if KeepsTarget(r) then
+      for l: lane_t do
+        if n.rx_mask[l] & !m.mask[l] then
+          n.tx_target[l] := false;
+        endif;
+        if !n.rx_mask[l] & m.mask[l] then
+          n.tx_target[l] := request[l];
+        endif;
+      end;
+    endif;
 
     if joining then
       -- join stall until the latest joining marker is written
@@ -734,6 +792,7 @@ var d: end_t;
     best: lane_count_t;
     cycle: cycle_t;
     first: lane_choice_t;
+    outside: boolean;
 begin
   d := Other(r);
   alias n: node[r] do
@@ -741,6 +800,21 @@ begin
       n.rx_stall := n.rx_stall - 1;
       return;
     endif;
+
+    -- A training marker in the oldest ring entry of a lane outside the mask means that the far
+    -- end moved its lanes. We search again once this cycle's words are taken, as late as the
+    -- ring allows, so that the data sent ahead of the marker is still collected.
+    outside := false;
+    for l: lane_t do
+      if WATCH_OUTSIDE_LANES & !n.rx_mask[l] then
+        w := View(d, l, skew[d][l] + DESKEW_DEPTH - 1);
+        if !isundefined(w.kind) then
+          if IsTraining(w) then
+            outside := true;
+          endif;
+        endif;
+      endif;
+    end;
 
     -- deskewed cycle, with an armed fault spoiling one of two or more marker copies
     undefine cycle;
@@ -784,9 +858,11 @@ begin
     end;
 
     if best > 0 then
-      if marker.sequence = 0 then
+      if outside then
+        LoseAlignment(r, false);
+      elsif marker.sequence = 0 then
         if best = Count(n.rx_mask) & marker.mask = n.rx_mask then
-          TakeTraining(r, marker.mask, marker.aligned, false);
+          TakeTraining(r, marker.request, marker.aligned);
         else
           LoseAlignment(r, fault_seen[d]);
         endif;
@@ -816,6 +892,9 @@ begin
         endswitch;
       endif;
     end;
+    if outside then
+      LoseAlignment(r, false);
+    endif;
   end;
 end;
 
@@ -832,6 +911,7 @@ end;
 procedure Trim(d: end_t);
 var r: end_t;
     keep: skew_t;
+    w: word_t;
 begin
   r := Other(d);
   for l: lane_t do
@@ -847,9 +927,19 @@ begin
         endif;
       end;
     endif;
+    -- past the read ages only the kind of a training marker is kept, for the watch on lanes
+    -- outside the mask
     for a: age_t do
       if a > keep then
+        w := line[d][l][a];
         undefine line[d][l][a];
+        if !isundefined(w.kind) & WATCH_OUTSIDE_LANES & a < skew[d][l] + DESKEW_DEPTH
+           & !(node[r].rx_mode = RX_ALIGNED & node[r].rx_mask[l]) then
+          if IsTraining(w) then
+            line[d][l][a].kind := MARKER;
+            line[d][l][a].sequence := 0;
+          endif;
+        endif;
       endif;
     end;
   end;
@@ -860,7 +950,7 @@ begin
   for l: lane_t do
     for a: age_t do
       if a > 1 then
-        line[d][l][SKEW_MAX + 2 - a] := line[d][l][SKEW_MAX + 1 - a];
+        line[d][l][SKEW_MAX + DESKEW_DEPTH + 1 - a] := line[d][l][SKEW_MAX + DESKEW_DEPTH - a];
       endif;
     end;
     line[d][l][1] := wire[d][l];
@@ -885,7 +975,7 @@ begin
     if n.skips = 0 | n.tx_mode != TX_RUN then
       return false;
     endif;
-    if n.tx_tail > 0 | n.tx_mask != n.tx_target | !n.tx_mask[s] then
+    if n.tx_tail > 0 | Changing(e) | !n.tx_mask[s] then
       return false;
     endif;
     below := 0;
@@ -941,7 +1031,7 @@ begin
         n.seq_step := SEQ_READMIT;
         FollowRequest(e, before);
       endif;
-    elsif n.tx_mask[l] & n.rx_mask[l] then
+    elsif n.tx_mask[l] & n.rx_mask[l] | !n.lane_enable[l] then
       n.seq_step := SEQ_IDLE;
       undefine n.seq_lane;
     endif;
@@ -988,10 +1078,16 @@ ruleset e: end_t do
   begin
     alias n: node[e] do
       n.tx_mode := TX_TRAIN;
-      n.tx_target := Request(e);
-      n.tx_mask := n.tx_target;
+      n.tx_mask := Request(e);
+      if !OFFER_IN_TRAINING then
+        n.tx_target := n.tx_mask;
+      endif;
       n.tx_timer := 0;
       n.tx_confirm := 0;
+      for l: lane_t do
+        n.announced[l] := true;
+        n.far_request[l] := true;
+      end;
       n.rx_mode := RX_SEARCH;
     end;
   end;
@@ -1105,6 +1201,24 @@ ruleset e: end_t do
   end;
 end;
 
+-- a LANE_ENABLE write during training clears one or two lanes, so the request may share no lane
+-- with the lanes in use
+ruleset e: end_t; first: lane_t; second: lane_choice_t do
+  rule "lane enable written"
+    node[e].tx_mode = TX_TRAIN & enable_writes > 0 & first < second
+  ==>
+  var before: mask_t;
+  begin
+    enable_writes := enable_writes - 1;
+    before := Request(e);
+    node[e].lane_enable[first] := false;
+    if second < LANES then
+      node[e].lane_enable[second] := false;
+    endif;
+    FollowRequest(e, before);
+  end;
+end;
+
 -- one copy of the next marker that the receiver reads on two or more lanes fails its check
 ruleset r: end_t do
   rule "marker corrupted"
@@ -1141,6 +1255,9 @@ ruleset pattern: 0..2 do
           n.rx_mask[l] := false;
         end;
         n.skips := SKIPS;
+        for l: lane_t do
+          n.lane_enable[l] := true;
+        end;
         n.fifo_count := 0;
         n.head_flit := 0;
         n.head_word := 0;
@@ -1171,6 +1288,7 @@ ruleset pattern: 0..2 do
       end;
     end;
     faults := FAULTS;
+    enable_writes := ENABLE_WRITES;
     retrains := RETRAINS;
     abandons := ABANDONS;
   end;
@@ -1195,5 +1313,25 @@ invariant "pctl_req only with the lane out of both masks at its own end"
 liveness "the link comes up"
   TRACK_DATA | forall e: end_t do LinkUp(e) end;
 
+function RequestsShare(): boolean;
+var near: mask_t;
+    far: mask_t;
+begin
+  near := Request(0);
+  far := Request(1);
+  for l: lane_t do
+    if near[l] & far[l] then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+-- A retune waits for its time-out when the two requests share no lane, because no change can
+-- then be sent, and so does a readmit of a lane that the far end's LANE_ENABLE clears.
 liveness "every retune ends"
-  TRACK_DATA | forall e: end_t do node[e].seq_step = SEQ_IDLE & node[e].photonics = PH_IDLE end;
+  TRACK_DATA | forall e: end_t do
+    node[e].seq_step = SEQ_IDLE & node[e].photonics = PH_IDLE
+    | node[e].seq_step = SEQ_READMIT & !node[Other(e)].lane_enable[node[e].seq_lane]
+  end
+  | !RequestsShare();
