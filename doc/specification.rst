@@ -435,10 +435,15 @@ it, and each counterexample is a case in ``tests/cases/``.
 The message model has two ends linked both ways, each with a transmitter,
 receiver, sequencer and photonics controller, three lanes with skews of 0 to 2
 core cycles, idle, skip, change and training markers, two changes back to
-back, joins and drains at both ends, retrains, a corrupted marker copy, and
-``cfg_rst_n`` or a time-out at every sequencer step. It checks flit order,
-loss and repetition, that no word is on a wavelength under retune, and, in
-runs without data, that the link comes up and every retune ends. The pipeline
+back, joins and drains at both ends, retrains, a corrupted marker copy,
+``cfg_rst_n`` or a time-out at every sequencer step, and a ``LANE_ENABLE``
+write during training that clears one or two lanes, so that a request can
+share no lane with the lanes in use. It checks flit order, loss and
+repetition, that no word is on a wavelength under retune, and, in runs
+without data, that the link comes up and every retune ends. A retune is
+allowed to wait for its time-out only while the two requests share no lane,
+since no change can then be sent, or while it readmits a lane that the far
+end's ``LANE_ENABLE`` clears. The pipeline
 model follows the collect unit cycle by cycle with its four-entry rings, mask
 register, word count, keys, re-base and join stall, and checks key agreement,
 word placement, order, loss, repetition and ring overruns.
@@ -449,7 +454,9 @@ numbers 1 to 3, ``TRAIN_INTERVAL`` 6 and ``TRAIN_CONFIRM`` 2, one retune per end
 and one fault per run, data in one direction only, no 32-bit halves, no
 credits and no RX buffer; the pipeline model starts aligned and takes two
 changes per run. Liveness is proved without data only. The message model is
-split into four runs of 14 to 125 s, with 0.3 to 4.4 million states.
+split into five runs of 48 to 225 s on two threads, with 0.6 to 4.6 million
+states, and only the enables and live_changes runs include the ``LANE_ENABLE``
+write.
 
 The models and the reference model also set two limits. A corrupted marker
 with no intact copy on the receive lanes, which can only happen on a one-lane
