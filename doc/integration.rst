@@ -264,7 +264,10 @@ A shift runs as follows:
    cycle as ``scan_en``, since the dividers run while it is low.
 
 ``scan_en`` is static in each mode and must not pulse for less than the hold
-pipeline, about five lane cycles.
+pipeline, about five lane cycles. While it is high, every output, ``pctl_req``
+and the D2D valid and credit outputs included, carries chain data, so the
+photonics controller and the D2D adapter must ignore the block through a
+shift.
 
 Power
 -----

@@ -175,7 +175,7 @@ module coronado_lra_tb;
     .release_delay(release_delay),
     .slow_delay(slow_delay),
     .slow(ack_slow),
-    .pause(bench_hold || !reset_acted),
+    .pause(bench_hold || !reset_acted || scan_en),
     .retuning(retuning),
     .requests(photonics_requests),
     .early_falls(photonics_early_falls),
