@@ -141,8 +141,10 @@ module coronado_lra_tb;
   int release_delay = 3;
   int slow_delay = 400;
   logic [LANES-1:0] ack_slow = '0;
+  logic [LANES-1:0] overlap_ok = '0;
   int photonics_requests;
   int photonics_early_falls;
+  int photonics_overlaps;
   int photonics_errors;
 
   longint lane_cycle = 0;
@@ -176,9 +178,11 @@ module coronado_lra_tb;
     .slow_delay(slow_delay),
     .slow(ack_slow),
     .pause(bench_hold || !reset_acted),
+    .overlap_ok(overlap_ok),
     .retuning(retuning),
     .requests(photonics_requests),
     .early_falls(photonics_early_falls),
+    .overlaps(photonics_overlaps),
     .errors(photonics_errors)
   );
 
@@ -3507,6 +3511,74 @@ module coronado_lra_tb;
     wait_all_links();
   endtask
 
+  // rst_n in the handshake of channel 2 lane 2 with an acknowledge that comes
+  // only long after SEQ_TIMEOUT. The record of the cut handshake is dropped
+  // SEQ_TIMEOUT cfg cycles after the reset, so the retune of channel 3 lane 3
+  // requests then, while the controller still works on lane 2. That one
+  // overlap is allowed here and must happen exactly once.
+  task automatic reset_in_late_handshake();
+    localparam int WAVELENGTH = 2 * LAMBDAS + 2;
+    localparam int NEXT = 3 * LAMBDAS + 3;
+    localparam int TIMEOUT = 400;
+    int overlaps_before;
+    int waited;
+    longint reset_end;
+    longint delay;
+    longint start;
+    logic [31:0] status;
+    overlaps_before = photonics_overlaps;
+    slow_delay = 1500;
+    ack_slow[WAVELENGTH] = 1'b1;
+    sequencer_start(2, 8'h04);
+    waited = 0;
+    while (pctl_req[WAVELENGTH] !== 1'b1) begin
+      @(negedge lane_clk);
+      waited++;
+      if (waited > 8000) begin
+        fail($sformatf("late acknowledge: pctl_req[%0d] not raised after %0d lane cycles", WAVELENGTH, waited));
+        break;
+      end
+    end
+    wait_lane(8);
+    overlap_ok[WAVELENGTH] = 1'b1;
+    pulse_resets(1, 0, 64);
+    reset_end = lane_cycle >>> 2;
+    wait_ready();
+    reg_write(REG_SEQ_TIMEOUT, TIMEOUT);
+    wait_link(3, 8'hFF, 8'hFF);
+    request_log.delete();
+    sequencer_start(3, 8'h08);
+    sequencer_wait(status);
+    delay = request_log.size() > 0 ? request_rise[NEXT] - reset_end : -1;
+    note($sformatf("resets: late acknowledge on wavelength %0d, SEQ_TIMEOUT %0d: the retune of channel 3 lane 3 requested %0d cfg cycles after rst_n and ended with SEQ_STATUS %h",
+                   WAVELENGTH, TIMEOUT, delay, status));
+    if (status[18:16] != 0 || request_log.size() != 1) begin
+      fail($sformatf("rst_n in the handshake of wavelength %0d, acknowledge after SEQ_TIMEOUT %0d: the next retune ended with SEQ_STATUS %h and %0d requests, expected one request once the cut handshake was dropped",
+                     WAVELENGTH, TIMEOUT, status, request_log.size()));
+      reg_write(REG_SEQ_STATUS, {13'd0, status[18:16], 16'd0});
+    end else if (delay < TIMEOUT || delay > TIMEOUT + settle_cycles + 100) begin
+      fail($sformatf("rst_n in the handshake of wavelength %0d: the next request rose %0d cfg cycles after the reset, expected %0d to %0d with SEQ_TIMEOUT %0d",
+                     WAVELENGTH, delay, TIMEOUT, TIMEOUT + settle_cycles + 100, TIMEOUT));
+    end
+    if (photonics_overlaps != overlaps_before + 1) begin
+      fail($sformatf("late acknowledge: %0d requests overlapped the cut handshake of wavelength %0d, expected 1",
+                     photonics_overlaps - overlaps_before, WAVELENGTH));
+    end
+
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    start = core_cycle();
+    while (retuning[WAVELENGTH] === 1'b1 && core_cycle() - start < 4000) wait_core_pre();
+    if (retuning[WAVELENGTH] === 1'b1) begin
+      fail($sformatf("late acknowledge: wavelength %0d still in its handshake 4000 core cycles after the next retune",
+                     WAVELENGTH));
+    end
+    overlap_ok = '0;
+    ack_slow = '0;
+    slow_delay = 400;
+    wait_line_mask(2, 8'hFF, 600);
+    wait_all_links();
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     watchdog_cycles = 300000;
@@ -3603,6 +3675,7 @@ module coronado_lra_tb;
     reset_in_request(1, 6, 2, 16);
     note("resets: cfg_rst_n in the first request cycles done");
     reset_in_handshake();
+    reset_in_late_handshake();
 
     // quick rejoins, from a new link-up with even delays
     quiesce();

@@ -11,9 +11,11 @@ module lra_tb_photonics #(
   input  int slow_delay,
   input  logic [WAVELENGTHS-1:0] slow,
   input  logic pause,
+  input  logic [WAVELENGTHS-1:0] overlap_ok,
   output logic [WAVELENGTHS-1:0] retuning,
   output int requests,
   output int early_falls,
+  output int overlaps,
   output int errors
 );
 
@@ -38,6 +40,7 @@ module lra_tb_photonics #(
     withdrawn = '0;
     requests = 0;
     early_falls = 0;
+    overlaps = 0;
     errors = 0;
     for (int w = 0; w < WAVELENGTHS; w++) begin
       state[w] = IDLE;
@@ -65,8 +68,14 @@ module lra_tb_photonics #(
         case (state[w])
           IDLE: begin
             if (pctl_req[w] === 1'b1) begin
+              // A handshake marked in overlap_ok may be overlapped, where the
+              // bench expects the block to give up waiting for it.
               for (int other = 0; other < WAVELENGTHS; other++) begin
-                if (other != w && busy_before[other]) begin
+                if (other != w && busy_before[other] && overlap_ok[other]) begin
+                  $display("%0t photonics: pctl_req[%0d] rose while the handshake of wavelength %0d is still open, as allowed",
+                           $time, w, other);
+                  overlaps++;
+                end else if (other != w && busy_before[other]) begin
                   $display("%0t ERROR: photonics: pctl_req[%0d] rose while the handshake of wavelength %0d is still open",
                            $time, w, other);
                   errors++;
