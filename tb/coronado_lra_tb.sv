@@ -1550,6 +1550,10 @@ module coronado_lra_tb;
     quiet = 0;
     data_words = 0;
     for (int l = 0; l < LAMBDAS; l++) begin
+      if (!line_mask[c][l] && kind[l] != WORD_IDLE) begin
+        fail($sformatf("channel %0d TX: %s word %h on lane %0d outside the transmit mask %h", c, kind[l].name(),
+                       word[l], l, line_mask[c]));
+      end
       if (line_mask[c][l]) begin
         case (kind[l])
           WORD_IDLE: quiet = 1;
@@ -5243,6 +5247,38 @@ module coronado_lra_tb;
     end
   endtask
 
+  // With a lane out of the mask, the word striped onto the next lane up is set
+  // so that it would read as a code under the idle lane's key, which stays at
+  // its seed. The idle lane must stay idle and the flit must need no skip.
+  task automatic idle_lane_series(input int c, input int lane);
+    logic [63:0] targets [3];
+    logic [FLIT_WIDTH-1:0] flit;
+    logic [63:0] word;
+    int skips_seen;
+    targets[0] = IDLE_WORD;
+    targets[1] = SKIP_WORD;
+    targets[2] = make_marker(8'hFF, 8'h00, line_sequence[c], line_mask[c]);
+    foreach (targets[t]) begin
+      wait_tx_idle(c);
+      flit = random_flit();
+      // An idle transmitter starts the flit on lane 0, and every lane below the
+      // idle one is up, so word number lane is the first on the lane above it.
+      word = targets[t] ^ line_key[c][lane];
+      flit[64*lane +: 64] = word;
+      if (classify_word(word ^ line_key[c][lane + 1]) != WORD_DATA) begin
+        fail($sformatf("channel %0d: idle-lane flit %0d also collides on lane %0d", c, t, lane + 1));
+      end
+      skips_seen = line_skips[c];
+      crafted_flit[c][crafted_tail[c] % 16] = flit;
+      crafted_tail[c]++;
+      wait_tx_idle(c);
+      if (line_skips[c] != skips_seen) begin
+        fail($sformatf("channel %0d: %0d skip words for a flit whose word %0d reads as a code only with the key of idle lane %0d",
+                       c, line_skips[c] - skips_seen, lane, lane));
+      end
+    end
+  endtask
+
   task automatic run_payload();
     int skips_before;
     watchdog_cycles = 150000;
@@ -5289,6 +5325,15 @@ module coronado_lra_tb;
     wait_core(400);
     quiesce();
     code_percent = 0;
+
+    for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'hDF);
+    for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'hDF);
+    fork
+      idle_lane_series(0, 5);
+      idle_lane_series(1, 5);
+      idle_lane_series(2, 5);
+      idle_lane_series(3, 5);
+    join
     for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'hFF);
     for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'hFF);
     set_traffic(1);
