@@ -4084,6 +4084,47 @@ module coronado_lra_tb;
     wait_line_mask(2, 8'hFF);
     note($sformatf("errors: marker cut on a majority, %0d and %0d flits lost", lost_seen[2], lost_seen[3]));
 
+    // Exactly half of the copies is no majority either. Lane 2 is among the
+    // broken copies, whose mask field is still intact.
+    loss_ok[0] = 1'b1;
+    loss_ok[1] = 1'b1;
+    retrains_before[0] = line_retrains[0];
+    retrains_before[1] = line_retrains[1];
+    arm_cut(0, 8'h74);
+    set_lane_enable(0, 8'h7F);
+    wait_cut(0, 8'h74);
+    wait_error_bit(1, 0);
+    wait_link(0, 8'h7F, 8'h7F);
+    wait_link(1, 8'h7F, 8'h7F);
+    wait_core(300);
+    loss_ok[0] = 1'b0;
+    loss_ok[1] = 1'b0;
+    if (line_retrains[1] == retrains_before[1] || line_retrains[0] == retrains_before[0]) begin
+      fail($sformatf("after the receive error at channel 1, %0d and %0d returns to training at channels 1 and 0",
+                     line_retrains[1] - retrains_before[1], line_retrains[0] - retrains_before[0]));
+    end
+    reg_write(channel_reg(1, ERROR), 32'h1);
+    reg_write(channel_reg(0, ERROR), 32'h1);
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+    note($sformatf("errors: marker cut on half of the lanes, %0d and %0d flits lost", lost_seen[0], lost_seen[1]));
+
+    // A join from lanes 3 to 5 to mask 8'h3B, taken by three votes. Lane 2
+    // stays out and carries idle, whose mask field reads 8'h3B too, so the far
+    // request must come from a lane that carries the marker.
+    set_lane_enable(0, 8'h38);
+    wait_line_mask(0, 8'h38);
+    set_lane_enable(0, 8'h3B);
+    wait_line_mask(0, 8'h3B);
+    wait_core(100);
+    if (line_mask[0] != 8'h3B || line_mask[1] != 8'h3B || line_request[0] != 8'h3B) begin
+      fail($sformatf("join to 8'h3B from 8'h38: transmit masks %h and %h, channel 0 announced %h", line_mask[0],
+                     line_mask[1], line_request[0]));
+    end
+    expect_reg(channel_reg(1, ERROR), 32'h0, 32'h1, "join to 8'h3B from three lanes");
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+
     // the last lane is never drained
     set_lane_enable(0, 8'h02);
     wait_line_mask(0, 8'h02);
