@@ -141,8 +141,10 @@ module coronado_lra_tb;
   int release_delay = 3;
   int slow_delay = 400;
   logic [LANES-1:0] ack_slow = '0;
+  logic [LANES-1:0] overlap_ok = '0;
   int photonics_requests;
   int photonics_early_falls;
+  int photonics_overlaps;
   int photonics_errors;
 
   longint lane_cycle = 0;
@@ -176,9 +178,11 @@ module coronado_lra_tb;
     .slow_delay(slow_delay),
     .slow(ack_slow),
     .pause(bench_hold || !reset_acted || scan_en),
+    .overlap_ok(overlap_ok),
     .retuning(retuning),
     .requests(photonics_requests),
     .early_falls(photonics_early_falls),
+    .overlaps(photonics_overlaps),
     .errors(photonics_errors)
   );
 
@@ -1546,6 +1550,10 @@ module coronado_lra_tb;
     quiet = 0;
     data_words = 0;
     for (int l = 0; l < LAMBDAS; l++) begin
+      if (!line_mask[c][l] && kind[l] != WORD_IDLE) begin
+        fail($sformatf("channel %0d TX: %s word %h on lane %0d outside the transmit mask %h", c, kind[l].name(),
+                       word[l], l, line_mask[c]));
+      end
       if (line_mask[c][l]) begin
         case (kind[l])
           WORD_IDLE: quiet = 1;
@@ -3507,6 +3515,74 @@ module coronado_lra_tb;
     wait_all_links();
   endtask
 
+  // rst_n in the handshake of channel 2 lane 2 with an acknowledge that comes
+  // only long after SEQ_TIMEOUT. The record of the cut handshake is dropped
+  // SEQ_TIMEOUT cfg cycles after the reset, so the retune of channel 3 lane 3
+  // requests then, while the controller still works on lane 2. That one
+  // overlap is allowed here and must happen exactly once.
+  task automatic reset_in_late_handshake();
+    localparam int WAVELENGTH = 2 * LAMBDAS + 2;
+    localparam int NEXT = 3 * LAMBDAS + 3;
+    localparam int TIMEOUT = 400;
+    int overlaps_before;
+    int waited;
+    longint reset_end;
+    longint delay;
+    longint start;
+    logic [31:0] status;
+    overlaps_before = photonics_overlaps;
+    slow_delay = 1500;
+    ack_slow[WAVELENGTH] = 1'b1;
+    sequencer_start(2, 8'h04);
+    waited = 0;
+    while (pctl_req[WAVELENGTH] !== 1'b1) begin
+      @(negedge lane_clk);
+      waited++;
+      if (waited > 8000) begin
+        fail($sformatf("late acknowledge: pctl_req[%0d] not raised after %0d lane cycles", WAVELENGTH, waited));
+        break;
+      end
+    end
+    wait_lane(8);
+    overlap_ok[WAVELENGTH] = 1'b1;
+    pulse_resets(1, 0, 64);
+    reset_end = lane_cycle >>> 2;
+    wait_ready();
+    reg_write(REG_SEQ_TIMEOUT, TIMEOUT);
+    wait_link(3, 8'hFF, 8'hFF);
+    request_log.delete();
+    sequencer_start(3, 8'h08);
+    sequencer_wait(status);
+    delay = request_log.size() > 0 ? request_rise[NEXT] - reset_end : -1;
+    note($sformatf("resets: late acknowledge on wavelength %0d, SEQ_TIMEOUT %0d: the retune of channel 3 lane 3 requested %0d cfg cycles after rst_n and ended with SEQ_STATUS %h",
+                   WAVELENGTH, TIMEOUT, delay, status));
+    if (status[18:16] != 0 || request_log.size() != 1) begin
+      fail($sformatf("rst_n in the handshake of wavelength %0d, acknowledge after SEQ_TIMEOUT %0d: the next retune ended with SEQ_STATUS %h and %0d requests, expected one request once the cut handshake was dropped",
+                     WAVELENGTH, TIMEOUT, status, request_log.size()));
+      reg_write(REG_SEQ_STATUS, {13'd0, status[18:16], 16'd0});
+    end else if (delay < TIMEOUT || delay > TIMEOUT + settle_cycles + 100) begin
+      fail($sformatf("rst_n in the handshake of wavelength %0d: the next request rose %0d cfg cycles after the reset, expected %0d to %0d with SEQ_TIMEOUT %0d",
+                     WAVELENGTH, delay, TIMEOUT, TIMEOUT + settle_cycles + 100, TIMEOUT));
+    end
+    if (photonics_overlaps != overlaps_before + 1) begin
+      fail($sformatf("late acknowledge: %0d requests overlapped the cut handshake of wavelength %0d, expected 1",
+                     photonics_overlaps - overlaps_before, WAVELENGTH));
+    end
+
+    reg_write(REG_SEQ_TIMEOUT, 32'd4096);
+    start = core_cycle();
+    while (retuning[WAVELENGTH] === 1'b1 && core_cycle() - start < 4000) wait_core_pre();
+    if (retuning[WAVELENGTH] === 1'b1) begin
+      fail($sformatf("late acknowledge: wavelength %0d still in its handshake 4000 core cycles after the next retune",
+                     WAVELENGTH));
+    end
+    overlap_ok = '0;
+    ack_slow = '0;
+    slow_delay = 400;
+    wait_line_mask(2, 8'hFF, 600);
+    wait_all_links();
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     watchdog_cycles = 300000;
@@ -3603,6 +3679,7 @@ module coronado_lra_tb;
     reset_in_request(1, 6, 2, 16);
     note("resets: cfg_rst_n in the first request cycles done");
     reset_in_handshake();
+    reset_in_late_handshake();
 
     // quick rejoins, from a new link-up with even delays
     quiesce();
@@ -4006,6 +4083,47 @@ module coronado_lra_tb;
     set_lane_enable(2, 8'hFF);
     wait_line_mask(2, 8'hFF);
     note($sformatf("errors: marker cut on a majority, %0d and %0d flits lost", lost_seen[2], lost_seen[3]));
+
+    // Exactly half of the copies is no majority either. Lane 2 is among the
+    // broken copies, whose mask field is still intact.
+    loss_ok[0] = 1'b1;
+    loss_ok[1] = 1'b1;
+    retrains_before[0] = line_retrains[0];
+    retrains_before[1] = line_retrains[1];
+    arm_cut(0, 8'h74);
+    set_lane_enable(0, 8'h7F);
+    wait_cut(0, 8'h74);
+    wait_error_bit(1, 0);
+    wait_link(0, 8'h7F, 8'h7F);
+    wait_link(1, 8'h7F, 8'h7F);
+    wait_core(300);
+    loss_ok[0] = 1'b0;
+    loss_ok[1] = 1'b0;
+    if (line_retrains[1] == retrains_before[1] || line_retrains[0] == retrains_before[0]) begin
+      fail($sformatf("after the receive error at channel 1, %0d and %0d returns to training at channels 1 and 0",
+                     line_retrains[1] - retrains_before[1], line_retrains[0] - retrains_before[0]));
+    end
+    reg_write(channel_reg(1, ERROR), 32'h1);
+    reg_write(channel_reg(0, ERROR), 32'h1);
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
+    note($sformatf("errors: marker cut on half of the lanes, %0d and %0d flits lost", lost_seen[0], lost_seen[1]));
+
+    // A join from lanes 3 to 5 to mask 8'h3B, taken by three votes. Lane 2
+    // stays out and carries idle, whose mask field reads 8'h3B too, so the far
+    // request must come from a lane that carries the marker.
+    set_lane_enable(0, 8'h38);
+    wait_line_mask(0, 8'h38);
+    set_lane_enable(0, 8'h3B);
+    wait_line_mask(0, 8'h3B);
+    wait_core(100);
+    if (line_mask[0] != 8'h3B || line_mask[1] != 8'h3B || line_request[0] != 8'h3B) begin
+      fail($sformatf("join to 8'h3B from 8'h38: transmit masks %h and %h, channel 0 announced %h", line_mask[0],
+                     line_mask[1], line_request[0]));
+    end
+    expect_reg(channel_reg(1, ERROR), 32'h0, 32'h1, "join to 8'h3B from three lanes");
+    set_lane_enable(0, 8'hFF);
+    wait_line_mask(0, 8'hFF);
 
     // the last lane is never drained
     set_lane_enable(0, 8'h02);
@@ -5170,6 +5288,38 @@ module coronado_lra_tb;
     end
   endtask
 
+  // With a lane out of the mask, the word striped onto the next lane up is set
+  // so that it would read as a code under the idle lane's key, which stays at
+  // its seed. The idle lane must stay idle and the flit must need no skip.
+  task automatic idle_lane_series(input int c, input int lane);
+    logic [63:0] targets [3];
+    logic [FLIT_WIDTH-1:0] flit;
+    logic [63:0] word;
+    int skips_seen;
+    targets[0] = IDLE_WORD;
+    targets[1] = SKIP_WORD;
+    targets[2] = make_marker(8'hFF, 8'h00, line_sequence[c], line_mask[c]);
+    foreach (targets[t]) begin
+      wait_tx_idle(c);
+      flit = random_flit();
+      // An idle transmitter starts the flit on lane 0, and every lane below the
+      // idle one is up, so word number lane is the first on the lane above it.
+      word = targets[t] ^ line_key[c][lane];
+      flit[64*lane +: 64] = word;
+      if (classify_word(word ^ line_key[c][lane + 1]) != WORD_DATA) begin
+        fail($sformatf("channel %0d: idle-lane flit %0d also collides on lane %0d", c, t, lane + 1));
+      end
+      skips_seen = line_skips[c];
+      crafted_flit[c][crafted_tail[c] % 16] = flit;
+      crafted_tail[c]++;
+      wait_tx_idle(c);
+      if (line_skips[c] != skips_seen) begin
+        fail($sformatf("channel %0d: %0d skip words for a flit whose word %0d reads as a code only with the key of idle lane %0d",
+                       c, line_skips[c] - skips_seen, lane, lane));
+      end
+    end
+  endtask
+
   task automatic run_payload();
     int skips_before;
     watchdog_cycles = 150000;
@@ -5216,6 +5366,15 @@ module coronado_lra_tb;
     wait_core(400);
     quiesce();
     code_percent = 0;
+
+    for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'hDF);
+    for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'hDF);
+    fork
+      idle_lane_series(0, 5);
+      idle_lane_series(1, 5);
+      idle_lane_series(2, 5);
+      idle_lane_series(3, 5);
+    join
     for (int c = 0; c < CHANNELS; c++) set_lane_enable(c, 8'hFF);
     for (int c = 0; c < CHANNELS; c++) wait_line_mask(c, 8'hFF);
     set_traffic(1);
