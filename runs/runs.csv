@@ -44,3 +44,8 @@ R1,2026-12-26,9619b52,lra_channel,sign-off,setup +0.172 at SS,0,+0.008,0,0,9646,
 R1,2026-12-26,9619b52,coronado_lra,sign-off,setup +0.064 at SS,0,+0.005,0,0,5310,release 1.0: signoff run --release inside the same make signoff: SIGNOFF FAIL (29 pass; failed: parasitics on its tool: pending row; 2048 of 53094 nets; record 21 of 21) in 164 min at 12 cores; figures equal T5's; own checks as in T5 (check-models 318 pass 12 fail); make signoff rc 2
 CI-15,2026-12-26,01410f1,both,landing check,,,,,,,clean checkout 16 of 16 steps in 35 min at 3 sign-off cores per level (beside R1's top); new reference-model self-test step and its bad case; coverage 100/100 and 100/100; mutants 28/30 19/20 and 30/30 19/20 (survivors 8 13 93 and 91 as before)
 CI-16,2026-12-26,0b0df88,both,landing check,,,,,,,clean checkout 16 of 16 steps in 26 min at 7 sign-off cores per level; release records and README only since CI-15
+S8a,2026-12-27,5f97a96,lra_channel,sign-off,,,,,,,first whole run with --record inside a clean make signoff of a trial of the mended RTL: stopped after gatesim failed 22 of 24 runs (random and all-ones starts: the request register reached pctl_req before the first cfg edge of the reset); 16 checks passed before; the block reset gates pctl_req again since b21cdf4
+route-9,2026-12-27,b21cdf4,lra_channel,gds,lane +0.168 core +0.200,0,+0.009,0,0,9749,clean make signoff of the mended RTL in 8 min for both levels; an independent build gave the same final.def
+route-9,2026-12-27,b21cdf4,coronado_lra,gds,lane +0.136 core +0.230 cfg +0.356,0,+0.013,0,0,5643,clean make signoff; 41375 cells; own clock check 32 of 32 (lane_clk skew 82.9 ps at SS)
+S8,2026-12-27,b21cdf4,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run with --record inside the clean make signoff: SIGNOFF PASS (27 checks) in 26 min at 12 cores; IR 0.19% VDD 0.20% VSS; 24.1 mW; coverage 99.6/99.5 (one new branch of the receiver not reached)
+CI-17,2026-12-27,df40d52,both,landing check,,,,,,,clean checkout 16 of 16 steps in 25 min at 3 sign-off cores per level beside T6; coverage 99.6/99.5 and 99.8/99.7; mutants 28/30 19/20 and 30/30 19/20 (survivors partition 8 13 94 and top 91)

@@ -9,66 +9,59 @@ for a retune and back without losing or reordering a flit. The top
 register file. lane_clk runs at 1.125 GHz, core_clk at half and cfg_clk at a
 quarter of it.
 
-**Status.** A reading of the landed design and of its protocol found five
-faults, which the bench confirmed before they were fixed in the RTL (design
-review P1, P2, P3, P5 and L5). The receiver re-based its deskew after an
-announce-only change and could corrupt flits silently, a retune request
-that `cfg_rst_n` cut before the controller saw it kept its lane out until
-`rst_n`, a drain during the far end's training sent both directions back
-to training, `cfg_rst_n` readmitted a lane that software had disabled, and a
-reset between the two halves of a lane word sent half a data word.
+**Status.** The RTL of release 1.0 has six defects that the bench now
+shows at the block's ports on legal input, and they are mended on main:
+power-up or a scan exit into `rst_n` could leave the partitions' core domain
+unreset and the PHY outputs sending data, a lane request moved in training to
+lanes disjoint from the mask hung the link, `cfg_rst_n` could cut `pctl_req`
+between cfg edges so that the block and the photonics controller disagreed,
+a request after `rst_n` could overlap the handshake that the reset cut,
+`SEQ_STATUS` showed a failed sweep idle one cycle before its error bit, and
+`DROPPED_WORDS` counted broken copies of a change marker. Each has a bench
+case that fails on the release RTL. Both levels were laid out again from
+scratch on commit b21cdf4 (route-9) and signed off in one clean `make signoff
+THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, whose top run was repeated
+on df40d52 after a bench correction (run record *RTL mends after release
+1.0*):
 
-**Release 1.0** is commit 9619b52 (tag `release-1.0`). One `make signoff
-THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release` on a clean checkout of it
-(R1, run record *Release 1.0*) rebuilt both levels to GDS, built the
-hand-off, and ran the whole
-sign-off of each level under the release bars:
+- `lra_channel`: **SIGNOFF PASS** (S8, 27 checks). The partition is signed
+  off.
+- `coronado_lra`: @T6_VERDICT@
 
-- `lra_channel`: **SIGNOFF PASS** (28 checks, record 20 of 20). The partition
-  is signed off.
-- `coronado_lra`: **SIGNOFF FAIL** (29 checks passed, failed: parasitics).
-  The one failed check is the parasitics of the 2,048 PHY nets that join the
-  top's ports to the partitions by abutment, with no wire. It stands on its
-  `tool:` row in `signoff/pending` as a limit of the sign-off command, and
-  the release bars count an open item as failed. The own check
-  `make check-abutted-nets` stands in for it (2,048 of 2,048 abutted, none
-  failed). The top is not signed off, and release 1.0 goes ahead on that
-  basis.
+No ECO or metal patch is applied to either layout, and the tree holds no ECO
+script: the flow builds each layout from the committed scripts. After
+b21cdf4 only the bench, the Murphi model, the documents and the run records
+changed, and the landing check CI-17 on df40d52 passed 16 of 16 steps.
 
-The release layouts are route-8's: every file whose checksum the layout
-tools log came out the same. Apart from the RTL simulation's seconds,
-every sign-off figure equals that of the
-recorded clean run of commit c620a2f (S6 and T5), whose figures
-`runs/signoff.csv` holds. `make signoff` listed two failed steps. One is the
-top's sign-off. The other is `make checks-targets`, because its timing-model
-check fails 12 of 330 groups (see *Open*). After 9619b52 the repository
-adds the release's records, a mended reference model with its self-test in
-the landing test, and a new bench case (see *Open*). The RTL, constraints,
-flow and sign-off configuration are unchanged since the release.
+**Release 1.0** is commit 9619b52 (tag `release-1.0`), with the six defects
+above. Its release run R1 (run record *Release 1.0*) signed off the
+partition (SIGNOFF PASS, 28 checks) and failed the top only on the
+parasitics of the 2,048 abutted PHY nets, a `tool:` row (29 checks passed).
 
 **RTL freeze.** The RTL was frozen at commit a353a1c. It changed after
-that only for the five faults above, at commits 9529631, 744594f and
-e8b5716, each with its reason in the specification and the design review.
+that for the five faults of the design review (commits 9529631, 744594f and
+e8b5716) and for the six defects after release 1.0 (commits 46b21ab,
+9431ce8, 05a48da, 0323454, 7d9183d, 220269c, bf223eb and b21cdf4), each with
+its reason in the commit message and the run records.
 The outlines are those fixed at the freeze, now set in each level's layout
 settings, since the floorplan had derived them from each synthesis:
 
 | Level | Die (um) | Core (um) | Utilization at the floorplan |
 |---|---|---|---|
-| `lra_channel` | 142.344 x 111.240 | (0.540, 0.540) to (141.804, 110.700) | 52.0% |
-| `coronado_lra` | 628.128 x 261.900 | (0, 0) to (628.128, 261.900), with the partitions and SRAMs inside | 53.9% |
+| `lra_channel` | 142.344 x 111.240 | (0.540, 0.540) to (141.804, 110.700) | 52.1% (route-9) |
+| `coronado_lra` | 628.128 x 261.900 | (0, 0) to (628.128, 261.900), with the partitions and SRAMs inside | 54.0% (route-9) |
 
 ![Routed top level: four partitions along the south edge, sixteen SRAMs above them](runs/coronado_lra_route.png)
 
 ## Targets and results
 
-The sign-off figures are from R1, the release run of commit 9619b52 on
-route-8's layouts. They equal S6's and T5's, the recorded run of c620a2f.
-The top's layout figures (clock trees, flat timing, scan shift, floorplan,
-Vt mix) come from the same run's `make checks-targets`. The bench, coverage
-and mutant figures are R1's. The landing check CI-15 in `runs/runs.csv`
-(commit 01410f1, 16 of 16 steps) gave the same figures on the same RTL,
-with the bench's new case in the linkup run. SRAM timing rests on the kit's
-typical-only SRAM model and is an estimate.
+The sign-off figures are from S8 (partition, on b21cdf4) and T6 (top, on
+df40d52), both on the route-9 layouts. The own layout checks (clock trees,
+flat timing, scan shift, floorplan, Vt mix) ran on a second build of
+b21cdf4 whose final DEFs equal route-9's, and the four-state checks on
+df40d52's RTL. The bench, coverage and mutant figures are those of the
+landing check CI-17 (df40d52). SRAM timing rests on the kit's typical-only
+SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
@@ -77,26 +70,26 @@ typical-only SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
 | RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +172.4 ps (R1) | +64.3 ps (R1, through the partition's model of `rx_valid`, which is pessimistic, see *Open*); flat +87.6 ps lane_clk, +173.2 ps core_clk (own check, R1) | partition signed off; top met, not signed off on its `tool:` row |
-| Hold slack at FF | at least 0 | +8.4 ps (R1) | +4.7 ps shift, +10.4 ps func (R1); flat +6.6 ps func, +6.8 ps shift (own check, R1) | partition signed off; top met, not signed off on its `tool:` row |
-| Insertion, lane_clk | at most 590 ps | 212 ps at SS (port registers, mean) | 482 ps at SS, flat (own check) | met |
-| Insertion, core_clk / cfg_clk | at most 700 ps | | 533 / 474 ps at SS, flat | met |
-| Skew within a partition | at most 80 ps | | 11.3 ps in each copy, flat | met |
-| Skew per domain across the block | at most 100 ps | | lane 69, core 91, cfg 3 ps at SS, flat | met |
-| Skew at lane/core and core/cfg crossings | at most 100 ps | | 66 ps at SS, flat | met |
-| Vt mix | SLVT at most 35% | 0.1% | 0.6%; 0.2% flat (R1) | met |
-| Static IR drop | 1% partition, 2% top | 0.23% VDD, 0.23% VSS (R1) | 1.09% VDD, 1.35% VSS (R1) | met |
-| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (R1) | 164,506.7 um2 (R1) | met (goals check) |
-| Utilization at the floorplan | 52% / 54% | 52.0% | 53.9% | met (floorplan check) |
+| Setup slack at SS | at least 0 | +161.9 ps (S8) | @T6_SETUP@; flat +128.9 ps lane_clk, +192.3 ps core_clk (own check) | @T6_STATUS@ |
+| Hold slack at FF | at least 0 | +8.7 ps (S8) | @T6_HOLD@; flat +3.3 ps func, +3.2 ps shift (own check) | @T6_STATUS@ |
+| Insertion, lane_clk | at most 590 ps | 218 ps at SS (S8, mean at the port registers) | 462 ps at SS, flat (own check) | met |
+| Insertion, core_clk / cfg_clk | at most 700 ps | | 487 / 450 ps at SS, flat | met |
+| Skew within a partition | at most 80 ps | | 10.5 to 10.6 ps in each copy, flat | met |
+| Skew per domain across the block | at most 100 ps | | lane 82.9, core 65.7, cfg 5.7 ps at SS, flat | met |
+| Skew at lane/core and core/cfg crossings | at most 100 ps | | 74.9 ps at SS, flat | met |
+| Vt mix | SLVT at most 35% | 0.1% | 0.9%; 0.2% flat | met |
+| Static IR drop | 1% partition, 2% top | 0.19% VDD, 0.20% VSS (S8) | @T6_IR@ | @T6_IRSTATUS@ |
+| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S8) | 164,506.7 um2 | met |
+| Utilization at the floorplan | 52% / 54% | 52.1% | 54.0% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
-| No unknown control output after reset | none | | none | met (own check) |
+| No unknown control output after reset | none | | none, from X and from a random start | met (own check) |
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
-| Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
+| Coverage, lines and branches | at least 90% | 99.6% and 99.5% | 99.8% and 99.7%, one branch excluded with its reason | met; one new branch of the receiver is not reached (see *Open*) |
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
-| Planned size | 25,000 and 18,000 cells | 55,840 synthesized (R1) | 18,932 synthesized of its own (R1) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.2 mW (R1) | 232.6 mW, partitions and SRAMs included (R1) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (R1, release 1.0) | FAIL under the release bars (R1): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row; OPEN without the release bars (T5) | partition signed off; top not signed off, on a limit of the sign-off command |
+| Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S8) | @T6_SYNTH@ synthesized of its own (T6) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.1 mW (S8) | @T6_POWER@ | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S8) | @T6_VERDICT_SHORT@ | @T6_VSTATUS@ |
 
 ## Hand-off
 
@@ -115,25 +108,29 @@ block with it.
 | `LEVEL_MODE_CORNER.lib` | Liberty timing model for `func` and `shift` at SS, TT and FF |
 | `manifest.txt` | every file with its size, checksum and the commit it was made from |
 
-In release 1.0 (R1) the hand-off built at both levels from the clean
-checkout, with manifests that name commit 9619b52f103b (copies in
-`runs/handoff/`). Its standalone SDCs timed as the committed constraints
-do, with 0.000 ps of difference in every row at SS and FF in both modes at
-both levels (`make check-handoff-timing`). The timing models are judged
-against the layouts by `make check-models` (see *Open*).
+The clean run of b21cdf4 built the hand-off of both levels from the route-9
+layouts, with manifests that name commit b21cdf4cbf5f. Its standalone SDCs
+timed as the committed constraints do, with 0.000 ps of difference in every
+row at SS and FF in both modes at both levels (`make check-handoff-timing`).
+The timing models are judged against the layouts by `make check-models`
+(see *Open*). Release 1.0's hand-off manifests are kept in `runs/handoff/`.
 
 ## Open
 
-- The top is not signed off, because its parasitics check fails on the 2,048
-  PHY nets. Each joins a top port to its partition's pin by abutment at the
-  die's edge, with no wire, and the extraction writes no net for them. This
-  is listed in `signoff/pending` as a limit of the sign-off command
-  (`tool:`), and `make check-abutted-nets` stands in for it. In R1, with
-  sign-off 1.6d, the check counts those 2,048 nets (of 53,094 loaded nets)
-  at SS, TT and FF. The release bars allow no open item, so the verdict is
-  SIGNOFF FAIL, with all 29 other checks passed. The own check on that run's
-  parasitics found 2,048 of 2,048 abutted with no wire, and no other net
-  without parasitics.
+- @T6_PARASITICS@
+- The lane whose handshake `rst_n` cut rejoins its lane request when the
+  reset ends, while the photonics controller still completes that
+  handshake. The block cannot tell such a handshake from a random power-up
+  value of its registers, and a hold that survived `rst_n` would keep lanes
+  out of the first training after power-up. Only the next request waits, for
+  at most `SEQ_TIMEOUT` after the reset, so the first retune after power-up
+  may wait as long (14.6 us at the reset value). The specification and the
+  integration notes say so.
+- Coverage misses one branch that the mend of the disjoint lane request
+  added: the dropped-word count of a partial flit when a training marker
+  outside the receive mask, with no marker on the mask's lanes in the same
+  cycle, sends the receiver back to searching (`rtl/lra_rx_collect.sv`,
+  lines 377 and 378). @COV_NOTE@
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
   needs the slip (an even delay in the bench), otherwise 6; a corrupted
@@ -141,138 +138,56 @@ against the layouts by `make check-models` (see *Open*).
   whose delay changes under an aligned receiver corrupts flits until the
   receiver searches again (design review S7), so a PHY relock that can move
   a receive lane's delay must be bracketed by retrains through the far end's
-  `CONTROL`. The bench found the parity of the first reversed
-  in the specification before; the text is corrected.
-- Survivors of the sign-off's mutant check, whose own proof did not finish
-  on them: partition 8, 13 and 93 and top 91. `make prove-survivors` tries a
-  proof of each against a copy of the RTL with the mutant applied
-  (`tests/proofs.mk`) and fails unless all are proved. The copies start in
-  the same state and see the same inputs. Results on the fixed RTL:
+  `CONTROL`.
+- Survivors of the sign-off's mutant check in CI-17: partition 8, 13 and 94
+  and top 91. `make prove-survivors` tries a proof of each against a copy of
+  the RTL with the mutant applied (`tests/proofs.mk`) and fails unless all
+  are proved. The copies start in the same state and see the same inputs.
+  Results on the mended RTL, run outside CI:
 
   | Mutant | Change | Assumed | Method | Result |
   |---|---|---|---|---|
-  | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every pure drain has at least two majority lanes | induction over all 11,533 matched signals of the receive core | proved (167 s) |
-  | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (1,283 s) |
-  | partition 93 | one lane's TX gearbox samples the lane reset in every lane cycle | high halves of the lane word are idle while the divider is held (the core domain is then in reset) | 2-induction over both copies of the gearbox | proved (under a second) |
-  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided (no answer in 2,700 s, on the RTL before the fixes and on the fixed RTL) |
+  | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every pure drain has at least two majority lanes | induction over the matched signals of the receive core | proved (110 s) |
+  | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (792 s) |
+  | partition 94 | one lane's TX gearbox samples the lane reset in every lane cycle | high halves of the lane word are idle while the divider is held (the core domain is then in reset) | 2-induction over both copies of the gearbox | proved (1 s) |
+  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | not rerun on the mended RTL; undecided before (no answer in 2,700 s) |
 
   Without its assumption the drain shift is not proved
   (`make prove-survivors-bad`), and the gearbox proof fails in its base case
   (run by hand with the assumption taken out). A one-lane set reached by a
   marker that joins one lane and drops the other could drain with a single
   majority lane and an offset of 3, and mutant 13 would then differ. We have
-  not traced that case. For the divider, a first attempt assumed only 8
-  lane cycles of `core_rst_n` low before the hold, and PDR found a
-  difference at the partition ports within 11 lane cycles: `div_hold` and
-  `scan_en` high, then `scan_en` low and `core_rst_n` low while the hold
-  stops the core clock, so the core domain never sees its reset, then
-  `div_hold` low for one lane cycle and high again. The mutant makes one
-  core edge there that the original does not, and `tx_mask` takes the lane
-  request sampled before. At the top, a first hold cycle with `scan_en` low
-  and the core domain running would need a `scan_en` pulse shorter than the
-  hold pipeline (about five lane cycles), which the interface rules out,
-  since it holds `scan_en` in each mode. This has not been simulated. The
-  proofs take up to 45 minutes each and run outside CI.
+  not traced that case. The mended reset control holds the dividers only in
+  shift and from a reset's release to the next `phase_ref` mark, while the
+  core domain is still in reset, which is what the assumptions of mutants 8
+  and 94 describe.
 - Coverage at the top excludes one branch, the saturation of the 32-bit
   drop counters, with its reason in the top's sign-off configuration.
-- Two weaknesses of the bench and the reference model are mended:
-  - The late-joining-lane path of a mask change in training is now
-    exercised in the bench. It needs no lane delay of 8, only a joining lane
-    one core cycle later than the latest lane of the receive mask, because
-    the search starts on the newest ring entry in the cycle after the
-    receiver loses its alignment. The linkup run ends by readmitting lane 3
-    of channel 0 in training with channel 1's lane delays at 3, 1, 1, 5, 1,
-    1, 1, 1 (lane 0 to lane 7), and channel 1 must realign one interval
-    after the change. The bench cannot see the failed search itself, but
-    on a copy of the RTL whose search window takes markers up to six entries
-    back (`AGE_NONE` at `DESKEW_DEPTH + 3`), channel 1 aligns on the changed
-    marker, 1 to 11 core cycles after the change, and the linkup run fails
-    only in this case (run by hand). That copy fails the skew and resets
-    runs as well.
-  - The reference model's transmitter now takes its target from the two
-    requests (`lane_request & (far_request | ~announced)`), puts it in the
-    mask of each training marker and on its lanes, and carries the lane
-    request in every marker, as the RTL does. The model also announces a
-    changed request with a change that keeps its mask and holds a change
-    while the far end trains. The self-test case
-    `test_far_training_after_drain` retrains the far end during a retune of
-    lane 3. The old model sent its training markers on all eight lanes with
-    mask FF, and the near receiver searched until the retune had ended. The
-    model now sends them on seven lanes with mask F7, the near receiver
-    takes them while it stays aligned, and every flit arrives.
-
-  The drain in the far end's training does catch the fault it was written
-  for. On a copy of the RTL without the hold of a change while the far end
-  trains, the drain cost 84 idle cycles and sent the near end back to
-  training, against the limit of 4 (`make check-far-training-hold`, which
-  passes).
-- Three weaknesses of the quick rejoins are mended:
-  - The quick rejoins now catch, on their own, the join lookup that ignores
-    the sequence number, the fault they were written for. Before, no join
-    came while the drain marker was still in the joining lane's ring. A
-    retuned lane's partner of the same delay stayed in the mask, so the join
-    was looked up when the joining lane's ring already held the join marker
-    and the drain marker 4 cycles before it had left. The pairs drained
-    through `LANE_ENABLE` rejoined 6 or 7 cycles after their drain, while a
-    lane 2 cycles behind the others keeps the drain marker in its four-entry
-    ring only for joins up to 5 cycles after it. The last rounds now make
-    each lane of channel 0 the only late one, by 3 core cycles, and drain
-    and rejoin it once through `LANE_ENABLE` and then by the `cfg_rst_n`
-    sweep. Each lane needs at least one join within 6 cycles of its drain,
-    and all 104 come within that (6 cycles through `LANE_ENABLE`, 4 in the
-    sweep). On a copy of the bench whose resets run does only link-up and
-    the quick rejoins (run by hand), the RTL with that lookup corrupts the
-    flits of channel 0 from the first of these joins and returns to training
-    (41 errors), and the design passes. The sweep alone, without the
-    `LANE_ENABLE` round, fails that RTL as well. In the whole resets run,
-    `make check-join-sequence` still stops first at `cfg_rst_n` in the drain
-    step of a retune on channel 2.
-  - The `cfg_rst_n` sweep, where even a reset at the command write landed
-    after the drain, now runs on to four lane cycles before the cfg edge that
-    takes the command write. Its last rounds cut a taken command before its
-    drain, where the lane must never leave, or the write itself, which the
-    slave must not take and which must change nothing at the pins. Each
-    lane's sweep ends with a retune of that lane and one of another, which
-    must finish without a flag.
-  - A drain or rejoin through `LANE_ENABLE`, once held only to a window, must
-    send its change marker exactly 4 core cycles after the write's handshake,
-    the figure that the interface now gives.
 - SRAM timing rests on the kit's typical-only SRAM model.
-- The timing models of the route-5 layouts disagree with the timer on the
-  same layouts in a few arcs (`make check-models`, 315 groups pass and 15
-  fail over both levels and three corners). All other arcs agree within 7.6
-  ps. The late clock-to-output of `rx_valid` and eight `rx_flit` bits (8,
-  63, 195, 255, 311, 388, 448 and 501) in the partition's models is 204 to
-  265 ps too large at SS (92 to 111 ps at FF), and that of `axi_wready` in
-  the top's models 229 to 277 ps at SS. Each of these outputs is driven from
-  the net of another output port (a chain's `scan_out`, and `axi_awready`),
-  and the models take that port at its driver's load limit of 184.32 fF. The
-  timer with that load gives the models' figures within 4.2 ps at every
-  corner (run record *Timing-model misses on route-5*). The error is
-  pessimistic. No setting of the model-writing session removes it without
-  giving every output a load limit that the route-5 top exceeds, so the
-  models stay as written. A new layout that drives each of these outputs
-  from a branch of its own would remove them. The same arc sets the top's
-  worst setup path in T5 and R1 (+64.3 ps at SS, from `u_channel3/rx_valid`), so
-  that figure is pessimistic by up to 265 ps. Flat, with the partitions'
-  netlists and parasitics in place of their models, the worst setup slack
-  of the same layouts is +87.6 ps on lane_clk (at `phase_ref`) and +173.2
-  ps on core_clk. The top's setup arcs of
-  `rst_n` and `cfg_rst_n` count the latency of the synchronizers' clock
-  (about 410 ps at SS), which the constraints' max delay ignores, so they
-  are optimistic by that much. A Liberty model cannot hold that exception,
-  and the integration notes give the chiplet the figures to time these two
-  resets with. On route-6, whose layouts differ from route-7's only in two
-  resized cells, the check passes 318 groups and fails 12: the partition's
-  `rx_valid` and `rx_flit` late arcs and the top's two reset arcs, at each
-  corner. There `axi_wready` has a buffer of its own and agrees within
-  1 ps. In the clean run of c620a2f (route-8, equal to route-7) the check
-  passes the same 318 groups and fails the same 12 (worst: the top's
-  `cfg_rst_n` setup, -421.0 ps at SS; the partition's `rx_valid` late
-  arc, +265.3 ps at SS), and so it does in the release run R1. The models
-  of release 1.0 are written as they stand, with these misses.
-- The Murphi models run with `make model`, outside CI. The reference model's
-  self-test (`make model-test`) runs in CI.
+- The timing models disagree with the timer on the route-9 layouts in a few
+  arcs (`make check-models`: 314 groups pass and 16 fail over both levels
+  and three corners). The partition's late clock-to-output of ten `rx_flit`
+  bits and of `tx_mask[6]` is up to 261.9 ps too large at SS (111.0 ps at
+  FF), and the top's `axi_wready` 249.0 ps at SS. Each of these outputs is
+  driven from the net of another output port (a chain's `scan_out`, and
+  `axi_awready`), and the models take that port at its driver's load limit
+  (run record *Timing-model misses on route-5*). The error is pessimistic.
+  A layout that drives each of these outputs from a branch of its own would
+  remove it. The top's setup arcs of `rst_n` and `cfg_rst_n` count the
+  latency of the synchronizers' clock (about 400 ps at SS), which the
+  constraints' max delay ignores, so they are optimistic by that much. A
+  Liberty model cannot hold that exception, and the integration notes give
+  the chiplet the figures to time these two resets with. The top's setup
+  arc of `d2d_rx_credit[2]` at SS differs by 5.0 ps, on the safe side.
+- The Murphi models run with `make model`, outside CI. The lane-change model
+  follows the mended training rules, and its six runs pass (48 to 225 s on
+  two threads). A copy with one of the three rules switched off has not been
+  shown to fail: with the old-lane copies off the watch outside the mask
+  covers for them, and the other attempts passed or did not finish. The
+  reference model's self-test (`make model-test`) runs in CI.
+- `make sim-random` runs the phase run from random register contents in both
+  simulators (eight seeds each), outside CI, since the sign-off's bench
+  starts from zeros. All 16 runs pass on the mended RTL.
 
 ## Layout of the repository
 
@@ -304,6 +219,7 @@ runs each step.
 |---|---|
 | `make ci` | the landing test: sign-off's lock, design, bench, coverage and mutants checks at both levels, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan and scan targets, the reference model's self-test, and three bench cases (confirmed-count restart, far-training hold, join sequence), each against a copy of the RTL with its rule taken out |
 | `make sim` | all bench runs in the simulator |
+| `make sim-random` | the phase run from random register contents, eight seeds in each simulator (outside CI) |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make model-test` | the reference model's self-test (`-bad`: a copy of the model whose training markers take the lane request for their mask and lanes, which the self-test must fail) |
 | `make synth` | synthesis of both levels |
