@@ -128,6 +128,7 @@ module coronado_lra_tb;
   logic [LANES-1:0] noise = '0;
   logic [LANES-1:0] zero = '0;
   logic [LANES-1:0] cut_arm = '0;
+  logic [7:0] cut_training_mask = '0;
   wire [LANES-1:0] cut_done;
   logic [CHANNELS-1:0] replay = '0;
   int replay_shift = 0;
@@ -159,6 +160,7 @@ module coronado_lra_tb;
     .noise(noise),
     .zero(zero),
     .cut_arm(cut_arm),
+    .cut_training_mask(cut_training_mask),
     .cut_done(cut_done),
     .replay(replay),
     .replay_shift(replay_shift),
@@ -1929,7 +1931,7 @@ module coronado_lra_tb;
     while ((cut_done[c*LAMBDAS +: LAMBDAS] & lanes) != lanes) begin
       wait_core_pre();
       if (core_cycle() - start > limit) begin
-        fail($sformatf("channel %0d: no change marker to cut on lanes %h", c, lanes));
+        fail($sformatf("channel %0d: no marker to cut on lanes %h", c, lanes));
         break;
       end
     end
@@ -5002,6 +5004,63 @@ module coronado_lra_tb;
     wait_core(100);
   endtask
 
+  // Channel c runs on lane 0 alone, trains, and then adds lane 1 to its
+  // request. The cut breaks the lane 0 copy of the training marker for mask
+  // 03, so the far receiver sees that marker only on lane 1, outside its
+  // receive mask, and must search again. The broken copy reads as a data word
+  // of the partial flit, which the far receiver counts as dropped with the
+  // words that the first training marker of the retrain dropped.
+  task automatic training_outside_mask(input int c);
+    int far;
+    int expected_before;
+    logic [31:0] words_before;
+    logic [31:0] words_after;
+    string what;
+    far = receiver_of(c);
+    set_lane_enable(c, 8'h01);
+    wait_line_mask(c, 8'h01);
+    wait_link(c, 8'h01, 8'h01);
+    wait_link(far, 8'h01, 8'h01);
+    wait_core(100);
+
+    // retrain, then the request with lane 1 behind the cut
+    reg_read(channel_reg(far, DROPPED_WORDS), words_before);
+    expected_before = expected_dropped_words[far];
+    retrain_ok[c] = 1'b1;
+    retrain_ok[far] = 1'b1;
+    reg_write(channel_reg(c, CONTROL), 32'h1);
+    repeat (3) wait_cfg_post();
+    cut_training_mask = 8'h03;
+    arm_cut(c, 8'h01);
+    set_lane_enable(c, 8'h03);
+    wait_cut(c, 8'h01);
+    cut_training_mask = '0;
+    if (line_state[c] != 1 || line_mask[c] != 8'h03) begin
+      fail($sformatf("channel %0d: the cut marker was not the training marker for mask 03 (line state %0d, mask %h)",
+                     c, line_state[c], line_mask[c]));
+    end
+    what = $sformatf("channel %0d sent its training marker for mask 03 with the lane 0 copy broken", c);
+    note($sformatf("linkup: %s", what));
+    expect_link_back(c, 8'h03, DISJOINT_LIMIT, what);
+
+    // the partial flit holds the broken copy
+    expected_dropped_words[far] += 1;
+    reg_read(channel_reg(far, DROPPED_WORDS), words_after);
+    if (words_after - words_before != expected_dropped_words[far] - expected_before) begin
+      fail($sformatf("channel %0d: %0d words dropped at a training marker seen only outside the receive mask, %0d were in the partial flit",
+                     far, words_after - words_before, expected_dropped_words[far] - expected_before));
+    end
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "ERROR after a training marker seen only outside the receive mask");
+
+    retrain_ok[c] = 1'b0;
+    retrain_ok[far] = 1'b0;
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_link(far, 8'hFF, 8'hFF);
+    wait_core(100);
+  endtask
+
   task automatic run_linkup();
     // extra cfg cycles between the CONTROL and LANE_ENABLE writes, for 20, 32
     // and 40 lane cycles between their handshakes
@@ -5111,6 +5170,7 @@ module coronado_lra_tb;
     wait_core(200);
     announce_after_swap(0);
     late_join_in_training(0);
+    training_outside_mask(0);
     final_checks();
     for (int running = 0; running < 2; running++) begin
       for (int parity = 0; parity < 2; parity++) begin

@@ -13,6 +13,7 @@ module lra_tb_phy_link
   input  logic [LANES-1:0] noise,
   input  logic [LANES-1:0] zero,
   input  logic [LANES-1:0] cut_arm,
+  input  logic [7:0] cut_training_mask,
   input  logic [CHANNELS-1:0] replay,
   input  int replay_shift,
   output logic [LANES-1:0] cut_done,
@@ -56,9 +57,11 @@ module lra_tb_phy_link
       if (low_half) begin
         low_word[i] = word;
       end else if (cut_arm[i] && !cut_done[i]) begin
-        // break the code field of the next change marker on this lane
+        // Break the code field of the next change marker on this lane, or of
+        // the next training marker for cut_training_mask. A training marker
+        // never carries an empty mask, so the default of zero cuts none.
         pair = {word, low_word[i]};
-        if (classify_word(pair) == WORD_MARKER && pair[31:24] != 8'd0) begin
+        if (classify_word(pair) == WORD_MARKER && (pair[31:24] != 8'd0 || pair[23:16] == cut_training_mask)) begin
           word = word ^ 32'h0100_0000;
           cut_done[i] = 1'b1;
         end
