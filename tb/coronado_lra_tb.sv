@@ -4920,8 +4920,8 @@ module coronado_lra_tb;
 
   // Channel c runs on the old mask and then trains, and its request moves
   // during the training to lanes that share none with the old mask, so the
-  // marker with the new mask reaches the far receiver only on lanes outside
-  // its receive mask. With far set, the far end of c retrains and changes its
+  // marker with the new mask carries no lane of the far receiver's mask. With
+  // far set, the far end of c retrains and changes its
   // request instead, after its second training marker. Both ends must come
   // back on the new mask within DISJOINT_LIMIT, deliver every flit intact and
   // in order, and come back again when the lanes are readmitted.
