@@ -13,12 +13,12 @@ registers are defined in the interface description, and the function in the
 specification. Every figure below names the run that made it. Route-9 is
 the layout of both levels from a clean build of commit b21cdf4. The figures
 that we measured on it come from ``make integration-figures`` and from the
-project's layout checks. S6 and T5 are the whole sign-offs of the partition
-and the top on route-8, the layouts of the clean ``make signoff`` of commit
-c620a2f, and the IR drop, power and electrical figures and the sign-off
-verdicts below are theirs. Release 1.0 is commit 9619b52. Its clean run
-under the release bars (R1) rebuilt the route-8 layouts, and every sign-off
-figure that these notes cite from S6 and T5 came out the same in R1.
+project's layout checks. S8 and T6 are the whole sign-offs of the partition
+and the top on route-9 (S8 inside the clean ``make signoff`` of b21cdf4, T6
+on commit df40d52, whose RTL, constraints and flow are those of b21cdf4),
+and the IR drop, power and electrical figures and the sign-off verdicts below
+are theirs. Release 1.0 (commit 9619b52, run R1) is the layout before the
+RTL mends that route-9 carries.
 
 Placement
 ---------
@@ -286,7 +286,7 @@ partition      M6     26              0.288        4.32        full width, joine
 
 The static IR runs of sign-off feed each net over its block pins on their
 highest layer, and neither sign-off configuration names other feed points.
-T5 therefore held every M9 strap at the supply along its whole length, and S6
+T6 therefore held every M9 strap at the supply along its whole length, and S8
 every M6 strap of the partition. No bump pitch was assumed. The chiplet must
 connect every M9 strap, and the drop of its own grid and bumps down to the
 straps comes on top of the figures below.
@@ -296,13 +296,13 @@ The 3% static drop per rail is shared as 1% in a partition and 2% at the top.
 ========================  ==========================  ==========================  =================================
 Level                     VDD                         VSS                         Run
 ========================  ==========================  ==========================  =================================
-partition (limit 1%)      0.23% (1.59 mV)             0.23% (1.58 mV)             S6
-top (limit 2%)            1.09% (7.65 mV)             1.35% (9.41 mV)             T5
-sum (limit 3%)            1.32%                       1.58%
+partition (limit 1%)      0.19% (1.34 mV)             0.20% (1.41 mV)             S8
+top (limit 2%)            1.09% (7.64 mV)             1.16% (8.10 mV)             T6
+sum (limit 3%)            1.28%                       1.36%
 ========================  ==========================  ==========================  =================================
 
 The top's worst VDD drop is at an SRAM (``u_rx_buffer3.u_sram3``), its worst
-VSS drop at a delay cell on the north edge (T5).
+VSS drop at a delay cell on the north edge (T6).
 
 The IR runs take the workload power of the bench's workload run at TT, with
 lane_clk at its full rate. Each SRAM counts at 4 mW, its full load.
@@ -310,8 +310,8 @@ lane_clk at its full rate. Each SRAM counts at 4 mW, its full load.
 =====================  ============  ==================================================================
 Level                  Power (mW)    Run
 =====================  ============  ==================================================================
-partition              24.2          S6
-``coronado_lra``       232.6         T5, with 213.9 mW in the four partitions and the sixteen
+partition              24.1          S8
+``coronado_lra``       231.4         T6, with 213.7 mW in the four partitions and the sixteen
                                      SRAMs
 =====================  ============  ==================================================================
 
@@ -393,8 +393,8 @@ File                                    Contents
 The committed constraints count each port budget from the register whose
 clock arrives nearest the mean arrival, and the timer picks that register
 at the corner it has loaded. The register can differ from corner to corner
-(on the top, the scan_clk budgets at FF count from another register than at
-SS, 2.4 ps apart in hold), so a single standalone file per mode would match
+(on the top of route-6, the scan_clk budgets at FF counted from another
+register than at SS, 2.4 ps apart in hold), so a single standalone file per mode would match
 the block's own timing at one corner only. Each standalone SDC is therefore
 written in a session with its corner alone loaded, and must be read with the
 views of that corner. `make check-handoff-timing` times each against the
@@ -492,8 +492,8 @@ input, which no check applies at a port: ``scan_out[25]`` and
 ``scan_out[27]`` to ``scan_out[31]``, up to 426 ps at ``scan_out[30]``. The
 chiplet should buffer these nets close to
 the west edge. Sign-off's electrical check passed the
-top in T5 (worst slew 273 ps at SS, worst load 14.8 fF, both at a delay
-cell). The nets
+top in T6 (worst slew 275 ps at SS, at a delay cell, and worst load 14.3 fF
+at SS). The nets
 from ``scan_en`` to the root clock mux and to the scan enables (up to 182 um)
 are static in each mode.
 
@@ -506,12 +506,10 @@ registers.
 PHY nets of the top, which join a top port to its partition's pin by
 abutment and carry no wire, so the extraction writes no net for them. It
 stands in the open-item list as a limit of the sign-off command, and ``make
-check-abutted-nets`` stands in for it. On T5's parasitics that check found
-all 2,048 nets abutted with no wire and no other net without parasitics. T5
-therefore ended in SIGNOFF OPEN. Under the release bars an open item
-fails, so R1 ended in SIGNOFF FAIL with the other 29 checks passed. The top
-of release 1.0 is not signed off. The partition is signed off (S6 and R1,
-SIGNOFF PASS).
+check-abutted-nets`` stands in for it. On T6's parasitics that check found
+all 2,048 nets abutted with no wire and no other net without parasitics. T6
+therefore ended in SIGNOFF OPEN with the other 28 checks passed, and the top
+is not signed off. The partition is signed off (S8, SIGNOFF PASS).
 
 **Other gaps.** Only the static IR drop was analyzed, with no dynamic drop
 and no current density limit. The kit has no antenna rules. All flat figures

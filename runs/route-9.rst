@@ -92,3 +92,91 @@ hold (worst clock)     +7.3 ps             +8.9 ps             +10.9 ps         
 cells                  66,675              66,988              44,563              41,375
 cell area              9,699.9 um2         9,748.7 um2         5,787.3 um2         5,642.7 um2
 =====================  ==================  ==================  ==================  ==================
+
+Hand-off
+--------
+
+The same clean run built the hand-off of both levels from route-9, with
+manifests that name commit b21cdf4cbf5f. ``make check-handoff-timing`` found
+a difference of 0.000 ps in all 36 rows at both levels.
+
+Sign-off
+--------
+
+S8, the partition's whole run with ``--record`` inside the clean ``make
+signoff`` of b21cdf4, took 26 minutes at 12 cores::
+
+  SIGNOFF PASS lra_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's run inside that ``make signoff`` failed gatesim in one run, the
+phase run on the routed netlist from every start::
+
+  FAIL  gatesim      23 of 24 items passed, 341 s
+        fail final/test=phase: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1 errors in +test=phase, after: 2692.00 ns ERROR: photonics: more than one pctl_req high (fffeffff)
+
+The routed top has its scan chains, and the new case that ends a shift into
+``rst_n`` shifts them with traffic running, so ``pctl_req`` showed chain data
+while ``scan_en`` was high, and the bench's photonics model judged it. The
+model now pauses while ``scan_en`` is high, and the integration notes tell
+the photonics controller and the D2D adapter to ignore the block through a
+shift. The run was stopped, and T6 ran ``signoff run -j 12 --record`` on the
+top at commit df40d52, whose RTL, constraints, flow and sign-off
+configuration equal b21cdf4's, on the same layouts, in 95 minutes::
+
+  SIGNOFF OPEN coronado_lra (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, faults, record
+  OPEN  parasitics   0 of 3 items passed, 2559 s
+        fail SS: 2048 of 49906 loaded nets have no or partial parasitics (unrouted or open?): phy_rx_data[0], ...
+
+The parasitics row is the ``tool:`` row of the 2,048 abutted PHY nets, tried
+again with signoff 1.6d and still open. ``make check-abutted-nets`` on T6's
+parasitics found 2,048 of 2,048 abutted with no wire and 0 failed.
+
+=========================  ==========================  ==========================
+Figure                     before (S6, T5, route-8)    now (S8, T6, route-9)
+=========================  ==========================  ==========================
+partition setup at SS      +172.4 ps                   +161.9 ps
+partition hold at FF       +8.4 ps                     +8.7 ps
+partition IR, VDD / VSS    0.23% / 0.23%               0.19% / 0.20%
+partition power            24.2 mW                     24.1 mW
+top setup at SS            +64.3 ps (model arc)        +132.0 ps (PHY input)
+top hold at FF             +4.7 ps shift               +11.2 ps shift
+top IR, VDD / VSS          1.09% / 1.35%               1.09% / 1.16%
+top power                  232.6 mW                    231.4 mW
+top synthesized cells      18,932                      19,267
+=========================  ==========================  ==========================
+
+Both runs wrote their figures to ``runs/signoff.csv``. Excerpts are in
+``reports/lra_channel-signoff-8.txt`` and ``reports/coronado_lra-signoff-6.txt``.
+T6's coverage (99.8% of lines) predates the bench case that reaches the new
+dropped-word branch; the landing check CI-18 on 3347c69 gives 100% at both
+levels.
+
+Own checks
+----------
+
+The own layout checks ran on a second build of b21cdf4 whose final DEFs
+equal route-9's: clock targets 32 of 32 (lane_clk skew across the block
+82.9 ps at SS), flat timing 12 of 12 (+128.9 ps lane_clk and +192.3 ps
+core_clk setup at SS, hold +3.3 ps func and +3.2 ps shift at FF), scan shift
+68 of 68, floorplan 18 and 78 passed, Vt mix 3 of 3. The four-state checks
+gave 24 releases with 0 mismatches and no unknown control output, from X and
+from a random start. ``make check-models`` passed 314 groups and failed 16:
+the partition's late arcs of ten ``rx_flit`` bits and ``tx_mask[6]`` (up to
++261.9 ps at SS), the top's ``axi_wready`` (+249.0 ps), all pessimistic and
+each driven from another output's net, the top's ``rst_n`` and ``cfg_rst_n``
+setup arcs, which count the synchronizers' clock latency, and, new, the top's
+``d2d_rx_credit[2]`` setup at SS, 5.0 ps on the safe side. On route-8 the
+partition's ``rx_valid`` arc missed instead of ``tx_mask[6]``.
+
+Proofs of the surviving mutants on the mended RTL, outside CI: drain shift
+proved in 110 s, deskew offset reset in 792 s (666 s on the release RTL),
+gearbox word idle in 1 s. The divider-hold proof was not rerun. The Murphi
+lane-change model follows the new training rules and its six runs pass, but a
+copy with one rule switched off was not shown to fail.
+
+Not checked
+-----------
+
+The top was not signed off again on the final bench, which adds cases after
+df40d52 but no RTL change. The divider-hold proof, the Murphi model with a
+rule taken out, and a dynamic IR drop were not run.

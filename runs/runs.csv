@@ -49,3 +49,5 @@ route-9,2026-12-27,b21cdf4,lra_channel,gds,lane +0.168 core +0.200,0,+0.009,0,0,
 route-9,2026-12-27,b21cdf4,coronado_lra,gds,lane +0.136 core +0.230 cfg +0.356,0,+0.013,0,0,5643,clean make signoff; 41375 cells; own clock check 32 of 32 (lane_clk skew 82.9 ps at SS)
 S8,2026-12-27,b21cdf4,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run with --record inside the clean make signoff: SIGNOFF PASS (27 checks) in 26 min at 12 cores; IR 0.19% VDD 0.20% VSS; 24.1 mW; coverage 99.6/99.5 (one new branch of the receiver not reached)
 CI-17,2026-12-27,df40d52,both,landing check,,,,,,,clean checkout 16 of 16 steps in 25 min at 3 sign-off cores per level beside T6; coverage 99.6/99.5 and 99.8/99.7; mutants 28/30 19/20 and 30/30 19/20 (survivors partition 8 13 94 and top 91)
+CI-18,2026-12-27,3347c69,both,landing check,,,,,,,clean checkout 16 of 16 steps in 21 min at 3 sign-off cores per level beside T6; the bench's new case of a training marker seen only outside the receive mask; coverage 100/100 and 100/100 (one top branch excluded with its reason); mutants 28/30 19/20 and 30/30 19/20 (survivors partition 8 13 94 and top 91)
+T6,2026-12-27,df40d52,coronado_lra,sign-off,setup +0.132 at SS,0,+0.011,0,0,5165,whole run with --record on the route-9 layouts (RTL flow and constraints of b21cdf4): SIGNOFF OPEN (28 pass) in 95 min at 12 cores; only parasitics open on its tool: row (2048 of 49906 nets; own check 2048 of 2048 abutted); IR 1.09% VDD 1.16% VSS; 231.4 mW; the first top run inside the make signoff of b21cdf4 failed gatesim in the phase run (bench judged pctl_req during scan shift) and was stopped

@@ -26,12 +26,19 @@ on df40d52 after a bench correction (run record *RTL mends after release
 
 - `lra_channel`: **SIGNOFF PASS** (S8, 27 checks). The partition is signed
   off.
-- `coronado_lra`: @T6_VERDICT@
+- `coronado_lra`: **SIGNOFF OPEN** (T6, 28 checks passed, open: parasitics).
+  The one open check is the parasitics of the 2,048 PHY nets that join the
+  top's ports to the partitions by abutment, with no wire. It stands on its
+  `tool:` row in `signoff/pending` as a limit of the sign-off command, and
+  was tried again with signoff 1.6d, which still counts those nets as
+  missing. The own check `make check-abutted-nets` stands in for it (2,048
+  of 2,048 abutted with no wire, none failed, on T6's parasitics). The top
+  is not signed off.
 
 No ECO or metal patch is applied to either layout, and the tree holds no ECO
 script: the flow builds each layout from the committed scripts. After
 b21cdf4 only the bench, the Murphi model, the documents and the run records
-changed, and the landing check CI-17 on df40d52 passed 16 of 16 steps.
+changed, and the landing check CI-18 on 3347c69 passed 16 of 16 steps.
 
 **Release 1.0** is commit 9619b52 (tag `release-1.0`), with the six defects
 above. Its release run R1 (run record *Release 1.0*) signed off the
@@ -60,7 +67,7 @@ df40d52), both on the route-9 layouts. The own layout checks (clock trees,
 flat timing, scan shift, floorplan, Vt mix) ran on a second build of
 b21cdf4 whose final DEFs equal route-9's, and the four-state checks on
 df40d52's RTL. The bench, coverage and mutant figures are those of the
-landing check CI-17 (df40d52). SRAM timing rests on the kit's typical-only
+landing check CI-18 (3347c69). SRAM timing rests on the kit's typical-only
 SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
@@ -70,26 +77,26 @@ SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
 | RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +161.9 ps (S8) | @T6_SETUP@; flat +128.9 ps lane_clk, +192.3 ps core_clk (own check) | @T6_STATUS@ |
-| Hold slack at FF | at least 0 | +8.7 ps (S8) | @T6_HOLD@; flat +3.3 ps func, +3.2 ps shift (own check) | @T6_STATUS@ |
+| Setup slack at SS | at least 0 | +161.9 ps (S8) | +132.0 ps (T6, at a PHY input of channel 2); flat +128.9 ps lane_clk, +192.3 ps core_clk (own check) | partition signed off; top met, not signed off on its `tool:` row |
+| Hold slack at FF | at least 0 | +8.7 ps (S8) | +11.2 ps shift, +11.9 ps func (T6); flat +3.3 ps func, +3.2 ps shift (own check) | partition signed off; top met, not signed off on its `tool:` row |
 | Insertion, lane_clk | at most 590 ps | 218 ps at SS (S8, mean at the port registers) | 462 ps at SS, flat (own check) | met |
 | Insertion, core_clk / cfg_clk | at most 700 ps | | 487 / 450 ps at SS, flat | met |
 | Skew within a partition | at most 80 ps | | 10.5 to 10.6 ps in each copy, flat | met |
 | Skew per domain across the block | at most 100 ps | | lane 82.9, core 65.7, cfg 5.7 ps at SS, flat | met |
 | Skew at lane/core and core/cfg crossings | at most 100 ps | | 74.9 ps at SS, flat | met |
 | Vt mix | SLVT at most 35% | 0.1% | 0.9%; 0.2% flat | met |
-| Static IR drop | 1% partition, 2% top | 0.19% VDD, 0.20% VSS (S8) | @T6_IR@ | @T6_IRSTATUS@ |
+| Static IR drop | 1% partition, 2% top | 0.19% VDD, 0.20% VSS (S8) | 1.09% VDD, 1.16% VSS (T6) | met |
 | Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S8) | 164,506.7 um2 | met |
 | Utilization at the floorplan | 52% / 54% | 52.1% | 54.0% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
 | No unknown control output after reset | none | | none, from X and from a random start | met (own check) |
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
-| Coverage, lines and branches | at least 90% | 99.6% and 99.5% | 99.8% and 99.7%, one branch excluded with its reason | met; one new branch of the receiver is not reached (see *Open*) |
+| Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
-| Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S8) | @T6_SYNTH@ synthesized of its own (T6) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.1 mW (S8) | @T6_POWER@ | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S8) | @T6_VERDICT_SHORT@ | @T6_VSTATUS@ |
+| Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S8) | 19,267 synthesized of its own (T6) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.1 mW (S8) | 231.4 mW, partitions and SRAMs included (T6) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S8) | OPEN (T6): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top not signed off, on a limit of the sign-off command |
 
 ## Hand-off
 
@@ -117,7 +124,15 @@ The timing models are judged against the layouts by `make check-models`
 
 ## Open
 
-- @T6_PARASITICS@
+- The top is not signed off, because its parasitics check fails on the 2,048
+  PHY nets. Each joins a top port to its partition's pin by abutment at the
+  die's edge, with no wire, and the extraction writes no net for them. This
+  is listed in `signoff/pending` as a limit of the sign-off command
+  (`tool:`), and `make check-abutted-nets` stands in for it. In T6, with
+  sign-off 1.6d, the check counts those 2,048 nets (of 49,906 loaded nets)
+  at SS, TT and FF, so the verdict is SIGNOFF OPEN with all 28 other checks
+  passed. The own check on that run's parasitics found 2,048 of 2,048
+  abutted with no wire, and no other net without parasitics.
 - The lane whose handshake `rst_n` cut rejoins its lane request when the
   reset ends, while the photonics controller still completes that
   handshake. The block cannot tell such a handshake from a random power-up
@@ -126,11 +141,14 @@ The timing models are judged against the layouts by `make check-models`
   at most `SEQ_TIMEOUT` after the reset, so the first retune after power-up
   may wait as long (14.6 us at the reset value). The specification and the
   integration notes say so.
-- Coverage misses one branch that the mend of the disjoint lane request
-  added: the dropped-word count of a partial flit when a training marker
-  outside the receive mask, with no marker on the mask's lanes in the same
-  cycle, sends the receiver back to searching (`rtl/lra_rx_collect.sv`,
-  lines 377 and 378). @COV_NOTE@
+- The dropped-word count of a partial flit when a training marker seen only
+  outside the receive mask sends the receiver back to searching
+  (`rtl/lra_rx_collect.sv`, lines 377 and 378) is reached only when every
+  copy of that marker on the mask's lanes is broken, since markers also go
+  on the old mask's lanes and the lane spread is bounded. The linkup run
+  breaks the one copy of a one-lane set to reach it, and the check there
+  sees a partial flit of one word (the broken copy), not one with data
+  words.
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
   needs the slip (an even delay in the bench), otherwise 6; a corrupted
@@ -139,7 +157,7 @@ The timing models are judged against the layouts by `make check-models`
   receiver searches again (design review S7), so a PHY relock that can move
   a receive lane's delay must be bracketed by retrains through the far end's
   `CONTROL`.
-- Survivors of the sign-off's mutant check in CI-17: partition 8, 13 and 94
+- Survivors of the sign-off's mutant check in CI-18: partition 8, 13 and 94
   and top 91. `make prove-survivors` tries a proof of each against a copy of
   the RTL with the mutant applied (`tests/proofs.mk`) and fails unless all
   are proved. The copies start in the same state and see the same inputs.
