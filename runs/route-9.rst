@@ -174,9 +174,23 @@ gearbox word idle in 1 s. The divider-hold proof was not rerun. The Murphi
 lane-change model follows the new training rules and its six runs pass, but a
 copy with one rule switched off was not shown to fail.
 
+Final bench
+-----------
+
+The bench gained cases after df40d52 (three survivors of the top's mutant
+draw, and a training marker seen only outside the receive mask) but no RTL
+change. On commit 872d53a, with the same layouts, the partition's whole run
+S9 (17 minutes at 12 cores, without ``--record``) ended::
+
+  SIGNOFF PASS lra_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with its record 20 of 20 within the limits of ``runs/signoff.csv`` and
+coverage at 100% of lines and branches. The top's gate-level runs on that
+bench (``signoff run --only gatesim``) passed 24 of 24.
+
 Not checked
 -----------
 
-The top was not signed off again on the final bench, which adds cases after
-df40d52 but no RTL change. The divider-hold proof, the Murphi model with a
+The top's whole sign-off was not run again on the final bench; its bench,
+coverage and mutant checks ran in CI-18 and its gate-level runs as above. The divider-hold proof, the Murphi model with a
 rule taken out, and a dynamic IR drop were not run.

@@ -24,8 +24,9 @@ THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, whose top run was repeated
 on df40d52 after a bench correction (run record *RTL mends after release
 1.0*):
 
-- `lra_channel`: **SIGNOFF PASS** (S8, 27 checks). The partition is signed
-  off.
+- `lra_channel`: **SIGNOFF PASS** (S8, 27 checks), and again on the final
+  bench at commit 872d53a (S9, 28 checks, record 20 of 20). The partition is
+  signed off.
 - `coronado_lra`: **SIGNOFF OPEN** (T6, 28 checks passed, open: parasitics).
   The one open check is the parasitics of the 2,048 PHY nets that join the
   top's ports to the partitions by abutment, with no wire. It stands on its
@@ -96,7 +97,7 @@ SRAM model and is an estimate.
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
 | Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S8) | 19,267 synthesized of its own (T6) | plan corrected (see the specification) |
 | Power, workload at TT | | 24.1 mW (S8) | 231.4 mW, partitions and SRAMs included (T6) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S8) | OPEN (T6): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top not signed off, on a limit of the sign-off command |
+| Sign-off verdict | SIGNOFF PASS | PASS (S8; S9 on the final bench) | OPEN (T6): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top not signed off, on a limit of the sign-off command |
 
 ## Hand-off
 
