@@ -52,3 +52,4 @@ CI-17,2026-12-27,df40d52,both,landing check,,,,,,,clean checkout 16 of 16 steps 
 CI-18,2026-12-27,3347c69,both,landing check,,,,,,,clean checkout 16 of 16 steps in 21 min at 3 sign-off cores per level beside T6; the bench's new case of a training marker seen only outside the receive mask; coverage 100/100 and 100/100 (one top branch excluded with its reason); mutants 28/30 19/20 and 30/30 19/20 (survivors partition 8 13 94 and top 91)
 T6,2026-12-27,df40d52,coronado_lra,sign-off,setup +0.132 at SS,0,+0.011,0,0,5165,whole run with --record on the route-9 layouts (RTL flow and constraints of b21cdf4): SIGNOFF OPEN (28 pass) in 95 min at 12 cores; only parasitics open on its tool: row (2048 of 49906 nets; own check 2048 of 2048 abutted); IR 1.09% VDD 1.16% VSS; 231.4 mW; the first top run inside the make signoff of b21cdf4 failed gatesim in the phase run (bench judged pctl_req during scan shift) and was stopped
 S9,2026-12-27,872d53a,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run without --record on the route-9 layouts with the final bench (RTL flow and constraints of b21cdf4): SIGNOFF PASS (28 checks; record 20 of 20) in 17 min at 12 cores; coverage 100/100; the top's gate-level runs on the same bench (signoff --only gatesim) passed 24 of 24
+CI-19,2026-12-27,2c9b4c3,both,landing check,,,,,,,clean checkout 16 of 16 steps in 15 min at 7 sign-off cores per level; run records and documents only since CI-18
