@@ -193,7 +193,7 @@ At power-up we expect this order:
 3. ``rst_n`` stays low for at least 64 lane cycles, then rises.
    ``cfg_rst_n`` may rise with it or later. It needs no pulse of its own,
    because the cfg domain's reset is the AND of both.
-4. ``d2d_ready`` rises 20 to 23 lane cycles after ``rst_n``, when the core
+4. ``d2d_ready`` rises 18 to 23 lane cycles after ``rst_n``, when the core
    domain has left reset. The link then trains by itself, whichever end
    leaves reset first.
 

@@ -524,11 +524,14 @@ Reset           Scope                                          Minimum length
 lane_clk. While it is synchronized low, ``div_hold`` is low and the dividers
 run, so every domain's synchronous reset sees its clock edges whatever state
 the registers started in, at power-up or after a shift. After release
-``div_hold`` rises until the next ``phase_ref`` mark, the dividers restart on
-it, and the core and cfg domains leave reset four core cycles later. The
-minimum length covers the synchronizer (3 cycles), the hold pipeline (4 lane
-cycles), the reset pipelines to the partitions (2 core cycles) and the
-longest handshake (an AXI transfer, 4 cfg cycles), with margin.
+``div_hold`` rises until the next ``phase_ref`` mark, and the dividers restart
+on it. The core and cfg reset synchronizers start on that mark and can take
+one edge of the still-running dividers before the hold reaches them, so the
+core domain leaves reset three or four core cycles after the restart and the
+cfg domain one or two cfg cycles after it. The minimum length covers the
+synchronizer (3 cycles), the hold pipeline (4 lane cycles), the reset
+pipelines to the partitions (2 core cycles) and the longest handshake (an AXI
+transfer, 4 cfg cycles), with margin.
 
 ``cfg_rst_n`` resets the AXI slave, the sequencer and the register file except
 ``LANE_ENABLE``, which only ``rst_n`` sets to all lanes. The datapath keeps
@@ -558,13 +561,13 @@ most ``SEQ_TIMEOUT`` cfg_clk cycles after the reset.
 Reset timing, as built: ``rst_n`` passes three lane_clk synchronizer stages.
 The lane domain leaves reset three lane edges after ``rst_n`` rises, the
 dividers are held from then until the next ``phase_ref`` mark and restart on
-it, and the core and cfg domains
-leave reset four core cycles after the restart. ``d2d_ready`` rises two core
-cycles after that, 20 to 23 lane cycles after ``rst_n`` rises. The partitions
-register ``div_hold`` once at their edge and get it one register earlier than
-the top's dividers, so every divider sees the same depth. ``cfg_rst_n`` has a
-two-stage cfg_clk synchronizer, and the cfg domain's reset is the AND of it
-and the block reset.
+it, and the core domain leaves reset three or four core cycles after the
+restart, depending on where the release falls in the ``phase_ref`` period.
+``d2d_ready`` rises two core cycles after that, 18 to 23 lane cycles after
+``rst_n`` rises. The partitions register ``div_hold`` once at their edge and
+get it one register earlier than the top's dividers, so every divider sees the
+same depth. ``cfg_rst_n`` has a two-stage cfg_clk synchronizer, and the cfg
+domain's reset is the AND of it and the block reset.
 
 Outputs that grant a transfer (``d2d_tx_credit``, ``d2d_rx_valid``,
 ``d2d_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``

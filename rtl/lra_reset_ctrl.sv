@@ -1,9 +1,12 @@
 // Reset release order and divider hold. rst_n is synchronized to lane_clk,
 // and the dividers run while it is low, so every synchronous reset sees its
 // clock whatever state the registers start in. After release the dividers are
-// held until the next phase_ref mark and restart on it, and the core and cfg
-// domains leave reset four core cycles later. cfg_rst_n resets the cfg domain
-// alone, and scan shift holds the dividers.
+// held until the next phase_ref mark and restart on it. The core and cfg
+// reset synchronizers start on that mark and can take one edge of the running
+// dividers before the hold reaches them, so the core domain leaves reset three
+// or four core cycles after the restart and the cfg domain one or two cfg
+// cycles after it. cfg_rst_n resets the cfg domain alone, and scan shift
+// holds the dividers.
 module lra_reset_ctrl
   import lra_pkg::*;
 (

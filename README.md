@@ -38,8 +38,8 @@ on df40d52 after a bench correction (run record *RTL mends after release
 
 No ECO or metal patch is applied to either layout, and the tree holds no ECO
 script: the flow builds each layout from the committed scripts. After
-b21cdf4 only the bench, the Murphi model, the documents and the run records
-changed, and the landing check CI-18 on 3347c69 passed 16 of 16 steps.
+b21cdf4 only the bench, the Murphi model, the documents, the header comment
+of `rtl/lra_reset_ctrl.sv` and the run records changed, and the landing check CI-18 on 3347c69 passed 16 of 16 steps.
 
 **Release 1.0** is commit 9619b52 (tag `release-1.0`), with the six defects
 above. Its release run R1 (run record *Release 1.0*) signed off the
