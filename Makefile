@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 all: help
 
 help:
-	@echo "make sim | model | synth | place | layout | handoff | signoff-early | checks | checks-targets | signoff"
+	@echo "make sim | model | model-bad | synth | place | layout | handoff | signoff-early | checks | checks-targets | signoff"
 
 ci:
 	scripts/ci.sh

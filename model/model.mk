@@ -59,6 +59,48 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.bin)
 	done; \
 	exit $$status
 
+# Copies with protocol rules switched off, each of which must end in a violation. The old-lane
+# markers and the watch outside the mask stand in for each other, so they are switched off together.
+MODEL_BAD_RUNS := lane_change.no_hold lane_change.no_confirm lane_change.no_offer lane_change.no_drain_up \
+                  lane_change.no_exit lane_change.no_both_masks lane_change.no_keep lane_change.no_old_lanes
+SETTINGS_lane_change.no_hold ?= HOLD_RETUNED_LANE=false TRACK_DATA=false FAULTS=0 RETRAINS=0 FAR_RETUNES=0 ENABLE_WRITES=0
+SETTINGS_lane_change.no_confirm ?= CONFIRM_SAME_MASK=false FAULTS=0 FAR_RETUNES=0 SKIPS=0 RETUNES=0 RETRAINS=0 ABANDONS=0
+SETTINGS_lane_change.no_offer ?= OFFER_IN_TRAINING=false TRACK_DATA=false FAULTS=0 FAR_RETUNES=0 ENABLE_WRITES=0 ABANDONS=0
+SETTINGS_lane_change.no_drain_up ?= DRAIN_WHILE_UP=false TRACK_DATA=false FAR_RETUNES=0 ENABLE_WRITES=0 RETRAINS=0 ABANDONS=0
+SETTINGS_lane_change.no_exit ?= EXIT_AT_INTERVAL=false FAULTS=0 FAR_RETUNES=0 SKIPS=0 RETUNES=0 RETRAINS=0 ABANDONS=0
+SETTINGS_lane_change.no_both_masks ?= RETUNE_FROM_BOTH_MASKS=false TRACK_DATA=false FAULTS=0 RETRAINS=0 ENABLE_WRITES=0
+SETTINGS_lane_change.no_keep ?= KEEP_MASK_IF_EMPTY=false TRACK_DATA=false FAULTS=0 RETRAINS=0 FAR_RETUNES=0 ABANDONS=0
+SETTINGS_lane_change.no_old_lanes ?= MARK_OLD_LANES=false WATCH_OUTSIDE_LANES=false TRACK_DATA=false FAULTS=0 FAR_RETUNES=0 ABANDONS=0
+
+.PHONY: model-bad
+
+# each case is built on its own, so that one that does not build is named and the rest still run
+model-bad: | model-tools
+	@mkdir -p $(MODEL_BUILD); status=0; \
+	for run in $(MODEL_BAD_RUNS); do \
+	  if ! $(MAKE) --no-print-directory $(MODEL_BUILD)/$$run.bin > $(MODEL_BUILD)/$$run.build.log 2>&1; then \
+	    echo "FAIL $$run: did not build (see $(MODEL_BUILD)/$$run.build.log)"; status=1; continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$run.bin > $(MODEL_BUILD)/$$run.log 2>&1; result=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -o "[0-9]* states, [0-9]* rules fired" $(MODEL_BUILD)/$$run.log | tail -1); \
+	  switches=$$(grep -oE '^  [A-Z_]+: false;' $(MODEL_BUILD)/$$run.m | grep -v TRACK_DATA | tr -d ' :;' | sed 's/false$$//' | paste -sd+); \
+	  if [ $$result -eq 124 ]; then \
+	    echo "FAIL $$run ($$switches off): no result within $(MODEL_TIMEOUT) s"; status=1; \
+	  elif grep -q "No error found" $(MODEL_BUILD)/$$run.log; then \
+	    echo "FAIL $$run ($$switches off): no violation, $$states, $$seconds s"; status=1; \
+	  elif grep -q -E 'violated|error trace' $(MODEL_BUILD)/$$run.log; then \
+	    reason=$$(grep -m1 'violated' $(MODEL_BUILD)/$$run.log); \
+	    [ -n "$$reason" ] || reason=$$(grep -A2 'error trace' $(MODEL_BUILD)/$$run.log | grep -v '^\s*$$' | sed -n 2p); \
+	    reason=$$(echo "$$reason" | sed -E 's/^\s+//; s/:$$//'); \
+	    echo "PASS $$run ($$switches off): $$reason, $$states, $$seconds s"; \
+	  else \
+	    echo "FAIL $$run ($$switches off): exit $$result with neither a violation nor a pass (see $(MODEL_BUILD)/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Self-test of the Python reference model, and the same test on a copy whose
 # training markers take the lane request for their mask and lanes, which must fail
 .PHONY: model-test model-test-bad

@@ -240,6 +240,7 @@ runs each step.
 | `make sim` | all bench runs in the simulator |
 | `make sim-random` | the phase run from random register contents, eight seeds in each simulator (outside CI) |
 | `make model` | the Murphi models (needs the Debian package rumur) |
+| `make model-bad` | the lane-change model with each protocol rule switched off in turn (the old-lane markers and the watch outside the mask as one pair), eight runs that must each end in a violated property |
 | `make model-test` | the reference model's self-test (`-bad`: a copy of the model whose training markers take the lane request for their mask and lanes, which the self-test must fail) |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, grid, scan and placement of both levels |
