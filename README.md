@@ -199,11 +199,12 @@ The timing models are judged against the layouts by `make check-models`
   the chiplet the figures to time these two resets with. The top's setup
   arc of `d2d_rx_credit[2]` at SS differs by 5.0 ps, on the safe side.
 - The Murphi models run with `make model`, outside CI. The lane-change model
-  follows the mended training rules, and its six runs pass (48 to 225 s on
-  two threads). A copy with one of the three rules switched off has not been
-  shown to fail: with the old-lane copies off the watch outside the mask
-  covers for them, and the other attempts passed or did not finish. The
-  reference model's self-test (`make model-test`) runs in CI.
+  follows the mended training rules, and the six runs pass (46 to 196 s on
+  two threads). With any of its nine protocol rules switched off the model
+  ends in a violated property (`make model-bad`, 0 to 57 s each). The
+  old-lane markers and the watch outside the mask cover for each other, so
+  they fail only as a pair. The reference model's self-test
+  (`make model-test`) runs in CI.
 - `make sim-random` runs the phase run from random register contents in both
   simulators (eight seeds each), outside CI, since the sign-off's bench
   starts from zeros. All 16 runs pass on the mended RTL.
