@@ -72,12 +72,26 @@ SETTINGS_lane_change.no_both_masks ?= RETUNE_FROM_BOTH_MASKS=false TRACK_DATA=fa
 SETTINGS_lane_change.no_keep ?= KEEP_MASK_IF_EMPTY=false TRACK_DATA=false FAULTS=0 RETRAINS=0 FAR_RETUNES=0 ABANDONS=0
 SETTINGS_lane_change.no_old_lanes ?= MARK_OLD_LANES=false WATCH_OUTSIDE_LANES=false TRACK_DATA=false FAULTS=0 FAR_RETUNES=0 ABANDONS=0
 
+# the property that each case must break
+EXPECT_lane_change.no_hold := a wavelength under retune carries no traffic
+EXPECT_lane_change.no_confirm := flit lost
+EXPECT_lane_change.no_offer := a wavelength under retune carries no traffic
+EXPECT_lane_change.no_drain_up := a wavelength under retune carries no traffic
+EXPECT_lane_change.no_exit := flit lost
+EXPECT_lane_change.no_both_masks := every retune ends
+EXPECT_lane_change.no_keep := the link comes up
+EXPECT_lane_change.no_old_lanes := every retune ends
+MODEL_EMPTY :=
+MODEL_SPACE := $(MODEL_EMPTY) $(MODEL_EMPTY)
+MODEL_BAD_CASES := $(foreach run,$(MODEL_BAD_RUNS),$(run):$(subst $(MODEL_SPACE),+,$(EXPECT_$(run))))
+
 .PHONY: model-bad
 
 # each case is built on its own, so that one that does not build is named and the rest still run
 model-bad: | model-tools
 	@mkdir -p $(MODEL_BUILD); status=0; \
-	for run in $(MODEL_BAD_RUNS); do \
+	for case in $(MODEL_BAD_CASES); do \
+	  run=$${case%%:*}; expect=$$(echo "$${case#*:}" | tr + ' '); \
 	  if ! $(MAKE) --no-print-directory $(MODEL_BUILD)/$$run.bin > $(MODEL_BUILD)/$$run.build.log 2>&1; then \
 	    echo "FAIL $$run: did not build (see $(MODEL_BUILD)/$$run.build.log)"; status=1; continue; \
 	  fi; \
@@ -94,7 +108,11 @@ model-bad: | model-tools
 	    reason=$$(grep -m1 'violated' $(MODEL_BUILD)/$$run.log); \
 	    [ -n "$$reason" ] || reason=$$(grep -A2 'error trace' $(MODEL_BUILD)/$$run.log | grep -v '^\s*$$' | sed -n 2p); \
 	    reason=$$(echo "$$reason" | sed -E 's/^\s+//; s/:$$//'); \
-	    echo "PASS $$run ($$switches off): $$reason, $$states, $$seconds s"; \
+	    if echo "$$reason" | grep -qF "$$expect"; then \
+	      echo "PASS $$run ($$switches off): $$reason, $$states, $$seconds s"; \
+	    else \
+	      echo "FAIL $$run ($$switches off): $$reason, expected \"$$expect\" (see $(MODEL_BUILD)/$$run.log)"; status=1; \
+	    fi; \
 	  else \
 	    echo "FAIL $$run ($$switches off): exit $$result with neither a violation nor a pass (see $(MODEL_BUILD)/$$run.log)"; status=1; \
 	  fi; \

@@ -201,7 +201,7 @@ The timing models are judged against the layouts by `make check-models`
 - The Murphi models run with `make model`, outside CI. The lane-change model
   follows the mended training rules, and the six runs pass (46 to 196 s on
   two threads). With any of its nine protocol rules switched off the model
-  ends in a violated property (`make model-bad`, 0 to 57 s each). The
+  breaks the property that the rule stands for (`make model-bad`, 0 to 57 s each). The
   old-lane markers and the watch outside the mask cover for each other, so
   they fail only as a pair. The reference model's self-test
   (`make model-test`) runs in CI.
@@ -241,7 +241,7 @@ runs each step.
 | `make sim` | all bench runs in the simulator |
 | `make sim-random` | the phase run from random register contents, eight seeds in each simulator (outside CI) |
 | `make model` | the Murphi models (needs the Debian package rumur) |
-| `make model-bad` | the lane-change model with each protocol rule switched off in turn (the old-lane markers and the watch outside the mask as one pair), eight runs that must each end in a violated property |
+| `make model-bad` | the lane-change model with each protocol rule switched off in turn (the old-lane markers and the watch outside the mask as one pair), eight runs that must each break the property named for it |
 | `make model-test` | the reference model's self-test (`-bad`: a copy of the model whose training markers take the lane request for their mask and lanes, which the self-test must fail) |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, grid, scan and placement of both levels |
