@@ -199,11 +199,12 @@ The timing models are judged against the layouts by `make check-models`
   the chiplet the figures to time these two resets with. The top's setup
   arc of `d2d_rx_credit[2]` at SS differs by 5.0 ps, on the safe side.
 - The Murphi models run with `make model`, outside CI. The lane-change model
-  follows the mended training rules, and its six runs pass (48 to 225 s on
-  two threads). A copy with one of the three rules switched off has not been
-  shown to fail: with the old-lane copies off the watch outside the mask
-  covers for them, and the other attempts passed or did not finish. The
-  reference model's self-test (`make model-test`) runs in CI.
+  follows the mended training rules, and the six runs pass (46 to 196 s on
+  two threads). With any of its nine protocol rules switched off the model
+  breaks the property that the rule stands for (`make model-bad`, 0 to 57 s each). The
+  old-lane markers and the watch outside the mask cover for each other, so
+  they fail only as a pair. The reference model's self-test
+  (`make model-test`) runs in CI.
 - `make sim-random` runs the phase run from random register contents in both
   simulators (eight seeds each), outside CI, since the sign-off's bench
   starts from zeros. All 16 runs pass on the mended RTL.
@@ -240,6 +241,7 @@ runs each step.
 | `make sim` | all bench runs in the simulator |
 | `make sim-random` | the phase run from random register contents, eight seeds in each simulator (outside CI) |
 | `make model` | the Murphi models (needs the Debian package rumur) |
+| `make model-bad` | the lane-change model with each protocol rule switched off in turn (the old-lane markers and the watch outside the mask as one pair), eight runs that must each break the property named for it |
 | `make model-test` | the reference model's self-test (`-bad`: a copy of the model whose training markers take the lane request for their mask and lanes, which the self-test must fail) |
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, grid, scan and placement of both levels |
