@@ -5061,6 +5061,106 @@ module coronado_lra_tb;
     wait_core(100);
   endtask
 
+  // Channel c runs on lanes 0 and 1 with traffic, and adds lane 2 to its
+  // request while its far end trains, so the join waits. A CONTROL retrain
+  // then sends the training marker for mask 07 part-way through a flit, with
+  // the copies on lanes 0 and 1 broken. The far receiver sees the
+  // marker only on lane 2, outside its receive mask, and must drop the
+  // partial flit: the words sent ahead of the marker and the two broken
+  // copies, which read as data on its lanes.
+  task automatic partial_flit_outside_mask(input int c);
+    int far;
+    int expected_before;
+    int retrains_before;
+    int expected_held;
+    int sent_words;
+    int planned_words;
+    logic [31:0] words_before;
+    logic [31:0] words_after;
+    longint first;
+    longint slot;
+    longint start;
+    string what;
+    far = receiver_of(c);
+    set_traffic(1);
+    set_lane_enable(c, 8'h03);
+    wait_line_mask(c, 8'h03);
+    wait_link(c, 8'h03, 8'h03);
+    wait_link(far, 8'h03, 8'h03);
+    wait_core(40);
+    if (write_lead < 0) begin
+      fail("no CONTROL write timed before the retrain into a partial flit");
+      return;
+    end
+
+    // far end trains, and the join behind it waits
+    reg_read(channel_reg(far, DROPPED_WORDS), words_before);
+    expected_before = expected_dropped_words[far];
+    retrain_ok[c] = 1'b1;
+    retrain_ok[far] = 1'b1;
+    retrains_before = line_retrains[far];
+    reg_write(channel_reg(far, CONTROL), 32'h1);
+    start = core_cycle();
+    while (line_retrains[far] == retrains_before && core_cycle() - start < 200) begin
+      wait_core_pre();
+    end
+    set_lane_enable(c, 8'h07);
+    if (line_retrains[far] == retrains_before || line_state[far] != 1 || line_state[c] != 2 ||
+        line_mask[c] != 8'h03) begin
+      fail($sformatf("channel %0d: line state %0d on mask %h with the far end in state %0d, expected the join to wait while channel %0d trains",
+                     c, line_state[c], line_mask[c], line_state[far], far));
+    end
+
+    // Two lanes carry a flit in four core cycles, and the retrain's marker
+    // leaves in core cycle 2 * slot + RETRAIN_MARKER_MIN + 2, an odd cycle, so
+    // the slot places it after two or four words of a flit, whichever the
+    // flit grid allows. After six the broken copies would complete the flit.
+    first = line_first[c];
+    slot = (lane_cycle >>> 2) + write_lead + 2;
+    planned_words = 2 * int'((2 * slot + RETRAIN_MARKER_MIN + 2 - first) % 4);
+    if (planned_words == 0 || planned_words == 6) begin
+      slot++;
+      planned_words = 2 * int'((2 * slot + RETRAIN_MARKER_MIN + 2 - first) % 4);
+    end
+    expected_held = expected_dropped_words[far];
+    cut_training_mask = 8'h07;
+    arm_cut(c, 8'h03);
+    control_at(c, slot);
+    wait_cut(c, 8'h03);
+    cut_training_mask = '0;
+    sent_words = expected_dropped_words[far] - expected_held;
+    if (line_state[c] != 1 || line_mask[c] != 8'h07) begin
+      fail($sformatf("channel %0d: the cut marker was not the training marker for mask 07 (line state %0d, mask %h)",
+                     c, line_state[c], line_mask[c]));
+    end
+    if (sent_words != planned_words) begin
+      fail($sformatf("channel %0d: training marker for mask 07 after %0d words of a flit, expected %0d", c,
+                     sent_words, planned_words));
+    end
+    what = $sformatf("channel %0d sent its training marker for mask 07 after %0d words of a flit, copies on lanes 0 and 1 broken",
+                     c, sent_words);
+    note($sformatf("linkup: %s", what));
+    expect_link_back(c, 8'h07, DISJOINT_LIMIT, what);
+
+    // the partial flit holds the words sent and the two broken copies, which
+    // its lanes have read by the time lane 2's copy is four entries back
+    expected_dropped_words[far] += 2;
+    reg_read(channel_reg(far, DROPPED_WORDS), words_after);
+    if (words_after - words_before != expected_dropped_words[far] - expected_before) begin
+      fail($sformatf("channel %0d: %0d words dropped at a training marker seen only outside the receive mask, %0d were in the partial flit",
+                     far, words_after - words_before, expected_dropped_words[far] - expected_before));
+    end
+    expect_reg(channel_reg(far, ERROR), 32'h0, 32'h3, "ERROR after a partial flit ended outside the receive mask");
+
+    retrain_ok[c] = 1'b0;
+    retrain_ok[far] = 1'b0;
+    set_lane_enable(c, 8'hFF);
+    wait_line_mask(c, 8'hFF);
+    wait_link(c, 8'hFF, 8'hFF);
+    wait_link(far, 8'hFF, 8'hFF);
+    wait_core(100);
+  endtask
+
   task automatic run_linkup();
     // extra cfg cycles between the CONTROL and LANE_ENABLE writes, for 20, 32
     // and 40 lane cycles between their handshakes
@@ -5171,6 +5271,7 @@ module coronado_lra_tb;
     announce_after_swap(0);
     late_join_in_training(0);
     training_outside_mask(0);
+    partial_flit_outside_mask(0);
     final_checks();
     for (int running = 0; running < 2; running++) begin
       for (int parity = 0; parity < 2; parity++) begin
