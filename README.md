@@ -147,9 +147,11 @@ The timing models are judged against the layouts by `make check-models`
   (`rtl/lra_rx_collect.sv`, lines 377 and 378) is reached only when every
   copy of that marker on the mask's lanes is broken, since markers also go
   on the old mask's lanes and the lane spread is bounded. The linkup run
-  breaks the one copy of a one-lane set to reach it, and the check there
-  sees a partial flit of one word (the broken copy), not one with data
-  words.
+  reaches it twice: with the one copy of a one-lane set broken, a partial
+  flit of one word, and with both copies of a two-lane set broken after a
+  CONTROL retrain two or four words into a flit. The broken copies read as
+  data, so after six words of a two-lane flit they would complete it with
+  wrong words, which the run avoids.
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
   needs the slip (an even delay in the bench), otherwise 6; a corrupted
@@ -171,13 +173,14 @@ The timing models are judged against the layouts by `make check-models`
   | partition 94 | one lane's TX gearbox samples the lane reset in every lane cycle | high halves of the lane word are idle while the divider is held (the core domain is then in reset) | 2-induction over both copies of the gearbox | proved (1 s) |
   | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | not rerun on the mended RTL; undecided before (no answer in 2,700 s) |
 
-  Without its assumption the drain shift is not proved
-  (`make prove-survivors-bad`), and the gearbox proof fails in its base case
-  (run by hand with the assumption taken out). A one-lane set reached by a
-  marker that joins one lane and drops the other could drain with a single
-  majority lane and an offset of 3, and mutant 13 would then differ. We have
-  not traced that case. The mended reset control holds the dividers only in
-  shift and from a reset's release to the next `phase_ref` mark, while the
+  The assumption of partition 13 holds for every state of the RTL. A drain
+  with one majority lane needs a one-lane receive mask, and such a mask can
+  only be joined or swapped, which is handled as a join. The drain shift is
+  therefore also proved without it (130 s), and `make prove-survivors-bad`,
+  which expects that proof to fail, now fails. The gearbox proof fails in
+  its base case without its assumption (run by hand with the assumption
+  taken out). The mended reset control holds the dividers only in shift and
+  from a reset's release to the next `phase_ref` mark, while the
   core domain is still in reset, which is what the assumptions of mutants 8
   and 94 describe.
 - Coverage at the top excludes one branch, the saturation of the 32-bit
