@@ -55,8 +55,9 @@ $(PROOFS_DIR)/divider_hold/lra_channel_mutant.sv: rtl/lra_channel.sv tests/proof
 # every drain has at least two majority lanes.
 PROOF_DRAIN_DEFINES ?= -D DRAIN_SHIFT
 PROOF_DRAIN_NAME ?= prove-drain-shift
-prove-drain-shift: $(PROOFS_DIR)/drain_shift/lra_rx_collect_mutant.sv
-	@log=$(PROOFS_DIR)/drain_shift/$(PROOF_DRAIN_NAME).log; start=$$(date +%s); \
+PROOF_DRAIN_MUTANT ?= $(PROOFS_DIR)/drain_shift/lra_rx_collect_mutant.sv
+prove-drain-shift: $(PROOF_DRAIN_MUTANT)
+	@log=$(dir $(PROOF_DRAIN_MUTANT))$(PROOF_DRAIN_NAME).log; start=$$(date +%s); \
 	timeout $(PROOF_WALL) yosys -q -l $$log \
 	  -p "read_slang $(PROOF_DRAIN_DEFINES) --top receive_core -G MUTANT=0 $(PROOF_RECEIVE_RTL) $< tests/proofs/receive_miter.sv" \
 	  -p "rename receive_core original" \
@@ -79,6 +80,24 @@ prove-survivors-bad: $(PROOFS_DIR)/drain_shift/lra_rx_collect_mutant.sv
 	  echo "prove-survivors-bad: the drain shift was proved with no assumption"; exit 1; \
 	else \
 	  echo "prove-survivors-bad: not proved without its assumption, as it must"; \
+	fi
+
+# A copy whose drain shift is always 0, which changes the offsets after a
+# drain that removes every lane at offset 0: the proof must not hold. Forcing
+# one lane's shift alone would not do, since the shifts of the majority lanes
+# are ORed and agree unless that lane is the only one.
+$(PROOFS_DIR)/drain_shift_visible/lra_rx_collect_mutant.sv: rtl/lra_rx_collect.sv tests/proofs.mk
+	$(call proof_mutate,$<,-e 's/^module lra_rx_collect$$/module lra_rx_collect_mutant/' \
+	  -e "s/if (lane_mask\[l\]\[k\] && offsets\[k\] == INDEX_WIDTH'(o)) begin/if (o == 0 || (lane_mask[l][k] \&\& offsets[k] == INDEX_WIDTH'(o))) begin/",$@,2)
+
+.PHONY: prove-drain-shift-bad
+prove-drain-shift-bad: $(PROOFS_DIR)/drain_shift_visible/lra_rx_collect_mutant.sv
+	@result=$$($(MAKE) --no-print-directory prove-drain-shift PROOF_DRAIN_MUTANT=$< PROOF_DRAIN_NAME=prove-drain-shift-visible 2>&1); \
+	echo "$$result" | grep '^prove-drain-shift-visible:'; \
+	if echo "$$result" | grep -qE '^prove-drain-shift-visible: NOT PROVED \([0-9]+ proven, [1-9][0-9]* unproven'; then \
+	  echo "prove-drain-shift-bad: not proved for a mutant that changes the drain shift, as it must"; \
+	else \
+	  echo "prove-drain-shift-bad: failed, the proof of that mutant was proved or did not run to an answer"; exit 1; \
 	fi
 
 # Top mutant 91, lane 3's deskew offset left out of the reset (the mutant is
