@@ -533,7 +533,9 @@ respect them:
   word, so the block cannot detect them. A PHY relock that can move a receive
   lane's delay must therefore be bracketed by retrains through the far end's
   ``CONTROL``, since a local retrain leaves this end's receiver aligned.
-* On a one-lane set, a corrupted marker with no intact copy is read as data.
+* A marker whose copies on every receive lane are corrupted is read as data
+  words, which can complete a flit. With one corrupted lane word at a time
+  this happens only on a one-lane set.
 * Both ends of a link must never retune one wavelength at overlapping times,
   and a ``LANE_ENABLE`` bit must not rise at one end while the far end
   retunes that lane. Either case is outside the lossless guarantee and costs

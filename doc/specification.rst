@@ -458,9 +458,10 @@ split into five runs of 48 to 225 s on two threads, with 0.6 to 4.6 million
 states, and only the enables and live_changes runs include the ``LANE_ENABLE``
 write.
 
-The models and the reference model also set two limits. A corrupted marker
-with no intact copy on the receive lanes, which can only happen on a one-lane
-set, reads as a data word. The lane spread is bounded by the four-entry ring,
+The models and the reference model also set two limits. A marker whose
+copies on every receive lane are corrupted reads as data words, which can
+complete a flit. With one corrupted lane word at a time this happens only on
+a one-lane set. The lane spread is bounded by the four-entry ring,
 as the receiver details say. A reset falling between the two halves of a
 lane word would send half a data word and half an idle word, which the far
 receiver takes as data, so the TX gearbox samples the lane reset once a word,
