@@ -53,3 +53,10 @@ CI-18,2026-12-27,3347c69,both,landing check,,,,,,,clean checkout 16 of 16 steps 
 T6,2026-12-27,df40d52,coronado_lra,sign-off,setup +0.132 at SS,0,+0.011,0,0,5165,whole run with --record on the route-9 layouts (RTL flow and constraints of b21cdf4): SIGNOFF OPEN (28 pass) in 95 min at 12 cores; only parasitics open on its tool: row (2048 of 49906 nets; own check 2048 of 2048 abutted); IR 1.09% VDD 1.16% VSS; 231.4 mW; the first top run inside the make signoff of b21cdf4 failed gatesim in the phase run (bench judged pctl_req during scan shift) and was stopped
 S9,2026-12-27,872d53a,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run without --record on the route-9 layouts with the final bench (RTL flow and constraints of b21cdf4): SIGNOFF PASS (28 checks; record 20 of 20) in 17 min at 12 cores; coverage 100/100; the top's gate-level runs on the same bench (signoff --only gatesim) passed 24 of 24
 CI-19,2026-12-27,2c9b4c3,both,landing check,,,,,,,clean checkout 16 of 16 steps in 15 min at 7 sign-off cores per level; run records and documents only since CI-18
+CI-20,2026-12-27,fb94336,both,landing check,,,,,,,clean checkout 16 of 16 steps in 15 min at 6 sign-off cores per level; documents and one RTL comment since CI-19
+S10a,2026-12-27,fb94336,lra_channel,sign-off,,,,,,,stopped: run in a build folder that still held a layout of the pre-mend RTL (built before route-9); gatesim failed linkup and errors and rtl found 445 registers unlike the RTL as that layout must; no figure used
+P1,2026-12-27,fb94336,coronado_lra,parasitics,,,,,,,signoff run --only parasitics on the same pre-mend layout: OPEN with the 2048 abutted PHY nets (of 53094) at SS TT and FF; no figure used
+S10,2026-12-27,fb94336,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run on the route-9 layouts (RTL of b21cdf4 but a header comment): SIGNOFF PASS (28 checks; record 20 of 20) in 18 min at 10 cores; figures equal S8
+T7,2026-12-27,fb94336,coronado_lra,sign-off,setup +0.132 at SS,0,+0.011,0,0,5165,whole run on the route-9 layouts after S10: SIGNOFF OPEN (29 pass; record 21 of 21) in 98 min at 10 cores; only parasitics open on its tool: row (2048 of 49906 nets); coverage 100/100; mutants 30/30 19/20; figures equal T6
+S11,2026-12-27,94de48b,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run on the route-9 layouts with the linkup run's new partial-flit case: SIGNOFF PASS (28 checks; record 20 of 20) in 31 min at 8 cores beside T7b; coverage 100/100; survivors 8 13 94
+T7b,2026-12-27,94de48b,coronado_lra,bench coverage mutants gatesim,,,,,,,signoff run --only bench coverage mutants gatesim on the route-9 layouts: 4 of 4 passed; bench 12 of 12; coverage 100/100; mutants 30/30 19/20 (survivor 91); gatesim 24 of 24

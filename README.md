@@ -20,26 +20,30 @@ a request after `rst_n` could overlap the handshake that the reset cut,
 `DROPPED_WORDS` counted broken copies of a change marker. Each has a bench
 case that fails on the release RTL. Both levels were laid out again from
 scratch on commit b21cdf4 (route-9) and signed off in one clean `make signoff
-THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, whose top run was repeated
-on df40d52 after a bench correction (run record *RTL mends after release
-1.0*):
+THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` (run record *RTL mends
+after release 1.0*). The same layouts were signed off again on later
+commits whose RTL differs from b21cdf4 only in a header comment (run record
+*Sign-off on the final bench*):
 
-- `lra_channel`: **SIGNOFF PASS** (S8, 27 checks), and again on the final
-  bench at commit 872d53a (S9, 28 checks, record 20 of 20). The partition is
-  signed off.
-- `coronado_lra`: **SIGNOFF OPEN** (T6, 28 checks passed, open: parasitics).
-  The one open check is the parasitics of the 2,048 PHY nets that join the
-  top's ports to the partitions by abutment, with no wire. It stands on its
-  `tool:` row in `signoff/pending` as a limit of the sign-off command, and
-  was tried again with signoff 1.6d, which still counts those nets as
-  missing. The own check `make check-abutted-nets` stands in for it (2,048
-  of 2,048 abutted with no wire, none failed, on T6's parasitics). The top
-  is not signed off.
+- `lra_channel`: **SIGNOFF PASS** (S10 on fb94336, 28 checks, record 20 of
+  20), and again on the current bench at commit 94de48b (S11, 28 checks,
+  record 20 of 20). The partition is signed off.
+- `coronado_lra`: **SIGNOFF OPEN** (T7 on fb94336, 29 checks passed, open:
+  parasitics). The one open check is the parasitics of the 2,048 PHY nets
+  that join the top's ports to the partitions by abutment, with no wire. It
+  stands on its `tool:` row in `signoff/pending` as a limit of the sign-off
+  command, and was tried again in T7 with signoff 1.6d, which still counts
+  those nets as missing. The own check `make check-abutted-nets` stands in
+  for it (2,048 of 2,048 abutted with no wire, none failed, on T6's
+  parasitics of the same layout). The top's bench, coverage, mutant and
+  gate-level checks passed on 94de48b (T7b). The top is not signed off.
 
 No ECO or metal patch is applied to either layout, and the tree holds no ECO
 script: the flow builds each layout from the committed scripts. After
-b21cdf4 only the bench, the Murphi model, the documents, the header comment
-of `rtl/lra_reset_ctrl.sv` and the run records changed, and the landing check CI-18 on 3347c69 passed 16 of 16 steps.
+b21cdf4 only the bench, the Murphi model and its checks, the proofs'
+checks, the documents, the header comment of `rtl/lra_reset_ctrl.sv` and
+the run records changed. The landing check CI-20 on fb94336 passed 16 of 16
+steps.
 
 **Release 1.0** is commit 9619b52 (tag `release-1.0`), with the six defects
 above. Its release run R1 (run record *Release 1.0*) signed off the
@@ -63,13 +67,13 @@ settings, since the floorplan had derived them from each synthesis:
 
 ## Targets and results
 
-The sign-off figures are from S8 (partition, on b21cdf4) and T6 (top, on
-df40d52), both on the route-9 layouts. The own layout checks (clock trees,
-flat timing, scan shift, floorplan, Vt mix) ran on a second build of
-b21cdf4 whose final DEFs equal route-9's, and the four-state checks on
-df40d52's RTL. The bench, coverage and mutant figures are those of the
-landing check CI-18 (3347c69). SRAM timing rests on the kit's typical-only
-SRAM model and is an estimate.
+The sign-off figures are from S10 (partition) and T7 (top), both on
+fb94336 and the route-9 layouts, and equal S8's and T6's on b21cdf4. The
+own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix)
+ran on a second build of b21cdf4 whose final DEFs equal route-9's, and the
+four-state checks on df40d52's RTL. The bench, coverage and mutant figures
+are those of S11 and T7b (94de48b). SRAM timing rests on the kit's
+typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
@@ -78,16 +82,16 @@ SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
 | RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +161.9 ps (S8) | +132.0 ps (T6, at a PHY input of channel 2); flat +128.9 ps lane_clk, +192.3 ps core_clk (own check) | partition signed off; top met, not signed off on its `tool:` row |
-| Hold slack at FF | at least 0 | +8.7 ps (S8) | +11.2 ps shift, +11.9 ps func (T6); flat +3.3 ps func, +3.2 ps shift (own check) | partition signed off; top met, not signed off on its `tool:` row |
-| Insertion, lane_clk | at most 590 ps | 218 ps at SS (S8, mean at the port registers) | 462 ps at SS, flat (own check) | met |
+| Setup slack at SS | at least 0 | +161.9 ps (S10) | +132.0 ps (T7, at a PHY input of channel 2); flat +128.9 ps lane_clk, +192.3 ps core_clk (own check) | partition signed off; top met, not signed off on its `tool:` row |
+| Hold slack at FF | at least 0 | +8.7 ps (S10) | +11.2 ps shift, +11.9 ps func (T7); flat +3.3 ps func, +3.2 ps shift (own check) | partition signed off; top met, not signed off on its `tool:` row |
+| Insertion, lane_clk | at most 590 ps | 218 ps at SS (S10, mean at the port registers) | 462 ps at SS, flat (own check) | met |
 | Insertion, core_clk / cfg_clk | at most 700 ps | | 487 / 450 ps at SS, flat | met |
 | Skew within a partition | at most 80 ps | | 10.5 to 10.6 ps in each copy, flat | met |
 | Skew per domain across the block | at most 100 ps | | lane 82.9, core 65.7, cfg 5.7 ps at SS, flat | met |
 | Skew at lane/core and core/cfg crossings | at most 100 ps | | 74.9 ps at SS, flat | met |
 | Vt mix | SLVT at most 35% | 0.1% | 0.9%; 0.2% flat | met |
-| Static IR drop | 1% partition, 2% top | 0.19% VDD, 0.20% VSS (S8) | 1.09% VDD, 1.16% VSS (T6) | met |
-| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S8) | 164,506.7 um2 | met |
+| Static IR drop | 1% partition, 2% top | 0.19% VDD, 0.20% VSS (S10) | 1.09% VDD, 1.16% VSS (T7) | met |
+| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S10) | 164,506.7 um2 | met |
 | Utilization at the floorplan | 52% / 54% | 52.1% | 54.0% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
@@ -95,9 +99,9 @@ SRAM model and is an estimate.
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
 | Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
-| Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S8) | 19,267 synthesized of its own (T6) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.1 mW (S8) | 231.4 mW, partitions and SRAMs included (T6) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S8; S9 on the final bench) | OPEN (T6): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top not signed off, on a limit of the sign-off command |
+| Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S10) | 19,267 synthesized of its own (T7) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.1 mW (S10) | 231.4 mW, partitions and SRAMs included (T7) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S10; S11 on the current bench) | OPEN (T7): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top not signed off, on a limit of the sign-off command |
 
 ## Hand-off
 
@@ -129,11 +133,11 @@ The timing models are judged against the layouts by `make check-models`
   PHY nets. Each joins a top port to its partition's pin by abutment at the
   die's edge, with no wire, and the extraction writes no net for them. This
   is listed in `signoff/pending` as a limit of the sign-off command
-  (`tool:`), and `make check-abutted-nets` stands in for it. In T6, with
+  (`tool:`), and `make check-abutted-nets` stands in for it. In T7, with
   sign-off 1.6d, the check counts those 2,048 nets (of 49,906 loaded nets)
-  at SS, TT and FF, so the verdict is SIGNOFF OPEN with all 28 other checks
-  passed. The own check on that run's parasitics found 2,048 of 2,048
-  abutted with no wire, and no other net without parasitics.
+  at SS, TT and FF, so the verdict is SIGNOFF OPEN with all 29 other checks
+  passed. The own check on T6's parasitics of the same layout found 2,048
+  of 2,048 abutted with no wire, and no other net without parasitics.
 - The lane whose handshake `rst_n` cut rejoins its lane request when the
   reset ends, while the photonics controller still completes that
   handshake. The block cannot tell such a handshake from a random power-up
@@ -147,42 +151,48 @@ The timing models are judged against the layouts by `make check-models`
   (`rtl/lra_rx_collect.sv`, lines 377 and 378) is reached only when every
   copy of that marker on the mask's lanes is broken, since markers also go
   on the old mask's lanes and the lane spread is bounded. The linkup run
-  reaches it twice: with the one copy of a one-lane set broken, a partial
-  flit of one word, and with both copies of a two-lane set broken after a
-  CONTROL retrain two or four words into a flit. The broken copies read as
-  data, so after six words of a two-lane flit they would complete it with
-  wrong words, which the run avoids.
+  reaches it with the one copy of a one-lane set broken (a partial flit of
+  one word) and with both copies of a two-lane set broken two or four words
+  into a flit (data words in the partial flit). The broken copies read as
+  data, so by our reading of the RTL, not simulated, a marker broken after
+  six words of a two-lane flit would complete that flit with wrong words;
+  the specification gives this as a limit.
 - Limits of the design, given in the specification: the four-entry deskew
   ring covers a lane spread of 7 lane cycles only when the earliest lane
-  needs the slip (an even delay in the bench), otherwise 6; a corrupted
-  marker with no intact copy (one-lane set) reads as data; a receive lane
+  needs the slip (an even delay in the bench), otherwise 6; a marker
+  whose copies on every receive lane are corrupted reads as data words,
+  which can complete a flit (with one fault at a time, only on a one-lane
+  set); a receive lane
   whose delay changes under an aligned receiver corrupts flits until the
   receiver searches again (design review S7), so a PHY relock that can move
   a receive lane's delay must be bracketed by retrains through the far end's
   `CONTROL`.
-- Survivors of the sign-off's mutant check in CI-18: partition 8, 13 and 94
-  and top 91. `make prove-survivors` tries a proof of each against a copy of
-  the RTL with the mutant applied (`tests/proofs.mk`) and fails unless all
-  are proved. The copies start in the same state and see the same inputs.
+- Survivors of the sign-off's mutant check in S10 and T7: partition 8, 13
+  and 94 and top 91. `make prove-survivors` tries a proof of each against a
+  copy of the RTL with the mutant applied (`tests/proofs.mk`) and fails
+  unless all are proved. The copies start in the same state and see the same inputs.
   Results on the mended RTL, run outside CI:
 
   | Mutant | Change | Assumed | Method | Result |
   |---|---|---|---|---|
-  | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every pure drain has at least two majority lanes | induction over the matched signals of the receive core | proved (110 s) |
+  | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every pure drain has at least two majority lanes (also proved with none) | induction over the matched signals of the receive core | proved (110 s; 207 s with no assumption) |
   | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (792 s) |
   | partition 94 | one lane's TX gearbox samples the lane reset in every lane cycle | high halves of the lane word are idle while the divider is held (the core domain is then in reset) | 2-induction over both copies of the gearbox | proved (1 s) |
-  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | not rerun on the mended RTL; undecided before (no answer in 2,700 s) |
+  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided (no answer in 2,700 s) |
 
-  The assumption of partition 13 holds for every state of the RTL. A drain
-  with one majority lane needs a one-lane receive mask, and such a mask can
-  only be joined or swapped, which is handled as a join. The drain shift is
-  therefore also proved without it (130 s), and `make prove-survivors-bad`,
-  which expects that proof to fail, now fails. The gearbox proof fails in
-  its base case without its assumption (run by hand with the assumption
-  taken out). The mended reset control holds the dividers only in shift and
-  from a reset's release to the next `phase_ref` mark, while the
-  core domain is still in reset, which is what the assumptions of mutants 8
-  and 94 describe.
+  Partition 13 is also proved with no assumption (207 s): a drain with one
+  majority lane needs a one-lane receive mask, and such a mask cannot
+  drain, since a change from it is a join or a swap, which is handled as a
+  join. So `make prove-survivors-bad`, which expects the drain-shift proof
+  to fail without its assumption, fails; it stays in as a listed miss. The
+  proof is seen to fail on a bad input by `make prove-drain-shift-bad`, a
+  copy whose drain shift is always 0 (32 of 11,542 matches unproven, 152 s).
+  The gearbox proof fails in its base case without its assumption (run by
+  hand with the assumption taken out). Partition 8's proof ran again on the
+  mended RTL and gave no answer in 2,700 s. The mended reset control holds
+  the dividers only in shift and from a reset's release to the next
+  `phase_ref` mark, while the core domain is still in reset, which is what
+  the assumptions of mutants 8 and 94 describe.
 - Coverage at the top excludes one branch, the saturation of the 32-bit
   drop counters, with its reason in the top's sign-off configuration.
 - SRAM timing rests on the kit's typical-only SRAM model.
@@ -203,11 +213,11 @@ The timing models are judged against the layouts by `make check-models`
   arc of `d2d_rx_credit[2]` at SS differs by 5.0 ps, on the safe side.
 - The Murphi models run with `make model`, outside CI. The lane-change model
   follows the mended training rules, and the six runs pass (46 to 196 s on
-  two threads). With any of its nine protocol rules switched off the model
-  breaks the property that the rule stands for (`make model-bad`, 0 to 57 s each). The
-  old-lane markers and the watch outside the mask cover for each other, so
-  they fail only as a pair. The reference model's self-test
-  (`make model-test`) runs in CI.
+  two threads). With any of its nine protocol rules switched off, the model
+  finds a violation of the property that the rule protects (`make
+  model-bad`, 0 to 57 s a run). The old-lane markers and the watch outside
+  the mask cover for each other, so they fail only as a pair. The reference
+  model's self-test (`make model-test`) runs in CI.
 - `make sim-random` runs the phase run from random register contents in both
   simulators (eight seeds each), outside CI, since the sign-off's bench
   starts from zeros. All 16 runs pass on the mended RTL.
@@ -260,4 +270,4 @@ runs each step.
 | `make checks-targets` | the own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix, abutted PHY nets, timing models) and their bad cases |
 | `make check-models` | each level's Liberty models at SS, TT and FF against the timer on the level's final netlist and parasitics, port arc by port arc, within 5 ps or 3% (`-bad`: the partition's TT model with the setup of `lane_rst_n` moved by 25 ps, which the check must fail on) |
 | `make integration-figures` | the figures of the integration notes from the final layouts: pins, supply straps and longest nets of each DEF, and the clock arrival at every outside interface at SS, TT and FF |
-| `make prove-survivors` | proofs of the surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which must not pass) |
+| `make prove-survivors` | proofs of the surviving mutants (`make prove-survivors-bad`: the drain-shift proof without its assumption, which was expected not to pass and now passes, so this target fails; `make prove-drain-shift-bad`: the drain-shift proof on a copy whose drain shift is always 0, which must not pass) |
