@@ -122,7 +122,8 @@ command line failed the target. ``make model`` passes its six runs (46 to
 Landing checks
 --------------
 
-CI-20 on fb94336: 16 of 16 steps in 15 minutes.
+CI-20 on fb94336: 16 of 16 steps in 15 minutes. CI-21 on 6b73771, with the
+new bench case: 16 of 16 steps in 16 minutes.
 
 Not checked
 -----------
