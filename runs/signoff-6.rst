@@ -66,7 +66,9 @@ setup +161.9 ps at SS, hold +8.7 ps at FF, IR 0.19% VDD and 0.20% VSS,
 at FF, IR 1.09% VDD and 1.16% VSS, 231.4 mW. T7 is the top's first whole run on the bench of
 872d53a, with coverage of 100% of lines and branches and mutants 30 of 30
 and 19 of 20. The parasitics row is the ``tool:`` row of the abutted PHY
-nets, tried again with signoff 1.6d.
+nets, tried again with signoff 1.6d. ``make check-abutted-nets`` on T7's
+parasitics: 49,910 nets, 2,048 without parasitics, all 2,048 abutted with no
+wire, 0 failed (and its bad case failed both bad nets, as it must).
 
 The linkup run then gained a case (below), so S11 ran the partition's whole
 sign-off on 94de48b, and T7b the top's bench, coverage, mutant and
@@ -128,8 +130,8 @@ new bench case: 16 of 16 steps in 16 minutes.
 Not checked
 -----------
 
-The own layout checks (clock targets, flat timing, scan shift, floorplan,
-Vt mix, timing models, abutted nets) were not run again, since the layouts
+The own layout checks other than the abutted nets (clock targets, flat
+timing, scan shift, floorplan, Vt mix, timing models) were not run again, since the layouts
 are route-9's and their results stand in the run record *RTL mends after
 release 1.0*. The bench runs outside sign-off were run in Poppy (all twelve
 on the new case's commit); in Verilator they ran inside S11 and T7b. No

@@ -34,8 +34,8 @@ commits whose RTL differs from b21cdf4 only in a header comment (run record
   stands on its `tool:` row in `signoff/pending` as a limit of the sign-off
   command, and was tried again in T7 with signoff 1.6d, which still counts
   those nets as missing. The own check `make check-abutted-nets` stands in
-  for it (2,048 of 2,048 abutted with no wire, none failed, on T6's
-  parasitics of the same layout). The top's bench, coverage, mutant and
+  for it (2,048 of 2,048 abutted with no wire, none failed, on T7's
+  parasitics). The top's bench, coverage, mutant and
   gate-level checks passed on 94de48b (T7b). The top is not signed off.
 
 No ECO or metal patch is applied to either layout, and the tree holds no ECO
@@ -137,8 +137,8 @@ The timing models are judged against the layouts by `make check-models`
   (`tool:`), and `make check-abutted-nets` stands in for it. In T7, with
   sign-off 1.6d, the check counts those 2,048 nets (of 49,906 loaded nets)
   at SS, TT and FF, so the verdict is SIGNOFF OPEN with all 29 other checks
-  passed. The own check on T6's parasitics of the same layout found 2,048
-  of 2,048 abutted with no wire, and no other net without parasitics.
+  passed. The own check on T7's parasitics found 2,048 of 2,048 abutted with
+  no wire, and no other net without parasitics (49,910 nets in the DEF).
 - The lane whose handshake `rst_n` cut rejoins its lane request when the
   reset ends, while the photonics controller still completes that
   handshake. The block cannot tell such a handshake from a random power-up
