@@ -43,8 +43,8 @@ script: the flow builds each layout from the committed scripts. After
 b21cdf4 only the bench, the Murphi model and its checks, the proofs'
 checks, the documents, the header comment of `rtl/lra_reset_ctrl.sv` and
 the run records changed. The landing checks passed 16 of 16 steps on fb94336
-(CI-20) and on 6b73771 (CI-21), the last commit before this sentence and
-the run table's CI-21 row.
+(CI-20) and on 6b73771 (CI-21), after which only the README and the run
+records changed.
 
 **Release 1.0** is commit 9619b52 (tag `release-1.0`), with the six defects
 above. Its release run R1 (run record *Release 1.0*) signed off the
