@@ -134,5 +134,7 @@ The own layout checks other than the abutted nets (clock targets, flat
 timing, scan shift, floorplan, Vt mix, timing models) were not run again, since the layouts
 are route-9's and their results stand in the run record *RTL mends after
 release 1.0*. The bench runs outside sign-off were run in Poppy (all twelve
-on the new case's commit); in Verilator they ran inside S11 and T7b. No
+on the new case's commit); in Verilator they ran inside S11 and T7b. ``make
+sim-random`` (the phase run from random register contents, eight seeds in
+each simulator) passed 16 of 16 on 7b33197. No
 dynamic IR drop was run.

@@ -221,7 +221,7 @@ The timing models are judged against the layouts by `make check-models`
   model's self-test (`make model-test`) runs in CI.
 - `make sim-random` runs the phase run from random register contents in both
   simulators (eight seeds each), outside CI, since the sign-off's bench
-  starts from zeros. All 16 runs pass on the mended RTL.
+  starts from zeros. All 16 runs pass on the mended RTL (last on 7b33197).
 
 ## Layout of the repository
 
