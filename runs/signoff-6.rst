@@ -107,7 +107,8 @@ Proofs of the survivors, outside CI:
   unproven (152 s), as it must. A first bad copy, lane 7's shift forced to
   0, was proved too, since the majority lanes' shifts are ORed.
 - Partition 8 (divider hold) ran again on the mended RTL: no answer in
-  2,700 s, as before.
+  2,700 s, as before, nor in a second run with ``PROOF_WALL=8400`` (PDR at
+  frame 8 when the time limit stopped it).
 
 Murphi
 ------

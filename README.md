@@ -179,7 +179,7 @@ The timing models are judged against the layouts by `make check-models`
   | partition 13 | lane 7's copy of the drain shift never exceeds 2 | every pure drain has at least two majority lanes (also proved with none) | induction over the matched signals of the receive core | proved (110 s; 207 s with no assumption) |
   | top 91 | lane 3's deskew offset in channel 3 is not reset | nothing | 1-induction over the receive core, with lane 3's pointers free to differ only while the receive mask is empty and the receiver unaligned | proved (792 s) |
   | partition 94 | one lane's TX gearbox samples the lane reset in every lane cycle | high halves of the lane word are idle while the divider is held (the core domain is then in reset) | 2-induction over both copies of the gearbox | proved (1 s) |
-  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided (no answer in 2,700 s) |
+  | partition 8 | the divider's gate enable ignores the hold | the first hold cycle has scan_en high, or comes after two core edges of core reset, which then lasts until 8 lane cycles after the hold | PDR over two copies of the partition, gated registers turned into enabled ones | undecided (no answer in 2,700 s, nor in 8,400 s) |
 
   Partition 13 is also proved with no assumption (207 s): a drain with one
   majority lane needs a one-lane receive mask, and such a mask cannot
@@ -190,7 +190,8 @@ The timing models are judged against the layouts by `make check-models`
   copy whose drain shift is always 0 (32 of 11,542 matches unproven, 152 s).
   The gearbox proof fails in its base case without its assumption (run by
   hand with the assumption taken out). Partition 8's proof ran again on the
-  mended RTL and gave no answer in 2,700 s. The mended reset control holds
+  mended RTL and gave no answer in 2,700 s, nor in a second run of 8,400 s
+  (PDR at frame 8 when stopped). The mended reset control holds
   the dividers only in shift and from a reset's release to the next
   `phase_ref` mark, while the core domain is still in reset, which is what
   the assumptions of mutants 8 and 94 describe.
