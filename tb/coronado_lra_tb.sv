@@ -3704,11 +3704,17 @@ module coronado_lra_tb;
     logic [31:0] read_value;
     logic [1:0] response;
     logic [1:0] write_response;
-    logic [11:0] outside [12];
+    logic [11:0] outside [23];
+    logic [31:0] outside_data [2];
     int steps_seen;
     watchdog_cycles = 120000;
     outside = '{12'h00C, 12'h020, 12'h03C, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h17C, 12'h180, 12'h1A0,
-                12'h400, 12'hFFC};
+                12'h400, 12'hFFC,
+                // SCRATCH with one of bits 5 to 11 flipped (bit 8 lands in channel 0)
+                12'h024, 12'h044, 12'h084, 12'h204, 12'h404, 12'h804,
+                // LANE_ENABLE of channel 3 with one of bits 7 to 11 flipped (bits 6:5 pick the channel)
+                12'h1E0, 12'h060, 12'h360, 12'h560, 12'h960};
+    outside_data = '{32'hFFFF_FFFF, 32'h5A5A_5A5A};
 
     // receivers dark, so no link comes up
     cross_link = 1'b0;
@@ -3784,18 +3790,29 @@ module coronado_lra_tb;
     expect_reg(channel_reg(1, CONTROL), 32'h0, 32'hFFFF_FFFF, "CONTROL after a write");
 
     // outside the map
+    // Every address is written with all ones, for the start, clear and retrain
+    // bits, and then with 5A5A_5A5A, which no read-write register holds here.
+    // An aliased write therefore leaves a value that the reads below catch.
     reg_write(REG_SCRATCH, 32'h600D_CAFE);
     foreach (outside[i]) begin
       axi_read(outside[i], read_value, response);
       if (response !== SLVERR || read_value !== 32'h0) begin
         fail($sformatf("read of %h outside the map: %b %h, expected SLVERR and 0", outside[i], response, read_value));
       end
-      axi_write(outside[i], 32'hFFFF_FFFF, 4'hF, response);
-      if (response !== SLVERR) begin
-        fail($sformatf("write to %h outside the map answered %b, expected SLVERR", outside[i], response));
+      foreach (outside_data[d]) begin
+        axi_write(outside[i], outside_data[d], 4'hF, response);
+        if (response !== SLVERR) begin
+          fail($sformatf("write of %h to %h outside the map answered %b, expected SLVERR", outside_data[d],
+                         outside[i], response));
+        end
       end
     end
     expect_reg(REG_SCRATCH, 32'h600D_CAFE, 32'hFFFF_FFFF, "SCRATCH after writes outside the map");
+    expect_reg(REG_SEQ_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "SEQ_TIMEOUT after writes outside the map");
+    expect_reg(REG_SEQ_SETTLE, 32'd64, 32'hFFFF_FFFF, "SEQ_SETTLE after writes outside the map");
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_reg(channel_reg(c, LANE_ENABLE), 32'hFF, 32'hFFFF_FFFF, "LANE_ENABLE after writes outside the map");
+    end
 
     // read and write of one register presented together
     for (int i = 0; i < 3; i++) begin
