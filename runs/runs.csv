@@ -61,3 +61,6 @@ T7,2026-12-27,fb94336,coronado_lra,sign-off,setup +0.132 at SS,0,+0.011,0,0,5165
 S11,2026-12-27,94de48b,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run on the route-9 layouts with the linkup run's new partial-flit case: SIGNOFF PASS (28 checks; record 20 of 20) in 31 min at 8 cores beside T7b; coverage 100/100; survivors 8 13 94
 T7b,2026-12-27,94de48b,coronado_lra,bench coverage mutants gatesim,,,,,,,signoff run --only bench coverage mutants gatesim on the route-9 layouts: 4 of 4 passed; bench 12 of 12; coverage 100/100; mutants 30/30 19/20 (survivor 91); gatesim 24 of 24
 CI-21,2026-12-27,6b73771,both,landing check,,,,,,,clean checkout 16 of 16 steps in 16 min at 7 sign-off cores per level; bench with the partial-flit case; make model-bad and prove-drain-shift-bad are outside CI
+S12,2026-12-28,3a8d907,lra_channel,sign-off,setup +0.162 at SS,0,+0.009,0,0,9695,whole run on layouts rebuilt from 82388cb by make layout and handoff (final summaries equal route-9) with the axi run's one-bit-off-map addresses: SIGNOFF PASS (28 checks; record 20 of 20) in 23 min at 12 cores; figures equal S11
+CI-22,2026-12-28,3a8d907,both,landing check,,,,,,,clean checkout 16 of 16 steps in 27 min at 4 sign-off cores per level beside T8; bench with the one-bit-off-map addresses
+T8,2026-12-28,3a8d907,coronado_lra,sign-off,setup +0.132 at SS,0,+0.011,0,0,5165,whole run after S12 on the same build: SIGNOFF OPEN (29 pass; record 21 of 21) in 109 min at 12 cores; only parasitics open on its tool: row (2048 of 49906 nets); figures equal T7; coverage 100/100; mutants 30/30 19/20 (survivor 91); gatesim 24 of 24

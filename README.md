@@ -21,30 +21,29 @@ a request after `rst_n` could overlap the handshake that the reset cut,
 case that fails on the release RTL. Both levels were laid out again from
 scratch on commit b21cdf4 (route-9) and signed off in one clean `make signoff
 THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` (run record *RTL mends
-after release 1.0*). The same layouts were signed off again on later
-commits whose RTL differs from b21cdf4 only in a header comment (run record
-*Sign-off on the final bench*):
+after release 1.0*). The layouts were built again from the committed
+scripts on commit 82388cb, whose RTL differs from b21cdf4 only in a header
+comment, with final summaries equal to route-9's, and signed off on
+3a8d907, which adds to the bench only (run record *Register-map test and
+sign-off on rebuilt layouts*):
 
-- `lra_channel`: **SIGNOFF PASS** (S10 on fb94336, 28 checks, record 20 of
-  20), and again on the current bench at commit 94de48b (S11, 28 checks,
-  record 20 of 20). The partition is signed off.
-- `coronado_lra`: **SIGNOFF OPEN** (T7 on fb94336, 29 checks passed, open:
+- `lra_channel`: **SIGNOFF PASS** (S12 on 3a8d907, 28 checks, record 20 of
+  20). The partition is signed off.
+- `coronado_lra`: **SIGNOFF OPEN** (T8 on 3a8d907, 29 checks passed, open:
   parasitics). The one open check is the parasitics of the 2,048 PHY nets
   that join the top's ports to the partitions by abutment, with no wire. It
   stands on its `tool:` row in `signoff/pending` as a limit of the sign-off
-  command, and was tried again in T7 with signoff 1.6d, which still counts
+  command, and was tried again in T8 with signoff 1.6d, which still counts
   those nets as missing. The own check `make check-abutted-nets` stands in
-  for it (2,048 of 2,048 abutted with no wire, none failed, on T7's
-  parasitics). The top's bench, coverage, mutant and
-  gate-level checks passed on 94de48b (T7b). The top is not signed off.
+  for it (2,048 of 2,048 abutted with no wire, none failed, on T8's
+  parasitics). The top is not signed off.
 
 No ECO or metal patch is applied to either layout, and the tree holds no ECO
 script: the flow builds each layout from the committed scripts. After
 b21cdf4 only the bench, the Murphi model and its checks, the proofs'
 checks, the documents, the header comment of `rtl/lra_reset_ctrl.sv` and
-the run records changed. The landing checks passed 16 of 16 steps on fb94336
-(CI-20) and on 6b73771 (CI-21), after which only the README and the run
-records changed.
+the run records changed. The landing check passed 16 of 16 steps on
+3a8d907 (CI-22), after which only the README and the run records changed.
 
 **Release 1.0** is commit 9619b52 (tag `release-1.0`), with the six defects
 above. Its release run R1 (run record *Release 1.0*) signed off the
@@ -68,13 +67,12 @@ settings, since the floorplan had derived them from each synthesis:
 
 ## Targets and results
 
-The sign-off figures are from S10 (partition) and T7 (top), both on
-fb94336 and the route-9 layouts, and equal S8's and T6's on b21cdf4. The
-own layout checks (clock trees, flat timing, scan shift, floorplan, Vt mix)
-ran on a second build of b21cdf4 whose final DEFs equal route-9's, and the
-four-state checks on df40d52's RTL. The bench, coverage and mutant figures
-are those of S11 and T7b (94de48b). SRAM timing rests on the kit's
-typical-only SRAM model and is an estimate.
+The sign-off figures are from S12 (partition) and T8 (top), both on
+3a8d907 and layouts rebuilt from 82388cb, and equal S8's and T6's on
+route-9 (b21cdf4). The own layout checks (clock trees, flat timing, scan
+shift, floorplan, Vt mix) ran on a second build of b21cdf4 whose final DEFs
+equal route-9's, and the four-state checks on df40d52's RTL. SRAM timing
+rests on the kit's typical-only SRAM model and is an estimate.
 
 | Target | Limit | lra_channel | coronado_lra | Status |
 |---|---|---|---|---|
@@ -83,16 +81,16 @@ typical-only SRAM model and is an estimate.
 | Idle cycles per lane-set change | at most 4 | 4 | 4, also for a drain during the far end's training | met |
 | RX latency | at most 10 core cycles | 7 (10.0 at full skew, straddled flits included) | | met |
 | TX latency | at most 8 core cycles | 6 | | met |
-| Setup slack at SS | at least 0 | +161.9 ps (S10) | +132.0 ps (T7, at a PHY input of channel 2); flat +128.9 ps lane_clk, +192.3 ps core_clk (own check) | partition signed off; top met, not signed off on its `tool:` row |
-| Hold slack at FF | at least 0 | +8.7 ps (S10) | +11.2 ps shift, +11.9 ps func (T7); flat +3.3 ps func, +3.2 ps shift (own check) | partition signed off; top met, not signed off on its `tool:` row |
-| Insertion, lane_clk | at most 590 ps | 218 ps at SS (S10, mean at the port registers) | 462 ps at SS, flat (own check) | met |
+| Setup slack at SS | at least 0 | +161.9 ps (S12) | +132.0 ps (T8, at a PHY input of channel 2); flat +128.9 ps lane_clk, +192.3 ps core_clk (own check) | partition signed off; top met, not signed off on its `tool:` row |
+| Hold slack at FF | at least 0 | +8.7 ps (S12) | +11.2 ps shift, +11.9 ps func (T8); flat +3.3 ps func, +3.2 ps shift (own check) | partition signed off; top met, not signed off on its `tool:` row |
+| Insertion, lane_clk | at most 590 ps | 218 ps at SS (S12, mean at the port registers) | 462 ps at SS, flat (own check) | met |
 | Insertion, core_clk / cfg_clk | at most 700 ps | | 487 / 450 ps at SS, flat | met |
 | Skew within a partition | at most 80 ps | | 10.5 to 10.6 ps in each copy, flat | met |
 | Skew per domain across the block | at most 100 ps | | lane 82.9, core 65.7, cfg 5.7 ps at SS, flat | met |
 | Skew at lane/core and core/cfg crossings | at most 100 ps | | 74.9 ps at SS, flat | met |
 | Vt mix | SLVT at most 35% | 0.1% | 0.9%; 0.2% flat | met |
-| Static IR drop | 1% partition, 2% top | 0.19% VDD, 0.20% VSS (S10) | 1.09% VDD, 1.16% VSS (T7) | met |
-| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S10) | 164,506.7 um2 | met |
+| Static IR drop | 1% partition, 2% top | 0.19% VDD, 0.20% VSS (S12) | 1.09% VDD, 1.16% VSS (T8) | met |
+| Die area (goal at each level) | the frozen outline | 15,834.35 um2 (S12) | 164,506.7 um2 | met |
 | Utilization at the floorplan | 52% / 54% | 52.1% | 54.0% | met (floorplan check) |
 | Channels between partitions | at most 12 um | | 12 um or less | met (floorplan check) |
 | Divider phase after 20 resets and shift exits | 0 mismatches | | 24 releases, 0 mismatches | met (own check) |
@@ -100,9 +98,9 @@ typical-only SRAM model and is an estimate.
 | Scan shift through every chain | all shift | 12 chains | 8 + 4 x 12 chains | met (own check) |
 | Coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100%, one branch excluded with its reason | met |
 | Mutants caught | 85% and 70% | 93% and 95% | 100% and 95% | met |
-| Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S10) | 19,267 synthesized of its own (T7) | plan corrected (see the specification) |
-| Power, workload at TT | | 24.1 mW (S10) | 231.4 mW, partitions and SRAMs included (T7) | |
-| Sign-off verdict | SIGNOFF PASS | PASS (S10; S11 on the current bench) | OPEN (T7): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top not signed off, on a limit of the sign-off command |
+| Planned size | 25,000 and 18,000 cells | 56,130 synthesized (S12) | 19,267 synthesized of its own (T8) | plan corrected (see the specification) |
+| Power, workload at TT | | 24.1 mW (S12) | 231.4 mW, partitions and SRAMs included (T8) | |
+| Sign-off verdict | SIGNOFF PASS | PASS (S12) | OPEN (T8): only the parasitics of the 2,048 abutted PHY nets, on its `tool:` row | partition signed off; top not signed off, on a limit of the sign-off command |
 
 ## Hand-off
 
@@ -134,10 +132,10 @@ The timing models are judged against the layouts by `make check-models`
   PHY nets. Each joins a top port to its partition's pin by abutment at the
   die's edge, with no wire, and the extraction writes no net for them. This
   is listed in `signoff/pending` as a limit of the sign-off command
-  (`tool:`), and `make check-abutted-nets` stands in for it. In T7, with
+  (`tool:`), and `make check-abutted-nets` stands in for it. In T8, with
   sign-off 1.6d, the check counts those 2,048 nets (of 49,906 loaded nets)
   at SS, TT and FF, so the verdict is SIGNOFF OPEN with all 29 other checks
-  passed. The own check on T7's parasitics found 2,048 of 2,048 abutted with
+  passed. The own check on T8's parasitics found 2,048 of 2,048 abutted with
   no wire, and no other net without parasitics (49,910 nets in the DEF).
 - The lane whose handshake `rst_n` cut rejoins its lane request when the
   reset ends, while the photonics controller still completes that
@@ -168,7 +166,7 @@ The timing models are judged against the layouts by `make check-models`
   receiver searches again (design review S7), so a PHY relock that can move
   a receive lane's delay must be bracketed by retrains through the far end's
   `CONTROL`.
-- Survivors of the sign-off's mutant check in S10 and T7: partition 8, 13
+- Survivors of the sign-off's mutant check in S12 and T8: partition 8, 13
   and 94 and top 91. `make prove-survivors` tries a proof of each against a
   copy of the RTL with the mutant applied (`tests/proofs.mk`) and fails
   unless all are proved. The copies start in the same state and see the same inputs.
